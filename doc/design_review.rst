@@ -1,0 +1,95 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading only the requirements and the plan. Each finding below was shown with a failing case, and the plan was changed as stated. A second review of the plan and the requirements was held later in the same way, and its cases are in the second table. Bench runs are named by their ``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The next facility a' equals a or the exchanged b. The header repeated la' = p(a') from before the exchange, so the sweep captured the wrong column and every delta of the next trial was off by H[b][old la'] - H[b][new la']. This happens on 2 of 64 accepted trials.
+     - serious
+     - la' is formed from p after the exchange: lb if a' = a, la if a' = b, else p(a'), for the header and the next TRIAL.
+     - ``next_same`` against the model, and the cost of every unloaded permutation
+   * - R2
+     - The decision to the first rewritten entry was counted as 9 cycles, but the chain as written took 10, because the header cannot share a 96-bit beat with the first data beat. One spare cycle was left, not two.
+     - minor
+     - Macro read data and the differences form one stage. The first write lands in cycle 9 of 11, and no stage is added between the boundary registers.
+     - latency script on the RTL; placed timing of the read-and-difference stage
+   * - R3
+     - A ring reset alone after a completed access reset the ring-side request toggle, and the core side saw a new request with reset address and data. A core reset alone made the ring side replay the last access. Ring words in the first edges after release vanished.
+     - serious
+     - Each station samples the other domain's reset and holds both handshake halves and the held fields in reset while either is asserted. The pass-through uses the ring reset only, packets pass with NOT_TAKEN while the core side is in reset, and the interface note gives the minimum reset lengths and the first edge that serves a word.
+     - ``reset_ring``, ``reset_core``, ``reset_both``; the ring station's unit test; the crossings check
+   * - R4
+     - A clock-gated register bank with a synchronous reset got no clock edge while its enable was low, so it stayed X through reset.
+     - serious
+     - Registers with a reset take the synchronized reset into the clock gate's enable. Data-only registers have no reset.
+     - four-state simulation after reset; gate-level simulation from random starts
+   * - R5
+     - Four 8.36 x 33.6 um register files needed 134.4 um in one column against a 96 um partition, and a second column would box in the first column's pins.
+     - serious
+     - Superseded by S5: two columns of two unturned macros, pins facing the lanes between them.
+     - floorplan check in CI; global route of the macro pins
+   * - R6
+     - The requirements say that the partition captures the next trial's row, and the plan read it from the macros.
+     - serious
+     - A 64 x 32-bit row buffer in each partition, filled by the sweep after an accept and from the macros behind the stream after a reject.
+     - ``workload`` with accepts and rejects in every partition, including a' and a in the same partition
+   * - R7
+     - A load that put two facilities on one location left a location empty, so no partition supplied the b-term of that slot. An asymmetric load gave delta = 0 where the true change was +1.
+     - serious
+     - A repeated location sets ``PERM_ERROR`` and START is refused. Symmetry is a stated precondition, and the outcome of an asymmetric load is the model's arithmetic.
+     - ``checks`` (duplicate load, asymmetric case against the model)
+   * - R8
+     - ``rst_n`` asserted just before a clock edge while ``load_ready`` was high: the router counted a beat that the reset discarded.
+     - minor
+     - A core reset voids a partial load or unload, which restarts from its first beat. S3 later made the assertion synchronous.
+     - ``reset_core`` in mid-load and mid-unload, then a full reload
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Loads and STARTs were not ordered against the build of H, the run and the unload. A load during a run overwrote F and D under a live H, and a START during the 8,192-cycle build either started on a half-built H or was lost.
+     - serious
+     - ``load_ready`` stays low from the accepted START until the last result beat. START itself starts the build, so no START can meet a half-built H. A START outside ``LOADED`` is refused with a ring status and a sticky ``START_REFUSED`` bit.
+     - ``checks``, ``backpressure``
+   * - S2
+     - A reset of one domain asserted asynchronously drove the synchronous reset input of live registers in the other domain inside their setup window, for example the write strobe of a configuration register. The write could land in some bits only.
+     - serious
+     - Reset synchronizers release and assert synchronously. Each station samples the other domain's synchronized reset through a two-stage synchronizer, and the toggles cross in three stages, so the reset arrives before any toggle that it cleared. The minimum reset lengths cover both clocks.
+     - ring station unit test, ``reset_ring``, ``reset_core``; the crossings check
+   * - S3
+     - ``load_ready`` and ``unload_valid`` fell with the asynchronously asserted reset, inside the router's setup window, so the router could see half a transfer.
+     - serious
+     - The stream logic enters reset on a ``clk`` edge, so both outputs fall on an edge and are timed as outputs.
+     - ``reset_core``; output timing of the stream ports
+   * - S4
+     - The ring has no start marker and no ready. A ring reset released between the words of a packet made the station decode a data word as a header, which could write any register, and split every later packet wrongly.
+     - serious
+     - A packet is exactly three valid words followed by an idle cycle. After reset a station serves nothing until it has seen valid low, and a run of valid words of any other length is passed on and not served.
+     - ring station unit test, ``reset_ring``, ``ring``
+   * - S5
+     - The register files were turned R90 and R270. ASAP7 is a FinFET process with all gates in one direction, so a turned macro cannot be made, even though DRC and LVS on abstracts pass.
+     - serious
+     - Macros are placed only in R0, MX, MY or R180. Each partition holds two columns of two stacked macros with their pins facing the lanes between the columns.
+     - floorplan check in CI

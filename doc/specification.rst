@@ -1,0 +1,206 @@
+Cassis-QAP specification
+========================
+
+Cassis-QAP is the annealing tile of a digital annealing accelerator. One tile solves one quadratic assignment problem of 64 facilities and 64 locations by simulated annealing at 1.0 GHz on ASAP7. The accelerator carries 32 tiles. The tile is hardened as two levels: the annealing partition ``qap_part``, placed four times, and the top ``qap_tile`` with the shared logic and four SRAMs. The ports and registers are given in the Cassis-QAP interface note.
+
+Function
+--------
+
+Problem and cost
+~~~~~~~~~~~~~~~~
+
+The flow matrix F and the distance matrix D are 64 x 64 with unsigned 8-bit entries and a zero diagonal. The permutation p gives the location p(i) of facility i, and pinv is its inverse. The tile keeps the local-field matrix H of 32-bit two's complement entries:
+
+.. code-block:: none
+
+   H[i][k] = sum over j of F[j][i] * D[p(j)][k]
+
+For symmetric F and D, H[i][k] is what facility i would pay against all others if it sat at location k, and the cost of the assignment is
+
+.. code-block:: none
+
+   cost = sum over i of H[i][p(i)]
+
+All sums in the tile wrap modulo 2^32. For 8-bit entries the true values stay below 2^23 in H and below 2^29 in the cost, so the wrapped sums are exact.
+
+Trial
+~~~~~
+
+A trial takes one facility a at la = p(a) and evaluates its exchange with every facility b = pinv(k), for every location k (a slot):
+
+.. code-block:: none
+
+   delta(k) = 2 * ( H[a][k] - H[a][la] + H[b][la] - H[b][k] + 2 * F[a][b] * D[la][k] )
+
+This is the change of cost if a and b swap locations, for symmetric F and D with a zero diagonal. The slot k = la is masked. Each slot draws a 10-bit uniform value u(k), and its noise is
+
+.. code-block:: none
+
+   noise(k) = (T * NL[u(k)]) >> 16
+   NL[u]    = round(-ln((u + 0.5) / 1024) * 256)        u = 0 to 1023
+
+where T is the temperature, unsigned with 8 fraction bits, and NL is an 11-bit table (NL[0] = 1952, NL[1023] = 0). The metric of a slot is m(k) = delta(k) - noise(k), computed exactly from the 32-bit delta. A slot is accepted when m(k) < 0 and k is not la, so a zero change is never accepted at T = 0. Of the accepted slots, the one with the smallest m wins, and ties go to the lowest k. A trial with no accepted slot is a reject.
+
+Exchange and update
+~~~~~~~~~~~~~~~~~~~
+
+When slot k wins, b = pinv(k) and lb = k. The tile sets p(a) = lb, p(b) = la, pinv(la) = b and pinv(lb) = a, adds delta(k) to the cost, and rewrites every entry of H:
+
+.. code-block:: none
+
+   H[i][k] += (F[a][i] - F[b][i]) * (D[lb][k] - D[la][k])
+
+The flow differences fd(i) = F[a][i] - F[b][i] and the distance differences dd(k) = D[lb][k] - D[la][k] are 9-bit signed values, and each product is 17 bits. If the new cost is below the best cost (signed compare), the best cost and a snapshot of the best permutation take the new values.
+
+Building H
+~~~~~~~~~~
+
+After START the tile builds H in 64 sweeps. Sweep j uses fd(i) = F[j][i] and dd(k) = D[p(j)][k]. Sweep 0 writes H[i][k] = fd(i) * dd(k), and sweeps 1 to 63 add the product. The partitions then return the sum of their site entries H[i][p(i)], which gives the initial cost. The initial cost is also the first best cost, and the loaded permutation the first best permutation.
+
+Random draws
+~~~~~~~~~~~~
+
+Both generators are 32-bit xorshift generators. One step is
+
+.. code-block:: none
+
+   x = x ^ (x << 13)
+   x = x ^ (x >> 17)
+   x = x ^ (x << 5)
+
+on 32 bits. At START, the picker is loaded from ``SEED_PICK`` and the noise generator from ``SEED_NOISE``. A seed of zero is replaced by 0x6D2B79F5.
+
+- Facility picker. At START the picker steps once, and the first trial's facility is bits 31 to 26 of the new state. At the start of each trial it steps once more and draws the next trial's facility the same way. So the facility of trial t is draw t, counting draws from 0.
+- Noise. Each trial steps the noise generator 32 times, once for each slot pair. Step j of the trial (j = 0 to 31) gives u(2j) from bits 9 to 0 and u(2j+1) from bits 25 to 16 of the new state. Every trial draws all 32 steps, whatever it accepts.
+
+Cooling and the run
+~~~~~~~~~~~~~~~~~~~
+
+A run is ``LEVELS`` x ``STEPS`` trials. Trial t uses the temperature T(t / ``STEPS``), where T(0) = ``T0`` and T(n+1) = (T(n) * ``ALPHA``) >> 16 on 32 bits. When the last trial completes, the tile sends the results on the unload stream. The counts of trials and accepted trials and the anneal cycle count go out with them.
+
+Next facility's location
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The next trial's facility a' is drawn one trial ahead, so that the partitions can capture its row and column during the current trial. Its location is taken from p after any exchange of the current trial: la' = lb if a' = a, la if a' = b, and p(a') otherwise.
+
+Architecture
+------------
+
+Levels and units
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Contents
+   * - ``qap_part``
+     - ``u_part0`` to ``u_part3``, west to east
+     - rows 16P to 16P+15 of H in four ``fakeregfile_128x64`` two-port macros, ``LANES`` update lanes, the row buffer, the column and site registers, slot partial sums for the return, a ring station
+   * - ``qap_tile``
+     - one
+     - F and D in four ``fakeram7_64x256`` macros, the top logic in ``u_top``, and the four partitions
+
+The top logic contains the load and unload stream controllers with the load checks, the F and D memory controller, p and pinv, the trial sequencer and facility picker, candidate evaluation two slots a cycle, the noise generator and Metropolis acceptance, geometric cooling, cost and best-cost tracking with the best permutation, the broadcast sequencer, and a ring station with the control and status registers.
+
+SRAMs, clock gates and synchronizers sit behind wrappers: ``qap_rf_128x64``, ``qap_ram_64x256``, ``qap_clock_gate``, ``qap_sync`` and ``qap_reset_sync``. The kit ships no usable model for either macro, so we keep behavioural models with the LEF's pin names for simulation.
+
+``LANES`` in ``qap_pkg`` is 8. The accepted range is 4 to 8, and only 4 and 8 divide the eight entries that the four macros of a partition deliver each cycle.
+
+Memories
+~~~~~~~~
+
+Partition P owns facilities 16P to 16P+15, local row r. Macro m holds columns 16m to 16m+15, and word 8r + c holds column 16m + 2c in bits 31 to 0 and column 16m + 2c + 1 in bits 63 to 32 of row r.
+
+At the top, row i of F is word i of two macros: ``u_flow0`` holds columns 0 to 31 and ``u_flow1`` columns 32 to 63, entry e in bits 8e+7 to 8e. D is held the same way in ``u_dist0`` and ``u_dist1``. The loader gathers four beats into one 256-bit word, since these macros have no write mask.
+
+Sweep
+~~~~~
+
+A sweep visits rows r = 0 to 15 and column pairs c = 0 to 7 in that order, with all four macros and all four partitions in lockstep. At ``LANES`` = 8 each macro reads one word and writes one word a cycle, so a sweep takes 128 cycles. At ``LANES`` = 4 a step covers macros 0 and 1 and the next macros 2 and 3, and a sweep takes 256 cycles. Both ports of every macro are busy for the whole sweep.
+
+As each new entry is written, each partition captures:
+
+- its site entries H[i][p(i)], with p after the exchange,
+- the entries of the next trial's column la' into its next-column register,
+- the whole row a' into its row buffer, if it owns a' (eight entries a cycle while the sweep is on that row).
+
+The next trial therefore starts without a macro read.
+
+Trial in the partitions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At a TRIAL command each partition moves its next-column register into its column register, so that col[i] = H[i][la], and keeps site[i] = H[i][p(i)] and loc[i] = p(i) for its rows. The owner of a streams row a from its row buffer in location order, two entries a cycle. For each slot k every partition returns a 32-bit partial sum:
+
+- the owner of a contributes H[a][k] - site[a],
+- the partition with a row i at loc[i] = k contributes col[i] - site[i], which is H[b][la] - H[b][k],
+- a partition that owns both adds the two, and one that owns neither returns zero.
+
+The top adds the four partial sums and 2 * F[a][pinv(k)] * D[la][k], and doubles the result. F row a and D row la are read into registers at the start of the trial.
+
+During the trial every partition reads column la' into its next-column register, 16 reads from macro la'/16. The owner of a' refills its row buffer from its macros, one word a cycle in location order, one cycle behind the stream, so that each word lands in entries that have already been sent. The column reads take the cycles in which the refill does not use that macro.
+
+Broadcast and return
+~~~~~~~~~~~~~~~~~~~~
+
+``bcast_data`` is 96 bits with ``bcast_valid``, ``ret_data`` is 64 bits with ``ret_valid``. Every signal between the levels is registered on both sides of the boundary, with nothing registered in between. Bits 95 to 92 of a broadcast beat hold the command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Code
+     - Fields
+   * - TRIAL
+     - 1
+     - a in 5:0, la in 11:6, a' in 17:12, la' in 23:18
+   * - SWEEP
+     - 2
+     - a in 5:0, la in 11:6, b in 17:12, lb in 23:18, a' in 29:24, la' in 35:30, write in 36, build in 37, the flow differences of row 0 for partition P in 38+9P+8 to 38+9P
+   * - DATA
+     - 3
+     - ``LANES`` distance differences, lane l in 9l+8 to 9l; a flow difference in 80:72, its partition in 82:81, its valid in 83
+   * - SITES
+     - 4
+     - none
+
+Unused bits are zero. A SWEEP header is followed on consecutive cycles by 128 DATA beats at ``LANES`` = 8 (256 at 4). At ``LANES`` = 8, beat 8r + c belongs to row r and column pair c, and lane l to macro l/2 and column 16(l/2) + 2c + (l mod 2). At ``LANES`` = 4, beat 16r + 2c + g belongs to row r, column pair c and macro pair g, and lane l to macro 2g + l/2. The first four beats of row r, for r below 15, carry the flow differences of row r + 1 for partitions 0 to 3 in turn.
+
+In a build sweep (build = 1) the header's a is the row j of F, la = p(j), and the owner of j sets loc[j mod 16] = la. In an exchange sweep (build = 0) the owners of a and b set loc to lb and la. The write bit is set only in the first build sweep.
+
+After TRIAL, each partition returns 32 beats on consecutive cycles. Beat j carries the partial sum of slot 2j in bits 31 to 0 and of slot 2j + 1 in bits 63 to 32. After SITES each partition returns one beat with the sum of its 16 site entries in bits 31 to 0.
+
+Partition timing contract
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cycles count from the one in which a beat is in the partition's input register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Timing
+   * - DATA beat to the write of its entries
+     - 3 cycles (``SWEEP_WRITE_DELAY``)
+   * - next command after a sweep
+     - may arrive in the cycle after the sweep's last write
+   * - TRIAL to its first return beat
+     - 4 cycles or fewer, the same in every partition
+   * - next command after a trial
+     - may arrive 4 cycles after the last return beat
+   * - consecutive sweeps
+     - a SWEEP header may follow the last DATA beat of the previous sweep at once
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` runs at 1.0 ns in ``func`` and 10 ns in ``shift``. ``ring_clk`` runs at 10 ns in both and is asynchronous to ``clk``. ``func`` holds ``scan_en`` and ``test_mode`` at 0, ``shift`` holds both at 1.
+
+The only crossings are inside the ring stations. A register access crosses by a request toggle and an acknowledge toggle through three-stage ``qap_sync`` chains, with the address, data and answer held stable while they cross.
+
+Each level synchronizes ``rst_n`` and ``ring_rst_n`` in its own ``qap_reset_sync``, whose assertion and release are both synchronous, and which holds its reset released in test mode. Every other flip-flop has a synchronous reset or none, since ASAP7's scan flip-flops have no asynchronous reset. Each ring station also samples the other domain's synchronized reset through a two-stage ``qap_sync``. Both halves of the access handshake and the held fields stay in reset while either reset is asserted. The other domain's reset crosses in two stages and the toggles in three, so that a reset reaches the far side before any toggle that it cleared. A reset of one domain alone can therefore neither start nor replay an access. The ring's pass-through path is reset by ``ring_rst_n`` only.
+
+Registers with a reset that sit behind a clock gate take the reset into the gate's enable, since a synchronous reset needs a clock edge. Data-only registers (lanes, captures, row buffer, differences) have no reset.
+
+Full scan uses one set of chains per clock. A partition has two ``clk`` chains and one ``ring_clk`` chain. Chains are stitched by location after placement, and the clock gates' test enable is ``scan_en``.
