@@ -1,0 +1,163 @@
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+THREADS ?= 8
+SDC_DIR ?= constraints
+BUILD := $(CURDIR)/build
+
+include tools/tools.mk
+
+LEVELS := qap_part qap_tile
+
+# Each level's sources are those of its design description.
+design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+
+qap_part_BLACKBOXES :=
+qap_tile_BLACKBOXES := qap_part
+qap_part_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+qap_part_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+qap_tile_LEFS := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(BUILD)/qap_part/abstract/qap_part.lef
+qap_part_LAYERS := M2-M5
+qap_tile_LAYERS := M2-M7
+qap_tile_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(BUILD)/qap_part/abstract/qap_part_slow.lib
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line.
+# DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
+
+# The flow's own make rules would rebuild the synthesis outputs every time,
+# so they are marked old and replaced by content below.
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/stages.mk \
+  DESIGN_CONFIG=$(BUILD)/$(1)/inputs/config.mk \
+  WORK_HOME=$(BUILD)/$(1)/orfs \
+  LEVEL_BUILD=$(BUILD)/$(1) \
+  QAP_SYNCHRONIZERS=$(BUILD)/$(1)/inputs/synchronizers.txt \
+  OPENROAD_EXE=$(PNR_EXE) \
+  NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS="$(DONT_USE)" \
+  -o $(call results,$(1))/1_2_yosys.v \
+  -o $(call results,$(1))/1_2_yosys.sdc
+
+# Copies a file only when its content differs, so that file times follow
+# content and unchanged stages are not redone.
+update = cmp -s $(1) $(2) || cp $(1) $(2)
+
+.PHONY: all synth floorplan place abstract-qap_part pictures ci-flow clean-flow
+all: place
+
+define level_rules
+.PHONY: synth-$(1) inputs-$(1) floorplan-$(1) place-$(1) check-$(1) equivalence-$(1)
+
+$(BUILD)/$(1)/synth/$(1).v: designs/$(1).json $(call design_files,$(1)) $(SDC_DIR)/$(1)_func.sdc tools/synth.tcl
+	mkdir -p $(BUILD)/$(1)/synth
+	printf '%s\n' $(abspath $(call design_files,$(1))) > $(BUILD)/$(1)/files.f
+	$(call synthesize,$(1),$(BUILD)/$(1)/files.f,$(SDC_DIR)/$(1)_func.sdc,$(BUILD)/$(1)/synth,$($(1)_BLACKBOXES))
+
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+
+inputs-$(1): synth-$(1)
+	mkdir -p $(BUILD)/$(1)/inputs $(call results,$(1))
+	for file in flow/common/*.tcl flow/$(1)/*.tcl; do \
+	  $(call update,$$$$file,$(BUILD)/$(1)/inputs/$$$$(basename $$$$file)); \
+	done
+	$(call update,flow/$(1)/config.mk,$(BUILD)/$(1)/inputs/config.mk)
+	for file in $(wildcard $(SDC_DIR)/$(1)*.sdc); do \
+	  $(call update,$$$$file,$(BUILD)/$(1)/inputs/$$$$(basename $$$$file)); \
+	  $(call update,$$$$file,$(call results,$(1))/$$$$(basename $$$$file)); \
+	done
+	$(call update,$(SDC_DIR)/$(1)_func.sdc,$(BUILD)/$(1)/inputs/flow.sdc)
+	$(call update,$(BUILD)/$(1)/synth/synchronizers.txt,$(BUILD)/$(1)/inputs/synchronizers.txt)
+	tclsh flow/$(1)/size.tcl $(BUILD) $(PLATFORM_DIR) $(BUILD)/$(1)/inputs/size.new
+	$(call update,$(BUILD)/$(1)/inputs/size.new,$(BUILD)/$(1)/inputs/size.mk)
+	cmp -s $(BUILD)/$(1)/synth/$(1).v $(call results,$(1))/1_2_yosys.v && \
+	cmp -s $(BUILD)/$(1)/inputs/flow.sdc $(call results,$(1))/1_2_yosys.sdc || { \
+	  cp $(BUILD)/$(1)/synth/$(1).v $(call results,$(1))/1_2_yosys.v; \
+	  cp $(BUILD)/$(1)/inputs/flow.sdc $(call results,$(1))/1_2_yosys.sdc; \
+	  rm -f $(call results,$(1))/1_synth.odb; }
+
+floorplan-$(1): inputs-$(1)
+	$(call orfs,$(1)) floorplan
+
+place-$(1): inputs-$(1)
+	$(call orfs,$(1)) place
+	cd $(BUILD)/$(1) && RESULTS=$(call results,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SDC=$(BUILD)/$(1)/inputs/flow.sdc EXTRA_LEFS="$($(1)_LEFS)" EXTRA_LIBS="$($(1)_LIBS)" \
+	  $(PNR_RUN) $(CURDIR)/flow/common/report_placed.tcl > $(BUILD)/$(1)/report_placed.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/report_placed.log; exit 1; }
+
+check-$(1): place-$(1)
+	cd $(BUILD)/$(1) && PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(call results,$(1))/3_place.odb \
+	  SDC=$(BUILD)/$(1)/inputs/flow.sdc EXTRA_LEFS="$($(1)_LEFS)" EXTRA_LIBS="$($(1)_LIBS)" \
+	  $(PNR_RUN) $(CURDIR)/flow/common/check_placed.tcl > $(BUILD)/$(1)/check_placed.log 2>&1 \
+	  || { grep -E '^(FAIL|Flow checks)' $(BUILD)/$(1)/check_placed.log; tail -5 $(BUILD)/$(1)/check_placed.log; exit 1; }
+	tail -1 $(BUILD)/$(1)/check_placed.log
+	cd $(BUILD)/$(1) && PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(call results,$(1))/3_place.odb \
+	  EXTRA_LEFS="$($(1)_LEFS)" ROUTING_LAYERS=$($(1)_LAYERS) \
+	  $(PNR_RUN) $(CURDIR)/flow/common/pin_access.tcl > $(BUILD)/$(1)/pin_access.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/pin_access.log; exit 1; }
+	tail -1 $(BUILD)/$(1)/pin_access.log
+
+equivalence-$(1): place-$(1)
+	$(call prove_equivalence,$(1),$(BUILD)/$(1)/files.f,$(BUILD)/$(1)/placed.v,$(BUILD)/$(1)/synth/stages,$(BUILD)/$(1)/equivalence)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# PARTITION ABSTRACT
+# The views are written from constraints without set_driving_cell, whose
+# cell would otherwise be counted into every arc, one session per corner.
+PART_ABSTRACT := $(BUILD)/qap_part/abstract
+
+$(PART_ABSTRACT)/qap_part.lef: $(call results,qap_part)/3_place.odb flow/common/abstract.tcl
+	mkdir -p $(PART_ABSTRACT)
+	for file in $(wildcard $(SDC_DIR)/qap_part*.sdc); do \
+	  grep -v set_driving_cell $$file > $(PART_ABSTRACT)/$$(basename $$file); \
+	done
+	for corner in slow typical fast; do \
+	  cd $(PART_ABSTRACT) && CORNER=$$corner LEVEL=qap_part PLATFORM_DIR=$(PLATFORM_DIR) \
+	    DATABASE=$(call results,qap_part)/3_place.odb SDC=$(PART_ABSTRACT)/qap_part_func.sdc \
+	    $(PNR_RUN) $(CURDIR)/flow/common/abstract.tcl > $(PART_ABSTRACT)/$$corner.log 2>&1 \
+	    || { tail -20 $(PART_ABSTRACT)/$$corner.log; exit 1; }; \
+	done
+
+abstract-qap_part: place-qap_part
+	$(MAKE) --no-print-directory $(PART_ABSTRACT)/qap_part.lef
+
+# The tile is sized around the partition's abstract and places it as a macro.
+inputs-qap_tile: abstract-qap_part
+
+# PICTURES
+# The router draws no pictures, so OpenROAD draws them from the placed DEF.
+qap_part_PIXELS := 350
+qap_tile_PIXELS := 1050
+qap_part_BLOCK_LEFS :=
+qap_tile_BLOCK_LEFS := $(PART_ABSTRACT)/qap_part.lef
+PYTHON_EXE ?= python3
+
+doc/pictures/%_placed.png: $(BUILD)/%/placed.def flow/common/picture.tcl flow/common/shrink_picture.py
+	mkdir -p doc/pictures
+	cd $(BUILD)/$* && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=placed.def \
+	  PICTURE=$(BUILD)/$*/placed_full.png BLOCK_LEFS="$($*_BLOCK_LEFS)" \
+	  openroad -no_init -threads $(THREADS) -exit $(CURDIR)/flow/common/picture.tcl > $*_picture.log 2>&1 \
+	  || { tail -20 $*_picture.log; exit 1; }
+	$(PYTHON_EXE) flow/common/shrink_picture.py $(BUILD)/$*/placed_full.png $@ $($*_PIXELS)
+
+pictures: doc/pictures/qap_part_placed.png doc/pictures/qap_tile_placed.png
+
+synth: $(addprefix synth-,$(LEVELS))
+floorplan: $(addprefix floorplan-,$(LEVELS))
+place: $(addprefix place-,$(LEVELS))
+
+# CONTINUOUS INTEGRATION
+# The partition through placement with its checks and equivalence proof,
+# and for the tile's early sign-off run its synthesized netlist and the
+# partition's views.
+ci-flow:
+	$(MAKE) --no-print-directory check-qap_part
+	$(MAKE) --no-print-directory equivalence-qap_part
+	$(MAKE) --no-print-directory abstract-qap_part
+	$(MAKE) --no-print-directory synth-qap_tile
+
+clean-flow:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS)) $(BUILD)/flow
