@@ -193,9 +193,9 @@ A packet is exactly three consecutive valid words followed by at least one cycle
 
 The host sends a packet with status REQUEST and reads it back at the east end. A station serves a well-formed packet that names it and still has status REQUEST. Every other word passes unchanged. A run of valid words that is not three long is not served by any station and passes unchanged.
 
-Every station delays every word by exactly 12 ``ring_clk`` cycles, so the tile's ring latency is 60 cycles from ``ring_in`` to ``ring_out``, and the valid pattern is kept.
+Header bits 9 and 8 are ignored. Every station delays every word by exactly 12 ``ring_clk`` cycles, so the tile's ring latency is 60 cycles from ``ring_in`` to ``ring_out``, and the valid pattern is kept.
 
-A station answers NOT_TAKEN, and has no effect, when a previous access of that station is still in flight or its core side is in reset. It also answers NOT_TAKEN when an access has not completed by the time the header leaves. This cannot happen with ``clk`` at its functional rate. If ``clk`` is slow or stopped, the station stays busy until the access completes, and a write can then still take effect. Packets that follow one another closely can therefore see NOT_TAKEN at one station, and the host sends them again.
+A station answers NOT_TAKEN, and has no effect, when a previous access of that station is still in flight or its core side is in reset. It also answers NOT_TAKEN when an access has not completed by the time the header leaves. This cannot happen with ``clk`` at its functional rate. If ``clk`` is slow or stopped, the station stays busy until the access completes, and a write can then still take effect. A station is busy from the start of an access until its header leaves, so two packets for the same station must be at least 8 ``ring_clk`` cycles apart from header to header. A closer one gets NOT_TAKEN, and the host sends it again. A refused read carries in words 1 and 2 whatever the register bank answered, and the host ignores it.
 
 Top registers (station 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -359,7 +359,7 @@ Each reset is asserted asynchronously and taken inside the tile through a two-st
      - Minimum length
      - Effect
    * - ``rst_n``
-     - 16 ``clk`` cycles and 4 ``ring_clk`` cycles
+     - 16 ``clk`` cycles and 5 ``ring_clk`` cycles
      - Aborts a load, run or unload and voids a partial load or unload, which restart from their first beat. The tile returns to ``IDLE`` and every register takes its reset value. The ring keeps passing words, and packets for any station get NOT_TAKEN while its core side is in reset.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles and 16 ``clk`` cycles
@@ -371,7 +371,7 @@ After release:
 
 - ``load_ready`` is high from the fourth rising ``clk`` edge after ``rst_n`` rises, unless a state holds it low. A beat offered earlier waits.
 - ``unload_valid`` is low until a run ends.
-- A station forwards words from the third rising ``ring_clk`` edge after ``ring_rst_n`` rises. It serves no packet until it has seen ``ring_in_valid`` low for one cycle, so a reset released in the middle of a packet cannot make a data word look like a header. The first packet served is the first well-formed one whose header follows that cycle.
+- A station forwards the word sampled at the second rising ``ring_clk`` edge after ``ring_rst_n`` rises, or at the third if its reset synchronizer resolves late, and every word after it. It serves no packet until it has seen ``ring_in_valid`` low for one cycle, so a reset released in the middle of a packet cannot make a data word look like a header. The first packet served is the first well-formed one whose header follows that cycle.
 - A packet for a station whose core side has just left reset is served once the core's release has crossed to the ring side, within 3 ``ring_clk`` cycles.
 
 Scan

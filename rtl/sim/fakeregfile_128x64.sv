@@ -1,0 +1,39 @@
+// Simulation model of the 128 x 64 two-port register file macro.
+
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] memory [128];
+
+  // Read port, output held while ren_in is low
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+  // Write port
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // The read returns the old word, which the design is not meant to rely on.
+  always_ff @(posedge rclk) begin
+    if (ren_in && wen_in) begin
+      assert (raddr_in != waddr_in)
+        else $error("fakeregfile_128x64: read and write of address %0d in one cycle", raddr_in);
+    end
+  end
+
+endmodule

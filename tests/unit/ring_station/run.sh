@@ -1,0 +1,71 @@
+#!/bin/bash
+set -uo pipefail
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+out=$root/build/unit/ring_station
+simulate=${SIMULATE:-$root/tools/simulate.sh}
+threads=4
+failures=0
+
+mkdir -p "$out"
+printf '%s\n' \
+  "$root/rtl/qap_sync.sv" \
+  "$root/rtl/qap_reset_sync.sv" \
+  "$root/rtl/qap_ring_station.sv" \
+  "$here/ring_station_tb.sv" > "$out/files.f"
+
+# A run passes only if it exits 0 and the bench reports a pass.
+run_case() {
+  local name=$1
+  shift
+  "$@" > "$out/$name.log" 2>&1
+  local status=$?
+  if [ $status -eq 0 ] && grep -q 'ring station test PASSED' "$out/$name.log"; then
+    echo "PASS $name"
+  else
+    echo "FAIL $name (exit $status, log $out/$name.log)"
+    failures=$((failures + 1))
+  fi
+}
+
+# LINT
+if verilator --lint-only -Wall --top-module qap_ring_station \
+    "$root/rtl/qap_ring_station.sv" "$root/rtl/qap_sync.sv" > "$out/lint.log" 2>&1; then
+  echo "PASS lint"
+else
+  echo "FAIL lint (log $out/lint.log)"
+  failures=$((failures + 1))
+fi
+
+# VERILATOR, FROM RANDOM START STATES
+if verilator --binary --timing -j "$threads" --timescale 1ns/1ps -Wno-ZERODLY \
+    --x-initial unique --x-assign unique --top-module ring_station_tb \
+    -Mdir "$out/verilator" -f "$out/files.f" > "$out/verilator_build.log" 2>&1; then
+  for seed in 1 2 3; do
+    run_case "verilator_seed$seed" "$out/verilator/Vring_station_tb" +seed=$seed \
+      +verilator+rand+reset+2 +verilator+seed+$seed
+  done
+  run_case verilator_reset_4_4 "$out/verilator/Vring_station_tb" +seed=4 \
+    +verilator+rand+reset+2 +verilator+seed+4 +ring_reset_cycles=4 +core_reset_cycles=4
+else
+  echo "FAIL verilator build (log $out/verilator_build.log)"
+  failures=$((failures + 1))
+fi
+
+# TEAM SIMULATOR, FOUR-STATE AND RANDOM START
+if [ -x "$simulate" ]; then
+  run_case simulator_four_state "$simulate" --top ring_station_tb --seed 1 --threads 1 \
+    -f "$out/files.f" +seed=1
+  run_case simulator_random_start "$simulate" --top ring_station_tb --seed 2 --threads 1 \
+    --random-start qap_ring_station -f "$out/files.f" +seed=2
+else
+  echo "FAIL simulator: $simulate not found"
+  failures=$((failures + 1))
+fi
+
+if [ $failures -ne 0 ]; then
+  echo "ring station unit test: $failures failed"
+  exit 1
+fi
+echo "ring station unit test: all passed"
