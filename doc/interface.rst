@@ -313,7 +313,7 @@ Partition registers (stations 0 to 3)
      - ``SWEEPS``
      - RO
      - 0
-     - update sweeps completed since the core reset
+     - sweeps completed since the core reset, build sweeps included
    * - 0x03
      - ``TRIALS``
      - RO

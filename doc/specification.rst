@@ -131,7 +131,7 @@ The next trial therefore starts without a macro read.
 Trial in the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-At a TRIAL command each partition moves its next-column register into its column register, so that col[i] = H[i][la], and keeps site[i] = H[i][p(i)] and loc[i] = p(i) for its rows. The owner of a streams row a from its row buffer in location order, two entries a cycle. For each slot k every partition returns a 32-bit partial sum:
+At a TRIAL command each partition takes the column captured for this trial, so that col[i] = H[i][la], and keeps site[i] = H[i][p(i)] and loc[i] = p(i) for its rows. The owner of a streams row a from its row buffer in location order, two entries a cycle. For each slot k every partition returns a 32-bit partial sum:
 
 - the owner of a contributes H[a][k] - site[a],
 - the partition with a row i at loc[i] = k contributes col[i] - site[i], which is H[b][la] - H[b][k],
@@ -191,6 +191,10 @@ Cycles count from the one in which a beat is in the partition's input register.
      - may arrive 4 cycles after the last return beat
    * - consecutive sweeps
      - a SWEEP header may follow the last DATA beat of the previous sweep at once
+   * - SITES to its return beat
+     - 18 cycles
+   * - next command after SITES
+     - may arrive 4 cycles after the return beat
 
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~

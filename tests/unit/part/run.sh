@@ -1,0 +1,83 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+build=${BUILD_DIR:-$root/build/unit/part}
+seeds=${SEEDS:-"1 2 3"}
+threads=${THREADS:-4}
+rtl=${RTL:-$root/rtl}
+simulate=${SIMULATE:-$root/tools/simulate.sh}
+
+# The clock gate cell's model comes from the kit at run time.
+cell_model=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+mkdir -p "$build"
+cat > "$build/design.f" <<FILES
+$rtl/qap_pkg.sv
+$rtl/qap_part_pkg.sv
+$rtl/qap_sync.sv
+$rtl/qap_reset_sync.sv
+$rtl/qap_clock_gate.sv
+$rtl/qap_rf_128x64.sv
+$rtl/sim/fakeregfile_128x64.sv
+$rtl/qap_ring_station.sv
+$rtl/qap_part_control.sv
+$rtl/qap_part_lanes.sv
+$rtl/qap_part_memory.sv
+$rtl/qap_part_capture.sv
+$rtl/qap_part_row_buffer.sv
+$rtl/qap_part_stream.sv
+$rtl/qap_part_registers.sv
+$rtl/qap_part.sv
+FILES
+{ cat "$build/design.f"; echo "$here/part_tb.sv"; } > "$build/bench.f"
+
+status=0
+
+# LINT
+# Unused signals are waived: the scan inputs and the header fields a partition ignores.
+verilator --lint-only --timescale 1ns/1ps -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME --top-module qap_part \
+  -f "$build/design.f" -v "$cell_model" > "$build/lint.log" 2>&1 || true
+# Only findings in the design count, the kit's cell model has its own.
+if grep -E "^%(Warning|Error)-[A-Z]+: $rtl" "$build/lint.log" | grep -q .; then
+  grep -m 20 -E "^%(Warning|Error)-[A-Z]+: $rtl" "$build/lint.log"
+  echo "lint: FAIL"
+  status=1
+else
+  echo "lint: clean"
+fi
+
+# VERILATOR
+if ! verilator --binary --timing --assert -j "$threads" --top-module part_tb -Wno-fatal -Wno-lint -Wno-style \
+    -Mdir "$build/verilator" -f "$build/bench.f" -v "$cell_model" > "$build/verilator_build.log" 2>&1; then
+  tail -20 "$build/verilator_build.log"
+  echo "verilator: build FAIL"
+  exit 1
+fi
+for seed in $seeds; do
+  if "$build/verilator/Vpart_tb" +seed="$seed" > "$build/verilator_$seed.log" 2>&1; then
+    grep -E "^(MEASURE|COVER|part_tb)" "$build/verilator_$seed.log" | sed 's/^/verilator: /'
+  else
+    grep -m 20 -E "^ERROR|part_tb|Fatal" "$build/verilator_$seed.log" | sed 's/^/verilator: /' || true
+    status=1
+  fi
+done
+
+# FOUR-STATE SIMULATOR
+if [ -x "$simulate" ]; then
+  for seed in $seeds; do
+    if "$simulate" -f "$build/bench.f" -v "$cell_model" -nospecify --top part_tb --seed "$seed" --threads "$threads" +seed="$seed" > "$build/simulator_$seed.log" 2>&1; then
+      grep -E "^(MEASURE|COVER|part_tb)" "$build/simulator_$seed.log" | sed 's/^/simulator: /'
+    else
+      grep -m 20 -E "^ERROR|part_tb|Fatal" "$build/simulator_$seed.log" | sed 's/^/simulator: /' || true
+      echo "simulator: FAIL (seed $seed)"
+      status=1
+    fi
+  done
+else
+  echo "simulator: $simulate missing, four-state run not done"
+  status=1
+fi
+
+exit $status
