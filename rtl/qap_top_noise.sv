@@ -56,42 +56,40 @@ module qap_top_noise (
   end
 
   // PRODUCT
-  // T * NL is formed from two partial products, then added in two halves over two cycles.
-  logic [1:0][36:0] product_high;    // T * NL[10:6]
-  logic [1:0][37:0] product_low;     // T * NL[5:0]
+  // T * NL is formed from four 3-bit digits of NL, paired in the next cycle and summed in the
+  // third, so that no stage holds both a multiply and a long carry.
+  logic [1:0][3:0][34:0] digit_product;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
-      product_high[s] <= temperature * logarithm[s][10:6];
-      product_low[s] <= temperature * logarithm[s][5:0];
+      for (int d = 0; d < 4; d++) begin
+        digit_product[s][d] <= temperature * 3'(logarithm[s] >> (3 * d));
+      end
     end
   end
 
-  // Bits 21 to 0 with their carry
-  logic [1:0][22:0] sum_low;
-  logic [1:0][20:0] upper_high;      // T * NL[10:6], bits 42 to 22 of the product
-  logic [1:0][15:0] upper_low;       // T * NL[5:0], bits 37 to 22
+  // Digits 0 and 1, digits 2 and 3
+  logic [1:0][37:0] pair_low;
+  logic [1:0][37:0] pair_high;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
-      sum_low[s] <= {1'b0, product_high[s][15:0], 6'd0} + {1'b0, product_low[s][21:0]};
-      upper_high[s] <= product_high[s][36:16];
-      upper_low[s] <= product_low[s][37:22];
+      pair_low[s] <= {3'd0, digit_product[s][0]} + {digit_product[s][1], 3'd0};
+      pair_high[s] <= {3'd0, digit_product[s][2]} + {digit_product[s][3], 3'd0};
     end
   end
 
-  // Bits 42 to 16 of the product
-  logic [1:0][20:0] sum_high;
+  logic [1:0][43:0] product;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      sum_high[s] = upper_high[s] + {5'd0, upper_low[s]} + {20'd0, sum_low[s][22]};
+      product[s] = {6'd0, pair_low[s]} + {pair_high[s], 6'd0};
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
-      noise[s] <= {sum_high[s], sum_low[s][21:16]};
+      noise[s] <= product[s][42:16];
     end
   end
 
