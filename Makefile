@@ -5,6 +5,7 @@ SDC_DIR ?= constraints
 BUILD := $(CURDIR)/build
 
 include tools/tools.mk
+include ci.mk
 
 LEVELS := qap_part qap_tile
 

@@ -350,7 +350,7 @@ Requests that meet
 Resets
 ------
 
-Each reset is asserted asynchronously and taken inside the tile through a two-stage synchronizer, so its assertion and its release are both synchronous. Every register of a domain enters and leaves reset on the same edge. No port changes between clock edges.
+Each reset is asserted asynchronously and taken inside each level through a two-stage synchronizer, so its assertion and its release are both synchronous. Every register of a domain within one level enters and leaves reset on the same edge. The top and the partitions synchronize apart and may enter or leave reset one edge apart, which no port shows, since the top sends no command to the partitions until a START. No port changes between clock edges.
 
 .. list-table::
    :header-rows: 1

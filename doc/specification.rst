@@ -208,3 +208,131 @@ Each level synchronizes ``rst_n`` and ``ring_rst_n`` in its own ``qap_reset_sync
 Registers with a reset that sit behind a clock gate take the reset into the gate's enable, since a synchronous reset needs a clock edge. Data-only registers (lanes, captures, row buffer, differences) have no reset.
 
 Full scan uses one set of chains per clock. A partition has two ``clk`` chains and one ``ring_clk`` chain. Chains are stitched by location after placement, and the clock gates' test enable is ``scan_en``.
+
+Floorplan
+---------
+
+The tile is a 5:1 rectangle that fits the tile column pitch, with the router to the north and the next tile to the south. The four partitions sit in a row, and the top's logic and SRAMs sit at the center.
+
+.. code-block:: none
+
+   north: streams, clk, rst_n at the center; scan ports beside them
+   +--------+--+--------+--+----+-----------+----+--+--------+--+--------+
+   |        |  |        |  | F  |           | D  |  |        |  |        |
+   | u_part0|ch| u_part1|ch|    | top logic |    |ch| u_part2|ch| u_part3|
+   |  R0    |  |  R0    |  | F  |           | D  |  |  MY    |  |  MY    |
+   +--------+--+--------+--+----+-----------+----+--+--------+--+--------+
+   west: ring in, ring_clk                                east: ring out
+
+- The partition's height is the tile's core height, and its width follows from a starting utilization of 54%: synthesized cell area with scan flip-flops, over core area less macro area. Rows are 0.27 um and the outline snaps to 2.16 um in height and 0.432 um in width.
+- The two F macros are stacked at the west side of the center (MY, pins east) and the two D macros at its east side (R0, pins west), so all four face the logic between them.
+- ``u_part2`` and ``u_part3`` are mirrored copies, so that every partition's pins, which all lie on its east edge, face the center. Plain channels between neighbours are 10 um wide and carry top-level repeaters and the partitions' clock pins.
+- Inside a partition the four register files stand in two columns of two, never turned: the west column MY with its pins east, and the east column R0 with its pins west, facing an 18 um lane band between them. The row buffer, slot logic, ring station and boundary registers lie east of the columns, by the pins.
+- Partitions route on M1 to M5 and put their supply pins on M5 straps. The top routes up to M7 and crosses partitions on M6 and M7 only. M8 and M9 carry the power grid, with the tile's supply pins on M9.
+
+Sizes and budgets
+-----------------
+
+Cells and areas
+~~~~~~~~~~~~~~~
+
+Cells are counted at synthesis, with scan flip-flops at scan size and the macros apart. The figures are from run r03 in the run table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Flip-flops
+     - Cell area
+     - Outline
+   * - ``qap_part`` (``LANES`` = 8)
+     - 15,303
+     - 5,479
+     - 2,897 um2
+     - 70.4 x 95.0 um, 53.7% utilization
+   * - ``qap_tile`` top logic
+     - 22,609
+     - 6,279
+     - 4,054 um2
+     - 496.8 x 99.4 um, center 170.8 um wide
+
+``LANES`` stays at 8. At 8 the partition has 15,303 cells, and at 4 it would have fewer, so 8 is the nearer to the planned 21,000. The row buffer and the captures are fixed costs that the lanes do not scale. The top logic came out 41% above its estimate of 16,000 cells. F row b and D row lb are kept in registers and the differences are formed per beat, which saved about 2,500 cells against 64 x 9-bit difference registers, and p, pinv and the best permutation with their 64-way lookups take most of the rest.
+
+With four partitions the tile holds 83,800 cells and 20 macros at synthesis, before clock tree and repair buffers.
+
+Trial and update timing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Cycles, as built
+     - Bound
+   * - trial start to first slot pair in the top's input register
+     - 6
+     -
+   * - slot pairs
+     - 32
+     -
+   * - trial that accepts nothing, start to decision
+     - 45
+     - 56
+   * - decision to first rewritten entry in ``u_part0`` and ``u_part3``
+     - 9
+     - 11
+   * - sweep
+     - 128
+     -
+   * - accepted trial, start to last rewritten entry
+     - 180
+     - 184
+
+A trial starts in the cycle after the previous one completes. Counting the decision as cycle 1, the first entry is written in cycle 9: the F and D read address, the read data and the header's differences in one stage, the header in the top's output register, the first DATA beat in the top's output register, the DATA beat in the partition's input register, the old word and the product, the sum, and the write. The two spare cycles are the only room for an added stage, so the broadcast wires across the channels must close in one cycle.
+
+Clock budgets
+~~~~~~~~~~~~~
+
+- Each partition's ``clk`` insertion delay, from its ``clk`` pin to every flip-flop and register file clock pin, is budgeted at 200 ps and must be met within 25 ps at SS. Its ``ring_clk`` budget is 150 ps.
+- The top drives each partition's ``clk`` pin early by 200 ps, so that every sink of both levels lands near 450 ps at SS. This leaves 150 ps below the 600 ps insertion limit and keeps skew across both levels within 100 ps.
+- The top's ``ring_clk`` tree runs from the west pin to ``u_part3`` over about 420 um. It is balanced for hold at the partition boundaries, not to the core clock's skew target, since every ring path has a 10 ns cycle.
+
+Port budgets
+~~~~~~~~~~~~
+
+Tile ports count from the mean clock arrival at the registers: 450 ps each way for ``load_*`` and ``unload_*``, and 5.0 ns each way for ``ring_in_*`` and ``ring_out_*``, with a BUFx2 driver and a 5 fF load.
+
+Every ``bcast`` and ``ret`` bit is registered on both sides of the partition boundary, and the top's boundary flip-flops share the partitions' clock arrival. One cycle of 1,000 ps less 30 ps of uncertainty holds both halves. The top gets 600 ps for its clock-to-output and up to 250 um of repeated wire to an outer partition, and the partition keeps 370 ps for its pin, input buffer and the setup of the boundary flip-flop, which sits at the inner edge beside the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Clock
+     - Outside delay
+   * - ``bcast_valid``, ``bcast_data``, ``scan_in``
+     - clk
+     - 600 ps in
+   * - ``ret_valid``, ``ret_data``
+     - clk
+     - 600 ps out
+   * - ``scan_out``
+     - clk
+     - 750 ps out
+   * - ``ring_in_*``, ``scan_ring_in``
+     - ring_clk
+     - 6,000 ps in
+   * - ``ring_out_*``, ``scan_ring_out``
+     - ring_clk
+     - 6,000 ps out
+   * - ``rst_n``, ``ring_rst_n``
+     - none
+     - at most 400 ps and 2,000 ps to the synchronizer
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Static IR drop is held within 3% per rail across both levels. Their drops add, so the partitions get 1.0% and the top 2.0%. For the analysis each 128x64 register file counts 2.0 mW and each 64x256 SRAM 3.5 mW.
+
+Hold buffers stay under 10% of cell area, and SLVT cells under 25% of cells. At synthesis SLVT cells are 3.7% of the partition and 7.8% of the top logic.

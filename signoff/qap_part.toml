@@ -1,0 +1,137 @@
+include = "signoff/qap_part.limits.toml"
+design = "designs/qap_part.json"
+
+[files]
+synth = "build/qap_part/synth/qap_part.v"
+def = "build/qap_part/orfs/results/asap7/qap_part/base/6_final.def"
+gds = "build/qap_part/orfs/results/asap7/qap_part/base/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["rtl/sim/fakeregfile_128x64.sv"]
+
+# The tile's SRAM stands among the bench's files here.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/sim/fakeram7_64x256.sv"]
+
+[power]
+workload = "test=workload"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/qap_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/qap_part_shift.sdc"]
+
+# PORT BUDGETS
+# The split of each cycle between the top and the partition is derived in
+# the partition's constraints.
+[[timing.port]]
+name = "bcast_*"
+input_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ret_*"
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ring_in_*"
+input_ns = [0.0, 6.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ring_out_*"
+output_ns = [0.0, 6.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# The core chains run like the broadcast on the way in, and toward a tile
+# pin at the north centre on the way out. The ring chain runs like the ring.
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.75]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_ring_in"
+input_ns = [0.0, 6.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_ring_out"
+output_ns = [0.0, 6.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Clocks, resets, part_id and the test controls
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# CLOCK INSERTION BUDGETS
+# Mean arrival at the registers in the functional mode at the slow corner,
+# within 25 ps of the budgets that the partition's constraints state. The
+# arrival counts from the input of the clock port's modelled driver, a few
+# picoseconds ahead of the pin.
+[[goal]]
+figure = "clock_arrival_clk_func_SS_ns"
+min = 0.175
+max = 0.225
+
+[[goal]]
+figure = "clock_arrival_ring_clk_func_SS_ns"
+min = 0.125
+max = 0.175
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "pins of the tile, asynchronous to both clocks, each into its own reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_station*request_toggle*", "u_station*acknowledge_toggle*"]
+reason = "request and acknowledge toggles of a register access, three stages each"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset*", "u_ring_reset*"]
+reason = "each domain's synchronized reset, sampled by the ring station in the other domain in two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_station*held_*", "u_station*core_read_data*", "u_station*core_refused*"]
+reason = "address, data and answer held stable while the toggle that enables their capture crosses"
+
+[[crossing]]
+scheme = "static"
+from = ["part_id"]
+reason = "tied at the tile and never changes"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*", "scan_ring_*"]
+stage = "layout"
+reason = "the flow swaps in scan flip-flops after the floorplan and stitches the chains by location"
