@@ -371,7 +371,7 @@ After release:
 
 - ``load_ready`` is high from the fourth rising ``clk`` edge after ``rst_n`` rises, unless a state holds it low. A beat offered earlier waits.
 - ``unload_valid`` is low until a run ends.
-- A station forwards the word sampled at the second rising ``ring_clk`` edge after ``ring_rst_n`` rises, or at the third if its reset synchronizer resolves late, and every word after it. It serves no packet until it has seen ``ring_in_valid`` low for one cycle, so a reset released in the middle of a packet cannot make a data word look like a header. The first packet served is the first well-formed one whose header follows that cycle.
+- A station forwards the word sampled at the second rising ``ring_clk`` edge after ``ring_rst_n`` rises, or at the third if its reset synchronizer resolves late, and every word after it. It serves no packet until it has seen ``ring_in_valid`` low for one cycle, so a reset released in the middle of a packet cannot make a data word look like a header. The first packet served is the first well-formed one whose header follows that cycle. Only the first station can see a packet that the reset cut, since every station's words in flight are cleared together. A whole packet that the first station passes unserved, because its header came before any idle cycle, may still be served by a later station, which sees the idle cycles of the first station's cleared line before it.
 - A packet for a station whose core side has just left reset is served once the core's release has crossed to the ring side, within 3 ``ring_clk`` cycles.
 
 Scan

@@ -84,8 +84,13 @@ module qap_top_load (
 
   // GATHER
   always_ff @(posedge clk) begin
-    if (beat_valid && (beat_index[1:0] != 2'd3)) begin
-      gather[64 * beat_index[1:0] +: 64] <= beat;
+    if (beat_valid) begin
+      case (beat_index[1:0])
+        2'd0: gather[63:0] <= beat;
+        2'd1: gather[127:64] <= beat;
+        2'd2: gather[191:128] <= beat;
+        default: ;
+      endcase
     end
   end
 
