@@ -117,7 +117,7 @@ $(PART_ABSTRACT)/qap_part.lef: $(call results,qap_part)/3_place.odb flow/common/
 	done
 	for corner in slow typical fast; do \
 	  cd $(PART_ABSTRACT) && CORNER=$$corner LEVEL=qap_part PLATFORM_DIR=$(PLATFORM_DIR) \
-	    DATABASE=$(call results,qap_part)/3_place.odb SDC=$(PART_ABSTRACT)/qap_part_func.sdc \
+	    DATABASE=$(call results,qap_part)/3_place.odb PARASITICS=placement SDC=$(PART_ABSTRACT)/qap_part_func.sdc \
 	    $(PNR_RUN) $(CURDIR)/flow/common/abstract.tcl > $(PART_ABSTRACT)/$$corner.log 2>&1 \
 	    || { tail -20 $(PART_ABSTRACT)/$$corner.log; exit 1; }; \
 	done
@@ -128,8 +128,79 @@ abstract-qap_part: place-qap_part
 # The tile is sized around the partition's abstract and places it as a macro.
 inputs-qap_tile: abstract-qap_part
 
+# PARTITION CLOCK TREE, ROUTE AND FINISH
+# Each stage is followed by its report at the slow and the fast corner, in a
+# session a corner, with the parasitics that the stage has.
+PART_RESULTS := $(call results,qap_part)
+PART_LOGS := $(BUILD)/qap_part/orfs/logs/asap7/qap_part/base
+PART_REPORTS := $(BUILD)/qap_part/reports
+
+# $(1) stage, $(2) database, $(3) parasitics, $(4) the flow's logs of the
+# stage, $(5) options of the summary
+define report_part_stage
+	mkdir -p $(PART_REPORTS)
+	for corner in slow fast; do \
+	  cd $(PART_REPORTS) && CORNER=$$corner STAGE=$(1) PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(2) \
+	    PARASITICS=$(3) SDC=$(BUILD)/qap_part/inputs/flow.sdc REPORT=$(PART_REPORTS)/$(1)_$$corner.rpt \
+	    EXTRA_LEFS="$(qap_part_LEFS)" EXTRA_LIBS="$(qap_part_LIBS)" \
+	    $(PNR_RUN) $(CURDIR)/flow/common/report_stage.tcl > $(PART_REPORTS)/$(1)_$$corner.log 2>&1 \
+	    || { tail -20 $(PART_REPORTS)/$(1)_$$corner.log; exit 1; }; \
+	done
+	python3 flow/common/stage_summary.py $(5) $(PART_REPORTS)/$(1) $(4)
+endef
+
+.PHONY: cts-qap_part route-qap_part final-qap_part
+
+cts-qap_part: place-qap_part
+	$(call orfs,qap_part) cts
+	$(call report_part_stage,cts,$(PART_RESULTS)/4_cts.odb,placement,$(PART_LOGS)/4_1_cts.log)
+
+route-qap_part: cts-qap_part
+	$(call orfs,qap_part) route
+	$(call report_part_stage,global_route,$(PART_RESULTS)/5_1_grt.odb,global_routing,$(PART_LOGS)/5_1_grt.log)
+	python3 tools/route_overflow.py $(PART_LOGS)/5_1_grt.log $(PART_REPORTS)/global_route.rpt
+	$(call report_part_stage,route,$(PART_RESULTS)/5_route.odb,extract,$(PART_LOGS)/5_2_route.log $(PART_LOGS)/5_3_fillcell.log,--markers)
+
+final-qap_part: route-qap_part
+	$(call orfs,qap_part) finish
+	$(call report_part_stage,final,$(PART_RESULTS)/6_final.odb,$(PART_RESULTS)/6_final.spef,$(PART_LOGS)/6_report.log $(PART_LOGS)/6_1_merge.log)
+
+# The routed netlist against the RTL, since repair after the tree rebuilds
+# cones of logic.
+.PHONY: equivalence-qap_part-final
+equivalence-qap_part-final: final-qap_part
+	$(call prove_equivalence,qap_part,$(BUILD)/qap_part/files.f,$(PART_RESULTS)/6_final.v,$(BUILD)/qap_part/synth/stages,$(BUILD)/qap_part/equivalence_final)
+
+# ROUTED PARTITION ABSTRACT
+# The routed views hold the built tree's latency, which the tile's tree
+# allows for. Each corner is written in a session of its own, from the
+# constraints without set_driving_cell, and the LEF with the slow view.
+ROUTED_ABSTRACT := $(BUILD)/qap_part/routed_abstract
+.PHONY: abstract-qap_part-routed $(addprefix abstract-qap_part-,slow typical fast)
+
+$(ROUTED_ABSTRACT)/qap_part_func.sdc: $(wildcard $(SDC_DIR)/qap_part*.sdc)
+	mkdir -p $(ROUTED_ABSTRACT)
+	for file in $^; do \
+	  grep -v set_driving_cell $$file > $(ROUTED_ABSTRACT)/$$(basename $$file); \
+	done
+
+$(ROUTED_ABSTRACT)/qap_part_%.lib: $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.spef \
+    $(ROUTED_ABSTRACT)/qap_part_func.sdc flow/common/abstract.tcl
+	cd $(ROUTED_ABSTRACT) && CORNER=$* LEVEL=qap_part PLATFORM_DIR=$(PLATFORM_DIR) \
+	  DATABASE=$(PART_RESULTS)/6_final.odb PARASITICS=$(PART_RESULTS)/6_final.spef \
+	  SDC=$(ROUTED_ABSTRACT)/qap_part_func.sdc \
+	  $(PNR_RUN) $(CURDIR)/flow/common/abstract.tcl > $(ROUTED_ABSTRACT)/$*.log 2>&1 \
+	  || { tail -20 $(ROUTED_ABSTRACT)/$*.log; exit 1; }
+
+$(addprefix abstract-qap_part-,slow typical fast): abstract-qap_part-%: final-qap_part
+	$(MAKE) --no-print-directory $(ROUTED_ABSTRACT)/qap_part_$*.lib
+
+abstract-qap_part-routed: final-qap_part
+	$(MAKE) --no-print-directory $(addprefix $(ROUTED_ABSTRACT)/qap_part_,slow.lib typical.lib fast.lib)
+
 # PICTURES
-# The router draws no pictures, so OpenROAD draws them from the placed DEF.
+# The router draws no pictures, so OpenROAD draws them from the placed DEF,
+# and the routed partition from its final DEF.
 qap_part_PIXELS := 350
 qap_tile_PIXELS := 1050
 qap_part_BLOCK_LEFS :=
@@ -145,6 +216,14 @@ doc/pictures/%_placed.png: $(BUILD)/%/placed.def flow/common/picture.tcl flow/co
 	$(PYTHON_EXE) flow/common/shrink_picture.py $(BUILD)/$*/placed_full.png $@ $($*_PIXELS)
 
 pictures: doc/pictures/qap_part_placed.png doc/pictures/qap_tile_placed.png
+
+doc/pictures/qap_part_routed.png: $(call results,qap_part)/6_final.def flow/common/picture.tcl flow/common/shrink_picture.py
+	mkdir -p doc/pictures
+	cd $(BUILD)/qap_part && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< \
+	  PICTURE=$(BUILD)/qap_part/routed_full.png BLOCK_LEFS= \
+	  openroad -no_init -threads $(THREADS) -exit $(CURDIR)/flow/common/picture.tcl > qap_part_routed_picture.log 2>&1 \
+	  || { tail -20 qap_part_routed_picture.log; exit 1; }
+	$(PYTHON_EXE) flow/common/shrink_picture.py $(BUILD)/qap_part/routed_full.png $@ $(qap_part_PIXELS)
 
 synth: $(addprefix synth-,$(LEVELS))
 floorplan: $(addprefix floorplan-,$(LEVELS))

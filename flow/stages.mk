@@ -9,3 +9,12 @@ $(RESULTS_DIR)/3_3_place_gp.odb: \
   $(LEVEL_BUILD)/inputs/scan.tcl \
   $(LEVEL_BUILD)/inputs/scan_stitch.tcl \
   $(LEVEL_BUILD)/inputs/synchronizers.txt
+
+# The stages after placement read the constraints again from the inputs.
+$(RESULTS_DIR)/4_1_cts.odb: \
+  $(LEVEL_BUILD)/inputs/$(DESIGN_NAME).sdc \
+  $(LEVEL_BUILD)/inputs/built_constraints.tcl \
+  $(LEVEL_BUILD)/inputs/cts_repair.tcl
+
+$(RESULTS_DIR)/5_1_grt.odb $(RESULTS_DIR)/5_2_route.odb $(LOG_DIR)/6_report.log: \
+  $(LEVEL_BUILD)/inputs/built_constraints.tcl

@@ -18,15 +18,23 @@ foreach vt {R L SL} {
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 
 # DESIGN
+# A placed design is timed on estimated wires with ideal clocks, since the
+# timing model counts clock latency from the pin and no tree is built yet.
+# A routed one is timed on its extracted wires and its built tree.
 read_db $::env(DATABASE)
-read_sdc $::env(SDC)
-source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$::env(PARASITICS) eq "placement"} {
+  read_sdc $::env(SDC)
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  set_clock_latency -source 0 [all_clocks]
+} else {
+  source $platform/setRC.tcl
+  read_spef $::env(PARASITICS)
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+}
 
 # VIEWS
-# The timing model counts clock latency from the pin; the built tree is not
-# there yet, so the clock stays ideal.
-set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(LEVEL)_$corner $::env(LEVEL)_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(LEVEL).lef

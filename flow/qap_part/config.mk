@@ -33,5 +33,23 @@ export MAX_ROUTING_LAYER = M5
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_BUILD)/inputs/scan_stitch.tcl
-export HOLD_SLACK_MARGIN = 20
 export SKIP_REPORT_METRICS = 0
+
+# CLOCK TREE
+# Low-Vt buffers bring the clk tree from about 245 ps down to its budget of
+# 200 ps. The tree is built without a skew limit, since a limit of 20 ps
+# lengthened it by 33 ps for 4 ps less spread at the flip-flops.
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LEVEL_BUILD)/inputs/cts_repair.tcl
+export QAP_SDC_FILE = $(LEVEL_BUILD)/inputs/flow.sdc
+
+# Hold repair acts from the tree on. It keeps 10 ps in hand: with 5 ps,
+# sign-off read 2.8 ps of hold at the fast corner, and the tile timed flat
+# can read hold inside the partition a few picoseconds worse than alone.
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTE AND FINISH
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_BUILD)/inputs/route_setup.tcl
+export PRE_DETAIL_ROUTE_TCL = $(LEVEL_BUILD)/inputs/built_constraints.tcl
+export PRE_FINAL_REPORT_TCL = $(LEVEL_BUILD)/inputs/built_constraints.tcl
