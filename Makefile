@@ -198,9 +198,53 @@ $(addprefix abstract-qap_part-,slow typical fast): abstract-qap_part-%: final-qa
 abstract-qap_part-routed: final-qap_part
 	$(MAKE) --no-print-directory $(addprefix $(ROUTED_ABSTRACT)/qap_part_,slow.lib typical.lib fast.lib)
 
+# TILE CLOCK TREE, ROUTE AND FINISH
+# From the clock tree on, the tile reads the routed partition's views, whose
+# timing holds the partition's own tree. Each stage is reported like the
+# partition's, with each corner's partition view, and with the arrivals of
+# the clocks at the top's registers, its memories and its partitions.
+TILE_RESULTS := $(call results,qap_tile)
+TILE_LOGS := $(BUILD)/qap_tile/orfs/logs/asap7/qap_tile/base
+TILE_REPORTS := $(BUILD)/qap_tile/reports
+TILE_VIEWS := PARTITION_VIEWS=routed_abstract
+TILE_ROUTED_LEFS := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(ROUTED_ABSTRACT)/qap_part.lef
+
+# $(1) stage, $(2) database, $(3) parasitics, $(4) the flow's logs of the
+# stage, $(5) options of the summary
+define report_tile_stage
+	mkdir -p $(TILE_REPORTS)
+	for corner in slow fast; do \
+	  cd $(TILE_REPORTS) && CORNER=$$corner STAGE=$(1) PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(2) \
+	    PARASITICS=$(3) SDC=$(BUILD)/qap_tile/inputs/flow.sdc REPORT=$(TILE_REPORTS)/$(1)_$$corner.rpt \
+	    EXTRA_LEFS="$(TILE_ROUTED_LEFS)" \
+	    EXTRA_LIBS="$(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(ROUTED_ABSTRACT)/qap_part_$$corner.lib" \
+	    PARTITION_REPORT=$(PART_REPORTS)/final_$$corner.rpt \
+	    $(PNR_RUN) $(CURDIR)/flow/qap_tile/report_clocks.tcl > $(TILE_REPORTS)/$(1)_$$corner.log 2>&1 \
+	    || { tail -20 $(TILE_REPORTS)/$(1)_$$corner.log; exit 1; }; \
+	done
+	python3 flow/common/stage_summary.py $(5) $(TILE_REPORTS)/$(1) $(4)
+endef
+
+.PHONY: cts-qap_tile route-qap_tile final-qap_tile
+
+cts-qap_tile: place-qap_tile abstract-qap_part-routed
+	$(call orfs,qap_tile) $(TILE_VIEWS) cts
+	$(call report_tile_stage,cts,$(TILE_RESULTS)/4_cts.odb,placement,$(TILE_LOGS)/4_1_cts.log)
+
+route-qap_tile: cts-qap_tile
+	$(call orfs,qap_tile) $(TILE_VIEWS) route
+	$(call report_tile_stage,global_route,$(TILE_RESULTS)/5_1_grt.odb,global_routing,$(TILE_LOGS)/5_1_grt.log)
+	python3 tools/route_overflow.py $(TILE_LOGS)/5_1_grt.log $(TILE_REPORTS)/global_route.rpt
+	$(call report_tile_stage,route,$(TILE_RESULTS)/5_route.odb,extract,$(TILE_LOGS)/5_2_route.log $(TILE_LOGS)/5_3_fillcell.log,--markers)
+
+# The tile's GDS holds the partition's GDS under each of the four instances.
+final-qap_tile: route-qap_tile
+	$(call orfs,qap_tile) $(TILE_VIEWS) finish
+	$(call report_tile_stage,final,$(TILE_RESULTS)/6_final.odb,$(TILE_RESULTS)/6_final.spef,$(TILE_LOGS)/6_report.log $(TILE_LOGS)/6_1_merge.log)
+
 # PICTURES
 # The router draws no pictures, so OpenROAD draws them from the placed DEF,
-# and the routed partition from its final DEF.
+# and each routed level from its final DEF.
 qap_part_PIXELS := 350
 qap_tile_PIXELS := 1050
 qap_part_BLOCK_LEFS :=
@@ -224,6 +268,14 @@ doc/pictures/qap_part_routed.png: $(call results,qap_part)/6_final.def flow/comm
 	  openroad -no_init -threads $(THREADS) -exit $(CURDIR)/flow/common/picture.tcl > qap_part_routed_picture.log 2>&1 \
 	  || { tail -20 qap_part_routed_picture.log; exit 1; }
 	$(PYTHON_EXE) flow/common/shrink_picture.py $(BUILD)/qap_part/routed_full.png $@ $(qap_part_PIXELS)
+
+doc/pictures/qap_tile_routed.png: $(TILE_RESULTS)/6_final.def flow/common/picture.tcl flow/common/shrink_picture.py
+	mkdir -p doc/pictures
+	cd $(BUILD)/qap_tile && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< \
+	  PICTURE=$(BUILD)/qap_tile/routed_full.png BLOCK_LEFS=$(ROUTED_ABSTRACT)/qap_part.lef \
+	  openroad -no_init -threads $(THREADS) -exit $(CURDIR)/flow/common/picture.tcl > qap_tile_routed_picture.log 2>&1 \
+	  || { tail -20 qap_tile_routed_picture.log; exit 1; }
+	$(PYTHON_EXE) flow/common/shrink_picture.py $(BUILD)/qap_tile/routed_full.png $@ $(qap_tile_PIXELS)
 
 synth: $(addprefix synth-,$(LEVELS))
 floorplan: $(addprefix floorplan-,$(LEVELS))

@@ -18,3 +18,9 @@ $(RESULTS_DIR)/4_1_cts.odb: \
 
 $(RESULTS_DIR)/5_1_grt.odb $(RESULTS_DIR)/5_2_route.odb $(LOG_DIR)/6_report.log: \
   $(LEVEL_BUILD)/inputs/built_constraints.tcl
+
+# A level's own hooks of these stages, and from the clock tree on the views
+# of the blocks that it places.
+$(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(QAP_BLOCK_VIEWS)
+$(RESULTS_DIR)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)
+$(LOG_DIR)/6_report.log: $(PRE_FINAL_REPORT_TCL)

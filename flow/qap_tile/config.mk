@@ -7,14 +7,18 @@ export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth/qap_tile.v
 export SDC_FILE = $(LEVEL_BUILD)/inputs/flow.sdc
 
 # LIBRARIES
-# The partitions come as the abstract of the placed partition.
-PARTITION = $(LEVEL_BUILD)/../qap_part/abstract
+# The partitions come as the abstract of the placed partition up to
+# placement, and from the clock tree on as that of the routed partition
+# (PARTITION_VIEWS = routed_abstract), whose timing holds its built tree.
+PARTITION_VIEWS = abstract
+PARTITION = $(LEVEL_BUILD)/../qap_part/$(PARTITION_VIEWS)
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PARTITION)/qap_part.lef
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PARTITION)/qap_part_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PARTITION)/qap_part_fast.lib
+export ADDITIONAL_GDS = $(LEVEL_BUILD)/../qap_part/orfs/results/asap7/qap_part/base/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
@@ -37,3 +41,20 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_BUILD)/inputs/scan_stitch.tcl
 export HOLD_SLACK_MARGIN = 20
+
+# CLOCK TREE
+# The tree builder drives each partition's clock pins early by the insertion
+# delay that its views give. The memories join the register tree after it.
+# Without a skew limit the ring_clk tree reached u_part0 about 120 ps before
+# the other partitions, and the ring's boundaries then needed hold buffers.
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -max_skew 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(LEVEL_BUILD)/inputs/cts_setup.tcl
+export POST_CTS_TCL = $(LEVEL_BUILD)/inputs/cts_finish.tcl
+export QAP_SDC_FILE = $(LEVEL_BUILD)/inputs/flow.sdc
+QAP_BLOCK_VIEWS = $(PARTITION)/qap_part.lef $(PARTITION)/qap_part_slow.lib $(PARTITION)/qap_part_fast.lib
+
+# ROUTE AND FINISH
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_BUILD)/inputs/built_constraints.tcl
+export PRE_DETAIL_ROUTE_TCL = $(LEVEL_BUILD)/inputs/built_constraints.tcl
+export PRE_FINAL_REPORT_TCL = $(LEVEL_BUILD)/inputs/final_setup.tcl
