@@ -135,3 +135,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*", "scan_ring_*"]
 stage = "layout"
 reason = "the flow swaps in scan flip-flops after the floorplan and stitches the chains by location"
+
+[[allow]]
+what = "unread_input"
+names = ["bcast_data[84]", "bcast_data[85]", "bcast_data[86]", "bcast_data[87]", "bcast_data[88]", "bcast_data[89]", "bcast_data[90]", "bcast_data[91]"]
+reason = "bits 91 to 84 of a broadcast beat carry nothing in any command, so no boundary register keeps them"

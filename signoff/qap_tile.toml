@@ -23,9 +23,9 @@ model = ["rtl/sim/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "qap_part"
-lef = "build/qap_part/abstract/qap_part.lef"
+lef = "build/qap_part/routed_abstract/qap_part.lef"
 gds = "build/qap_part/orfs/results/asap7/qap_part/base/6_final.gds"
-lib = { slow = "build/qap_part/abstract/qap_part_slow.lib", typical = "build/qap_part/abstract/qap_part_typical.lib", fast = "build/qap_part/abstract/qap_part_fast.lib" }
+lib = { slow = "build/qap_part/routed_abstract/qap_part_slow.lib", typical = "build/qap_part/routed_abstract/qap_part_typical.lib", fast = "build/qap_part/routed_abstract/qap_part_fast.lib" }
 
 [[mode]]
 name = "func"
