@@ -294,9 +294,9 @@ A trial starts in the cycle after the previous one completes. Counting the decis
 Clock budgets
 ~~~~~~~~~~~~~
 
-- Each partition's ``clk`` insertion delay, from its ``clk`` pin to every flip-flop and register file clock pin, is budgeted at 200 ps and must be met within 25 ps at SS. Its ``ring_clk`` budget is 150 ps.
-- The top drives each partition's ``clk`` pin early by 200 ps, so that every sink of both levels lands near 450 ps at SS. This leaves 150 ps below the 600 ps insertion limit and keeps skew across both levels within 100 ps.
-- The top's ``ring_clk`` tree runs from the west pin to ``u_part3`` over about 420 um. It is balanced for hold at the partition boundaries, not to the core clock's skew target, since every ring path has a 10 ns cycle.
+- Each partition's ``clk`` insertion delay, from its ``clk`` pin to every flip-flop and register file clock pin, is budgeted at 200 ps and must be met within 25 ps at SS. Its ``ring_clk`` budget is 150 ps. The routed partition of run r04 meets them with means of 196.7 ps (register files 197.0 ps) and 139.7 ps.
+- The top drives each partition's ``clk`` pin early by the partition's insertion, which its timing views carry, so that the partitions' sinks land with the top's own flip-flops and SRAM clock pins. The first estimate put every sink near 450 ps at SS. The top's own tree came out shorter, and in run r05 every sink of both levels lands between 300 and 338 ps at SS, 38 ps of skew, well inside the limits of 600 ps of insertion and 100 ps of skew.
+- The top's ``ring_clk`` tree runs from the west pin to ``u_part3`` over about 420 um. It is bounded to 40 ps of skew, which keeps the four partitions' ring pins within 5 ps of each other, so that no hold buffer is needed on the ring between partitions. Every ring path has a 10 ns cycle.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -335,4 +335,4 @@ Power and IR drop
 
 Static IR drop is held within 3% per rail across both levels. Their drops add, so the partitions get 1.0% and the top 2.0%. For the analysis each 128x64 register file counts 2.0 mW and each 64x256 SRAM 3.5 mW.
 
-Hold buffers stay under 10% of cell area, and SLVT cells under 25% of cells. At synthesis SLVT cells are 3.7% of the partition and 7.8% of the top logic.
+Hold buffers stay under 10% of cell area, and SLVT cells under 25% of cells. After routing (runs r04 and r05) hold buffers are 4.6% of the partition's cell area and 6.2% of the top's, and SLVT cells are 2.4% and 5.7% of cells.

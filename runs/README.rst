@@ -1,0 +1,122 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at SS with the 5% derates, 30 ps setup and 10 ps hold uncertainty. Up to r03 the clocks are ideal, before the clock tree. Area is the placed standard-cell area without macros. Overflow and DRC are blank where the run stopped before global or detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - r01
+     - 59ad410
+     - qap_part
+     - detailed placement
+     - +27.8
+     - 0
+     - +5.7
+     -
+     -
+     -
+   * - r01
+     - 59ad410
+     - qap_tile
+     - detailed placement
+     - -74.5
+     - -1,470.7
+     - -1.5
+     -
+     -
+     -
+   * - r02
+     - 5e402d7
+     - qap_tile
+     - detailed placement
+     - -55.1
+     - -1,279.6
+     - -3.9
+     -
+     -
+     -
+   * - r03
+     - eb46171
+     - qap_part
+     - detailed placement
+     - +3.5
+     - 0
+     - +7.0
+     -
+     -
+     - 3,031
+   * - r03
+     - eb46171
+     - qap_tile
+     - detailed placement
+     - -17.3
+     - -79.3
+     - -3.6
+     -
+     -
+     - 4,685
+
+   * - r04
+     - 1d7fe8c
+     - qap_part
+     - GDS
+     - +37.3
+     - 0
+     - +9.6 (FF)
+     - 45
+     - 0
+     - 3,215
+   * - r05
+     - f77ff2a
+     - qap_tile
+     - GDS
+     - +16.6
+     - 0
+     - +16.7 (FF)
+     - 14
+     - 0
+     - 5,432
+   * - r06
+     - 1d7fe8c
+     - qap_part
+     - whole sign-off
+     - +50.3
+     -
+     - +9.4 (FF)
+     -
+     - 0
+     - 3,215
+
+   * - r07
+     - 9c7704c
+     - qap_part
+     - SIGNOFF PASS
+     - +50.3
+     -
+     - +9.4 (FF)
+     -
+     - 0
+     - 3,215
+
+Records
+-------
+
+- ``r01_first_placement.rst``: first synthesis and placement of both levels at full size.
+- ``r03_noise_product.rst``: the tile's noise product, from -74.5 ps to -17.3 ps.
+- ``r04_partition_back_end.rst``: the partition's clock tree, routing and GDS.
+- ``r05_tile_back_end.rst``: the tile's clock tree across both levels, routing and GDS.
+- ``r06_partition_signoff.rst``: the partition's first whole sign-off run.
+- ``r07_partition_signoff_pass.rst``: the partition signs off.
+
+From r04 on, WNS, TNS and hold are the flow's final report with extracted parasitics and the built clock tree (r06: the sign-off command's own figures), hold at FF, and area includes the tree and the repair buffers. Overflow is the global router's count of tracks over the derated capacity, all on edges that still had free tracks, and DRC is the router's marker count.

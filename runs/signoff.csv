@@ -1,0 +1,18 @@
+name,figure,value
+qap_part,bench_cycles,47770
+qap_part,bench_lanes,8
+qap_part,bench_reject_cycles,45
+qap_part,bench_swap_cycles,180
+qap_part,cell_area_um2,3215.09
+qap_part,core_area_um2,6514.81
+qap_part,die_area_um2,6692.34
+qap_part,excepted_endpoints,936
+qap_part,exceptions,11
+qap_part,hold_slack_ns,0.009386
+qap_part,max_delays_ns,3.4
+qap_part,period_ns,1
+qap_part,power_mw,34.447
+qap_part,setup_slack_ns,0.050284
+qap_part,synth_cells,15303
+qap_part,timed_endpoints,22757
+qap_part,wire_length_um,112988
