@@ -20,10 +20,11 @@ module qap_tile_tb;
   localparam longint SAME_STATION_SPACING = 13;     // header to header, so that the previous access has completed
   localparam real RING_PERIOD = 10.0;
   localparam real RING_OFFSET = 3.3;
+  int ring_order [5] = '{0, 1, 4, 2, 3};            // stations from west to east
 
   // OUTCOMES OF A RING REQUEST
   localparam logic [1:0] EXPECT_STATUS = 2'd0;      // comes back with the expected status
-  localparam logic [1:0] EXPECT_TAKEN = 2'd1;       // comes back with DONE or NOT_TAKEN
+  localparam logic [1:0] EXPECT_TAKEN = 2'd1;       // DONE or NOT_TAKEN, a read that is DONE as expected
   localparam logic [1:0] EXPECT_LOST = 2'd2;        // cleared by a ring reset
   localparam logic [1:0] EXPECT_UNCHANGED = 2'd3;   // a run that no station serves
 
@@ -66,7 +67,8 @@ module qap_tile_tb;
 
   // RESET LENGTHS
   localparam longint RESET_CLK_EDGES = 16;
-  localparam longint RESET_RING_EDGES = 4;
+  localparam longint RESET_RING_EDGES = 4;        // ring_rst_n
+  localparam longint CORE_RESET_RING_EDGES = 5;   // rst_n, alone or with ring_rst_n
 
   // PORTS
   logic clk;
@@ -83,6 +85,7 @@ module qap_tile_tb;
   logic [15:0] ring_in_data;
   logic ring_out_valid;
   logic [15:0] ring_out_data;
+  logic test_mode;
   logic [7:0] scan_out;
   logic scan_ring_out;
 
@@ -102,7 +105,7 @@ module qap_tile_tb;
     .ring_out_valid (ring_out_valid),
     .ring_out_data (ring_out_data),
     .scan_en (1'b0),
-    .test_mode (1'b0),
+    .test_mode (test_mode),
     .scan_in (8'd0),
     .scan_out (scan_out),
     .scan_ring_in (1'b0),
@@ -174,7 +177,8 @@ module qap_tile_tb;
       last_load_edge = clk_edge;
     end
 
-    if (!rst_n) begin
+    // Test mode holds the tile's resets released.
+    if (!rst_n && !test_mode) begin
       core_low++;
       core_high = 0;
       load_count = 0;
@@ -464,12 +468,10 @@ module qap_tile_tb;
         if (status == REQUEST && run.words[47:16] !== ring_requests[id].words[47:16]) begin
           fail($sformatf("%s: unserved packet came back with other data", describe(id)));
         end
-        if (ring_requests[id].outcome == EXPECT_TAKEN) begin
-          if (status !== DONE && status !== NOT_TAKEN) begin
-            fail($sformatf("%s came back with status %0d, expected DONE or NOT_TAKEN", describe(id), status));
-          end
+        if (ring_requests[id].outcome == EXPECT_TAKEN && status !== DONE && status !== NOT_TAKEN) begin
+          fail($sformatf("%s came back with status %0d, expected DONE or NOT_TAKEN", describe(id), status));
         end
-        else if (status !== ring_requests[id].expected_status) begin
+        else if (ring_requests[id].outcome == EXPECT_STATUS && status !== ring_requests[id].expected_status) begin
           fail($sformatf("%s came back with status %0d, expected %0d", describe(id), status,
                          ring_requests[id].expected_status));
         end
@@ -526,7 +528,7 @@ module qap_tile_tb;
     ring_edge++;
     ring_in_was_valid = ring_in_valid;
 
-    if (!ring_rst_n) begin
+    if (!ring_rst_n && !test_mode) begin
       ring_low++;
       ring_high = 0;
       ring_flight.delete();
@@ -603,7 +605,7 @@ module qap_tile_tb;
       while (ring_next_send < ring_requests.size() && ring_requests[ring_next_send].sent) begin
         ring_next_send++;
       end
-      if (!ring_hold && ring_rst_n && ring_high >= 3 && !ring_in_valid && !ring_in_was_valid
+      if (!ring_hold && (ring_rst_n || test_mode) && ring_high >= 3 && !ring_in_valid && !ring_in_was_valid
           && ring_next_send < ring_requests.size()) begin
         id = ring_next_send;
         station = ring_requests[id].words[15:13];
@@ -713,9 +715,10 @@ module qap_tile_tb;
   endtask
 
   // RESETS
-  // Each reset is held for its minimum length in both clocks.
-  task automatic wait_reset_length(input longint clk_from, input longint ring_from, input bit on_ring);
-    while (ring_edge - ring_from < RESET_RING_EDGES || clk_edge - clk_from < RESET_CLK_EDGES) begin
+  // Each reset is held for its minimum length in both clocks, counted in rising edges.
+  task automatic wait_reset_length(input longint clk_from, input longint ring_from, input longint ring_edges,
+                                   input bit on_ring);
+    while (ring_edge - ring_from < ring_edges || clk_edge - clk_from < RESET_CLK_EDGES) begin
       if (on_ring) begin
         @(negedge ring_clk);
       end
@@ -733,7 +736,7 @@ module qap_tile_tb;
     clk_from = clk_edge;
     ring_from = ring_edge;
     ring_rst_n = 1'b0;
-    wait_reset_length(clk_from, ring_from, 1'b1);
+    wait_reset_length(clk_from, ring_from, RESET_RING_EDGES, 1'b1);
     ring_rst_n = 1'b1;
     release_edge = ring_edge + 1;
   endtask
@@ -747,7 +750,7 @@ module qap_tile_tb;
     clk_from = clk_edge;
     ring_from = ring_edge;
     rst_n = 1'b0;
-    wait_reset_length(clk_from, ring_from, 1'b0);
+    wait_reset_length(clk_from, ring_from, CORE_RESET_RING_EDGES, 1'b0);
     load_valid = 1'b1;
     load_data = case_load[0];
     rst_n = 1'b1;
@@ -1220,11 +1223,72 @@ module qap_tile_tb;
   endtask
 
   // TEST: RESET_CORE
+  // Reads the partition counters, which stay zero from a core reset until the next START.
+  function automatic void expect_counts_cleared(input longint earliest);
+    for (int p = 0; p < 4; p++) begin
+      register_expect(p, REG_SWEEPS, 32'd0, ALL);
+      register_expect(p, REG_PART_TRIALS, 32'd0, ALL);
+    end
+    ring_requests[last_request() - 7].earliest = earliest;
+  endfunction
+
+  // Runs the case after a core reset that offered its first beat. The counters are read as soon as the
+  // partitions serve again, four ring cycles after release, and once more before START.
+  task automatic run_case_after_reset(input string label);
+    expect_counts_cleared(ring_edge + 5);
+    prepare_reference();
+    load_send(0, LOAD_BEATS);
+    expect_counts_cleared(0);
+    finish_loaded_run(label);
+  endtask
+
+  int not_taken_reads = 0;
+
+  // Reads the ID of a station twice, and asserts a core reset offset_ns after the second header reached the
+  // station. The first read makes sure that the timed one is not the first access after a reset.
+  task automatic core_reset_at_read(input int position, input int offset_ns);
+    logic [31:0] id_value;
+    longint clk_from;
+    longint ring_from;
+    real reset_time;
+    int station;
+    int id;
+
+    station = ring_order[position];
+    id_value = 32'h5150_0800 + 32'(station);
+    register_expect(station, REG_ID, id_value, ALL);
+    ring_requests[last_request()].earliest = ring_edge + 5;
+    register_expect(station, REG_ID, id_value, ALL);
+    id = last_request();
+    ring_requests[id].outcome = EXPECT_TAKEN;
+    wait_sent(id);
+    while (ring_edge < ring_requests[id].slot + STATION_DELAY * longint'(position)) begin
+      @(negedge ring_clk);
+    end
+    reset_time = $realtime + real'(offset_ns) - RING_PERIOD / 2.0;
+    while ($realtime < reset_time) begin
+      @(negedge clk);
+    end
+
+    clk_from = clk_edge;
+    ring_from = ring_edge;
+    rst_n = 1'b0;
+    wait_reset_length(clk_from, ring_from, CORE_RESET_RING_EDGES, 1'b0);
+    rst_n = 1'b1;
+    ring_finish();
+    if (ring_requests[id].status === NOT_TAKEN) begin
+      not_taken_reads++;
+    end
+  endtask
+
   task automatic test_reset_core();
+    logic [31:0] id_value;
     longint short_port;
     longint short_cycles;
     longint accept_port;
     longint accept_cycles;
+    int sweep_cycles;
+    int reads;
     int id;
 
     // PACKETS DURING A LONG CORE RESET
@@ -1250,7 +1314,7 @@ module qap_tile_tb;
     load_valid = 1'b1;
     load_data = case_load[500];
     core_reset_with_offer();
-    run_case("short after a reset in mid-load");
+    run_case_after_reset("short after a reset in mid-load");
     short_port = port_cycles;
     short_cycles = longint'(got_cycles);
 
@@ -1264,7 +1328,7 @@ module qap_tile_tb;
     $display("core reset asserted %0d cycles after the estimated start of the anneal",
              clk_edge + 2 - (start_edge + short_port - short_cycles));
     core_reset_with_offer();
-    run_case("all_accept with one level after a reset in mid-trial");
+    run_case_after_reset("all_accept with one level after a reset in mid-trial");
     accept_port = port_cycles;
     accept_cycles = longint'(got_cycles);
 
@@ -1279,7 +1343,7 @@ module qap_tile_tb;
              + accept_port - accept_cycles + accept_cycles / longint'(result_trials)),
              accept_cycles / longint'(result_trials));
     core_reset_with_offer();
-    run_case("short after a reset in mid-sweep");
+    run_case_after_reset("short after a reset in mid-sweep");
 
     // MID-BUILD, WITH A RING ACCESS IN FLIGHT
     start_case("short");
@@ -1291,9 +1355,25 @@ module qap_tile_tb;
       @(negedge ring_clk);
     end
     core_reset_with_offer();
-    run_case("short after a reset in mid-build");
+    run_case_after_reset("short after a reset in mid-build");
     register_expect(1, REG_SCRATCH, 32'd0, ALL);
     ring_finish();
+
+    // SWEEPS CUT SHORT IN BUILD
+    // Build sweeps follow each other, each as long as the specification gives for the lanes in ID. Three resets a
+    // third of a sweep apart in phase leave at least one sweep cut with most of its beats still to come.
+    register_read(TOP, REG_ID, id_value);
+    sweep_cycles = 1024 / (id_value[15:8] > 8'd0 ? int'(id_value[15:8]) : 1);
+    load_send(0, LOAD_BEATS);
+    for (int i = 0; i < 3; i++) begin
+      start_run();
+      wait_clk_edge(start_edge + 1000 + longint'(i * sweep_cycles / 3));
+      core_reset_with_offer();
+      expect_counts_cleared(ring_edge + 5);
+      load_send(0, LOAD_BEATS);
+      expect_counts_cleared(0);
+      ring_finish();
+    end
 
     // MID-UNLOAD
     unload_stop_at = 0;
@@ -1306,7 +1386,20 @@ module qap_tile_tb;
     repeat (10) @(negedge clk);
     core_reset_with_offer();
     unload_stop_at = -1;
-    run_case("short after a reset in mid-unload");
+    run_case_after_reset("short after a reset in mid-unload");
+
+    // READS AROUND A CORE RESET
+    // The reset falls at a range of times around the moment each station answers a read of its ID. The read
+    // comes back NOT_TAKEN, or DONE with the ID.
+    reads = 0;
+    not_taken_reads = 0;
+    for (int position = 0; position < 5; position++) begin
+      for (int offset_ns = 40; offset_ns <= 124; offset_ns += 7) begin
+        core_reset_at_read(position, offset_ns);
+        reads++;
+      end
+    end
+    $display("%0d reads with a core reset around their answer: %0d came back NOT_TAKEN", reads, not_taken_reads);
   endtask
 
   // TEST: RESET_RING
@@ -1413,7 +1506,7 @@ module qap_tile_tb;
       @(negedge ring_clk);
     end
     ring_in_valid = 1'b0;
-    wait_reset_length(clk_from, ring_from, 1'b1);
+    wait_reset_length(clk_from, ring_from, RESET_RING_EDGES, 1'b1);
     ring_rst_n = 1'b1;
     ring_hold = 1'b0;
     register_read(0, REG_SCRATCH, value);
@@ -1447,7 +1540,7 @@ module qap_tile_tb;
     clk_from = clk_edge;
     ring_from = ring_edge;
     ring_rst_n = 1'b0;
-    wait_reset_length(clk_from, ring_from, 1'b1);
+    wait_reset_length(clk_from, ring_from, RESET_RING_EDGES, 1'b1);
     ring_in_valid = 1'b1;
     ring_in_data = 16'h0F0F;
     @(negedge ring_clk);
@@ -1474,7 +1567,28 @@ module qap_tile_tb;
   endtask
 
   // TEST: RESET_BOTH
+  // Pulses rst_n, then ring_rst_n, then both, each for its minimum length.
+  task automatic reset_pulses();
+    longint clk_from;
+    longint ring_from;
+
+    for (int i = 0; i < 3; i++) begin
+      @(negedge clk);
+      clk_from = clk_edge;
+      ring_from = ring_edge;
+      rst_n = (i == 1);
+      ring_rst_n = (i == 0);
+      wait_reset_length(clk_from, ring_from, CORE_RESET_RING_EDGES, 1'b0);
+      rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+      repeat (20) @(negedge clk);
+    end
+  endtask
+
   task automatic test_reset_both();
+    logic [31:0] trials_before;
+    logic [31:0] sweeps_before [4];
+    logic [31:0] sweeps;
     longint short_port;
     longint short_cycles;
     longint anneal_edge;
@@ -1506,7 +1620,7 @@ module qap_tile_tb;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     $display("both resets asserted %0d cycles after the estimated start of the anneal", clk_edge - anneal_edge);
-    wait_reset_length(clk_from, ring_from, 1'b1);
+    wait_reset_length(clk_from, ring_from, CORE_RESET_RING_EDGES, 1'b1);
     load_valid = 1'b1;
     load_data = case_load[0];
     rst_n = 1'b1;
@@ -1518,6 +1632,83 @@ module qap_tile_tb;
     register_expect(TOP, REG_STATUS, LOADED, ALL);
     ring_finish();
     finish_loaded_run("short after both resets in mid-anneal");
+
+    // TEST MODE
+    // Test mode holds both resets released, so that reset pulses leave a load, the ring accesses in flight, the
+    // registers and a run untouched.
+    for (int p = 0; p < 4; p++) begin
+      register_write(p, REG_SCRATCH, 32'h7E57_0000 + 32'(p), DONE);
+    end
+    write_settings();
+    prepare_reference();
+    load_send(0, 500);
+    @(negedge clk);
+    test_mode = 1'b1;
+    fork
+      load_send(500, LOAD_BEATS);
+      begin
+        register_write(0, REG_SCRATCH, 32'h7E57_1000, DONE);
+        register_expect(1, REG_SCRATCH, 32'h7E57_0001, ALL);
+        register_expect(TOP, REG_T0, settings[SET_T0], ALL);
+        wait_sent(last_request() - 2);
+        ring_wait(6);
+        reset_pulses();
+      end
+    join
+    ring_finish();
+    status_expect(RUN_DONE | LOADED);
+    expect_settings();
+    register_expect(0, REG_SCRATCH, 32'h7E57_1000, ALL);
+    for (int p = 1; p < 4; p++) begin
+      register_expect(p, REG_SCRATCH, 32'h7E57_0000 + 32'(p), ALL);
+    end
+    for (int p = 0; p < 4; p++) begin
+      register_expect(p, REG_PART_TRIALS, got_trials, ALL);
+    end
+    ring_finish();
+    for (int p = 0; p < 4; p++) begin
+      register_read(p, REG_SWEEPS, sweeps_before[p]);
+    end
+    trials_before = got_trials;
+
+    start_run();
+    anneal_edge = start_edge + short_port - short_cycles;
+    wait_clk_edge(start_edge + 300);
+    reset_pulses();
+    wait_clk_edge(anneal_edge + short_cycles / 2);
+    reset_pulses();
+    wait_run_end();
+    check_results("short in test mode with reset pulses");
+    status_expect(RUN_DONE | IDLE);
+    expect_result_registers();
+    for (int p = 0; p < 4; p++) begin
+      register_expect(p, REG_PART_TRIALS, trials_before + got_trials, ALL);
+      register_expect(p, REG_SCRATCH, p == 0 ? 32'h7E57_1000 : 32'h7E57_0000 + 32'(p), ALL);
+    end
+    ring_finish();
+    for (int p = 0; p < 4; p++) begin
+      register_read(p, REG_SWEEPS, sweeps);
+      if (sweeps - sweeps_before[p] !== got_accepts && sweeps - sweeps_before[p] !== got_accepts + 32'd64) begin
+        fail($sformatf("partition %0d counted %0d sweeps in a run of %0d accepts in test mode", p,
+                       sweeps - sweeps_before[p], got_accepts));
+      end
+    end
+
+    // RESETS ACT AGAIN OUT OF TEST MODE
+    @(negedge clk);
+    test_mode = 1'b0;
+    clk_from = clk_edge;
+    ring_from = ring_edge;
+    rst_n = 1'b0;
+    wait_reset_length(clk_from, ring_from, CORE_RESET_RING_EDGES, 1'b0);
+    rst_n = 1'b1;
+    register_expect(TOP, REG_STATUS, IDLE, ALL);
+    ring_requests[last_request()].earliest = ring_edge + 5;
+    register_expect(TOP, REG_T0, 32'h0000_1000, ALL);
+    for (int p = 0; p < 4; p++) begin
+      register_expect(p, REG_SCRATCH, 32'd0, ALL);
+    end
+    ring_finish();
   endtask
 
   // TEST: RING
@@ -1525,15 +1716,33 @@ module qap_tile_tb;
   logic [7:0] unknown_part [4] = '{8'h04, 8'h20, 8'h81, 8'hFF};
   logic [31:0] top_reset [15] = '{TOP_ID, 32'd0, 32'd0, 32'h0000_1000, 32'h0000_F000, 32'd32, 32'd8, 32'd1, 32'd2,
                                  32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0};
-  int ring_order [5] = '{0, 1, 4, 2, 3};
 
   function automatic logic [31:0] scratch_pattern(input int round, input int partition);
     return (round == 0) ? 32'h5A5A_A5A5 ^ (32'h0101_0101 << partition) : 32'hA5A5_5A5A ^ (32'h8000_0001 << partition);
   endfunction
 
+  // A register that every station lets the ring write in IDLE
+  function automatic logic [7:0] free_register(input int station);
+    return (station == TOP) ? REG_SEED_PICK : REG_SCRATCH;
+  endfunction
+
+  // Both halves of the value end in a byte that is no register address at any station.
+  function automatic logic [31:0] slow_value(input int round, input int position);
+    return {8'(round), 8'hC3, 8'(position), 8'hA5};
+  endfunction
+
+  real slow_periods [6] = '{2.0, 3.0, 4.0, 5.0, 8.0, 40.0};
+
   task automatic test_ring();
+    logic [31:0] written [5];
+    logic [31:0] previous [5];
+    logic [31:0] value;
+    real base_period;
+    int writes [5];
     int lanes;
     int first;
+    int station;
+    int other;
     logic [15:0] header;
 
     // IDENTITIES, BACK TO BACK
@@ -1642,7 +1851,7 @@ module qap_tile_tb;
     for (int i = 0; i < 5; i++) begin
       header = ring_header(ring_order[i], 1'b1, REQUEST, ring_order[i] == TOP ? REG_T0 : REG_SCRATCH);
       ring_post_run({48'd0, 16'hFFFF, header}, 2, EXPECT_UNCHANGED, REQUEST, 32'd0, 32'd0);
-      ring_post_run({32'd0, 16'h7777, 16'hFFFF, 16'h0000, header}, 4, EXPECT_UNCHANGED, REQUEST, 32'd0, 32'd0);
+      ring_post_run({16'd0, 16'h7777, 16'hFFFF, 16'h0000, header}, 4, EXPECT_UNCHANGED, REQUEST, 32'd0, 32'd0);
     end
     header = ring_header(1, 1'b1, REQUEST, REG_SCRATCH);
     ring_post_run({64'd0, header}, 1, EXPECT_UNCHANGED, REQUEST, 32'd0, 32'd0);
@@ -1679,6 +1888,60 @@ module qap_tile_tb;
     ring_finish();
     $display("a packet 4 cycles behind another for the same station came back with status %0d",
              ring_requests[first + 1].status);
+
+    // ALTERNATING ACCESSES TO EVERY STATION
+    // Well-spaced accesses to idle stations are served at the first try.
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 5; i++) begin
+        previous[i] = 32'h9E37_79B9 * 32'(5 * round + i + 1);
+        register_write(ring_order[i], free_register(ring_order[i]), previous[i], DONE);
+      end
+      for (int i = 0; i < 5; i++) begin
+        register_expect(ring_order[i], free_register(ring_order[i]), previous[i], ALL);
+      end
+    end
+    ring_finish();
+
+    // SLOW CLOCK
+    // Below its functional rate clk may be too slow for an access to finish before its header leaves. Each write
+    // is followed at once by reads of ID at two other stations, with other addresses and data. The write must hit
+    // its own register alone: DONE means that it took effect, NOT_TAKEN that it took effect or had none.
+    base_period = clk_period;
+    for (int k = 0; k < 6; k++) begin
+      @(negedge clk);
+      clk_period = slow_periods[k];
+      for (int i = 0; i < 5; i++) begin
+        station = ring_order[i];
+        written[i] = slow_value(k, i);
+        register_write(station, free_register(station), written[i], DONE);
+        writes[i] = last_request();
+        ring_requests[writes[i]].outcome = EXPECT_TAKEN;
+        for (int j = 1; j < 3; j++) begin
+          other = ring_order[(i + j) % 5];
+          register_expect(other, REG_ID, 32'h5150_0800 + 32'(other), ALL);
+          ring_requests[last_request()].outcome = EXPECT_TAKEN;
+        end
+        ring_finish();
+      end
+
+      @(negedge clk);
+      clk_period = base_period;
+      ring_wait(10);
+      for (int i = 0; i < 5; i++) begin
+        station = ring_order[i];
+        register_read(station, free_register(station), value);
+        if (value !== written[i] && (ring_requests[writes[i]].status === DONE || value !== previous[i])) begin
+          fail($sformatf("clk at %0.1f ns: after a write of 0x%08h with status %0d station %0d holds 0x%08h",
+                         slow_periods[k], written[i], ring_requests[writes[i]].status, station, value));
+        end
+        previous[i] = value;
+      end
+      $display("clk at %0.1f ns: writes came back with status %0d %0d %0d %0d %0d from west to east",
+               slow_periods[k], ring_requests[writes[0]].status, ring_requests[writes[1]].status,
+               ring_requests[writes[2]].status, ring_requests[writes[3]].status, ring_requests[writes[4]].status);
+    end
+    settings[SET_SEED_PICK] = previous[2];        // the top is third from the west
+    expect_settings();
   endtask
 
   // MAIN
@@ -1687,6 +1950,7 @@ module qap_tile_tb;
   initial begin
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
+    test_mode = 1'b0;
     load_valid = 1'b0;
     load_data = 64'd0;
     unload_ready = 1'b0;

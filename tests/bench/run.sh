@@ -2,7 +2,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/bench"
+build=${BENCH_BUILD:-$root/build/bench}
 mkdir -p "$build/logs"
 cd "$root"
 
