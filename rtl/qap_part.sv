@@ -105,6 +105,7 @@ module qap_part
   qap_part_control u_control (
     .clk(clk),
     .reset(core_reset),
+    .checks_armed(rst_n),
     .part_id(part_id),
     .command_valid(command_valid),
     .command(command),

@@ -5,6 +5,7 @@ module qap_part_control
 (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    checks_armed,    // rst_n pin, read by the timing checks alone
   input  logic [1:0]              part_id,
   input  logic                    command_valid,
   input  logic [BCAST_BITS-1:0]   command,
@@ -389,21 +390,22 @@ module qap_part_control
 
   // COMMAND TIMING CHECKS
   // A trial may be followed in its last refill cycle, and a TRIAL or SITES may follow a
-  // sweep once its last beat has left the lanes.
+  // sweep once its last beat has left the lanes. The checks wait for the reset pin, since
+  // before the first reset every register, the synchronized reset too, may hold any value.
   logic busy;
 
   assign busy = (pair_valid && !(&pair)) || sites_active || sweep_active;
 
   always_ff @(posedge clk) begin
-    if (!reset && sweep_active) begin
+    if (checks_armed && !reset && sweep_active) begin
       assert (command_valid && code == CMD_DATA)
         else $error("qap_part: DATA beat missing in a sweep");
     end
-    if (!reset && command_valid && code != CMD_DATA) begin
+    if (checks_armed && !reset && command_valid && code != CMD_DATA) begin
       assert (!busy)
         else $error("qap_part: command while a trial, site sum or sweep is in progress");
     end
-    if (!reset && (trial_command || sites_command)) begin
+    if (checks_armed && !reset && (trial_command || sites_command)) begin
       assert (!(valid1 || valid2 || valid3))
         else $error("qap_part: command before the last write of a sweep");
     end
