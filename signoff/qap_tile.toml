@@ -129,7 +129,7 @@ reason = "address, data and answer held stable while the toggle that enables the
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_part*/scan_in*" = 0, "u_part*/scan_ring_in" = 0 }
 ports = ["scan_in*", "scan_out*", "scan_ring_*"]
 stage = "layout"
-reason = "the flow swaps in scan flip-flops after the floorplan and stitches the chains by location"
+reason = "the flow swaps in scan flip-flops after the floorplan and stitches the chains by location; each partition's scan inputs then come from the end of a top segment, and are read only while scan_en is 1"
