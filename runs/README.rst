@@ -109,6 +109,27 @@ One row for each run that decided something. Slack is at SS with the 5% derates,
      - 0
      - 3,215
 
+   * - r08
+     - 33fd076
+     - qap_part
+     - SIGNOFF PASS
+     - +50.3
+     -
+     - +9.4 (FF)
+     -
+     - 0
+     - 3,215
+   * - r08
+     - 33fd076
+     - qap_tile
+     - whole sign-off (failed)
+     - 
+     -
+     -
+     -
+     - 0
+     -
+
 Records
 -------
 
@@ -117,6 +138,7 @@ Records
 - ``r04_partition_back_end.rst``: the partition's clock tree, routing and GDS.
 - ``r05_tile_back_end.rst``: the tile's clock tree across both levels, routing and GDS.
 - ``r06_partition_signoff.rst``: the partition's first whole sign-off run.
-- ``r07_partition_signoff_pass.rst``: the partition signs off.
+- ``r07_partition_signoff_pass.rst``: the partition signs off, and again on commit 33fd076 (r08).
+- ``r08_tile_signoff.rst``: the tile's first whole sign-off.
 
 From r04 on, WNS, TNS and hold are the flow's final report with extracted parasitics and the built clock tree (r06: the sign-off command's own figures), hold at FF, and area includes the tree and the repair buffers. Overflow is the global router's count of tracks over the derated capacity, all on edges that still had free tracks, and DRC is the router's marker count.

@@ -64,3 +64,5 @@ What the command states it left out or estimated, from its notes:
 - Crossings are checked for structure only. Gray coding, pulse widths and data stability are the bench's.
 - The power of the register files is what ``power.macro_mw`` states, so power and IR drop are estimates.
 - Two mutants survived, both in control logic: a held address of the ring station that follows later words (107) and the reset value of ``finalize_site`` (96).
+
+The bench then gained the checks that catch 107, and a partition timing check in the RTL now waits for the reset pin. The whole run was repeated on commit 33fd076 (``signoff run signoff/qap_part.toml -j 6 --record``, 9 min 45 s) and again ended in ``SIGNOFF PASS qap_part``, with the same figures and ``finalize_site`` (96) as the only survivor. Its reset value only moves the site chain during and right after a reset, and the first build sweep rewrites all 16 entries, so no port shows it.
