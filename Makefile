@@ -163,6 +163,7 @@ route-qap_part: cts-qap_part
 
 final-qap_part: route-qap_part
 	$(call orfs,qap_part) finish
+	python3 flow/common/keep_gds.py $(PART_RESULTS)/6_final.gds $(BUILD)/qap_part/final_gds $(PART_RESULTS)/6_final.def
 	$(call report_part_stage,final,$(PART_RESULTS)/6_final.odb,$(PART_RESULTS)/6_final.spef,$(PART_LOGS)/6_report.log $(PART_LOGS)/6_1_merge.log)
 
 # The routed netlist against the RTL, since repair after the tree rebuilds
@@ -240,6 +241,8 @@ route-qap_tile: cts-qap_tile
 # The tile's GDS holds the partition's GDS under each of the four instances.
 final-qap_tile: route-qap_tile
 	$(call orfs,qap_tile) $(TILE_VIEWS) finish
+	python3 flow/common/keep_gds.py $(TILE_RESULTS)/6_final.gds $(BUILD)/qap_tile/final_gds \
+	  $(TILE_RESULTS)/6_final.def $(PART_RESULTS)/6_final.gds
 	$(call report_tile_stage,final,$(TILE_RESULTS)/6_final.odb,$(TILE_RESULTS)/6_final.spef,$(TILE_LOGS)/6_report.log $(TILE_LOGS)/6_1_merge.log)
 
 # PICTURES

@@ -19,6 +19,9 @@ $(RESULTS_DIR)/4_1_cts.odb: \
 $(RESULTS_DIR)/5_1_grt.odb $(RESULTS_DIR)/5_2_route.odb $(LOG_DIR)/6_report.log: \
   $(LEVEL_BUILD)/inputs/built_constraints.tcl
 
+# Files that a level's hooks of these stages source.
+$(RESULTS_DIR)/3_3_place_gp.odb $(RESULTS_DIR)/4_1_cts.odb $(LOG_DIR)/6_report.log: $(QAP_HOOK_SOURCES)
+
 # A level's own hooks of these stages, and from the clock tree on the views
 # of the blocks that it places.
 $(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(QAP_BLOCK_VIEWS)

@@ -48,6 +48,15 @@ foreach entry $::memory_clock_pins {
   $pin connect $nearest
   utl::info FLW 952 [format "Clock pin of %s joins %s, whose driver lies %.1f um away." \
     $inst_name [$nearest getName] [expr {double($nearest_distance) / $dbu}]]
+
+  # The memory's clock pin and its wire add about 30 fF to a leaf sized for
+  # its registers, which slowed the registers' clock edges past 60 ps at the
+  # typical corner. The leaf's driver takes the strongest buffer of the tree.
+  set leaf_master BUFx16f_ASAP7_75t_L
+  set leaf_driver [[$nearest getFirstOutput] getInst]
+  $leaf_driver swapMaster [[ord::get_db] findMaster $leaf_master]
+  utl::info FLW 953 "Leaf driver [$leaf_driver getName] of $inst_name is now $leaf_master."
 }
 
 source [file join [file dirname [info script]] cts_repair.tcl]
+source [file join [file dirname [info script]] port_nets.tcl]

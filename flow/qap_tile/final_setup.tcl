@@ -5,4 +5,5 @@
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+source [file join [file dirname [info script]] port_nets.tcl]
 source [file join [file dirname [info script]] built_constraints.tcl]

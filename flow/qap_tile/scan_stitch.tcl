@@ -67,3 +67,5 @@ foreach partition $partitions {
 }
 qap_join $net [$block findBTerm scan_ring_out]
 qap_report_chain scan_ring_in $ordered
+
+source [file join [file dirname [info script]] port_nets.tcl]

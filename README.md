@@ -8,7 +8,7 @@ The routed tile (run r05): `u_part0` to `u_part3` in a row, with the flow and di
 
 ## Status
 
-Both levels are built to GDS. **The partition `qap_part` is signed off** (SIGNOFF PASS, run r07 on commit `9c7704c`). **The tile `qap_tile` is not signed off**: its first whole sign-off run found the failures listed in `signoff/pending`, and the RTL is not frozen yet. Figures below name their run; the run table and records are in `runs/`.
+Both levels are built to GDS. **The partition `qap_part` is signed off** (SIGNOFF PASS, runs r07 on commit `9c7704c` and r08 on `33fd076`). **The tile `qap_tile` is not signed off**: its first whole sign-off run found the failures listed in `signoff/pending`, and the RTL is not frozen yet. Figures below name their run; the run table and records are in `runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
