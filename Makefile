@@ -6,6 +6,9 @@ BUILD := $(CURDIR)/build
 
 include tools/tools.mk
 include ci.mk
+include handoff.mk
+include flat.mk
+include signoff.mk
 
 LEVELS := qap_part qap_tile
 
