@@ -11,7 +11,7 @@ ci_step = { $(2); } > $(CI_BUILD)/$(1).log 2>&1 \
 
 ci_model = python3 -m pytest -q model
 
-ci_function = signoff run signoff/$(1).toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_BUILD)/signoff_$(1)
+ci_function = signoff run signoff/$(1).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/signoff_$(1)
 
 ci_flow = $(MAKE) --no-print-directory ci-flow THREADS=$(THREADS)
 

@@ -230,6 +230,15 @@ The tile is a 5:1 rectangle that fits the tile column pitch, with the router to 
 - Inside a partition the four register files stand in two columns of two, never turned: the west column MY with its pins east, and the east column R0 with its pins west, facing an 18 um lane band between them. The row buffer, slot logic, ring station and boundary registers lie east of the columns, by the pins.
 - Partitions route on M1 to M5 and put their supply pins on M5 straps. The top routes up to M7 and crosses partitions on M6 and M7 only. M8 and M9 carry the power grid, with the tile's supply pins on M9.
 
+Outline
+~~~~~~~
+
+The outline follows from the partition's synthesized area (run r03):
+
+- The partition's cell area is 2,897.1 um2. At 54% it needs 5,365 um2 of core less macros, and with its four register files (4 x 8.36 x 33.6 = 1,123.6 um2) 6,489 um2. Its core is as tall as the tile allows, 93.96 um (a 95.04 um die on the 2.16 um grid with 0.54 um margins), so it is 69.06 um wide, and the die snaps to 70.416 x 95.04 um. The utilization is then 53.7%.
+- The tile's core holds the partitions' height with a 2.16 um margin, so the die is 99.36 um tall and, at 5:1, 496.8 um wide.
+- Four partitions and four 10 um channels take 321.7 um of the 492.5 um core width, which leaves 170.8 um for the center. The two SRAM columns take 66.5 um of that, and the top logic band is 104.3 um wide.
+
 Sizes and budgets
 -----------------
 
@@ -336,3 +345,8 @@ Power and IR drop
 Static IR drop is held within 3% per rail across both levels. Their drops add, so the partitions get 1.0% and the top 2.0%. For the analysis each 128x64 register file counts 2.0 mW and each 64x256 SRAM 3.5 mW.
 
 Hold buffers stay under 10% of cell area, and SLVT cells under 25% of cells. After routing (runs r04 and r05) hold buffers are 4.6% of the partition's cell area and 6.2% of the top's, and SLVT cells are 2.4% and 5.7% of cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 33fd076, the first commit on which the partition passed the whole sign-off with the final bench. Later RTL changes need a reason from a report, a review or a failing test, and are recorded in the run records.

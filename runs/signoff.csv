@@ -16,3 +16,21 @@ qap_part,setup_slack_ns,0.050284
 qap_part,synth_cells,15303
 qap_part,timed_endpoints,22757
 qap_part,wire_length_um,112988
+qap_tile,bench_cycles,47770
+qap_tile,bench_lanes,8
+qap_tile,bench_reject_cycles,45
+qap_tile,bench_swap_cycles,180
+qap_tile,cell_area_um2,5470.88
+qap_tile,core_area_um2,33215.3
+qap_tile,die_area_um2,49362
+qap_tile,excepted_endpoints,348
+qap_tile,exceptions,9
+qap_tile,hold_slack_ns,0.015989
+qap_tile,max_delays_ns,6
+qap_tile,period_ns,1
+qap_tile,power_mw,32.0794
+qap_tile,setup_slack_ns,0.037246
+qap_tile,swap_cycle_margin,4
+qap_tile,synth_cells,22618
+qap_tile,timed_endpoints,28286
+qap_tile,wire_length_um,308453
