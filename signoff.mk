@@ -20,6 +20,8 @@ signoff: handoff
 	@$(call signoff_step,scan_shift,bash tests/scan/run.sh)
 	@$(call signoff_step,reset_unknowns,bash tests/xcheck/run.sh)
 	@$(call signoff_step,latency,bash tests/latency/run.sh)
+	@$(call signoff_step,cell_mix,python3 scripts/check_cell_mix.py $(PART_REPORTS)/final.rpt $(TILE_REPORTS)/final.rpt)
+	@$(call signoff_step,cell_mix_bad,! python3 scripts/check_cell_mix.py tests/cases/cell_mix/over_limits.rpt)
 	@passed=$$(grep -c '^PASS' $(SIGNOFF_BUILD)/results); \
 	  failed=$$(grep -c '^FAIL' $(SIGNOFF_BUILD)/results); \
 	  echo "$$passed passed, $$failed failed"; \
