@@ -130,6 +130,37 @@ One row for each run that decided something. Slack is at SS with the 5% derates,
      - 0
      -
 
+   * - r09
+     - 560d6c6
+     - qap_part
+     - SIGNOFF PASS
+     - +50.3
+     -
+     - +9.4 (FF)
+     -
+     - 0
+     - 3,215
+   * - r09
+     - 4ada004
+     - qap_tile
+     - SIGNOFF PASS
+     - +37.2
+     -
+     - +16.0 (FF)
+     -
+     - 0
+     - 5,471
+   * - r09
+     - 560d6c6
+     - both, flat
+     - flat timing
+     - +37.2
+     - 0
+     - +9.4 (FF)
+     -
+     -
+     -
+
 Records
 -------
 
@@ -140,5 +171,6 @@ Records
 - ``r06_partition_signoff.rst``: the partition's first whole sign-off run.
 - ``r07_partition_signoff_pass.rst``: the partition signs off, and again on commit 33fd076 (r08).
 - ``r08_tile_signoff.rst``: the tile's first whole sign-off.
+- ``r09_tile_fixes.rst``: the tile's fixes, its whole sign-off again, and flat timing across both levels.
 
 From r04 on, WNS, TNS and hold are the flow's final report with extracted parasitics and the built clock tree (r06: the sign-off command's own figures), hold at FF, and area includes the tree and the repair buffers. Overflow is the global router's count of tracks over the derated capacity, all on edges that still had free tracks, and DRC is the router's marker count.

@@ -28,7 +28,7 @@ qap_tile,exceptions,9
 qap_tile,hold_slack_ns,0.015989
 qap_tile,max_delays_ns,6
 qap_tile,period_ns,1
-qap_tile,power_mw,32.0794
+qap_tile,power_mw,169.867
 qap_tile,setup_slack_ns,0.037246
 qap_tile,swap_cycle_margin,4
 qap_tile,synth_cells,22618

@@ -4,32 +4,31 @@ Cassis-QAP is the quadratic-assignment annealing tile of a digital annealing acc
 
 ![qap_tile after routing](doc/pictures/qap_tile_routed.png)
 
-The routed tile (run r05): `u_part0` to `u_part3` in a row, with the flow and distance SRAMs facing the top logic at the center and the top's wires crossing the partitions on M6 and M7.
+The routed tile (run r05; r09 added power straps): `u_part0` to `u_part3` in a row, with the flow and distance SRAMs facing the top logic at the center and the top's wires crossing the partitions on M6 and M7.
 
 ## Status
 
-Both levels are built to GDS. **The partition `qap_part` is signed off** (SIGNOFF PASS, runs r07 on commit `9c7704c` and r08 on `33fd076`). **The tile `qap_tile` is not signed off**: its first whole sign-off run found the failures listed in `signoff/pending`, and the RTL is not frozen yet. Figures below name their run; the run table and records are in `runs/`.
+Both levels are built to GDS and both pass the whole sign-off: `qap_part` (SIGNOFF PASS, run r09 on commit `560d6c6`) and `qap_tile` (SIGNOFF PASS, run r09 on commit `4ada004`, with its partitions judged by their own run). The project's own checks pass too: flat timing across both levels, the clock check across both levels, scan shift through every chain, no unknown control output after reset, and the 11-cycle latency. The RTL is frozen at commit `33fd076`. The figures below name their run; the run table and records are in `runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Partition setup / hold, every mode, SS and FF, extracted | 0 | +50.3 ps / +9.4 ps (FF) | r07, sign-off |
-| Tile setup / hold, SS and FF, extracted, partitions by their views | 0 | +16.6 ps / +16.7 ps (FF) | r05, flow's final report |
+| Setup, every mode, SS, extracted | 0 | partition +50.3 ps, tile +37.2 ps, flat +37.2 ps | r09 |
+| Hold, every mode, SS and FF, extracted | 0 | partition +9.4 ps, tile +16.0 ps, flat +9.4 ps (FF) | r09 |
 | Trial that accepts nothing | at most 56 cycles | 45 | bench `all_reject` |
 | Accepted swap, start to last rewritten entry | at most 4096/(4L)+56 = 184 at L = 8 | 180 | bench `all_accept` |
 | Accept decision to first rewritten entry, `u_part0` and `u_part3` | at most 11 cycles | 9 | `tests/latency/run.sh` |
 | Sustained workload | | 143.6 cycles a trial, 187 of 256 accepted | bench `workload` |
-| Partition clk insertion budget | 200 ps within 25 ps | 195.3 ps | r07, sign-off |
-| Clock insertion and skew across both levels | at most 600 ps and 100 ps | 338 ps and 38 ps at SS | r05, partitions by their own reports |
-| Hold buffers | under 10% of cell area | 4.6% partition, 6.2% top | r04, r05 |
-| SLVT share | at most 25% of cells | 2.4% partition, 5.7% top | r04, r05 |
-| Static IR drop | 1.0% partition, 2.0% top | 0.31% partition; 2.89% top (open) | r07; tile sign-off |
+| Partition clk insertion budget | 200 ps within 25 ps | 195.3 ps (own run), 180.6 to 198.8 ps (flat) | r07, r09 |
+| Clock insertion and skew across both levels | at most 600 ps and 100 ps | 337.7 ps and 34.4 ps at SS | r09, flat |
+| Hold buffers | under 10% of cell area | 4.6% partition, 6.8% top | r04, flow's final report of r09 |
+| SLVT share | at most 25% of cells | 2.4% partition, 5.3% top | r04, r09 |
+| Static IR drop | 1.0% partition, 2.0% top | 0.31% partition, 1.31% top (VSS) | r07, r09 |
 | Partition starting utilization | 54% | 53.7% | r03 |
 | Outline | 5:1, channels at most 12 um | 496.8 x 99.4 um, 10 um channels | r03 |
-| Partition cells (L = 8) | about 21,000 | 15,303 | r03, synthesis |
-| Top logic cells | about 16,000 | 22,609 | r03, synthesis |
-| Flat timing across both levels | both modes, both corners | not run yet | |
+| Partition cells (L = 8) | about 21,000 | 15,303 | synthesis |
+| Top logic cells | about 16,000 | 22,618 | synthesis |
 
-Still open, each with its reason in `signoff/pending`: the tile's whole sign-off (IR drop, clock-pin slew at the typical corner, a net name that the netlist reads as a loop at two scan outputs, and the checks that follow from them), flat timing across both levels, and RTL freeze. The locked size figures are twice the specification's estimates, which the pending list also records.
+What remains listed in `signoff/pending` is the project's own note that the locked size figures are twice the specification's estimates. Estimates rest on typical-only views: every path through a register file or SRAM, and the macros' share of power and IR drop, which the configuration states.
 
 ## Documents
 
