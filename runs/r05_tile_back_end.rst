@@ -13,7 +13,7 @@ Clock tree. The tree builder puts SRAMs and hardened blocks on one macro tree, s
    clock clk fakeram7_64x256 pins: 4 pins, mean 328.4 ps
    clock clk all sinks: earliest 299.9 ps, latest 337.9 ps, skew 38.0 ps
 
-The partitions' sinks here are their pin arrival plus their own final report, not flat timing. Every sink lands between 300 and 338 ps at SS, below the 450 ps that the plan assumed, because the top's own tree is shorter than planned. That leaves more room below the 600 ps limit, and the specification now gives the built figures.
+The partitions' sinks here are their pin arrival plus their own final report, not flat timing. Every sink lands between 300 and 338 ps at SS, below the 450 ps of the first estimate, because the top's own tree is shorter than planned. That leaves more room below the 600 ps limit, and the specification now gives the built figures.
 
 .. list-table::
    :header-rows: 1
