@@ -270,6 +270,8 @@ Cells are counted at synthesis, with scan flip-flops at scan size and the macros
 
 With four partitions the tile holds 83,800 cells and 20 macros at synthesis, before clock tree and repair buffers.
 
+The sign-off limits set each level's cell figure at twice its estimate, 42,000 for the partition and 32,000 for the top. These figures are ceilings, set high on purpose because synthesis settings alone move a cell count by about half. The estimates of 21,000 and 16,000 are planning figures rather than bounds, and the sizes in the table above are the ones that the design has at ``LANES`` = 8.
+
 Trial and update timing
 ~~~~~~~~~~~~~~~~~~~~~~~
 

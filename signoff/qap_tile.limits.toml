@@ -78,3 +78,10 @@ max = 56
 figure = "swap_cycle_margin"
 value = "4096 / (4 * bench_lanes) + 56 - bench_swap_cycles"
 min = 0
+
+# Outline: four partitions at their 54% starting utilization in a row, 5:1,
+# 496.8 x 99.36 um.
+[[goal]]
+figure = "die_area_um2"
+min = 48870
+max = 49400

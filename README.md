@@ -28,7 +28,7 @@ Both levels are built to GDS and both pass the whole sign-off: `qap_part` (SIGNO
 | Partition cells (L = 8) | about 21,000 | 15,303 | synthesis |
 | Top logic cells | about 16,000 | 22,618 | synthesis |
 
-What remains listed in `signoff/pending` is the project's own note that the locked size figures are twice the specification's estimates. Estimates rest on typical-only views: every path through a register file or SRAM, and the macros' share of power and IR drop, which the configuration states.
+Nothing is listed in `signoff/pending`. Estimates rest on typical-only views: every path through a register file or SRAM, and the macros' share of power and IR drop, which the configuration states.
 
 ## Documents
 
