@@ -62,11 +62,13 @@ flat_timing = python3 scripts/flat_timing.py --top qap_tile \
 
 # The insertion of each clock counts from the tile's port. Each partition's
 # own tree counts from its pin and is held to the budget that the partition's
-# constraints give, within their tolerance. ring_clk is reported only.
-# $(1) arrivals, $(2) budget of clk in each partition
+# constraints give, within their tolerance. ring_clk is held to the same
+# insertion and skew as clk. The clk tree must reach the clock pins of all 20
+# memories: four SRAMs and 16 register files.
+# $(1) arrivals, $(2) budget of clk in each partition, $(3) memories
 clock_tree_check = python3 scripts/clock_tree_check.py $(1) --instances $(FLAT_INSTANCES) \
-  --clock clk --max-insertion 600 --max-skew 100 --budget clk=$(2) --budget ring_clk=150 \
-  --tolerance 25 --report-only ring_clk
+  --clock clk --clock ring_clk --max-insertion 600 --max-skew 100 --budget clk=$(2) --budget ring_clk=150 \
+  --tolerance 25 --macros clk=$(3)
 
 # $(1) command, $(2) its output
 flat_step = { $(1) > $(2); status=$$?; cat $(2); test $$status -eq 0; }
@@ -77,13 +79,13 @@ FLAT_ARRIVALS := $(FLAT_BUILD)/timing/func_slow/clock_arrivals.txt
 flat-timing: $(FLAT_SPEF)
 	$(call flat_step,$(call flat_timing,$(FLAT_BUILD)/timing,$(FLAT_SPEF),$(FLAT_MODES) $(FLAT_SLOW) $(FLAT_FAST)),$(FLAT_BUILD)/timing.txt); \
 	timing=$$?; \
-	$(call flat_step,$(call clock_tree_check,$(FLAT_ARRIVALS),200),$(FLAT_BUILD)/clock_tree.txt); \
+	$(call flat_step,$(call clock_tree_check,$(FLAT_ARRIVALS),200,20),$(FLAT_BUILD)/clock_tree.txt); \
 	test $$? -eq 0 -a $$timing -eq 0
 
 # Each check must fail on a bad input, for the reason that the input was
 # made for: u_part3 left without its parasitics, a clock period too short
-# for the layout, and a partition budget of 100 ps on the arrivals that
-# flat-timing wrote.
+# for the layout, a partition budget of 100 ps on the arrivals that
+# flat-timing wrote, and one memory more than the clock reaches.
 flat-timing-bad: $(FLAT_SPEF)
 	mkdir -p $(FLAT_BUILD)/bad
 	$(call flat_merge,u_part0 u_part1 u_part2,$(FLAT_BUILD)/bad/three_instances.spef)
@@ -91,5 +93,8 @@ flat-timing-bad: $(FLAT_SPEF)
 	grep -q '^FAIL func slow: unannotated: ' $(FLAT_BUILD)/bad/no_parasitics.txt
 	! $(call flat_step,$(call flat_timing,$(FLAT_BUILD)/bad/short_period,$(FLAT_SPEF),--sdc func=$(FLAT_CASES)/qap_tile_func_short.sdc $(FLAT_SLOW)),$(FLAT_BUILD)/bad/short_period.txt)
 	grep -q '^FAIL func slow: setup slack of clk is ' $(FLAT_BUILD)/bad/short_period.txt
-	! $(call flat_step,$(call clock_tree_check,$(FLAT_ARRIVALS),100),$(FLAT_BUILD)/bad/budget.txt)
+	grep -q '^FAIL func slow: setup slack \(to\|from\) memory ' $(FLAT_BUILD)/bad/short_period.txt
+	! $(call flat_step,$(call clock_tree_check,$(FLAT_ARRIVALS),100,20),$(FLAT_BUILD)/bad/budget.txt)
 	grep -q '^FAIL clk u_part0: ' $(FLAT_BUILD)/bad/budget.txt
+	! $(call flat_step,$(call clock_tree_check,$(FLAT_ARRIVALS),200,21),$(FLAT_BUILD)/bad/memories.txt)
+	grep -q '^FAIL clk: 20 memories among the sinks, not 21' $(FLAT_BUILD)/bad/memories.txt

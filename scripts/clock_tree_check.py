@@ -54,12 +54,18 @@ def main():
     parser.add_argument("--max-skew", type=float, required=True, help="ps between the earliest and latest sink")
     parser.add_argument("--budget", action="append", default=[], help="CLOCK=PS inside each partition")
     parser.add_argument("--tolerance", type=float, required=True, help="ps either side of the budget")
+    parser.add_argument("--macros", action="append", default=[],
+                        help="CLOCK=COUNT memory instances that the clock must reach")
     arguments = parser.parse_args()
 
     budgets = {}
     for value in arguments.budget:
         clock, _, time = value.partition("=")
         budgets[clock] = float(time)
+    macro_counts = {}
+    for value in arguments.macros:
+        clock, _, count = value.partition("=")
+        macro_counts[clock] = int(count)
 
     if not Path(arguments.arrivals).is_file():
         print(f"FAIL clock tree: no arrivals file {arguments.arrivals}")
@@ -88,6 +94,20 @@ def main():
         skew = high - low
         print(f"  all      sinks {len(everything):6} pins  min {low:6.1f}  max {high:6.1f}  mean {mean:6.1f} ps,"
               f" skew {skew:.1f} ps")
+        # Each memory clock pin on a line of its own, against the spread of
+        # the flip-flops of its level.
+        macros = [(level, pin, arrival - port) for kind, level, pin, arrival in sinks[clock] if kind == "macro"]
+        instances = {pin.rsplit("/", 1)[0] for _, pin, _ in macros}
+        if clock in macro_counts:
+            print(f"  memory clock pins: {len(macros)} pins on {len(instances)} memories,"
+                  f" {macro_counts[clock]} expected")
+            if len(instances) != macro_counts[clock]:
+                failures.append(f"{clock}: {len(instances)} memories among the sinks, not {macro_counts[clock]}")
+        for level, pin, arrival in sorted(macros):
+            flops = groups.get((level, "flop"), [])
+            place = "inside" if flops and min(flops) <= arrival <= max(flops) else "outside"
+            print(f"    {pin:60} {arrival:6.1f} ps, {place} the {level} flip-flops' spread")
+
         if checked and high > arguments.max_insertion:
             failures.append(f"{clock}: insertion {high:.1f} ps over {arguments.max_insertion:.0f} ps")
         if checked and skew > arguments.max_skew:

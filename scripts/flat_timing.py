@@ -73,11 +73,11 @@ def judge(arguments, mode, corner, folder, status, seconds):
     words = [line.split() for line in lines if line.strip()]
     seen = {fields[0] for fields in words}
     wanted = {"instance", "unlinked", "derate", "unannotated", "partially_unannotated",
-              "slack", "boundary", "check_setup", "finished"}
+              "slack", "boundary", "memory", "check_setup", "finished"}
     for key in sorted(wanted - seen):
         failures.append(f"no '{key}' line in {summary_file}")
 
-    row = {"setup": [], "hold": [], "groups": [], "boundary": [], "constraints": []}
+    row = {"setup": [], "hold": [], "groups": [], "boundary": [], "memories": [], "constraints": []}
     for fields in words:
         key = fields[0]
         if key == "instance" and fields[2] != "hierarchical":
@@ -94,8 +94,17 @@ def judge(arguments, mode, corner, folder, status, seconds):
                 failures.append(f"{check} slack of {group} is {worst:.1f} ps at {count} endpoints")
         elif key == "check_setup_item":
             row["constraints"].append((fields[1].replace("_", " "), int(fields[2])))
-        elif key == "boundary" and fields[4] != "none":
-            row["boundary"].append((fields[1], fields[2], fields[3], float(fields[4]), fields[5]))
+        elif key == "boundary" and fields[5] != "none":
+            row["boundary"].append((fields[1], fields[2], fields[3], fields[4], float(fields[5]), fields[6]))
+        elif key == "memory":
+            instance, side, check, slack = fields[1:5]
+            if slack == "none":
+                if mode == arguments.memory_mode:
+                    failures.append(f"no {check} path {side} memory {instance}")
+                continue
+            row["memories"].append((instance, side, check, float(slack), fields[5]))
+            if float(slack) < 0:
+                failures.append(f"{check} slack {side} memory {instance} is {float(slack):.1f} ps at {fields[5]}")
     if arguments.arrivals_session == f"{mode}:{corner}" and "arrivals" not in seen:
         failures.append("clock arrivals were not written")
     for check in ("setup", "hold"):
@@ -122,6 +131,9 @@ def main():
     parser.add_argument("--liberty", action="append", default=[], help="CORNER=FILES, space-separated")
     parser.add_argument("--typical-only", nargs="*", default=[], help="library cells with only a typical view")
     parser.add_argument("--arrivals-session", default="func:slow", help="MODE:CORNER that writes clock arrivals")
+    parser.add_argument("--memory-mode", default="func",
+                        help="mode in which every memory must have timed paths both ways; in shift the"
+                             " scan multiplexers leave the memories' outputs unread")
     parser.add_argument("--output", required=True)
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1800)
@@ -163,11 +175,28 @@ def main():
             print(f"{mode:6} {corner:6} {check:5} {group:16} {worst:10.1f} {total:10.1f} {count:7}")
 
     print()
-    print("Worst path across each partition's boundary")
-    print(f"{'mode':6} {'corner':6} {'instance':9} {'side':7} {'check':5} {'slack':>9}  endpoint")
+    print("Worst path across each partition's boundary, by path group")
+    print(f"{'mode':6} {'corner':6} {'instance':9} {'side':7} {'check':5} {'group':10} {'slack':>9}  endpoint")
     for (mode, corner), (row, _) in results.items():
-        for instance, side, check, slack, endpoint in row["boundary"]:
-            print(f"{mode:6} {corner:6} {instance:9} {side:7} {check:5} {slack:9.1f}  {endpoint}")
+        for instance, side, check, group, slack, endpoint in row["boundary"]:
+            print(f"{mode:6} {corner:6} {instance:9} {side:7} {check:5} {group:10} {slack:9.1f}  {endpoint}")
+
+    # The memories' rows are summed up by level, with each SRAM of the top on
+    # a row of its own.
+    print()
+    print("Worst path into each memory's inputs and out from its clock pins (typical-only derate)")
+    print(f"{'mode':6} {'corner':6} {'memory':40} {'to setup':>9} {'to hold':>9} {'from setup':>10} {'from hold':>9}")
+    for (mode, corner), (row, _) in results.items():
+        groups = {}
+        for instance, side, check, slack, _ in row["memories"]:
+            level = instance.split("/")[0] if "/" in instance else instance
+            key = f"{level}/* (register files)" if "/" in instance else instance
+            worst = groups.setdefault(key, {})
+            worst[(side, check)] = min(worst.get((side, check), slack), slack)
+        for key, worst in sorted(groups.items()):
+            cells = [worst.get(pair, float("nan")) for pair in
+                     (("to", "setup"), ("to", "hold"), ("from", "setup"), ("from", "hold"))]
+            print(f"{mode:6} {corner:6} {key:40} {cells[0]:9.1f} {cells[1]:9.1f} {cells[2]:10.1f} {cells[3]:9.1f}")
 
     # The constraint check is reported, not judged. The resets have a bound in
     # place of an input delay, so they and the reset synchronizers' first

@@ -168,7 +168,9 @@ write_report paths.rpt $checks
 
 # PATHS ACROSS THE PARTITION BOUNDARY
 # Into each partition through its input pins, and out of it through its
-# output pins, the clock pins aside.
+# output pins, the clock pins aside, for each path group on its own, so that
+# the ring's crossings are seen apart from the core clock's.
+set groups [lsearch -all -inline -not -exact [sta::path_group_names] unconstrained]
 set boundary ""
 foreach name $::env(INSTANCES) {
   set inputs {}
@@ -183,20 +185,59 @@ foreach name $::env(INSTANCES) {
   }
   foreach {side through} [list into $inputs out_of $outputs] {
     foreach {check delay} {setup max hold min} {
-      set report [capture {report_checks -through [get_pins $through] -path_delay $delay \
-        -format full_clock_expanded -fields {slew cap fanout} -digits 2}]
-      set worst [endpoint_slacks [capture {report_checks -through [get_pins $through] -path_delay $delay \
-        -format end -digits 3}]]
-      if {[llength $worst] == 0} {
-        record boundary $name $side $check none
-        continue
+      foreach group $groups {
+        set group_name [string map {" " _} $group]
+        set worst [endpoint_slacks [capture {report_checks -through [get_pins $through] -path_delay $delay \
+          -path_group [list $group] -format end -digits 3}]]
+        if {[llength $worst] == 0} {
+          record boundary $name $side $check $group_name none
+          continue
+        }
+        record boundary $name $side $check $group_name [lindex $worst 0 1] [lindex $worst 0 0]
+        append boundary [capture {report_checks -through [get_pins $through] -path_delay $delay \
+          -path_group [list $group] -format full_clock_expanded -fields {slew cap fanout} -digits 2}]
       }
-      record boundary $name $side $check [lindex $worst 0 1] [lindex $worst 0 0]
-      append boundary $report
     }
   }
 }
 write_report boundary.rpt $boundary
+
+# PATHS AT THE MEMORIES
+# Each memory's worst path into its inputs and out from its clock pins,
+# with the typical-only derate above.
+set memory_paths ""
+foreach cell $::env(TYPICAL_ONLY) {
+  foreach instance [get_cells -quiet -hierarchical -filter "ref_name == $cell" *] {
+    set name [get_full_name $instance]
+    set clock_pins {}
+    set data_pins {}
+    foreach pin [get_pins -of_objects $instance -filter "direction == input"] {
+      if {[sta::is_clock $pin]} {
+        lappend clock_pins [get_full_name $pin]
+      } else {
+        lappend data_pins [get_full_name $pin]
+      }
+    }
+    foreach {side option pins} [list to -to $data_pins from -from $clock_pins] {
+      foreach {check delay} {setup max hold min} {
+        if {[llength $pins] == 0} {
+          record memory $name $side $check none
+          continue
+        }
+        set worst [endpoint_slacks [capture {report_checks $option [get_pins $pins] -path_delay $delay \
+          -format end -digits 3}]]
+        if {[llength $worst] == 0} {
+          record memory $name $side $check none
+          continue
+        }
+        record memory $name $side $check [lindex $worst 0 1] [lindex $worst 0 0]
+        append memory_paths [capture {report_checks $option [get_pins $pins] -path_delay $delay \
+          -format full_clock_expanded -fields {slew cap fanout} -digits 2}]
+      }
+    }
+  }
+}
+write_report memories.rpt $memory_paths
 
 # CONSTRAINT CHECK
 # Each kind of finding is counted by its item lines, which are indented.
@@ -289,6 +330,29 @@ if {[info exists ::env(ARRIVALS)]} {
   }
   close $arrivals
   record arrivals written
+}
+
+# ENDPOINT SLACKS
+# On request, the worst path to each constrained endpoint, with its slack in
+# ps, its startpoint and the levels that it passes through. The last line
+# marks the list as complete.
+if {[info exists ::env(ENDPOINTS)]} {
+  set endpoints [open [file join $::env(OUTPUT) endpoints.txt] w]
+  foreach {check delay} {setup max hold min} {
+    foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
+      set levels {}
+      foreach point [get_property $path_end points] {
+        set level [level_of [get_full_name [get_property $point pin]]]
+        if {$level ni $levels} {
+          lappend levels $level
+        }
+      }
+      puts $endpoints [join [list $check [get_full_name [get_property $path_end endpoint]] \
+        [get_property $path_end slack] [get_full_name [get_property $path_end startpoint]] [join $levels ,]]]
+    }
+  }
+  puts $endpoints end
+  close $endpoints
 }
 
 record finished
