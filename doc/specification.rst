@@ -207,7 +207,7 @@ Each level synchronizes ``rst_n`` and ``ring_rst_n`` in its own ``qap_reset_sync
 
 Registers with a reset that sit behind a clock gate take the reset into the gate's enable, since a synchronous reset needs a clock edge. Data-only registers (lanes, captures, row buffer, differences) have no reset.
 
-Full scan uses one set of chains per clock. A partition has two ``clk`` chains and one ``ring_clk`` chain. Chains are stitched by location after placement, and the clock gates' test enable is ``scan_en``.
+Full scan uses one set of chains per clock. A partition has two ``clk`` chains and one ``ring_clk`` chain. Chains are stitched after placement, by clock gate and then by location, so that most links join flip-flops on one branch of the clock tree and need no hold buffer. The clock gates' test enable is ``scan_en``.
 
 Floorplan
 ---------

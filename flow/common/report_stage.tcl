@@ -119,10 +119,15 @@ set hold_area 0.0
 set cells 0
 set slvt_cells 0
 set hold_cells 0
+set physical [dict create TAPCELL 0 FILLER 0 DECAP 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
-  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+  if {[$master isBlock]} {
+    continue
+  }
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $name -> kind]} {
+    dict incr physical $kind
     continue
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -137,6 +142,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts $report [format "cells %d, area %.1f um2" $cells $cell_area]
+puts $report [format "placed cells %d with %d taps, %d fillers and %d decaps" \
+  [expr {$cells + [dict get $physical TAPCELL] + [dict get $physical FILLER] + [dict get $physical DECAP]}] \
+  [dict get $physical TAPCELL] [dict get $physical FILLER] [dict get $physical DECAP]]
 puts $report [format "hold buffers %d, %.1f um2, %.1f%% of cell area" $hold_cells $hold_area [expr {100.0 * $hold_area / $cell_area}]]
 puts $report [format "SLVT cells %d, %.1f%% of cells" $slvt_cells [expr {100.0 * $slvt_cells / $cells}]]
 

@@ -121,22 +121,65 @@ proc qap_port_y {name} {
   return [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc qap_serpentine {insts start_y band_height} {
-  set keyed {}
-  foreach inst $insts {
-    lassign [qap_center $inst] x y
-    lappend keyed [list [expr {int(abs($y - $start_y) / $band_height)}] $x $inst]
-  }
+proc qap_band_order {keyed {flip 0}} {
   set ordered {}
   set bands [lsort -integer -unique [lmap item $keyed {lindex $item 0}]]
-  set flip 0
   foreach band $bands {
     set members [lsearch -all -inline -index 0 -integer $keyed $band]
-    set members [lsort -integer -index 1 [expr {$flip ? "-decreasing" : "-increasing"}] $members]
+    set members [lsort -real -index 1 [expr {$flip ? "-decreasing" : "-increasing"}] $members]
     foreach member $members {
       lappend ordered [lindex $member 2]
     }
     set flip [expr {!$flip}]
+  }
+  return $ordered
+}
+
+# Flip-flops on one clock net, which is one clock gate's output or the
+# ungated clock, are taken together. Most links then join flip-flops on one
+# branch of the tree, whose small skew needs no hold buffer in func mode,
+# where the scan inputs are still timed. The groups follow each other in
+# bands by their centers, and each group starts at its band nearest to where
+# the last one ended, in the direction that the last band took.
+proc qap_serpentine {insts start_y band_height} {
+  set groups [dict create]
+  foreach inst $insts {
+    set net [[$inst findITerm CLK] getNet]
+    dict lappend groups [expr {$net eq "NULL" ? "" : [$net getName]}] $inst
+  }
+
+  set keyed {}
+  dict for {name members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+      lassign [qap_center $inst] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $members]
+    set center_y [expr {$sum_y / $count}]
+    lappend keyed [list [expr {int(abs($center_y - $start_y) / $band_height)}] [expr {$sum_x / $count}] $name]
+  }
+
+  set ordered {}
+  set from_y $start_y
+  set flip 0
+  foreach name [qap_band_order $keyed] {
+    set members [dict get $groups $name]
+    set top_y [tcl::mathfunc::max {*}[lmap inst $members {lindex [qap_center $inst] 1}]]
+    set bottom_y [tcl::mathfunc::min {*}[lmap inst $members {lindex [qap_center $inst] 1}]]
+    set group_start [expr {abs($top_y - $from_y) < abs($bottom_y - $from_y) ? $top_y : $bottom_y}]
+    set keyed_members {}
+    foreach inst $members {
+      lassign [qap_center $inst] x y
+      lappend keyed_members [list [expr {int(abs($y - $group_start) / $band_height)}] $x $inst]
+    }
+    set group_order [qap_band_order $keyed_members $flip]
+    lappend ordered {*}$group_order
+    set bands [llength [lsort -integer -unique [lmap item $keyed_members {lindex $item 0}]]]
+    set flip [expr {($flip + $bands) % 2}]
+    set from_y [lindex [qap_center [lindex $group_order end]] 1]
   }
   return $ordered
 }

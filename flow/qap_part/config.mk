@@ -44,10 +44,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_BUILD)/inputs/cts_repair.tcl
 export QAP_SDC_FILE = $(LEVEL_BUILD)/inputs/flow.sdc
 
-# Hold repair acts from the tree on. It keeps 10 ps in hand: with 5 ps,
-# sign-off read 2.8 ps of hold at the fast corner, and the tile timed flat
-# can read hold inside the partition a few picoseconds worse than alone.
-export HOLD_SLACK_MARGIN = 10
+# Hold repair acts from the tree on. It keeps 15 ps in hand: routing moved
+# the repaired scan links by up to 2 ps, and the tile timed flat can read
+# hold inside the partition a few picoseconds worse than alone. Scan chains
+# that keep to one gated branch leave few links to repair.
+export HOLD_SLACK_MARGIN = 15
+
+# Setup repair works to 40 ps, since routing moved the worst slack by up to
+# 25 ps either way from what repair saw with estimated wires. Repair that
+# stopped at zero left 12 to 43 ps at the slow corner.
+export SETUP_SLACK_MARGIN = 40
 
 # ROUTE AND FINISH
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_BUILD)/inputs/route_setup.tcl

@@ -10,7 +10,6 @@ set tile_margin 2.0
 set row_height 0.27
 set core_margin 0.54                ;# keeps the edge rails' vias inside the die
 set height_step 2.16                ;# rows and M5 pitch
-set width_step 0.432                ;# sites and M4 pitch
 
 # Four register files in two columns of two, with a lane band between the
 # columns and room for the row buffer and ring station east of them.
@@ -28,14 +27,24 @@ set lef [read $channel]
 close $channel
 regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $lef -> macro_width macro_height
 
+# The outline is frozen at the width that the starting utilization gave at
+# RTL freeze. The utilization that the netlist now gives is reported.
+set frozen_width 70.416
 set die_height [expr {floor(($tile_height - 2 * $tile_margin) / $height_step) * $height_step}]
 set core_height [expr {$die_height - 2 * $core_margin}]
 set macro_area [expr {$macro_count * $macro_width * $macro_height}]
 set area_width [expr {($cell_area / $target_utilization + $macro_area) / $core_height}]
 set floor_width [expr {2 * $macro_width + $lane_band + $east_region_min}]
-set die_width [expr {ceil((max($area_width, $floor_width) + 2 * $core_margin) / $width_step) * $width_step}]
+set die_width $frozen_width
+if {$floor_width + 2 * $core_margin > $die_width} {
+  error "The partition's floorplan needs [expr {$floor_width + 2 * $core_margin}] um of width."
+}
 set core_width [expr {$die_width - 2 * $core_margin}]
 set utilization [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
+if {abs($utilization - $target_utilization) > 0.02} {
+  error [format "Utilization %.3f at the frozen outline is more than 2 points from %.2f." \
+    $utilization $target_utilization]
+}
 
 set channel [open $output w]
 puts $channel [format "export DIE_AREA = 0 0 %.3f %.3f" $die_width $die_height]

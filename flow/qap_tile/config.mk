@@ -43,6 +43,9 @@ export POST_GLOBAL_PLACE_TCL = $(LEVEL_BUILD)/inputs/scan_stitch.tcl
 QAP_HOOK_SOURCES = $(LEVEL_BUILD)/inputs/port_nets.tcl
 export HOLD_SLACK_MARGIN = 20
 
+# Setup repair works to 40 ps for the same reason as in the partition.
+export SETUP_SLACK_MARGIN = 40
+
 # CLOCK TREE
 # The tree builder drives each partition's clock pins early by the insertion
 # delay that its views give. The memories join the register tree after it.
