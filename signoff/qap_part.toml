@@ -20,6 +20,14 @@ model = ["rtl/sim/fakeram7_64x256.sv"]
 [power]
 workload = "test=workload"
 
+# The partition alone, driven and checked at its ports. A core reset must
+# leave the captured sites as they were, which no tile run can show, since
+# the tile rebuilds them before it reads them.
+[[extra_bench]]
+top = "part_ports_tb"
+files = ["tests/unit/part/part_ports_tb.sv"]
+plusargs = ["+test=sites_reset"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/qap_part_func.sdc"]

@@ -31,7 +31,9 @@ module fakeregfile_128x64 (
   // The read returns the old word, which the design is not meant to rely on. The check starts
   // once both ports have been idle, so that a random or all-ones start state before reset
   // does not trip it.
-  logic idle_seen = 1'b0;
+  logic idle_seen;
+
+  initial idle_seen = 1'b0;
 
   always_ff @(posedge rclk) begin
     if (!ren_in && !wen_in) begin

@@ -32,6 +32,8 @@ $rtl/qap_part_registers.sv
 $rtl/qap_part.sv
 FILES
 { cat "$build/design.f"; echo "$here/part_tb.sv"; } > "$build/bench.f"
+{ cat "$build/design.f"; echo "$here/part_ports_tb.sv"; } > "$build/ports.f"
+port_tests=${PORT_TESTS:-"sites_reset"}
 
 status=0
 
@@ -64,6 +66,26 @@ for seed in $seeds; do
   fi
 done
 
+# PORT BENCH
+# One partition driven and checked at its ports alone. A run passes when its last line is BENCH PASS.
+if ! verilator --binary --timing --assert -j "$threads" --top-module part_ports_tb -Wno-fatal -Wno-lint -Wno-style \
+    -Mdir "$build/ports" -f "$build/ports.f" -v "$cell_model" > "$build/ports_build.log" 2>&1; then
+  tail -20 "$build/ports_build.log"
+  echo "verilator: port bench build FAIL"
+  exit 1
+fi
+for test in $port_tests; do
+  log=$build/ports_$test.log
+  "$build/ports/Vpart_ports_tb" +test="$test" +period_ns=1 > "$log" 2>&1 || true
+  if [ "$(grep -v '^- ' "$log" | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+    echo "verilator: part_ports_tb $test PASS"
+  else
+    grep -m 20 -E "^ERROR|BENCH" "$log" | sed 's/^/verilator: /' || true
+    echo "verilator: part_ports_tb $test FAIL"
+    status=1
+  fi
+done
+
 # FOUR-STATE SIMULATOR
 if [ -x "$simulate" ]; then
   for seed in $seeds; do
@@ -72,6 +94,18 @@ if [ -x "$simulate" ]; then
     else
       grep -m 20 -E "^ERROR|part_tb|Fatal" "$build/simulator_$seed.log" | sed 's/^/simulator: /' || true
       echo "simulator: FAIL (seed $seed)"
+      status=1
+    fi
+  done
+  for test in $port_tests; do
+    log=$build/simulator_ports_$test.log
+    "$simulate" -f "$build/ports.f" -v "$cell_model" -nospecify --top part_ports_tb --threads "$threads" +test="$test" \
+      +period_ns=1 > "$log" 2>&1 || true
+    if [ "$(tail -1 "$log")" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+      echo "simulator: part_ports_tb $test PASS"
+    else
+      grep -m 20 -E "^ERROR|BENCH" "$log" | sed 's/^/simulator: /' || true
+      echo "simulator: part_ports_tb $test FAIL"
       status=1
     fi
   done
