@@ -4,6 +4,7 @@
 # project's own checks of what the command does not measure.
 SIGNOFF_BUILD := $(BUILD)/signoff_checks
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 
 signoff_step = { $(2); } > $(SIGNOFF_BUILD)/$(1).log 2>&1 \
   && echo "PASS $(1)" >> $(SIGNOFF_BUILD)/results \
@@ -14,8 +15,8 @@ signoff_step = { $(2); } > $(SIGNOFF_BUILD)/$(1).log 2>&1 \
 signoff: handoff
 	@rm -rf $(SIGNOFF_BUILD)
 	@mkdir -p $(SIGNOFF_BUILD)
-	@$(call signoff_step,signoff_qap_part,signoff run signoff/qap_part.toml -j $(SIGNOFF_JOBS))
-	@$(call signoff_step,signoff_qap_tile,signoff run signoff/qap_tile.toml -j $(SIGNOFF_JOBS))
+	@$(call signoff_step,signoff_qap_part,signoff run signoff/qap_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+	@$(call signoff_step,signoff_qap_tile,signoff run signoff/qap_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 	@$(call signoff_step,flat_timing,$(MAKE) --no-print-directory flat-timing)
 	@$(call signoff_step,scan_shift,bash tests/scan/run.sh)
 	@$(call signoff_step,reset_unknowns,bash tests/xcheck/run.sh)
