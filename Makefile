@@ -9,6 +9,7 @@ include ci.mk
 include handoff.mk
 include flat.mk
 include signoff.mk
+include coupling.mk
 
 LEVELS := qap_part qap_tile
 
