@@ -266,7 +266,8 @@ doc/pictures/%_placed.png: $(BUILD)/%/placed.def flow/common/picture.tcl flow/co
 	  || { tail -20 $*_picture.log; exit 1; }
 	$(PYTHON_EXE) flow/common/shrink_picture.py $(BUILD)/$*/placed_full.png $@ $($*_PIXELS)
 
-pictures: doc/pictures/qap_part_placed.png doc/pictures/qap_tile_placed.png
+pictures: doc/pictures/qap_part_placed.png doc/pictures/qap_tile_placed.png \
+  doc/pictures/qap_part_routed.png doc/pictures/qap_tile_routed.png
 
 doc/pictures/qap_part_routed.png: $(call results,qap_part)/6_final.def flow/common/picture.tcl flow/common/shrink_picture.py
 	mkdir -p doc/pictures

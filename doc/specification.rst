@@ -346,7 +346,7 @@ Power and IR drop
 
 Static IR drop is held within 3% per rail across both levels. Their drops add, so the partitions get 1.0% and the top 2.0%. For the analysis each 128x64 register file counts 2.0 mW and each 64x256 SRAM 3.5 mW.
 
-Hold buffers stay under 10% of cell area, and SLVT cells under 25% of cells. After routing (runs r04 and r05) hold buffers are 4.6% of the partition's cell area and 6.2% of the top's, and SLVT cells are 2.4% and 5.7% of cells.
+Hold buffers stay under 10% of cell area, and SLVT cells under 25% of cells. After routing (run r10) hold buffers are 2.5% of the partition's cell area and 4.3% of the top's, and SLVT cells are 3.5% and 5.7% of cells.
 
 RTL freeze
 ----------

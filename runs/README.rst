@@ -160,6 +160,36 @@ One row for each run that decided something. Slack is at SS with the 5% derates,
      -
      -
      -
+   * - r10
+     - 5c3c732
+     - qap_part
+     - SIGNOFF PASS
+     - +67.9
+     - 0
+     - +13.9 (FF)
+     -
+     - 0
+     - 3,133
+   * - r10
+     - 5c3c732
+     - qap_tile
+     - SIGNOFF PASS
+     - +61.8
+     - 0
+     - +16.3 (FF)
+     -
+     - 0
+     - 5,375
+   * - r10
+     - 5c3c732
+     - both, flat
+     - flat timing
+     - +61.8
+     - 0
+     - +13.9 (FF)
+     -
+     -
+     -
 
 Records
 -------
@@ -172,5 +202,6 @@ Records
 - ``r07_partition_signoff_pass.rst``: the partition signs off, and again on commit 33fd076 (r08).
 - ``r08_tile_signoff.rst``: the tile's first whole sign-off.
 - ``r09_tile_fixes.rst``: the tile's fixes, its whole sign-off again, and flat timing across both levels.
+- ``r10_closure.rst``: both levels signed off on one commit from an empty build, the thinnest margins, clocks and coupling across the levels, placed size.
 
 From r04 on, WNS, TNS and hold are the flow's final report with extracted parasitics and the built clock tree (r06: the sign-off command's own figures), hold at FF, and area includes the tree and the repair buffers. Overflow is the global router's count of tracks over the derated capacity, all on edges that still had free tracks, and DRC is the router's marker count.

@@ -4,31 +4,40 @@ Cassis-QAP is the quadratic-assignment annealing tile of a digital annealing acc
 
 ![qap_tile after routing](doc/pictures/qap_tile_routed.png)
 
-The routed tile (run r05; r09 added power straps): `u_part0` to `u_part3` in a row, with the flow and distance SRAMs facing the top logic at the center and the top's wires crossing the partitions on M6 and M7.
+The routed tile (run r10): `u_part0` to `u_part3` in a row, with the flow and distance SRAMs facing the top logic at the center and the top's wires crossing the partitions on M6 and M7.
 
 ## Status
 
-Both levels are built to GDS and both pass the whole sign-off: `qap_part` (SIGNOFF PASS, run r09 on commit `560d6c6`) and `qap_tile` (SIGNOFF PASS, run r09 on commit `4ada004`, with its partitions judged by their own run). The project's own checks pass too: flat timing across both levels, the clock check across both levels, scan shift through every chain, no unknown control output after reset, and the 11-cycle latency. The RTL is frozen at commit `33fd076`. The figures below name their run; the run table and records are in `runs/`.
+Both levels are signed off on one commit. `make signoff SIGNOFF_FLAGS=--record` ran on commit `5c3c732` in a fresh clone with an empty build folder (run r10, 30 minutes). It built both levels to GDS and gave SIGNOFF PASS for `qap_part` and for `qap_tile`, with the outline goals in the limits of both. The project's own checks passed in the same run: flat timing across both levels in both modes at SS and FF, the clock check of `clk` and `ring_clk` across both levels, scan shift through every chain, no unknown control output after reset, the 11-cycle latency, and the cell mix. Every figure below comes from run r10 unless the source column names another. The run table and records are in `runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, every mode, SS, extracted | 0 | partition +50.3 ps, tile +37.2 ps, flat +37.2 ps | r09 |
-| Hold, every mode, SS and FF, extracted | 0 | partition +9.4 ps, tile +16.0 ps, flat +9.4 ps (FF) | r09 |
+| Setup, every mode, SS, extracted | 0 | partition +67.9 ps, tile +61.8 ps, flat +61.8 ps | r10 |
+| Hold, every mode, SS and FF, extracted | 0 | partition +13.9 ps, tile +16.3 ps, flat +13.9 ps (FF) | r10 |
 | Trial that accepts nothing | at most 56 cycles | 45 | bench `all_reject` |
 | Accepted swap, start to last rewritten entry | at most 4096/(4L)+56 = 184 at L = 8 | 180 | bench `all_accept` |
-| Accept decision to first rewritten entry, `u_part0` and `u_part3` | at most 11 cycles | 9 | `tests/latency/run.sh` |
+| Accept decision to first rewritten entry, `u_part0` and `u_part3` | at most 11 cycles | 9 | `tests/latency/run.sh`, r10 |
 | Sustained workload | | 143.6 cycles a trial, 187 of 256 accepted | bench `workload` |
-| Partition clk insertion budget | 200 ps within 25 ps | 195.3 ps (own run), 180.6 to 198.8 ps (flat) | r07, r09 |
-| Clock insertion and skew across both levels | at most 600 ps and 100 ps | 337.7 ps and 34.4 ps at SS | r09, flat |
-| Hold buffers | under 10% of cell area | 4.6% partition, 6.8% top | r04, flow's final report of r09 |
-| SLVT share | at most 25% of cells | 2.4% partition, 5.3% top | r04, r09 |
-| Static IR drop | 1.0% partition, 2.0% top | 0.31% partition, 1.31% top (VSS) | r07, r09 |
-| Partition starting utilization | 54% | 53.7% | r03 |
-| Outline | 5:1, channels at most 12 um | 496.8 x 99.4 um, 10 um channels | r03 |
-| Partition cells (L = 8) | about 21,000 | 15,303 | synthesis |
-| Top logic cells | about 16,000 | 22,618 | synthesis |
+| Partition clk insertion budget | 200 ps within 25 ps | 189.0 ps (own run), 177.4 to 195.1 ps (flat) | r10 |
+| Partition ring_clk insertion budget | 150 ps within 25 ps | 140.0 ps (own run), 134.5 to 138.7 ps (flat) | r10 |
+| clk insertion and skew across both levels | at most 600 ps and 100 ps | 324.4 ps and 32.8 ps at SS, all 20 memories among the sinks | r10, flat |
+| ring_clk insertion and skew across both levels | at most 600 ps and 100 ps | 381.9 ps and 15.0 ps at SS | r10, flat |
+| Hold buffers | under 10% of cell area | 2.5% partition, 4.3% top | flow's final report of r10 |
+| SLVT share | at most 25% of cells | 3.5% partition, 5.7% top | flow's final report of r10 |
+| Static IR drop | 1.0% partition, 2.0% top | 0.54% partition, 1.31% top (VSS) | r10 |
+| Partition starting utilization | 54% | 53.7% | synthesis |
+| Outline | 5:1, channels at most 12 um | 496.8 x 99.36 um (partition 70.416 x 95.04 um), 10 um channels | r10 goals |
+| Placed cells | about 100,000 | 110,003 standard cells in the tile with four partitions (248,725 with taps, fillers and decaps) | flow's final report of r10 |
+| Partition cells (L = 8) | about 21,000 | 15,303 at synthesis, 18,064 placed | r10 |
+| Top logic cells | about 16,000 | 22,618 at synthesis, 37,727 placed | r10 |
 
-Nothing is listed in `signoff/pending`. Estimates rest on typical-only views: every path through a register file or SRAM, and the macros' share of power and IR drop, which the configuration states.
+Nothing is listed in `signoff/pending`. These items stay open or weak:
+
+- Macro paths, power and IR drop rest on typical-only views and the stated macro power, so those figures are estimates.
+- Two mutants survive in the tile (a register-file read enable and `next_owner` in `u_part3`, both stuck at 1). `tb/mutants.rst` argues why no tile port can show either of them. The partition's last survivor is caught by its port bench, which counts as an extra bench but not at a release.
+- The slowest paths of both levels are 32-bit sums that synthesis built as ripple carry chains. Setup repair to a 40 ps margin covers them, and they were not rebuilt.
+- Flat timing in `make signoff` joins the two levels' extractions at the partition pins. One extraction of the assembled tile (`make flat-assembled coupling-compare`) moved no verdict and no worst slack by more than 1.9 ps (r10).
+- The clock arrivals land near 320 ps rather than the planned 450 ps, inside both limits.
 
 ## Documents
 
@@ -42,7 +51,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's tests, the sign-off command's lock, design, bench and mutant checks on both levels, the flow of `qap_part` through global placement with its equivalence proof, the early sign-off of both levels, and the floorplan check. Other targets: `make final-qap_part` and `make final-qap_tile` (each level to GDS), `make pictures`, `python3 model/make_cases.py` (regenerates `tests/cases/`), `tests/bench/run.sh` (the bench in Verilator), `tests/latency/run.sh`, `tests/scan/run.sh` (scan shift through every chain), `tests/xcheck/run.sh` (no unknown control output after reset), and the unit tests under `tests/unit/`. A whole sign-off of a level is `signoff run signoff/qap_part.toml` (about 8 minutes on 8 cores) and `signoff run signoff/qap_tile.toml`.
+It runs the model's tests, the sign-off command's lock, design, bench and mutant checks on both levels, the flow of `qap_part` through global placement with its equivalence proof, the early sign-off of both levels, and the floorplan check. Other targets: `make final-qap_part` and `make final-qap_tile` (each level to GDS), `make pictures`, `python3 model/make_cases.py` (regenerates `tests/cases/`), `tests/bench/run.sh` (the bench in Verilator), `tests/latency/run.sh`, `tests/scan/run.sh` (scan shift through every chain), `tests/xcheck/run.sh` (no unknown control output after reset), and the unit tests under `tests/unit/`. A whole sign-off of a level is `signoff run signoff/qap_part.toml` (about 8 minutes on 8 cores) and `signoff run signoff/qap_tile.toml`. `make signoff` builds both levels from a clean checkout and runs the command on each, the partition first, and then the project's own checks (about 30 minutes on 8 cores). `make flat-timing` times the tile flat across both levels, and `make flat-assembled coupling-compare` repeats that on one extraction of the assembled tile and compares the two endpoint by endpoint.
 
 ## Tools
 
