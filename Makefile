@@ -8,6 +8,8 @@ include tools/tools.mk
 include ci.mk
 include handoff.mk
 include flat.mk
+include flat_reports.mk
+include tables.mk
 include signoff.mk
 include coupling.mk
 

@@ -58,7 +58,8 @@ FLAT_MODES := --sdc func=$(SDC_DIR)/qap_tile_func.sdc --sdc shift=$(SDC_DIR)/qap
 flat_timing = python3 scripts/flat_timing.py --top qap_tile \
   --netlists $(FLAT_BUILD)/parasitics/qap_tile.v $(FLAT_BUILD)/parasitics/qap_part.v \
   --spef $(2) --instances $(FLAT_INSTANCES) --typical-only $(FLAT_TYPICAL_ONLY) $(3) \
-  --arrivals-session func:slow --output $(1) --jobs $(FLAT_THREADS)
+  --arrivals-session func:slow --arrivals-session func:fast --scan-enable-high shift=scan_en \
+  --output $(1) --jobs $(FLAT_THREADS)
 
 # The insertion of each clock counts from the tile's port. Each partition's
 # own tree counts from its pin and is held to the budget that the partition's

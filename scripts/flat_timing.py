@@ -41,7 +41,9 @@ def run_session(arguments, mode, corner, sdc, liberty):
         "SDC": sdc,
         "TYPICAL_ONLY": " ".join(arguments.typical_only),
     })
-    if f"{mode}:{corner}" == arguments.arrivals_session:
+    if mode in arguments.scan_enable_high:
+        environment["SCAN_ENABLE_HIGH"] = arguments.scan_enable_high[mode]
+    if f"{mode}:{corner}" in arguments.arrivals_session:
         environment["ARRIVALS"] = str(folder / "clock_arrivals.txt")
     command = ["sta", "-no_init", "-no_splash", "-exit", "-threads", "1", str(SCRIPT)]
     start = time.monotonic()
@@ -105,8 +107,12 @@ def judge(arguments, mode, corner, folder, status, seconds):
             row["memories"].append((instance, side, check, float(slack), fields[5]))
             if float(slack) < 0:
                 failures.append(f"{check} slack {side} memory {instance} is {float(slack):.1f} ps at {fields[5]}")
-    if arguments.arrivals_session == f"{mode}:{corner}" and "arrivals" not in seen:
+    if f"{mode}:{corner}" in arguments.arrivals_session and "arrivals" not in seen:
         failures.append("clock arrivals were not written")
+    if mode in arguments.scan_enable_high:
+        moved = [int(fields[1]) for fields in words if fields[0] == "scan_enable"]
+        if not moved or moved[0] == 0:
+            failures.append("the scan enable was not moved onto any scan flip-flop")
     for check in ("setup", "hold"):
         if not row[check]:
             failures.append(f"no {check} path in any group")
@@ -130,14 +136,20 @@ def main():
     parser.add_argument("--sdc", action="append", default=[], help="MODE=FILE")
     parser.add_argument("--liberty", action="append", default=[], help="CORNER=FILES, space-separated")
     parser.add_argument("--typical-only", nargs="*", default=[], help="library cells with only a typical view")
-    parser.add_argument("--arrivals-session", default="func:slow", help="MODE:CORNER that writes clock arrivals")
+    parser.add_argument("--arrivals-session", action="append",
+                        help="MODE:CORNER that writes clock arrivals, func:slow if none is given")
     parser.add_argument("--memory-mode", default="func",
                         help="mode in which every memory must have timed paths both ways; in shift the"
                              " scan multiplexers leave the memories' outputs unread")
+    parser.add_argument("--scan-enable-high", action="append", default=[],
+                        help="MODE=PORT: the scan enable that the mode holds at 1, moved onto the scan"
+                             " flip-flops so that clock gates pass the clock")
     parser.add_argument("--output", required=True)
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1800)
     arguments = parser.parse_args()
+    arguments.arrivals_session = arguments.arrivals_session or ["func:slow"]
+    arguments.scan_enable_high = parse_pairs(arguments.scan_enable_high, "--scan-enable-high")
 
     modes = parse_pairs(arguments.sdc, "--sdc")
     corners = parse_pairs(arguments.liberty, "--liberty")

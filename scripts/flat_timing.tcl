@@ -67,6 +67,22 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# SCAN ENABLE
+# A clock gate whose test enable is held at 1 passes no rising edge here,
+# which would leave every register behind a gate untimed in shift. The
+# enable's value moves from the port to the scan flip-flops' SE pins, so
+# that the gates pass the clock and the flip-flops still shift.
+if {[info exists ::env(SCAN_ENABLE_HIGH)]} {
+  set port [get_ports $::env(SCAN_ENABLE_HIGH)]
+  unset_case_analysis $port
+  set scan_pins {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*" *] {
+    lappend scan_pins [get_pins -of_objects $cell -filter "lib_pin_name == SE"]
+  }
+  set_case_analysis 1 $scan_pins
+  record scan_enable [llength $scan_pins]
+}
+
 # The tile's constraints derate only its own memory, since the partitions
 # are macros there. Each memory that has only a typical view gets the same
 # doubled derate here, inside the partitions too.
@@ -353,6 +369,79 @@ if {[info exists ::env(ENDPOINTS)]} {
   }
   puts $endpoints end
   close $endpoints
+}
+
+# WORST PATHS
+# On request, the worst paths of the session over all path groups, for setup
+# and for hold, each marked when it crosses a partition's edge. A path
+# crosses when its points lie in more than one level, or when a wire between
+# two of its points passes an instance pin, which shows as a net of another
+# name on each side. The last line marks the list as complete.
+#
+# Each search frees the paths that the one before it found, so each path is
+# read out before the next group is searched.
+if {[info exists ::env(WORST_PATHS)]} {
+  set count $::env(WORST_PATHS)
+  set listing [open [file join $::env(OUTPUT) worst_paths.txt] w]
+  set reports ""
+  foreach {check delay} {setup max hold min} {
+    set found {}
+    foreach group $groups {
+      foreach path_end [find_timing_paths -path_group [list $group] -path_delay $delay \
+        -group_path_count $count -endpoint_path_count 1] {
+        set levels {}
+        set crossed {}
+        set previous ""
+        foreach point [get_property $path_end points] {
+          set pin [get_property $point pin]
+          set level [level_of [get_full_name $pin]]
+          if {$level ni $levels} {
+            lappend levels $level
+          }
+          if {$previous ne "" && [$previous instance] ne [$pin instance]} {
+            set nets [lmap end [list $previous $pin] {
+              set net [$end net]
+              expr {$net eq "NULL" ? "" : [get_full_name $net]}
+            }]
+            if {[lindex $nets 0] ne [lindex $nets 1]} {
+              foreach side [list [level_of [get_full_name $previous]] $level] {
+                if {$side ne "top" && $side ni $crossed} {
+                  lappend crossed $side
+                }
+              }
+            }
+          }
+          set previous $pin
+        }
+        if {[llength $levels] > 1} {
+          foreach level $levels {
+            if {$level ne "top" && $level ni $crossed} {
+              lappend crossed $level
+            }
+          }
+        }
+        set mark [expr {[llength $crossed] ? "crossing" : "inside"}]
+        set where [expr {[llength $crossed] ? [join [lsort $crossed] ,] : [lindex $levels 0]}]
+        lappend found [list [get_property $path_end slack] $group $mark $where \
+          [get_property $path_end startpoint] [get_property $path_end endpoint]]
+      }
+    }
+
+    set rank 0
+    foreach entry [lrange [lsort -real -index 0 $found] 0 [expr {$count - 1}]] {
+      lassign $entry slack group mark where startpoint endpoint
+      incr rank
+      set group_name [string map {" " _} $group]
+      puts $listing [join [list path $check $rank $group_name $slack $mark $where [get_full_name $startpoint] \
+        [get_full_name $endpoint]]]
+      append reports "Worst $check path $rank of $count, group $group_name, $mark $where\n"
+      append reports [capture {report_checks -to $endpoint -path_group [list $group] \
+        -path_delay $delay -format full_clock_expanded -fields {slew cap fanout} -digits 2}]
+    }
+  }
+  puts $listing end
+  close $listing
+  write_report worst_paths.rpt $reports
 }
 
 record finished

@@ -1,0 +1,38 @@
+# BUDGET TABLE
+# Each partition group's split of the cycle and its slack on both sides of
+# the partition's pins, and the tile's own ports against the requirements,
+# from the routed build. The heading names the run and the commit.
+TABLES := $(BUILD)/handoff/tables
+TABLE_THREADS ?= 4
+
+HANDOFF_COMMIT ?= $(shell git rev-parse --short HEAD)
+
+# $(1) output folder, $(2) partition parasitics, $(3) partition constraints folder
+budget_table = python3 scripts/budget_table.py --run "$(HANDOFF_RUN)" --commit $(HANDOFF_COMMIT) \
+  --netlist qap_part $(PART_RESULTS)/6_final.v --spef qap_part $(2) \
+  --netlist qap_tile $(TILE_RESULTS)/6_final.v --spef qap_tile $(TILE_RESULTS)/6_final.spef \
+  --sdc qap_part_func=$(3)/qap_part_func.sdc qap_part_shift=$(3)/qap_part_shift.sdc \
+  qap_tile_func=$(SDC_DIR)/qap_tile_func.sdc qap_tile_shift=$(SDC_DIR)/qap_tile_shift.sdc \
+  --liberty slow="$(FLAT_SLOW_LIBS)" fast="$(FLAT_FAST_LIBS)" \
+  --abstract slow=$(ROUTED_ABSTRACT)/qap_part_slow.lib fast=$(ROUTED_ABSTRACT)/qap_part_fast.lib \
+  --output $(1) --jobs $(TABLE_THREADS)
+
+.PHONY: budget-table budget-table-bad
+budget-table:
+	mkdir -p $(TABLES)
+	$(call budget_table,$(TABLES),$(PART_RESULTS)/6_final.spef,$(SDC_DIR)) > $(TABLES).log; \
+	  status=$$?; cat $(TABLES).log; test $$status -eq 0
+
+# The table must fail on a bad input, for the reason that the input was made
+# for: the partition's parasitics missing, and the partition's constraints
+# without the ring outputs' port delays.
+budget-table-bad:
+	mkdir -p $(TABLES)/bad/constraints
+	! $(call budget_table,$(TABLES)/bad/no_parasitics,$(TABLES)/bad/missing.spef,$(SDC_DIR)) > $(TABLES)/bad/no_parasitics.log
+	cat $(TABLES)/bad/no_parasitics.log
+	grep -q '^FAIL qap_part .*: session ended with' $(TABLES)/bad/no_parasitics.log
+	cp $(SDC_DIR)/qap_part_func.sdc $(SDC_DIR)/qap_part_shift.sdc $(TABLES)/bad/constraints/
+	grep -v 'set_output_delay .*$$ring_outputs$$' $(SDC_DIR)/qap_part.sdc > $(TABLES)/bad/constraints/qap_part.sdc
+	! $(call budget_table,$(TABLES)/bad/no_ring_outputs,$(PART_RESULTS)/6_final.spef,$(TABLES)/bad/constraints) > $(TABLES)/bad/no_ring_outputs.log
+	cat $(TABLES)/bad/no_ring_outputs.log
+	grep -q '^FAIL qap_part func: group ring_out_\* has neither port delays nor a bound' $(TABLES)/bad/no_ring_outputs.log
