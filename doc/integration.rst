@@ -569,6 +569,6 @@ Open items
 - The clock arrivals land near 320 ps rather than the planned 450 ps, inside both limits. Port budgets count from the mean arrival, so the chip's view of them moves with the tree.
 - Flat timing in sign-off joins the two levels' extractions at the partition pins. One extraction of the assembled tile agreed within 1.9 ps, but it is a separate run and not part of sign-off.
 - Two mutants survive in the tile (a register-file read enable and ``next_owner`` in ``u_part3``, both stuck at 1). The note Surviving mutants argues why no tile port can show either of them.
-- The sign-off command's release bars were not run. At a release only the design's own bench counts, and there the partition's survivor 96 stays a survivor, since its port bench counts only as an extra bench.
+- At a release only the design's own bench counts, so the partition's mutant 96 stays a survivor there (95% of control mutants caught, against at least 70%), since its port bench counts only as an extra bench. Both levels pass the release bars.
 - Only the shift mode is timed. A capture mode (``test_mode`` 1, ``scan_en`` 0) has no constraints, and no fault figure was taken, since the fault check does not apply to either level in r10.
 - Chip wires over the tile on M8 and M9 between the grid straps were not analyzed, since both levels were built and timed with nothing above the tile's own grid.

@@ -190,6 +190,16 @@ One row for each run that decided something. Slack is at SS with the 5% derates,
      -
      -
      -
+   * - r11
+     - 72cfb85
+     - both
+     - SIGNOFF PASS, hand-off package
+     - +61.8
+     - 0
+     - +13.9 (FF)
+     -
+     - 0
+     -
 
 Records
 -------
@@ -203,5 +213,6 @@ Records
 - ``r08_tile_signoff.rst``: the tile's first whole sign-off.
 - ``r09_tile_fixes.rst``: the tile's fixes, its whole sign-off again, and flat timing across both levels.
 - ``r10_closure.rst``: both levels signed off on one commit from an empty build, the thinnest margins, clocks and coupling across the levels, placed size.
+- ``r11_release.rst``: release 1.0, the hand-off package, and shift-mode timing of the gated registers.
 
 From r04 on, WNS, TNS and hold are the flow's final report with extracted parasitics and the built clock tree (r06: the sign-off command's own figures), hold at FF, and area includes the tree and the repair buffers. Overflow is the global router's count of tracks over the derated capacity, all on edges that still had free tracks, and DRC is the router's marker count.
