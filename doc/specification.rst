@@ -115,6 +115,26 @@ Partition P owns facilities 16P to 16P+15, local row r. Macro m holds columns 16
 
 At the top, row i of F is word i of two macros: ``u_flow0`` holds columns 0 to 31 and ``u_flow1`` columns 32 to 63, entry e in bits 8e+7 to 8e. D is held the same way in ``u_dist0`` and ``u_dist1``. The loader gathers four beats into one 256-bit word, since these macros have no write mask.
 
+Each memory port is clocked only in a cycle that uses it. The macro views charge their clock energy on every edge of a clock pin whatever the enables say, so a free-running clock would cost the register files and SRAMs more than half of the tile's power. The wrappers therefore clock each port through a clock gate of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro pin
+     - Gate
+     - Has an edge in a cycle with
+   * - register file ``rclk``
+     - ``u_read_gate``
+     - ``read_enable`` (sweep read, row-buffer refill or column read of this bank)
+   * - register file ``wclk``
+     - ``u_write_gate``
+     - ``write_enable`` (sweep write of this bank)
+   * - SRAM ``clk``
+     - ``u_clock_gate``
+     - ``chip_enable`` (a read or a write)
+
+The macro's own enable pins stay connected, so the gated clock changes nothing that the macro stores or returns. A read port's output holds between reads, as before. The memories are in no scan chain, and their gates' test enables are tied low. In ``shift`` a memory port is therefore clocked only when the random values shifting through the chains happen to raise its enable. Its contents are not defined after shift, and the design never relies on them, since the build sweeps write all of H and a load writes F and D.
+
 Sweep
 ~~~~~
 
@@ -207,7 +227,7 @@ Each level synchronizes ``rst_n`` and ``ring_rst_n`` in its own ``qap_reset_sync
 
 Registers with a reset that sit behind a clock gate take the reset into the gate's enable, since a synchronous reset needs a clock edge. Data-only registers (lanes, captures, row buffer, differences) have no reset.
 
-Full scan uses one set of chains per clock. A partition has two ``clk`` chains and one ``ring_clk`` chain. Chains are stitched after placement, by clock gate and then by location, so that most links join flip-flops on one branch of the clock tree and need no hold buffer. The clock gates' test enable is ``scan_en``.
+Full scan uses one set of chains per clock. A partition has two ``clk`` chains and one ``ring_clk`` chain. Chains are stitched after placement, by clock gate and then by location, so that most links join flip-flops on one branch of the clock tree and need no hold buffer. The test enable of the registers' clock gates is ``scan_en``. The memories' clock gates have their test enable tied low, as stated under memories.
 
 Floorplan
 ---------

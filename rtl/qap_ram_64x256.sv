@@ -9,8 +9,19 @@ module qap_ram_64x256 (
   output logic [255:0] read_data      // valid the cycle after a read
 );
 
-  fakeram7_64x256 u_macro (
+  // The macro is clocked only in a cycle that reads or writes it. Its test
+  // enable is tied low, as for the register files.
+  logic memory_clk;
+
+  qap_clock_gate u_clock_gate (
     .clk(clk),
+    .enable(chip_enable),
+    .scan_en(1'b0),
+    .gated_clk(memory_clk)
+  );
+
+  fakeram7_64x256 u_macro (
+    .clk(memory_clk),
     .ce_in(chip_enable),
     .we_in(write_enable),
     .addr_in(address),

@@ -29,19 +29,26 @@ module fakeregfile_128x64 (
   end
 
   // The read returns the old word, which the design is not meant to rely on. The check starts
-  // once both ports have been idle, so that a random or all-ones start state before reset
-  // does not trip it.
+  // once one port has been used while the other was idle, so that a random or all-ones start
+  // state before reset does not trip it. Each port's clock has an edge only in a cycle that
+  // uses the port, so an idle cycle shows on neither clock.
   logic idle_seen;
 
   initial idle_seen = 1'b0;
 
   always_ff @(posedge rclk) begin
-    if (!ren_in && !wen_in) begin
+    if (!wen_in) begin
       idle_seen <= 1'b1;
     end
     if (idle_seen && ren_in && wen_in) begin
       assert (raddr_in != waddr_in)
         else $error("fakeregfile_128x64: read and write of address %0d in one cycle", raddr_in);
+    end
+  end
+
+  always_ff @(posedge wclk) begin
+    if (!ren_in) begin
+      idle_seen <= 1'b1;
     end
   end
 
