@@ -69,6 +69,43 @@ source [file join [file dirname [info script]] built_constraints.tcl]
 
 # REPAIR
 repair_timing_helper
+
+# TEST CONTROL TREES
+# Both modes hold scan_en and test_mode constant, and the wire estimate
+# leaves out the wires of a constant net, so the flow's repairs see no load
+# on their buffer trees. Sign-off judges those trees' slews like any other
+# net's: one tree had an INVx1 driving ten inverters at 345 ps. The cases
+# are lifted for one electrical repair with the wires estimated, and the
+# trees are then held, since later repairs would size them down again. The
+# margin of 15% covers the routed wires against the placed estimate.
+set test_ports {scan_en test_mode}
+foreach port $test_ports {
+  unset_case_analysis [get_ports $port]
+}
+estimate_parasitics -placement
+repair_design -slew_margin 15
+
+set held 0
+foreach port $test_ports {
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+        incr held
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+}
+utl::info FLW 934 "Held $held buffers and inverters of the test control trees."
+source [file join [file dirname [info script]] built_constraints.tcl]
 set result [catch {detailed_placement} message]
 if {$result != 0} {
   error "Detailed placement after repair failed: $message"

@@ -48,12 +48,12 @@ export SETUP_SLACK_MARGIN = 40
 
 # CLOCK TREE
 # The tree builder drives each partition's clock pins early by the insertion
-# delay that its views give. The memories join the register tree after it.
+# delay that its views give. Each memory hangs behind its own clock gate, so
+# it is a sink of the register tree like any gated register.
 # Without a skew limit the ring_clk tree reached u_part0 about 120 ps before
 # the other partitions, and the ring's boundaries then needed hold buffers.
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(LEVEL_BUILD)/inputs/cts_setup.tcl
 export POST_CTS_TCL = $(LEVEL_BUILD)/inputs/cts_finish.tcl
 export QAP_SDC_FILE = $(LEVEL_BUILD)/inputs/flow.sdc
 QAP_BLOCK_VIEWS = $(PARTITION)/qap_part.lef $(PARTITION)/qap_part_slow.lib $(PARTITION)/qap_part_fast.lib
