@@ -28,6 +28,27 @@ top = "part_ports_tb"
 files = ["tests/unit/part/part_ports_tb.sv"]
 plusargs = ["+test=sites_reset"]
 
+# MEMORY CLOCKS
+# Each register file port must be clocked in the cycles that enable it and
+# in no other. A gate held open changes only power, so these benches bind a
+# check to the macro models, which stay instances in the netlists too.
+[[extra_bench]]
+top = "qap_tile_tb"
+files = ["rtl/qap_top_pkg.sv", "rtl/qap_ram_64x256.sv", "rtl/qap_top_xorshift.sv", "rtl/qap_top_noise_table.sv",
+         "rtl/qap_top_noise.sv", "rtl/qap_top_picker.sv", "rtl/qap_top_cooling.sv", "rtl/qap_top_load.sv",
+         "rtl/qap_top_unload.sv", "rtl/qap_top_memory.sv", "rtl/qap_top_rows.sv", "rtl/qap_top_permutation.sv",
+         "rtl/qap_top_evaluate.sv", "rtl/qap_top_accept.sv", "rtl/qap_top_cost.sv", "rtl/qap_top_broadcast.sv",
+         "rtl/qap_top_registers.sv", "rtl/qap_top_control.sv", "rtl/qap_top.sv", "rtl/qap_tile.sv",
+         "tb/qap_reference_pkg.sv", "tb/qap_tile_tb.sv",
+         "tests/unit/memory_clock/memory_clock_check.sv", "tests/unit/memory_clock/memory_clock_tile_bind.sv"]
+plusargs = ["+test=workload", "+test=reset_core"]
+
+[[extra_bench]]
+top = "part_ports_tb"
+files = ["tests/unit/part/part_ports_tb.sv",
+         "tests/unit/memory_clock/memory_clock_check.sv", "tests/unit/memory_clock/memory_clock_part_bind.sv"]
+plusargs = ["+test=sites_reset"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/qap_part_func.sdc"]

@@ -27,6 +27,16 @@ lef = "build/qap_part/routed_abstract/qap_part.lef"
 gds = "build/qap_part/orfs/results/asap7/qap_part/base/6_final.gds"
 lib = { slow = "build/qap_part/routed_abstract/qap_part_slow.lib", typical = "build/qap_part/routed_abstract/qap_part_typical.lib", fast = "build/qap_part/routed_abstract/qap_part_fast.lib" }
 
+# MEMORY CLOCKS
+# Each memory port must be clocked in the cycles that enable it and in no
+# other. A gate held open changes only power, so this bench binds a check to
+# the macro models, which stay instances in the netlists too.
+[[extra_bench]]
+top = "qap_tile_tb"
+files = ["tb/qap_reference_pkg.sv", "tb/qap_tile_tb.sv",
+         "tests/unit/memory_clock/memory_clock_check.sv", "tests/unit/memory_clock/memory_clock_tile_bind.sv"]
+plusargs = ["+test=workload", "+test=reset_core"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/qap_tile_func.sdc"]
