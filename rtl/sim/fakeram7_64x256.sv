@@ -21,4 +21,20 @@ module fakeram7_64x256 (
     end
   end
 
+  // The clock has an edge only in a cycle that reads or writes, so an edge with ce_in low is a
+  // gate left open. The check starts at the first access, after which reset has acted.
+  logic access_seen;
+
+  initial access_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      access_seen <= 1'b1;
+    end
+    if (access_seen) begin
+      assert (ce_in)
+        else $error("fakeram7_64x256: clk edge with ce_in low");
+    end
+  end
+
 endmodule
