@@ -18,3 +18,7 @@ define prove_equivalence
 	  > $(5).log 2>&1 || { tail -20 $(5).log; exit 1; }
 	grep -h Verdict $(5)/eqcheck.log $(5).log | tail -1
 endef
+
+# ROUTER SETTINGS
+# Read by the flow's first hook, after the floorplan.
+export QAP_ROUTER_SETTINGS := $(CURDIR)/tools/router_settings.tcl
