@@ -3,7 +3,8 @@ $(RESULTS_DIR)/2_1_floorplan.odb: \
   $(LEVEL_BUILD)/inputs/config.mk \
   $(LEVEL_BUILD)/inputs/size.mk \
   $(LEVEL_BUILD)/inputs/scan.tcl \
-  $(LEVEL_BUILD)/inputs/scan_swap.tcl
+  $(LEVEL_BUILD)/inputs/scan_swap.tcl \
+  $(QAP_ROUTER_SETTINGS)
 
 $(RESULTS_DIR)/3_3_place_gp.odb: \
   $(LEVEL_BUILD)/inputs/scan.tcl \
