@@ -12,6 +12,7 @@ include flat_reports.mk
 include tables.mk
 include signoff.mk
 include coupling.mk
+include growth.mk
 
 LEVELS := qap_part qap_tile
 
