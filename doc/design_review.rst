@@ -93,3 +93,38 @@ Second review
      - serious
      - Macros are placed only in R0, MX, MY or R180. Each partition holds two columns of two stacked macros with their pins facing the lanes between the columns.
      - floorplan check in CI
+
+Review of the memory clock gates
+--------------------------------
+
+The change that clocks each memory port through its own gate was reviewed in the same way, from the requirements and the specification with the change, before the release build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The register-file model armed its collision check on a clock edge with both ports idle, which gated clocks never give. The first rewrite set one flag from two clocked processes, which the four-state simulator refuses, so the reset check stopped in its first second.
+     - serious
+     - Each port sets its own flag when it is used while the other port is idle, and either flag arms the checks.
+     - four-state reset check on both levels; the partition's lint
+   * - G2
+     - A gate held open, for example with its tied test enable inverted, clocks a macro in every cycle. The macro's own enables keep its contents, so no bench, gate-level run or equivalence proof fails, and only power changes.
+     - minor
+     - Both macro models fail on a clock edge with the port's enable low. A checker bound to the models in extra benches also fails on a port enabled without an edge.
+     - bench; memory clock check with a wrapper whose read gate is held open
+   * - G3
+     - The tile's hook took each SRAM clock pin off the clock before the tree and joined it to a register leaf after it, which would have bypassed the new gates.
+     - serious
+     - The hook is gone. Each gate is a sink of the register tree.
+     - clock check of flat timing, which lists every memory clock pin with its arrival
+   * - G4
+     - The integration notes said that ``scan_en`` opens every gated branch, which no longer holds for the memories.
+     - minor
+     - The notes and the specification state that the memory gates have their test enable tied low.
+     - none needed

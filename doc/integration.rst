@@ -494,7 +494,7 @@ We set up the shift mode as follows.
 
 - Hold ``scan_en`` and ``test_mode`` at 1 for the whole shift, and both at 0 in the functional mode. Both are static in each mode and are not timed as signals.
 - Run ``clk`` at 10 ns and ``ring_clk`` at 10 ns. The core chains shift on ``clk`` and the ring chain on ``ring_clk``.
-- ``scan_en`` is the clock gates' test enable, so every gated branch clocks while it is 1.
+- ``scan_en`` is the test enable of the registers' clock gates, so every gated register branch clocks while it is 1. The 20 memory gates have their test enable tied low and clock a port only when its enable is high, so the memories' contents are not defined after shift.
 - ``test_mode`` holds both reset synchronizers released, so the reset pins have no effect during the shift.
 
 Register ring

@@ -17,8 +17,13 @@ model = ["rtl/sim/fakeregfile_128x64.sv"]
 name = "fakeram7_64x256"
 model = ["rtl/sim/fakeram7_64x256.sv"]
 
+# The bench's run whose activity gives power: the workload, or another run
+# such as all_reject (-D power_test=all_reject).
+[vars]
+power_test = "workload"
+
 [power]
-workload = "test=workload"
+workload = "test=$power_test"
 
 # The partition alone, driven and checked at its ports. A core reset must
 # leave the captured sites as they were, which no tile run can show, since

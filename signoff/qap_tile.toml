@@ -6,8 +6,13 @@ synth = "build/qap_tile/synth/qap_tile.v"
 def = "build/qap_tile/orfs/results/asap7/qap_tile/base/6_final.def"
 gds = "build/qap_tile/orfs/results/asap7/qap_tile/base/6_final.gds"
 
+# The bench's run whose activity gives power: the workload, or another run
+# such as all_reject (-D power_test=all_reject).
+[vars]
+power_test = "workload"
+
 [power]
-workload = "test=workload"
+workload = "test=$power_test"
 
 [[macro]]
 name = "fakeram7_64x256"
