@@ -200,6 +200,39 @@ proc worst_path {option objects delay args} {
   return $worst
 }
 
+# The objects of a group without a timed path. One search over the whole
+# group gives the worst path to each end that it reaches, and each object
+# that starts, ends or is passed by one of those paths is timed. Only the
+# others are searched one by one, since a search for each object took most
+# of the session.
+proc untimed_objects {option objects delay} {
+  set role [dict get {-from start -to end -through any} $option]
+  set found [dict create]
+  foreach path_end [find_timing_paths $option $objects -path_delay $delay -group_path_count 100000 \
+    -endpoint_path_count 1] {
+    switch -- $role {
+      start {
+        dict set found [get_full_name [get_property $path_end startpoint]] 1
+      }
+      end {
+        dict set found [get_full_name [get_property $path_end endpoint]] 1
+      }
+      any {
+        foreach point [get_property $path_end points] {
+          dict set found [get_full_name [get_property $point pin]] 1
+        }
+      }
+    }
+  }
+  set untimed {}
+  foreach object $objects {
+    if {![dict exists $found [get_full_name $object]] && [worst_path $option $object $delay] eq ""} {
+      lappend untimed $object
+    }
+  }
+  return $untimed
+}
+
 # A register whose clock pin sees no rising edge of any clock times nothing
 # on its rising-edge checks.
 proc rising_clock {pin} {
@@ -309,12 +342,7 @@ foreach group [split [string trim $::env(PORT_GROUPS)] ";"] {
     record member $name [get_full_name $object]
   }
 
-  set untimed {}
-  foreach object $objects {
-    if {[worst_path $option $object $delay] eq ""} {
-      lappend untimed $object
-    }
-  }
+  set untimed [untimed_objects $option $objects $delay]
   set worst [worst_path $option $objects $delay]
   if {$worst eq ""} {
     record path $name $::env(CHECK) none
