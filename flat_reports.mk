@@ -9,6 +9,7 @@ FLAT_REPORTS := $(FLAT_BUILD)/reports
 FLAT_WORST_PATHS := 20
 FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
 FLAT_CLOCK_ARRIVALS := $(FLAT_BUILD)/timing/func_slow/clock_arrivals.txt $(FLAT_BUILD)/timing/func_fast/clock_arrivals.txt
+FLAT_EXCERPT := $(FLAT_BUILD)/flat_timing_excerpt.txt
 
 # The budgets hold at SS only, as the partition's constraints state. At FF
 # the table shows them beside the arrivals without a verdict.
@@ -38,7 +39,8 @@ clock-table: $(FLAT_CLOCK_ARRIVALS)
 	$(call clock_latency_table,$(word 1,$^),$(word 2,$^),$(BUILD)/handoff/tables/clock_latency)
 
 flat-reports: $(FLAT_REPORTS).txt
-	$(call flat_reports,$(FLAT_REPORTS),$(FLAT_SESSIONS),$(FLAT_WORST_PATHS),$<,$(BUILD)/handoff/flat_timing)
+	$(call flat_reports,$(FLAT_REPORTS),$(FLAT_SESSIONS),$(FLAT_WORST_PATHS),$<,$(BUILD)/handoff/flat_timing) \
+	  --excerpt $(FLAT_EXCERPT)
 
 # Each check must fail on a bad input, for the reason that the input was
 # made for: arrivals without u_part3's clock pin, arrivals cut short, and a

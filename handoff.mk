@@ -38,9 +38,14 @@ handoff: handoff-views budget-table clock-table flat-reports
 	  --expect $(HANDOFF_VIEWS) $(HANDOFF_TABLES) flat_timing/index.txt --output $(HANDOFF)/MANIFEST.txt
 	cat $(HANDOFF)/MANIFEST.txt
 
-# A release keeps the manifest of its package in the documents.
-doc/handoff_manifest.txt: $(HANDOFF)/MANIFEST.txt
-	cp $< $@
+# A release keeps in the documents the manifest of the package that it
+# built, both tables and the head of the flat timing index, each as its
+# generator wrote it. Nothing is built again, so that the copies come from
+# the same run as the manifest.
+.PHONY: handoff-doc
+handoff-doc:
+	cp $(HANDOFF)/MANIFEST.txt doc/handoff_manifest.txt
+	cp $(HANDOFF)/tables/budget.rst $(HANDOFF)/tables/clock_latency.rst $(FLAT_EXCERPT) doc/handoff/
 
 # Each check must fail on a bad input: a GDS stream cut short, and a
 # package that lacks a view.
