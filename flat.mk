@@ -75,13 +75,28 @@ clock_tree_check = python3 scripts/clock_tree_check.py $(1) --instances $(FLAT_I
 flat_step = { $(1) > $(2); status=$$?; cat $(2); test $$status -eq 0; }
 
 FLAT_ARRIVALS := $(FLAT_BUILD)/timing/func_slow/clock_arrivals.txt
+FLAT_WORST_PATHS := 20
+FLAT_PASSED := $(FLAT_BUILD)/timing.passed
+FLAT_INPUTS := $(FLAT_SPEF) $(wildcard $(SDC_DIR)/qap_tile*.sdc) $(FLAT_SLOW_LIBS) $(FLAT_FAST_LIBS) \
+  scripts/flat_timing.py scripts/flat_timing.tcl scripts/clock_tree_check.py flat.mk
+
+# One session per mode and corner serves both the check and the hand-off,
+# so each also writes its worst paths over all path groups. The sessions run
+# again only when an input has changed. The mark is left only when both
+# checks pass, so that a failing verdict is never taken as up to date, and
+# flat-timing prints the verdict whether the sessions ran or not.
+$(FLAT_PASSED): $(FLAT_INPUTS)
+	rm -f $@
+	$(call flat_timing,$(FLAT_BUILD)/timing,$(FLAT_SPEF),$(FLAT_MODES) $(FLAT_SLOW) $(FLAT_FAST) --worst-paths $(FLAT_WORST_PATHS)) \
+	  > $(FLAT_BUILD)/timing.txt; \
+	timing=$$?; \
+	$(call clock_tree_check,$(FLAT_ARRIVALS),200,20) > $(FLAT_BUILD)/clock_tree.txt; \
+	test $$? -eq 0 -a $$timing -eq 0 || { cat $(FLAT_BUILD)/timing.txt $(FLAT_BUILD)/clock_tree.txt; exit 1; }
+	touch $@
 
 .PHONY: flat-timing flat-timing-bad
-flat-timing: $(FLAT_SPEF)
-	$(call flat_step,$(call flat_timing,$(FLAT_BUILD)/timing,$(FLAT_SPEF),$(FLAT_MODES) $(FLAT_SLOW) $(FLAT_FAST)),$(FLAT_BUILD)/timing.txt); \
-	timing=$$?; \
-	$(call flat_step,$(call clock_tree_check,$(FLAT_ARRIVALS),200,20),$(FLAT_BUILD)/clock_tree.txt); \
-	test $$? -eq 0 -a $$timing -eq 0
+flat-timing: $(FLAT_PASSED)
+	@cat $(FLAT_BUILD)/timing.txt $(FLAT_BUILD)/clock_tree.txt
 
 # Each check must fail on a bad input, for the reason that the input was
 # made for: u_part3 left without its parasitics, a clock period too short

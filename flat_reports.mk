@@ -5,8 +5,6 @@
 HANDOFF_RUN ?= unnamed
 HANDOFF_COMMIT ?= $(shell git rev-parse --short HEAD)
 HANDOFF_CASES := tests/cases/handoff
-FLAT_REPORTS := $(FLAT_BUILD)/reports
-FLAT_WORST_PATHS := 20
 FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
 FLAT_CLOCK_ARRIVALS := $(FLAT_BUILD)/timing/func_slow/clock_arrivals.txt $(FLAT_BUILD)/timing/func_fast/clock_arrivals.txt
 FLAT_EXCERPT := $(FLAT_BUILD)/flat_timing_excerpt.txt
@@ -24,22 +22,14 @@ clock_latency_table = python3 scripts/clock_latency_table.py --arrivals SS=$(1) 
 flat_reports = python3 scripts/flat_reports.py --timing $(1) --sessions $(2) --count $(3) --verdict $(4) \
   --run $(HANDOFF_RUN) --commit $(HANDOFF_COMMIT) --output $(5)
 
-# A pattern rule with two targets is run once for both.
-$(FLAT_BUILD)/timing/func_slow/%.txt $(FLAT_BUILD)/timing/func_fast/%.txt: $(FLAT_SPEF) scripts/flat_timing.py scripts/flat_timing.tcl
-	$(MAKE) --no-print-directory flat-timing
-
-# The worst paths come from sessions of their own, so that flat-timing's
-# output stays as the clock check and sign-off read it.
-$(FLAT_REPORTS).txt: $(FLAT_SPEF) scripts/flat_timing.py scripts/flat_timing.tcl
-	$(call flat_step,WORST_PATHS=$(FLAT_WORST_PATHS) $(call flat_timing,$(FLAT_REPORTS),$(FLAT_SPEF),$(FLAT_MODES) $(FLAT_SLOW) $(FLAT_FAST)),$@.partial)
-	mv $@.partial $@
-
+# Both read what the flat-timing sessions wrote, the clock arrivals and the
+# worst paths, and flat-timing's printed tables and verdict.
 .PHONY: clock-table flat-reports flat-reports-bad
-clock-table: $(FLAT_CLOCK_ARRIVALS)
-	$(call clock_latency_table,$(word 1,$^),$(word 2,$^),$(BUILD)/handoff/tables/clock_latency)
+clock-table: $(FLAT_PASSED)
+	$(call clock_latency_table,$(word 1,$(FLAT_CLOCK_ARRIVALS)),$(word 2,$(FLAT_CLOCK_ARRIVALS)),$(BUILD)/handoff/tables/clock_latency)
 
-flat-reports: $(FLAT_REPORTS).txt
-	$(call flat_reports,$(FLAT_REPORTS),$(FLAT_SESSIONS),$(FLAT_WORST_PATHS),$<,$(BUILD)/handoff/flat_timing) \
+flat-reports: $(FLAT_PASSED)
+	$(call flat_reports,$(FLAT_BUILD)/timing,$(FLAT_SESSIONS),$(FLAT_WORST_PATHS),$(FLAT_BUILD)/timing.txt,$(BUILD)/handoff/flat_timing) \
 	  --excerpt $(FLAT_EXCERPT)
 
 # Each check must fail on a bad input, for the reason that the input was

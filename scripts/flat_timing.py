@@ -45,6 +45,8 @@ def run_session(arguments, mode, corner, sdc, liberty):
         environment["SCAN_ENABLE_HIGH"] = arguments.scan_enable_high[mode]
     if f"{mode}:{corner}" in arguments.arrivals_session:
         environment["ARRIVALS"] = str(folder / "clock_arrivals.txt")
+    if arguments.worst_paths:
+        environment["WORST_PATHS"] = str(arguments.worst_paths)
     command = ["sta", "-no_init", "-no_splash", "-exit", "-threads", "1", str(SCRIPT)]
     start = time.monotonic()
     with open(folder / "session.log", "w") as log:
@@ -144,6 +146,9 @@ def main():
     parser.add_argument("--scan-enable-high", action="append", default=[],
                         help="MODE=PORT: the scan enable that the mode holds at 1, moved onto the scan"
                              " flip-flops so that clock gates pass the clock")
+    parser.add_argument("--worst-paths", type=int, default=0,
+                        help="worst setup and hold paths over all path groups to write for the hand-off,"
+                             " which checks them")
     parser.add_argument("--output", required=True)
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1800)
