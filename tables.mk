@@ -3,6 +3,7 @@
 # the partition's pins, and the tile's own ports against the requirements,
 # from the routed build. The heading names the run and the commit.
 TABLES := $(BUILD)/handoff/tables
+TABLES_BAD := $(BUILD)/handoff_bad/tables
 TABLE_THREADS ?= 4
 
 HANDOFF_COMMIT ?= $(shell git rev-parse --short HEAD)
@@ -25,14 +26,15 @@ budget-table:
 
 # The table must fail on a bad input, for the reason that the input was made
 # for: the partition's parasitics missing, and the partition's constraints
-# without the ring outputs' port delays.
+# without the ring outputs' port delays. Its output stays out of the package,
+# whose manifest lists every file there.
 budget-table-bad:
-	mkdir -p $(TABLES)/bad/constraints
-	! $(call budget_table,$(TABLES)/bad/no_parasitics,$(TABLES)/bad/missing.spef,$(SDC_DIR)) > $(TABLES)/bad/no_parasitics.log
-	cat $(TABLES)/bad/no_parasitics.log
-	grep -q '^FAIL qap_part .*: session ended with' $(TABLES)/bad/no_parasitics.log
-	cp $(SDC_DIR)/qap_part_func.sdc $(SDC_DIR)/qap_part_shift.sdc $(TABLES)/bad/constraints/
-	grep -v 'set_output_delay .*$$ring_outputs$$' $(SDC_DIR)/qap_part.sdc > $(TABLES)/bad/constraints/qap_part.sdc
-	! $(call budget_table,$(TABLES)/bad/no_ring_outputs,$(PART_RESULTS)/6_final.spef,$(TABLES)/bad/constraints) > $(TABLES)/bad/no_ring_outputs.log
-	cat $(TABLES)/bad/no_ring_outputs.log
-	grep -q '^FAIL qap_part func: group ring_out_\* has neither port delays nor a bound' $(TABLES)/bad/no_ring_outputs.log
+	mkdir -p $(TABLES_BAD)/constraints
+	! $(call budget_table,$(TABLES_BAD)/no_parasitics,$(TABLES_BAD)/missing.spef,$(SDC_DIR)) > $(TABLES_BAD)/no_parasitics.log
+	cat $(TABLES_BAD)/no_parasitics.log
+	grep -q '^FAIL qap_part .*: session ended with' $(TABLES_BAD)/no_parasitics.log
+	cp $(SDC_DIR)/qap_part_func.sdc $(SDC_DIR)/qap_part_shift.sdc $(TABLES_BAD)/constraints/
+	grep -v 'set_output_delay .*$$ring_outputs$$' $(SDC_DIR)/qap_part.sdc > $(TABLES_BAD)/constraints/qap_part.sdc
+	! $(call budget_table,$(TABLES_BAD)/no_ring_outputs,$(PART_RESULTS)/6_final.spef,$(TABLES_BAD)/constraints) > $(TABLES_BAD)/no_ring_outputs.log
+	cat $(TABLES_BAD)/no_ring_outputs.log
+	grep -q '^FAIL qap_part func: group ring_out_\* has neither port delays nor a bound' $(TABLES_BAD)/no_ring_outputs.log
