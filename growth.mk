@@ -26,3 +26,29 @@ cell-growth-bad:
 	! RESULTS=$(GROWTH_CASES) SYNTHESIS=$(GROWTH_CASES)/synthesis.v DUMPS=$(GROWTH)/bad/dumps \
 	  $(PNR_RUN) scripts/cell_growth.tcl > $(GROWTH)/bad/databases.txt 2>&1
 	grep -q 'FAIL' $(GROWTH)/bad/databases.txt
+
+# MEMORY CLOCK GATES
+# Gating checks at the memory gates' enables of each level, at SS and FF,
+# on its routed database and parasitics in the functional mode.
+qap_part_GATE_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+qap_tile_GATE_LEFS := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(BUILD)/qap_part/routed_abstract/qap_part.lef
+qap_part_GATE_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+qap_tile_GATE_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(BUILD)/qap_part/routed_abstract/qap_part_$(1).lib
+
+.PHONY: memory-gates
+memory-gates:
+	mkdir -p $(GROWTH)
+	for level in $(LEVELS); do \
+	  for corner in slow fast; do \
+	    tag=$$(test $$corner = slow && echo SS || echo FF); \
+	    libs="$(qap_part_GATE_LIBS)"; lefs="$(qap_part_GATE_LEFS)"; \
+	    if [ $$level = qap_tile ]; then \
+	      libs="$(call qap_tile_GATE_LIBS,$$corner)"; lefs="$(qap_tile_GATE_LEFS)"; \
+	    fi; \
+	    TAG=$$tag PLATFORM_DIR=$(PLATFORM_DIR) EXTRA_LEFS="$$lefs" EXTRA_LIBS="$$libs" \
+	      DB=$(call results,$$level)/6_final.odb SPEF=$(call results,$$level)/6_final.spef \
+	      SDC=$(SDC_DIR)/$${level}_func.sdc $(PNR_RUN) scripts/memory_gate_report.tcl \
+	      > $(GROWTH)/gates_$${level}_$$tag.txt 2>&1 || { tail -5 $(GROWTH)/gates_$${level}_$$tag.txt; exit 1; }; \
+	    echo "$$level $$tag"; grep -A8 '^memory clock gates' $(GROWTH)/gates_$${level}_$$tag.txt; \
+	  done; \
+	done
