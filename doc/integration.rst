@@ -1,7 +1,7 @@
 Cassis-QAP integration notes
 ============================
 
-These notes give what chip integration needs to place and connect the tile. Every figure comes from run r10 on commit 5c3c732. The outline, places, pins and grid are read from the release layouts of that run, the routed layouts of both levels and the routed abstract of the partition. Timing figures come from flat timing and the flow's final reports of the same run, as each table says. Lengths are in um, counted from the lower-left corner of each level's die, and pin positions are pin centers. The ports, registers and protocols themselves are defined in the Cassis-QAP interface note.
+These notes give what chip integration needs to place and connect the tile. Figures come from run r10 on commit 5c3c732, except those of power, IR drop and clocks, which come from run r12 on commit 14a6b62 (release 1.1). The outline, places, pins and grid are the same in both runs and are read from the release layouts, the routed layouts of both levels and the routed abstract of the partition. Timing figures come from flat timing and the flow's final reports of the same run, as each table says. Lengths are in um, counted from the lower-left corner of each level's die, and pin positions are pin centers. The ports, registers and protocols themselves are defined in the Cassis-QAP interface note.
 
 Outline
 -------
@@ -356,7 +356,7 @@ Tile grid
 
 A partition takes its supply only through the tile's M6 straps, which cross its M5 strap pins with a via array at every crossing, 576 for each partition. The top's straps above M5 were set to this pitch to keep the partitions' drop within budget, so a parent that places the partition elsewhere needs M6 straps at this pitch or closer over its M5 pins.
 
-Static IR drop in r10 is 0.54% in the partition and 1.31% in the top (VSS), against 1.0% and 2.0%. The specification holds the drop within 3% per rail across both levels (section Power and IR drop), so the drop of the chip grid above the M9 pins comes on top of it. The tile draws 169.8 mW on the workload at TT (r10, four partitions included). Power and IR drop are estimates, since the macros have typical views only and a stated power.
+Static IR drop in r12 is 0.27% in the partition and 0.99% in the top, against 1.0% and 2.0%. The specification holds the drop within 3% per rail across both levels (section Power and IR drop), so the drop of the chip grid above the M9 pins comes on top of it. The tile draws 124.6 mW on the workload at TT (r12, four partitions included), with each memory port clocked only in the cycles that use it. Power and IR drop are estimates, since the macros have typical views only and a stated power.
 
 Routing over the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -400,17 +400,17 @@ The table gives the insertion delays as built, counted from the input of the mod
    * - Clock
      - Sinks
      - SS, flat timing
-     - FF, flow's final report of the tile
+     - FF, flat timing
    * - ``clk``
      - 26,776 pins, all 20 memories among them
-     - 291.6 to 324.4 ps, mean 310.7 ps, skew 32.8 ps
-     - 175.4 to 194.0 ps, skew 18.6 ps
+     - 298.1 to 329.4 ps, mean 313.5 ps, skew 31.4 ps
+     - 172.6 to 196.5 ps, skew 23.9 ps
    * - ``ring_clk``
      - 1,475 pins
-     - 366.9 to 381.9 ps, mean 375.8 ps, skew 15.0 ps
-     - 217.7 to 227.3 ps, skew 9.7 ps
+     - 361.4 to 375.6 ps, mean 368.7 ps, skew 14.2 ps
+     - 209.2 to 222.4 ps, skew 13.2 ps
 
-The top drives each partition's clock pins early by the partition's own insertion. At SS the partitions' ``clk`` pins see the edge at 126.0 to 129.3 ps and their own trees add 177.4 to 195.1 ps, against a budget of 200 ps within 25 ps. Their ``ring_clk`` pins see it at 232.0 to 239.7 ps and their trees add 134.5 to 138.7 ps, against 150 ps within 25 ps.
+The top drives each partition's clock pins early by the partition's own insertion. At SS the partitions' ``clk`` pins see the edge at 119.1 to 126.7 ps and their own trees add 178.9 to 195.5 ps, against a budget of 200 ps within 25 ps. Their ``ring_clk`` pins see it at 225.1 to 236.0 ps and their trees add 136.3 to 140.2 ps, against 150 ps within 25 ps. Every memory clock pin, behind its own gate, arrives inside its level's flip-flop spread.
 
 Port budgets
 ~~~~~~~~~~~~

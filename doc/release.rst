@@ -1,10 +1,67 @@
-Cassis-QAP release 1.0
-======================
+Cassis-QAP releases
+===================
+
+Release 1.1
+-----------
+
+Release 1.1 recovers power. It is commit 14a6b62, tagged ``v1.1``. Each memory port is clocked through a gate of its own in its wrapper, so that a register file's read or write port and an SRAM see a clock edge only in a cycle that uses them. The macro views charge their clock energy on every edge whatever the enables say, and at 1.0 the 20 memories drew 96.8 mW in every cycle, 57% of the tile. The function, the ports, the cycle counts and every limit and goal are those of 1.0.
+
+Other changes since 1.0:
+
+- The tile's clock tree takes the SRAMs behind their gates as sinks of the register tree, in place of the hook that joined their pins to a register leaf after the tree.
+- After the tree the flow repairs the ``scan_en`` and ``test_mode`` buffer trees with their wires estimated, since the estimate leaves out the wires of nets held constant and sign-off had found an inverter tree over its slew limit.
+- The router's buffering against crosstalk is off. No limit asks for it, and at the tile it had made a third of the cells added after synthesis.
+- The macro models and a bound checker fail when a memory port's clock and its enable disagree.
+- Flat timing runs once in ``make signoff`` and serves the flat timing check, the clock-latency table and the flat timing reports. The budget table takes a third less time. The committed tables, excerpt and manifest print paths from the checkout and are copied by ``make handoff-doc``.
+- ``make cell-growth`` and ``make memory-gates`` report the cells gained after synthesis by class and the gating checks of the memory gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What ran
+     - Threads
+     - Time
+     - Result
+   * - r12
+     - ``make signoff SIGNOFF_FLAGS=--record HANDOFF_RUN=r12`` on 14a6b62, fresh clone, empty build folder
+     - 8 (``THREADS=8 SIGNOFF_JOBS=8 FLAT_THREADS=4``)
+     - 31 min 11 s
+     - SIGNOFF PASS on both levels, 8 of 8 steps, package and tables written
+   * - r12
+     - ``signoff run --release`` on both levels, on the build of r12
+     - 8
+     - 21 min 10 s for both
+     - SIGNOFF PASS ``qap_part`` (29 passed) and ``qap_tile`` (30 passed)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (r11)
+     - 1.1 (r12)
+   * - power on the workload, partition and tile
+     - 34.40 mW, 169.78 mW
+     - 25.89 mW, 124.56 mW
+   * - setup, partition and tile
+     - +67.9 ps, +61.8 ps
+     - +68.8 ps, +65.2 ps
+   * - hold, partition and tile
+     - +13.9 ps, +16.3 ps
+     - +12.7 ps, +17.7 ps
+   * - placed standard cells, partition and top
+     - 18,064, 37,727
+     - 17,966, 28,547
+
+The power figures rest on the typical-only macro views and are estimates. The run record ``runs/r12_release.rst`` gives power by class and by memory, power with few accepts, and the cell breakdown. The rebuild command, the package and its folders are as for 1.0 below, with ``HANDOFF_RUN=r12``.
+
+Release 1.0
+-----------
 
 Release 1.0 is the Cassis-QAP tile at full size, signed off at both levels, with the package that chip integration takes. It is commit 72cfb85, tagged ``v1.0``. Its layouts are the same as those of commit 5c3c732, since the later commits change only the hand-off scripts, flat timing in shift mode and the documents.
 
 Contents
---------
+~~~~~~~~
 
 - RTL of both levels (``rtl/``), the bit-exact model (``model/``), the self-checking testbench (``tb/``) and the project's own tests (``tests/``).
 - Constraints by mode (``constraints/``), the flow's scripts and settings for each level (``flow/``), and the sign-off configuration with the locked limits (``signoff/``).
@@ -29,7 +86,7 @@ Contents
 The kit's extraction rules hold one corner, so each level has one SPEF, which every timing corner reads. The GDS streams in the package have every date record set to 1 January 1970, or to ``SOURCE_DATE_EPOCH``, so that two builds of the same layout give the same stream.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 Every view and table rebuilds from a clean checkout with one command, on this machine's tools (see ``tools/README.rst``)::
 
@@ -38,7 +95,7 @@ Every view and table rebuilds from a clean checkout with one command, on this ma
 It builds both levels to GDS, the partition first, writes the hand-off package into ``build/handoff/``, runs the sign-off command on each level, and then runs the project's own checks. ``make handoff HANDOFF_RUN=NAME`` builds the package alone. The release bars are ``signoff run signoff/qap_part.toml --release`` and then ``signoff run signoff/qap_tile.toml --release``.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -64,9 +121,9 @@ Figures
      - 20 min 15 s for both
      - SIGNOFF PASS ``qap_part`` (29 passed) and ``qap_tile`` (30 passed)
 
-The figures of the release are those of the README's status table, from r10 and r11.
+The figures of release 1.0 are those of runs r10 and r11, whose records are in ``runs/``.
 
 Open items
-----------
+~~~~~~~~~~
 
 The open items and their reasons are listed in the README's status and in the integration notes, section Open items.

@@ -366,9 +366,11 @@ Power and IR drop
 
 Static IR drop is held within 3% per rail across both levels. Their drops add, so the partitions get 1.0% and the top 2.0%. For the analysis each 128x64 register file counts 2.0 mW and each 64x256 SRAM 3.5 mW.
 
-Hold buffers stay under 10% of cell area, and SLVT cells under 25% of cells. After routing (run r10) hold buffers are 2.5% of the partition's cell area and 4.3% of the top's, and SLVT cells are 3.5% and 5.7% of cells.
+Power is measured on the bench's workload. Release 1.1 holds the partition to at most 29.0 mW and the tile to at most 145 mW, against 34.40 mW and 169.78 mW at release 1.0, when every memory clock pin toggled in every cycle. With each memory port clocked only by its own access (section Memories) the register files' ports are clocked in about 61% of the workload's cycles, and the SRAMs in a few cycles a trial. Run r12 measures 25.89 mW and 124.56 mW. These figures rest on the macros' typical views and stated power, and are estimates.
+
+Hold buffers stay under 10% of cell area, and SLVT cells under 25% of cells. After routing (run r12) hold buffers are 2.5% of the partition's cell area and 3.8% of the top's, and SLVT cells are 2.8% and 5.5% of cells.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 33fd076, the first commit on which the partition passed the whole sign-off with the final bench. Later RTL changes need a reason from a report, a review or a failing test, and are recorded in the run records.
+The RTL is frozen at commit 33fd076, the first commit on which the partition passed the whole sign-off with the final bench. Later RTL changes need a reason from a report, a review or a failing test, and are recorded in the run records. The memory clock gates of release 1.1 are such a change, made for the power report of release 1.0 (run record r12).
