@@ -366,7 +366,7 @@ Routing over the partitions
 - The top must not cut or narrow the M6 straps over a partition, which carry all of its supply, and places no cell inside the 1.08 um halo.
 - M8 and M9 carry the grid only. The tile routes its signals up to M7.
 
-One extraction of the assembled tile moved no timing verdict and no worst slack by more than 1.9 ps against the joined extractions of the two levels (r10: both levels signed off on one commit, section Coupling across the levels).
+One extraction of the assembled tile moved no timing verdict and no worst slack against the joined extractions of the two levels in r12, and no slack among the worst 100 setup endpoints by more than 1.3 ps (run record r12, section Coupling; r10 gave 1.9 ps).
 
 Clocks
 ------
@@ -567,8 +567,10 @@ Open items
 - Macro timing, power and IR drop rest on typical-only macro views and the stated macro power, so those figures are estimates.
 - The slowest paths of both levels are 32-bit sums that synthesis built as ripple carry chains. Setup repair to a 40 ps margin covers them, and they were not rebuilt.
 - The clock arrivals land near 320 ps rather than the planned 450 ps, inside both limits. Port budgets count from the mean arrival, so the chip's view of them moves with the tree.
-- Flat timing in sign-off joins the two levels' extractions at the partition pins. One extraction of the assembled tile agreed within 1.9 ps, but it is a separate run and not part of sign-off.
+- Flat timing in sign-off joins the two levels' extractions at the partition pins. One extraction of the assembled tile agreed within 1.3 ps among the worst 100 setup endpoints in r12, but it is a separate run and not part of sign-off.
 - Two mutants survive in the tile (a register-file read enable and ``next_owner`` in ``u_part3``, both stuck at 1). The note Surviving mutants argues why no tile port can show either of them.
 - At a release only the design's own bench counts, so the partition's mutant 96 stays a survivor there (95% of control mutants caught, against at least 70%), since its port bench counts only as an extra bench. Both levels pass the release bars.
 - Only the shift mode is timed. A capture mode (``test_mode`` 1, ``scan_en`` 0) has no constraints, and no fault figure was taken, since the fault check does not apply to either level in r10.
+- The router's buffering against crosstalk is off at both levels. No limit asks for it and the sign-off does not judge crosstalk, so glitch noise on the tile's nets is not analysed.
+- The memories' contents are not defined after scan shift, since their gates clock them on the enables that the chains shift through.
 - Chip wires over the tile on M8 and M9 between the grid straps were not analyzed, since both levels were built and timed with nothing above the tile's own grid.

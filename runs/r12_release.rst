@@ -175,6 +175,16 @@ Timing and clocks
 
 The clock check lists all 36 memory clock pins on 20 memories. Every one arrives inside its level's flip-flop spread: the SRAMs at 306.9 to 329.4 ps, the register files at 308.1 to 321.0 ps. The gating checks at the memory gates' enables (``make memory-gates``) have +246.2 ps of setup at SS in the partition, on the read gate of bank 2 from ``pair_valid`` through the bank selection, and +397.7 ps in the tile. Hold there is +157.8 ps and +137.8 ps at FF. The gates sit early in the tree but leave the enables most of the cycle, so no enable logic was moved.
 
+Coupling
+--------
+
+With the crosstalk buffers gone, ``make flat-assembled coupling-compare`` ran again on the layouts of r12 (8 min 9 s, four threads). It extracts the assembled tile once and compares each endpoint with the joined extractions of the two levels. No path group changes its verdict. The worst setup and hold are unchanged (+65.2 ps at SS, +12.7 ps at FF), and among the worst 100 setup endpoints the largest change is -1.3 ps. The largest loss is -23.5 ps on the ring reset synchronizers of ``u_part3`` and ``u_part2``, which have about 4,500 ps of slack. Nets across a partition's edge carry 12.2% more capacitance in the assembled extraction, as in r10.
+
+Release 1.0
+-----------
+
+``make final-qap_tile THREADS=6`` on tag ``v1.0`` (commit 72cfb85), in a fresh clone with an empty build folder, rebuilt both levels in 3 min 51 s. With the date records fixed by ``scripts/gds_epoch.py``, both GDS streams have the SHA-256 that the manifest of 1.0 gives (74a8a46a... and 13449d28...).
+
 Not checked
 -----------
 

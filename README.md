@@ -8,7 +8,7 @@ The routed tile (run r12): `u_part0` to `u_part3` in a row, with the flow and di
 
 ## Status
 
-This is release 1.1 (commit `14a6b62`, tagged `v1.1`; release notes in `doc/release.rst`). It clocks every memory port only in the cycles that use it. `make signoff SIGNOFF_FLAGS=--record HANDOFF_RUN=r12 THREADS=8 SIGNOFF_JOBS=8 FLAT_THREADS=4` ran on that commit in a fresh clone with an empty build folder, in 31 min 11 s (run r12). It built both levels to GDS and the hand-off package, gave SIGNOFF PASS for `qap_part` and for `qap_tile` with the outline goals in the limits of both, and passed the project's own checks: flat timing across both levels in both modes at SS and FF, the clock check of `clk` and `ring_clk` across both levels, scan shift through every chain, no unknown control output after reset, the 11-cycle latency, and the cell mix. `signoff run --release` passed on both levels on the same build. Every figure below comes from run r12 unless the source column names another. Release 1.0 (commit `72cfb85`, tag `v1.0`) still builds from its own commit. The run table and records are in `runs/`, and the integration notes are in `doc/integration.rst`.
+This is release 1.1 (commit `14a6b62`, tagged `v1.1`; release notes in `doc/release.rst`). It clocks every memory port only in the cycles that use it. `make signoff SIGNOFF_FLAGS=--record HANDOFF_RUN=r12 THREADS=8 SIGNOFF_JOBS=8 FLAT_THREADS=4` ran on that commit in a fresh clone with an empty build folder, in 31 min 11 s (run r12). It built both levels to GDS and the hand-off package, gave SIGNOFF PASS for `qap_part` and for `qap_tile` with the outline goals in the limits of both, and passed the project's own checks: flat timing across both levels in both modes at SS and FF, the clock check of `clk` and `ring_clk` across both levels, scan shift through every chain, no unknown control output after reset, the 11-cycle latency, and the cell mix. `signoff run --release` passed on both levels on the same build. Every figure below comes from run r12 unless the source column names another. Release 1.0 (commit `72cfb85`, tag `v1.0`) still builds from its own commit, with the same GDS streams as its manifest lists. The run table and records are in `runs/`, and the integration notes are in `doc/integration.rst`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -40,8 +40,8 @@ Nothing is listed in `signoff/pending` or `tb/pending`. These items stay open or
 - No mutant drawn so far touched a memory gate's tied test enable. The memory clock checks are seen to fail only on a wrapper whose read gate is held open.
 - The slowest paths of both levels are 32-bit sums that synthesis built as ripple carry chains. Setup repair to a 40 ps margin covers them, and they were not rebuilt.
 - The 256 write-data nets to the four SRAMs cross the top's logic band and carry many hold and repair buffers. Facing SRAM pins were not tried.
-- Flat timing in `make signoff` joins the two levels' extractions at the partition pins. One extraction of the assembled tile (`make flat-assembled coupling-compare`) moved no verdict and no worst slack by more than 1.9 ps at release 1.0, and was not repeated at 1.1.
-- The router's buffering against crosstalk is off. No limit asks for it and the sign-off does not judge crosstalk, so coupling noise is not analysed.
+- Flat timing in `make signoff` joins the two levels' extractions at the partition pins. One extraction of the assembled tile (`make flat-assembled coupling-compare`) moved no verdict and no worst slack in r12 (at most 1.3 ps among the worst 100 setup endpoints).
+- The router's buffering against crosstalk is off. No limit asks for it and the sign-off does not judge crosstalk. Coupling capacitance is in the assembled extraction above, but glitch noise is not analysed.
 - The clock arrivals land near 320 ps rather than the planned 450 ps, inside both limits.
 
 ## Documents
