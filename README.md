@@ -40,6 +40,7 @@ Nothing is listed in `signoff/pending` or `tb/pending`. These items stay open or
 - No mutant drawn so far touched a memory gate's tied test enable. The memory clock checks are seen to fail only on a wrapper whose read gate is held open.
 - The slowest paths of both levels are 32-bit sums that synthesis built as ripple carry chains. Setup repair to a 40 ps margin covers them, and they were not rebuilt.
 - The 256 write-data nets to the four SRAMs cross the top's logic band and carry many hold and repair buffers. Facing SRAM pins were not tried.
+- The partition's broadcast inputs are budgeted with a minimum input delay of 0 ps, and in r11 took about 260 hold buffers. A minimum budget from the tile's early timing was not tried.
 - Flat timing in `make signoff` joins the two levels' extractions at the partition pins. One extraction of the assembled tile (`make flat-assembled coupling-compare`) moved no verdict and no worst slack in r12 (at most 1.3 ps among the worst 100 setup endpoints).
 - The router's buffering against crosstalk is off. No limit asks for it and the sign-off does not judge crosstalk. Coupling capacitance is in the assembled extraction above, but glitch noise is not analysed.
 - The clock arrivals land near 320 ps rather than the planned 450 ps, inside both limits.
