@@ -20,6 +20,27 @@ def without_scan_outputs(text):
     return header + body
 
 
+def with_partition_scan_from_ports(text):
+    """Connects the partitions' scan inputs to the tile's scan ports, as in the RTL."""
+    def rewire(match):
+        index = int(match.group(2))
+        pins = match.group(3)
+        pins, count = re.subn(r"\.scan_in\(\{[^}]*\}\)",
+                              ".scan_in({scan_in[%d], scan_in[%d]})" % (2 * index + 1, 2 * index), pins)
+        if count != 1:
+            raise ValueError("u_part%d: no scan_in bus" % index)
+        if index == 0:
+            pins, count = re.subn(r"\.scan_ring_in\([^()]*\)", ".scan_ring_in(scan_ring_in)", pins)
+            if count != 1:
+                raise ValueError("u_part0: no scan_ring_in")
+        return match.group(1) + pins + ");"
+
+    text, count = re.subn(r"(\bqap_part\s+u_part(\d)\s*\()(.*?)\);", rewire, text, flags=re.S)
+    if count != 4:
+        raise ValueError("%d partitions found, 4 expected" % count)
+    return text
+
+
 def main():
     level, file_list, netlist, stages, work_dir, threads = sys.argv[1:7]
     platform = os.environ["PLATFORM_DIR"]
@@ -37,14 +58,23 @@ def main():
         command += ["--lib", lib]
     for port in SCAN_OUTPUTS:
         command += ["--remove-port", port]
+    # The tile compares its partitions at their pins.
+    if level == "qap_tile":
+        command += ["--blackbox", "qap_part"]
     command += ["-f", file_list]
     subprocess.run(command, check=True)
 
     # CANDIDATE
     with open(netlist) as source:
         text = source.read()
+    text = without_scan_outputs(text)
+    # The partitions' scan inputs take the tile's scan ports as in the RTL,
+    # because the flow stitches the top's scan segments in front of them and
+    # the partition proof shows that they are read in scan mode alone.
+    if level == "qap_tile":
+        text = with_partition_scan_from_ports(text)
     with open(os.path.join(inputs, "net.v"), "w") as target:
-        target.write(without_scan_outputs(text))
+        target.write(text)
 
     # The synthesis stages guide the search; they must lie below the work folder.
     stage_copy = os.path.join(inputs, "stages")
@@ -68,7 +98,7 @@ def main():
         target.write("coarse_cells: true\n")
         target.write("clock: [%s]\n" % ", ".join("'%s'" % clock for clock in CLOCKS))
         target.write("control_rule: off\n")
-        target.write("constants: {scan_en: 0}\n")
+        target.write("constants: {scan_en: 0, test_mode: 0}\n")
         target.write("hints: ['in/stages']\n")
         target.write("report_json: 'report.json'\n")
         target.write("log_file: 'eqcheck.log'\n")

@@ -1,0 +1,1 @@
+update_netlist $::env(ECO_NETLIST)
