@@ -26,10 +26,10 @@ flat_reports = python3 scripts/flat_reports.py --timing $(1) --sessions $(2) --c
 # worst paths, and flat-timing's printed tables and verdict.
 .PHONY: clock-table flat-reports flat-reports-bad
 clock-table: $(FLAT_PASSED)
-	$(call clock_latency_table,$(word 1,$(FLAT_CLOCK_ARRIVALS)),$(word 2,$(FLAT_CLOCK_ARRIVALS)),$(BUILD)/handoff/tables/clock_latency)
+	$(call clock_latency_table,$(word 1,$(FLAT_CLOCK_ARRIVALS)),$(word 2,$(FLAT_CLOCK_ARRIVALS)),$(HANDOFF)/tables/clock_latency)
 
 flat-reports: $(FLAT_PASSED)
-	$(call flat_reports,$(FLAT_BUILD)/timing,$(FLAT_SESSIONS),$(FLAT_WORST_PATHS),$(FLAT_BUILD)/timing.txt,$(BUILD)/handoff/flat_timing) \
+	$(call flat_reports,$(FLAT_BUILD)/timing,$(FLAT_SESSIONS),$(FLAT_WORST_PATHS),$(FLAT_BUILD)/timing.txt,$(HANDOFF)/flat_timing) \
 	  --excerpt $(FLAT_EXCERPT)
 
 # Each check must fail on a bad input, for the reason that the input was

@@ -7,7 +7,7 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from checkout_paths import ROOT, relative_path
+from checkout_paths import ROOT, relative_path, relative_text
 
 SCRIPT = Path(__file__).with_name("budget_table.tcl")
 INSTANCES = "u_part*"
@@ -126,6 +126,9 @@ def read_session(session):
     results = folder / "results.txt"
     if not results.exists():
         raise Failure(f"{name}: no {results}")
+    # The session names constraint files by absolute path, which the package
+    # must not carry.
+    results.write_text(relative_text(results.read_text()))
     session.update({"constraints": {}, "uncertainty": {}, "clocks": {}, "groups": {}, "members": {},
                     "paths": {}, "untimed": {}, "unannotated": None, "finished": False})
     for line in results.read_text().splitlines():
