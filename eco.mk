@@ -14,8 +14,18 @@ ECO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(ROUTED_ABSTRACT)/qap_part.
 ECO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(ROUTED_ABSTRACT)/qap_part_slow.lib
 
 # PATCHED COPY
-# Files of the copy are rewritten only where their content changes.
-$(ECO)/source.stamp: $(ECO_PATCH) $(shell git ls-files $(ECO_TREES))
+# The copy is made again when the content of the checkout's files or of the
+# patch changes, and its files are rewritten only where their content does.
+# Targets that read the copy make it first in a make call of its own, so
+# that the rest of the build sees its files as they then are.
+.PHONY: eco-inputs
+eco-inputs:
+	mkdir -p $(ECO)
+	git ls-files $(ECO_TREES) | xargs sha256sum > $(ECO)/source.list.new
+	sha256sum $(ECO_PATCH) >> $(ECO)/source.list.new
+	$(call update,$(ECO)/source.list.new,$(ECO)/source.list)
+
+$(ECO)/source.stamp: $(ECO)/source.list
 	rm -rf $(ECO)/patched
 	mkdir -p $(ECO)/patched $(ECO_SOURCE)
 	git ls-files $(ECO_TREES) | rsync -a --files-from=- ./ $(ECO)/patched/
@@ -31,16 +41,16 @@ $(ECO)/qap_tile_target.json: $(ECO)/source.stamp scripts/eco_design.py
 	$(call update,$@.new,$@)
 
 .PHONY: eco-source bench-eco synth-eco eco-qap_tile final-qap_tile_target equivalence-qap_tile_target
-eco-source: $(ECO)/qap_tile_target.json
+eco-source: eco-inputs
+	$(MAKE) --no-print-directory $(ECO)/qap_tile_target.json
 
 bench-eco: eco-source
 	cd $(ECO_SOURCE) && FLOW_HOME=$(FLOW_HOME) BENCH_BUILD=$(ECO)/bench bash tests/bench/run.sh
 
 # SYNTHESIS OF THE PATCHED RTL
-# The copy's sources keep their times where their content is unchanged.
 ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(call design_files,qap_tile))
-$(ECO_RTL): $(ECO)/source.stamp
-	@test -f $@
+$(ECO_RTL):
+	@test -f $@ || { echo "$@ is missing: make eco-source"; exit 1; }
 
 $(ECO)/synth/qap_tile.v: $(ECO)/qap_tile_target.json $(ECO_RTL) $(SDC_DIR)/qap_tile_func.sdc tools/synth.tcl
 	mkdir -p $(ECO)/synth
@@ -48,7 +58,8 @@ $(ECO)/synth/qap_tile.v: $(ECO)/qap_tile_target.json $(ECO_RTL) $(SDC_DIR)/qap_t
 	  | sed 's|^|$(CURDIR)/|' > $(ECO)/files.f
 	$(call synthesize,qap_tile,$(ECO)/files.f,$(SDC_DIR)/qap_tile_func.sdc,$(ECO)/synth,qap_part)
 
-synth-eco: $(ECO)/synth/qap_tile.v
+synth-eco: eco-source
+	$(MAKE) --no-print-directory $(ECO)/synth/qap_tile.v
 
 # SCAN OF THE ROUTED TOP
 # The patched netlist has no scan. Each of its registers takes the scan
@@ -80,14 +91,18 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO)/overlay.v $(TILE_RESULTS)/6_final.odb flow/q
 	cp $(TILE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO)/eco.odb $@
 
-eco-qap_tile: $(ECO_RESULTS)/6_1_fill.odb
+eco-qap_tile: eco-source final-qap_tile
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_1_fill.odb
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	$(call orfs,qap_tile) $(TILE_VIEWS) FLOW_VARIANT=target do-6_report do-gds
 	python3 flow/common/keep_gds.py $(ECO_RESULTS)/6_final.gds $(ECO)/final_gds \
 	  $(ECO_RESULTS)/6_final.def $(PART_RESULTS)/6_final.gds
 
-final-qap_tile_target: $(ECO_RESULTS)/6_final.odb
+final-qap_tile_target: eco-source final-qap_tile
+	$(MAKE) --no-print-directory $(ECO_REPORTS)/final.rpt
+
+$(ECO_REPORTS)/final.rpt: $(ECO_RESULTS)/6_final.odb flow/qap_tile/report_clocks.tcl flow/common/report_stage.tcl
 	mkdir -p $(ECO_REPORTS)
 	for corner in slow fast; do \
 	  cd $(ECO_REPORTS) && CORNER=$$corner STAGE=final PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(ECO_RESULTS)/6_final.odb \
