@@ -128,3 +128,58 @@ The change that clocks each memory port through its own gate was reviewed in the
      - minor
      - The notes and the specification state that the memory gates have their test enable tied low.
      - none needed
+
+Review of the stop on a target cost (release 1.2)
+-------------------------------------------------
+
+The change request was reviewed by reading it against the requirements and the design of release 1.1, and was changed as stated before work began (E1 to E5). The RTL change and the patched interface note were then reviewed in the same way, with the cases worked through the RTL and run in simulation. That review found no fault in the RTL and three in the documents around it (F1 to F3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The release 1.1 bench writes 0x0BAD_F00D to 0x0F and 0x10 and expects REFUSED. New registers there would take the write, arm the stop, and fail that bench on the ECO's netlists.
+     - serious
+     - The new registers sit at 0x11 and 0x12. 0x0F, 0x10 and 0x13 up stay unknown.
+     - release 1.1 bench as an extra bench on the ECO's netlists; ``target_status``
+   * - E2
+     - ``TARGET_MET`` behind the configuration bank's gate never changes, since neither its set nor its clear is a configuration write. Widening the gate's enable to the end of a run lets a refused ``T0`` write in ``ANNEAL`` take effect then, because the bank's data path compares only the held address.
+     - serious
+     - Only ``TARGET_COST`` and ``OPTIONS`` join the gated bank, whose enable gains only their two addresses. ``TARGET_MET`` sits with ``RUN_DONE`` on the ungated clock.
+     - ``target``, ``target_status``
+   * - E3
+     - With ``unload_ready`` low after beat 0, a CLEAR in ``UNLOAD`` clears a bit set at the stop decision but not one set at the last beat, so two builds give different ``STATUS``.
+     - medium
+     - ``TARGET_MET`` is set with ``RUN_DONE`` on the edge at which the last result beat moves, in the same order against START and CLEAR.
+     - ``target_status``
+   * - E4
+     - A registered stop one cycle after completion keeps the anneal cycle counter running one more edge, so ``CYCLES`` and beat 2 read one more than defined.
+     - medium
+     - The stop adds no cycle: the run ends in the completion cycle, as a run that ends by its count.
+     - ``target`` (``bench_target_stop_extra_cycles``, held at 0 as a goal)
+   * - E5
+     - ``BEST_COST`` is 0 through ``BUILD``, so a sticky or early comparison with a target of 1,000 would stop a run whose initial cost is 5,000,000 with no trial and ``TARGET_MET`` set.
+     - low
+     - The stop is judged only where a trial would start.
+     - ``target``
+   * - F1
+     - The ECO adds 35 flip-flops to the top's chains, so a tester shifting the release 1.1 chain lengths sees the data late, and inverted where a chain gains an odd number.
+     - medium
+     - The specification states that every new flip-flop is a scan flip-flop in the chain of its own clock leaf, and the integration notes give the chain lengths of release 1.2 as the scan shift simulation measures them.
+     - scan shift simulation of the ECO's tile in ``make signoff``
+   * - F2
+     - The note said that ``BEST_COST`` reads 0 until the initial cost is known. In ``LOADED`` after a run it still reads that run's best cost, and only START clears it.
+     - minor
+     - The note says that ``BEST_COST`` reads 0 from START until the initial cost is known, and that no target ends a run in ``BUILD``.
+     - ``target``
+   * - F3
+     - ``ID`` is the same in releases 1.1 and 1.2, so host software that arms the stop on a 1.1 tile and ignores the REFUSED answer takes ``STATUS`` bit 7 for a target not met.
+     - minor
+     - The note says that a read of ``OPTIONS`` is DONE from release 1.2 on and REFUSED before.
+     - ``target_status``
