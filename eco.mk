@@ -119,3 +119,12 @@ $(ECO_REPORTS)/final.rpt: $(ECO_RESULTS)/6_final.odb flow/qap_tile/report_clocks
 # The ECO's netlist against the patched RTL.
 equivalence-qap_tile_target: final-qap_tile_target
 	$(call prove_equivalence,qap_tile,$(ECO)/files.f,$(ECO_RESULTS)/6_final.v,$(ECO)/synth/stages,$(ECO)/equivalence)
+
+# PICTURE
+doc/pictures/qap_tile_target_routed.png: $(ECO_RESULTS)/6_final.def flow/common/picture.tcl flow/common/shrink_picture.py
+	mkdir -p doc/pictures
+	cd $(ECO) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< \
+	  PICTURE=$(ECO)/routed_full.png BLOCK_LEFS=$(ROUTED_ABSTRACT)/qap_part.lef \
+	  openroad -no_init -threads $(THREADS) -exit $(CURDIR)/flow/common/picture.tcl > $(ECO)/picture.log 2>&1 \
+	  || { tail -20 $(ECO)/picture.log; exit 1; }
+	$(PYTHON_EXE) flow/common/shrink_picture.py $(ECO)/routed_full.png $@ $(qap_tile_PIXELS)

@@ -56,8 +56,9 @@ handoff: handoff-views budget-table clock-table flat-reports
 # the same run as the manifest.
 .PHONY: handoff-doc
 handoff-doc:
-	cp $(HANDOFF)/MANIFEST.txt doc/handoff_manifest.txt
-	cp $(HANDOFF)/tables/budget.rst $(HANDOFF)/tables/clock_latency.rst $(FLAT_EXCERPT) doc/handoff/
+	mkdir -p doc/handoff$(VIEWS_SUFFIX)
+	cp $(HANDOFF)/MANIFEST.txt doc/handoff_manifest$(VIEWS_SUFFIX).txt
+	cp $(HANDOFF)/tables/budget.rst $(HANDOFF)/tables/clock_latency.rst $(FLAT_EXCERPT) doc/handoff$(VIEWS_SUFFIX)/
 
 # Each check must fail on a bad input: a GDS stream cut short, and a
 # package that lacks a view.
