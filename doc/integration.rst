@@ -3,6 +3,19 @@ Cassis-QAP integration notes
 
 These notes give what chip integration needs to place and connect the tile. Figures come from run r10 on commit 5c3c732, except those of power, IR drop and clocks, which come from run r12 on commit 14a6b62 (release 1.1). The outline, places, pins and grid are the same in both runs and are read from the release layouts, the routed layouts of both levels and the routed abstract of the partition. Timing figures come from flat timing and the flow's final reports of the same run, as each table says. Lengths are in um, counted from the lower-left corner of each level's die, and pin positions are pin centers. The ports, registers and protocols themselves are defined in the Cassis-QAP interface note.
 
+Release 1.2
+-----------
+
+Release 1.2 changes the top's function by an ECO on the routed top of release 1.1 (run r13). For chip integration:
+
+- The top station (4) has two new registers, ``TARGET_COST`` at 0x11 and ``OPTIONS`` at 0x12, and ``STATUS`` bit 7 ``TARGET_MET``. ``ID`` is unchanged, so software tells the releases apart by a read of ``OPTIONS``, which is DONE from 1.2 on and REFUSED before. The register map and the stop are in the interface note of release 1.2, which ``make eco-source`` writes to ``build/eco/source/doc/``.
+- Outline, pins, pin order, the grid and the partition are those of 1.1. The sign-off's frozen check compares them with the routed top of 1.1, and the tile's LEF in the two packages is the same file.
+- The tile's timing views differ a little on the unload ports, whose paths the change touched: ``unload_valid``'s clock-to-output is up to 23 ps later at SS, and ``unload_ready``'s hold arc grows by up to 26 ps at SS, since the last beat's move now also sets ``TARGET_MET``. The port budgets hold (budget table of r13): the unload outputs keep 210.0 ps of setup at SS and 59.4 ps of hold at FF, and ``unload_ready`` has 98.7 ps and 16.6 ps, against 98.9 ps and 31.9 ps in 1.1.
+- Scan chain 2 holds the 35 new flip-flops, so it grows from 3,340 to 3,375 and now inverts its data. The other chains are those of 1.1 (section Scan).
+- The hand-off package of the ECO's tile comes from ``make handoff TILE_VARIANT=target`` and is listed in ``doc/handoff_manifest_target.txt``.
+
+The tables below give release 1.1. Where release 1.2 differs, the text says so.
+
 Outline
 -------
 
@@ -488,7 +501,7 @@ Scan
      - 1,475
      - inverted
 
-All 28,195 scan flip-flops of the tile are on these nine chains. The lengths and inversions were measured by shifting through every chain of the release netlist in r10, with no mismatch. ASAP7's scan flip-flops have only an inverted output, so a chain inverts when it holds an odd number of them.
+All 28,195 scan flip-flops of the tile are on these nine chains. The lengths and inversions were measured by shifting through every chain of the release netlist in r10, with no mismatch. In release 1.2 chain 2 holds 783 flip-flops in the top and 3,375 in all, and its data at the output is inverted, so that the tile has 28,230 scan flip-flops. The scan shift simulation of r13 measured that on the ECO's netlist, with no mismatch on any chain. ASAP7's scan flip-flops have only an inverted output, so a chain inverts when it holds an odd number of them.
 
 We set up the shift mode as follows.
 
@@ -565,6 +578,7 @@ Open items
 ----------
 
 - Macro timing, power and IR drop rest on typical-only macro views and the stated macro power, so those figures are estimates.
+- The ECO of release 1.2 leaves 63 gates of 1.1 in place, unloaded, since its rule is that no start cell is moved or removed. Its worst hold path is new, ``unload_ready`` into ``TARGET_MET``, at +9.9 ps at FF in flat timing.
 - The slowest paths of both levels are 32-bit sums that synthesis built as ripple carry chains. Setup repair to a 40 ps margin covers them, and they were not rebuilt.
 - The clock arrivals land near 320 ps rather than the planned 450 ps, inside both limits. Port budgets count from the mean arrival, so the chip's view of them moves with the tree.
 - Flat timing in sign-off joins the two levels' extractions at the partition pins. One extraction of the assembled tile agreed within 1.3 ps among the worst 100 setup endpoints in r12, but it is a separate run and not part of sign-off.

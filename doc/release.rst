@@ -1,6 +1,71 @@
 Cassis-QAP releases
 ===================
 
+Release 1.2
+-----------
+
+Release 1.2 adds a stop on a target cost. It is commit b9be891, tagged ``v1.2``. A run with ``STOP_ON_TARGET`` set in ``OPTIONS`` (0x12) ends where a trial would start, in the first trial's start cycle or in a trial's completion cycle, once ``BEST_COST`` is at or below ``TARGET_COST`` (0x11), and ``STATUS`` bit 7 ``TARGET_MET`` tells that it did. With the stop never armed the tile runs exactly as release 1.1, and the bench of 1.1 passes on its netlists unchanged.
+
+The change was made as an ECO on the routed top of release 1.1, with the partition untouched:
+
+- ``eco/target_stop.patch`` changes the RTL, the bench, both reference models, the interface note and the specification. ``make eco-source`` applies it to a copy of the checkout, whose RTL is synthesized for the equivalence proofs and as the source of the new logic. ``rtl/`` and ``constraints/`` stay those of 1.1, and ``make`` still rebuilds 1.1 with the same GDS streams.
+- A scripted stage (``flow/qap_tile_target/eco.tcl``) brings the patched netlist's function to the routed top, keeps every start cell in place, legalizes the new cells in free sites, repairs them and routes the changed nets. The flow's final report and GDS merge then finish it as the variant ``target``.
+- ``signoff/qap_tile_target.toml`` signs the ECO's tile off with the limits of the tile, a frozen start (the routed top of 1.1), and goals of its own: no start cell moved, at most 460 cells added, and no cycle added by the stop.
+- The hand-off package of the ECO's tile is built by ``make handoff TILE_VARIANT=target`` into ``build/handoff_target/``. Both packages now hold the tile's LEF and a timing view for each corner. The tile's LEF and pins are those of 1.1.
+
+Other changes since 1.1:
+
+- The equivalence checker proves the routed tile of either release against its RTL, with the partitions as black boxes compared at their pins.
+- The session results of the budget table name constraint files from the checkout, so that the package's checksums do not depend on where the checkout lies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What ran
+     - Threads
+     - Time
+     - Result
+   * - r13
+     - ``make signoff SIGNOFF_FLAGS=--record HANDOFF_RUN=r13`` on b9be891, fresh clone, empty build folder
+     - 8 (``THREADS=8 SIGNOFF_JOBS=8 FLAT_THREADS=4``)
+     - 70 min 9 s
+     - SIGNOFF PASS ``qap_part``, ``qap_tile`` and ``qap_tile_target``, 16 of 16 steps, both packages written
+   * - r13
+     - ``signoff run signoff/qap_tile_target.toml --release`` on the build of r13
+     - 8
+     - 15 min 33 s
+     - SIGNOFF PASS ``qap_tile_target`` (31 passed), at 96.7% of all and 95% of control mutants by its own bench
+
+Run times depend on the machine and on what else runs there. On this machine the 1.1 part of ``make signoff`` took 31 min in r12 and 45 min in r13, which shared its first minutes with another run, and the same command on 31c4c75 took 65 min 42 s on another machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (r13)
+     - 1.2, ECO (r13)
+   * - setup, own and flat, SS
+     - +65.2 ps, +65.2 ps
+     - +65.2 ps, +65.2 ps
+   * - hold, own and flat, FF
+     - +17.7 ps, +12.7 ps
+     - +15.4 ps, +9.9 ps
+   * - power on the workload (estimate)
+     - 124.56 mW
+     - 124.57 mW
+   * - placed standard cells of the top
+     - 28,547
+     - 28,827
+   * - cells added, removed, resized, moved
+     -
+     - 280, 0, 0, 0
+   * - scan chains
+     - eight of 3,340 and a ring chain of 1,475
+     - chain 2 of 3,375, inverted, the rest as in 1.1
+
+The run record ``runs/r13_eco.rst`` gives the ECO's steps, the frozen check, the cells by class and what went unchecked.
+
 Release 1.1
 -----------
 

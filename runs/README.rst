@@ -220,6 +220,36 @@ One row for each run that decided something. Slack is at SS with the 5% derates,
      -
      - 0
      - 4,566
+   * - r13
+     - b9be891
+     - qap_part
+     - SIGNOFF PASS
+     - +68.8
+     - 0
+     - +12.7 (FF)
+     -
+     - 0
+     - 3,126
+   * - r13
+     - b9be891
+     - qap_tile
+     - SIGNOFF PASS
+     - +65.2
+     - 0
+     - +17.7 (FF)
+     -
+     - 0
+     - 4,566
+   * - r13
+     - b9be891
+     - qap_tile_target (ECO)
+     - SIGNOFF PASS, release bars
+     - +65.2
+     - 0
+     - +15.4 (FF)
+     -
+     - 0
+     - 4,607
 
 Records
 -------
@@ -235,5 +265,6 @@ Records
 - ``r10_closure.rst``: both levels signed off on one commit from an empty build, the thinnest margins, clocks and coupling across the levels, placed size.
 - ``r11_release.rst``: release 1.0, the hand-off package, and shift-mode timing of the gated registers.
 - ``r12_release.rst``: release 1.1, each memory port clocked by its own access, power before and after, and the cells gained after synthesis by class.
+- ``r13_eco.rst``: release 1.2, the stop on a target cost as an ECO on the routed top of 1.1, the frozen check's figures and timing before and after.
 
-From r04 on, WNS, TNS and hold are the flow's final report with extracted parasitics and the built clock tree (r06 and r12: the sign-off command's own figures), hold at FF, and area includes the tree and the repair buffers. Overflow is the global router's count of tracks over the derated capacity, all on edges that still had free tracks, and DRC is the router's marker count.
+From r04 on, WNS, TNS and hold are the flow's final report with extracted parasitics and the built clock tree (r06, r12 and r13: the sign-off command's own figures), hold at FF, and area includes the tree and the repair buffers. Overflow is the global router's count of tracks over the derated capacity, all on edges that still had free tracks, and DRC is the router's marker count.
