@@ -4,14 +4,6 @@ THREADS ?= 8
 SDC_DIR ?= constraints
 BUILD := $(CURDIR)/build
 
-# TILE VIEWS
-# The hand-off, its tables and flat timing read the routed tile of release
-# 1.1 (base) or that of the ECO (target), each into folders of its own.
-TILE_VARIANT ?= base
-VIEWS_SUFFIX := $(if $(filter base,$(TILE_VARIANT)),,_$(TILE_VARIANT))
-TILE_VIEW_RESULTS = $(BUILD)/qap_tile/orfs/results/asap7/qap_tile/$(TILE_VARIANT)
-TILE_VIEW_FINAL := final-qap_tile$(if $(filter base,$(TILE_VARIANT)),,_$(TILE_VARIANT))
-
 include tools/tools.mk
 include ci.mk
 include handoff.mk
@@ -313,4 +305,3 @@ ci-flow:
 clean-flow:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS)) $(BUILD)/flow
 
-include eco.mk

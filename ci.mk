@@ -13,10 +13,6 @@ ci_model = python3 -m pytest -q model
 
 ci_function = signoff run signoff/$(1).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/signoff_$(1)
 
-# The ECO's configuration on the patched copy's RTL and bench.
-ci_function_eco = $(MAKE) --no-print-directory eco-source && (cd $(ECO_SOURCE) && python3 -m pytest -q model) && signoff run signoff/qap_tile_target.toml -j $(THREADS) \
-  --only lock,design,bench --out $(CI_BUILD)/signoff_qap_tile_target
-
 ci_flow = $(MAKE) --no-print-directory ci-flow THREADS=$(THREADS)
 
 ci_early_part = signoff run signoff/qap_part.toml -j $(THREADS) \
@@ -50,7 +46,6 @@ ci:
 	@$(call ci_step,model,$(ci_model))
 	@$(call ci_step,function_qap_part,$(call ci_function,qap_part))
 	@$(call ci_step,function_qap_tile,$(call ci_function,qap_tile))
-	@$(call ci_step,function_qap_tile_target,$(ci_function_eco))
 	@$(call ci_step,flow,$(ci_flow))
 	@$(call ci_step,early_qap_part,$(ci_early_part))
 	@$(call ci_step,early_qap_tile,$(ci_early_tile))

@@ -3,7 +3,7 @@
 # netlist, in one session per mode and corner. Both levels are extracted
 # afresh from their final DEF, and each netlist is written from the same
 # database, so that the names of the two agree.
-FLAT_BUILD := $(BUILD)/flat$(VIEWS_SUFFIX)
+FLAT_BUILD := $(BUILD)/flat
 FLAT_THREADS ?= 3
 FLAT_CASES := tests/cases/flat
 FLAT_INSTANCES := u_part0 u_part1 u_part2 u_part3
@@ -21,15 +21,13 @@ flat_libs = $(foreach vt,R L SL,\
 FLAT_SLOW_LIBS := $(strip $(call flat_libs,SS) $(FLAT_MACRO_LIBS))
 FLAT_FAST_LIBS := $(strip $(call flat_libs,FF) $(FLAT_MACRO_LIBS))
 
-qap_part_FLAT_VARIANT := base
-qap_tile_FLAT_VARIANT := $(TILE_VARIANT)
 qap_part_FLAT_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 qap_tile_FLAT_LEFS := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(BUILD)/qap_part/routed_abstract/qap_part.lef
 
 # EXTRACTION
 # $(1) level
 define flat_extraction
-$(FLAT_BUILD)/parasitics/$(1).spef: $(BUILD)/$(1)/orfs/results/asap7/$(1)/$($(1)_FLAT_VARIANT)/6_final.def scripts/flat_extract.tcl
+$(FLAT_BUILD)/parasitics/$(1).spef: $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_final.def scripts/flat_extract.tcl
 	mkdir -p $(FLAT_BUILD)/parasitics
 	cd $(FLAT_BUILD)/parasitics && PLATFORM_DIR=$(PLATFORM_DIR) DEF=$$< \
 	  EXTRA_LEFS="$($(1)_FLAT_LEFS)" LIBERTY="$(FLAT_SLOW_LIBS)" SPEF=$$@ NETLIST=$(FLAT_BUILD)/parasitics/$(1).v \

@@ -4,7 +4,7 @@
 # budget and clock-latency tables, the flat timing reports and a manifest.
 # The kit's extraction rules hold one corner, so each level has one SPEF,
 # which every timing corner reads.
-HANDOFF := $(BUILD)/handoff$(VIEWS_SUFFIX)
+HANDOFF := $(BUILD)/handoff
 HANDOFF_RUN ?= unnamed
 HANDOFF_COMMIT := $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . ':!runs' ':!doc' || echo -modified)
 
@@ -17,7 +17,7 @@ HANDOFF_VIEWS := qap_part/qap_part.gds qap_part/qap_part.v qap_part/qap_part.spe
 HANDOFF_TABLES := tables/budget.rst tables/budget.txt tables/clock_latency.rst tables/clock_latency.txt
 
 .PHONY: handoff handoff-views handoff-bad
-handoff-views: $(TILE_VIEW_FINAL) abstract-qap_part-routed
+handoff-views: final-qap_tile abstract-qap_part-routed
 	rm -rf $(HANDOFF)/qap_part $(HANDOFF)/qap_tile
 	mkdir -p $(HANDOFF)/qap_part $(HANDOFF)/qap_tile
 	python3 scripts/gds_epoch.py $(PART_RESULTS)/6_final.gds $(HANDOFF)/qap_part/qap_part.gds
@@ -28,16 +28,16 @@ handoff-views: $(TILE_VIEW_FINAL) abstract-qap_part-routed
 	  cp $(ROUTED_ABSTRACT)/qap_part_$$corner.lib $(HANDOFF)/qap_part/qap_part_$$corner.lib; \
 	done
 	cp $(SDC_DIR)/qap_part.sdc $(SDC_DIR)/qap_part_func.sdc $(SDC_DIR)/qap_part_shift.sdc $(HANDOFF)/qap_part/
-	python3 scripts/gds_epoch.py $(TILE_VIEW_RESULTS)/6_final.gds $(HANDOFF)/qap_tile/qap_tile.gds
-	cp $(TILE_VIEW_RESULTS)/6_final.v $(HANDOFF)/qap_tile/qap_tile.v
-	cp $(TILE_VIEW_RESULTS)/6_final.spef $(HANDOFF)/qap_tile/qap_tile.spef
+	python3 scripts/gds_epoch.py $(TILE_RESULTS)/6_final.gds $(HANDOFF)/qap_tile/qap_tile.gds
+	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/qap_tile/qap_tile.v
+	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/qap_tile/qap_tile.spef
 	cp $(SDC_DIR)/qap_tile.sdc $(SDC_DIR)/qap_tile_func.sdc $(SDC_DIR)/qap_tile_shift.sdc $(HANDOFF)/qap_tile/
 	mkdir -p $(HANDOFF)_abstract
 	grep -v set_driving_cell $(SDC_DIR)/qap_tile.sdc > $(HANDOFF)_abstract/qap_tile.sdc
 	cp $(SDC_DIR)/qap_tile_func.sdc $(HANDOFF)_abstract/
 	for corner in slow typical fast; do \
-	  cd $(HANDOFF)/qap_tile && CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(TILE_VIEW_RESULTS)/6_final.odb \
-	    PARASITICS=$(TILE_VIEW_RESULTS)/6_final.spef SDC=$(HANDOFF)_abstract/qap_tile_func.sdc \
+	  cd $(HANDOFF)/qap_tile && CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(TILE_RESULTS)/6_final.odb \
+	    PARASITICS=$(TILE_RESULTS)/6_final.spef SDC=$(HANDOFF)_abstract/qap_tile_func.sdc \
 	    EXTRA_LEFS="$(TILE_ROUTED_LEFS)" \
 	    EXTRA_LIBS="$(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(ROUTED_ABSTRACT)/qap_part_$$corner.lib" \
 	    $(PNR_RUN) $(CURDIR)/flow/qap_tile/abstract.tcl > $(HANDOFF)_abstract/$$corner.log 2>&1 \
@@ -56,9 +56,9 @@ handoff: handoff-views budget-table clock-table flat-reports
 # the same run as the manifest.
 .PHONY: handoff-doc
 handoff-doc:
-	mkdir -p doc/handoff$(VIEWS_SUFFIX)
-	cp $(HANDOFF)/MANIFEST.txt doc/handoff_manifest$(VIEWS_SUFFIX).txt
-	cp $(HANDOFF)/tables/budget.rst $(HANDOFF)/tables/clock_latency.rst $(FLAT_EXCERPT) doc/handoff$(VIEWS_SUFFIX)/
+	mkdir -p doc/handoff
+	cp $(HANDOFF)/MANIFEST.txt doc/handoff_manifest.txt
+	cp $(HANDOFF)/tables/budget.rst $(HANDOFF)/tables/clock_latency.rst $(FLAT_EXCERPT) doc/handoff/
 
 # Each check must fail on a bad input: a GDS stream cut short, and a
 # package that lacks a view.

@@ -1,9 +1,7 @@
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then the sign-off command on each
 # level, the partition first since the tile's run reads its verdict, and the
-# project's own checks of what the command does not measure. The ECO of
-# release 1.2 follows on the routed top of release 1.1, with its own
-# hand-off package, sign-off configuration and checks.
+# project's own checks of what the command does not measure.
 SIGNOFF_BUILD := $(BUILD)/signoff_checks
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
@@ -25,14 +23,6 @@ signoff: handoff
 	@$(call signoff_step,latency,bash tests/latency/run.sh)
 	@$(call signoff_step,cell_mix,python3 scripts/check_cell_mix.py $(PART_REPORTS)/final.rpt $(TILE_REPORTS)/final.rpt)
 	@$(call signoff_step,cell_mix_bad,! python3 scripts/check_cell_mix.py tests/cases/cell_mix/over_limits.rpt)
-	@$(call signoff_step,eco_build,$(MAKE) --no-print-directory handoff TILE_VARIANT=target)
-	@$(call signoff_step,eco_equivalence,$(MAKE) --no-print-directory equivalence-qap_tile_target)
-	@$(call signoff_step,signoff_qap_tile_target,signoff run signoff/qap_tile_target.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
-	@$(call signoff_step,eco_flat_timing,$(MAKE) --no-print-directory flat-timing TILE_VARIANT=target)
-	@$(call signoff_step,eco_scan_shift,TILE_NETLIST=$(ECO_RESULTS)/6_final.v BUILD_DIR=$(BUILD)/scan_target bash tests/scan/run.sh)
-	@$(call signoff_step,eco_reset_unknowns,RTL=$(ECO_SOURCE)/rtl TILE_NETLIST=$(ECO_RESULTS)/6_final.v BUILD_DIR=$(BUILD)/xcheck_target bash tests/xcheck/run.sh)
-	@$(call signoff_step,eco_latency,cd $(ECO_SOURCE) && bash tests/latency/run.sh)
-	@$(call signoff_step,eco_cell_mix,python3 scripts/check_cell_mix.py $(PART_REPORTS)/final.rpt $(ECO_REPORTS)/final.rpt)
 	@passed=$$(grep -c '^PASS' $(SIGNOFF_BUILD)/results); \
 	  failed=$$(grep -c '^FAIL' $(SIGNOFF_BUILD)/results); \
 	  echo "$$passed passed, $$failed failed"; \

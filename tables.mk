@@ -2,8 +2,8 @@
 # Each partition group's split of the cycle and its slack on both sides of
 # the partition's pins, and the tile's own ports against the requirements,
 # from the routed build. The heading names the run and the commit.
-TABLES := $(BUILD)/handoff$(VIEWS_SUFFIX)/tables
-TABLES_BAD := $(BUILD)/handoff$(VIEWS_SUFFIX)_bad/tables
+TABLES := $(BUILD)/handoff/tables
+TABLES_BAD := $(BUILD)/handoff_bad/tables
 TABLE_THREADS ?= 4
 
 HANDOFF_COMMIT ?= $(shell git rev-parse --short HEAD)
@@ -11,7 +11,7 @@ HANDOFF_COMMIT ?= $(shell git rev-parse --short HEAD)
 # $(1) output folder, $(2) partition parasitics, $(3) partition constraints folder
 budget_table = python3 scripts/budget_table.py --run "$(HANDOFF_RUN)" --commit $(HANDOFF_COMMIT) \
   --netlist qap_part $(PART_RESULTS)/6_final.v --spef qap_part $(2) \
-  --netlist qap_tile $(TILE_VIEW_RESULTS)/6_final.v --spef qap_tile $(TILE_VIEW_RESULTS)/6_final.spef \
+  --netlist qap_tile $(TILE_RESULTS)/6_final.v --spef qap_tile $(TILE_RESULTS)/6_final.spef \
   --sdc qap_part_func=$(3)/qap_part_func.sdc qap_part_shift=$(3)/qap_part_shift.sdc \
   qap_tile_func=$(SDC_DIR)/qap_tile_func.sdc qap_tile_shift=$(SDC_DIR)/qap_tile_shift.sdc \
   --liberty slow="$(FLAT_SLOW_LIBS)" fast="$(FLAT_FAST_LIBS)" \

@@ -19,7 +19,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "clk", "period_ns": 0.8, "target_ns": 0.8},
     {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},

@@ -39,7 +39,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "clk", "period_ns": 0.8, "target_ns": 0.8},
     {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
@@ -65,7 +65,9 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
-      "+test=ring"
+      "+test=ring",
+      "+test=target",
+      "+test=target_status"
     ]
   },
   "spec": "doc/specification.rst",

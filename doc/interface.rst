@@ -222,7 +222,7 @@ Top registers (station 4)
      - ``STATUS``
      - RO
      - 0
-     - bits 2 to 0 state, bit 4 ``PERM_ERROR``, bit 5 ``START_REFUSED``, bit 6 ``RUN_DONE``
+     - bits 2 to 0 state, bit 4 ``PERM_ERROR``, bit 5 ``START_REFUSED``, bit 6 ``RUN_DONE``, bit 7 ``TARGET_MET``
    * - 0x03
      - ``T0``
      - RW
@@ -283,10 +283,36 @@ Top registers (station 4)
      - RO
      - 0
      - anneal cycles of this run
+   * - 0x11
+     - ``TARGET_COST``
+     - RW
+     - 0
+     - target cost, 32-bit two's complement
+   * - 0x12
+     - ``OPTIONS``
+     - RW
+     - 0
+     - bit 0 ``STOP_ON_TARGET``
 
 States in ``STATUS``: 0 ``IDLE``, 1 ``LOADING``, 2 ``LOADED``, 3 ``BUILD``, 4 ``ANNEAL``, 5 ``UNLOAD``.
 
-The bits of a register above its stated width read as zero and are ignored on a write. ``COST``, ``BEST_COST``, ``TRIALS``, ``ACCEPTS``, ``TEMPERATURE`` and ``CYCLES`` are cleared when a run starts. ``RUN_DONE`` is set when the last result beat moves and cleared by START or CLEAR. ``PERM_ERROR`` is set by a completed load with a repeated location and cleared by the first beat of the next load or by CLEAR. ``START_REFUSED`` is set by a refused START and cleared by CLEAR.
+The bits of a register above its stated width read as zero and are ignored on a write. ``COST``, ``BEST_COST``, ``TRIALS``, ``ACCEPTS``, ``TEMPERATURE`` and ``CYCLES`` are cleared when a run starts. ``RUN_DONE`` is set when the last result beat moves and cleared by START or CLEAR. ``PERM_ERROR`` is set by a completed load with a repeated location and cleared by the first beat of the next load or by CLEAR. ``START_REFUSED`` is set by a refused START and cleared by CLEAR. Addresses 0x0F, 0x10 and 0x13 to 0xFF are unknown.
+
+``TARGET_COST`` and ``OPTIONS`` are configuration registers like ``T0`` to ``SEED_NOISE``. A write is refused in ``BUILD``, ``ANNEAL`` and ``UNLOAD``, and a refused write never takes effect later.
+
+Stop on a target cost
+~~~~~~~~~~~~~~~~~~~~~
+
+With ``STOP_ON_TARGET`` set, a run ends as soon as it has found a cost at or below ``TARGET_COST``. The stop is decided only where a trial would start:
+
+- in the cycle in which the first trial would start, against the initial cost;
+- in the completion cycle of each trial, against ``BEST_COST`` as that trial leaves it.
+
+If ``BEST_COST`` <= ``TARGET_COST`` there, compared as signed numbers, no trial starts and the run ends in that same cycle, exactly as a run ends after its last trial by count. The 19 result beats follow with the counts of the trials done, and the stop adds no cycle. The first result beat, ``CYCLES`` and beat 2 come exactly as in a run whose last trial by count completes in that cycle. A run whose initial cost meets the target therefore runs no trial, and its anneal cycle count is zero. The stop applies no cooling, so ``TEMPERATURE`` holds the temperature of the last trial done, and 0 after a run without trials, as after a run that ends by its count. From START until the initial cost is known, ``BEST_COST`` reads 0. That value is never compared, so no target ends a run in ``BUILD``, and a target at or above the initial cost ends the run where its first trial would start.
+
+``TARGET_MET`` is set on the edge at which the last result beat moves, together with ``RUN_DONE``, in a run with ``STOP_ON_TARGET`` set whose ``BEST_COST`` is at or below ``TARGET_COST``, whether the target or the count ended the run. START and CLEAR clear it as they clear ``RUN_DONE``, and in the same order: a CLEAR in the cycle of the last beat leaves it set. With ``STOP_ON_TARGET`` clear the tile runs exactly as without the feature, and ``TARGET_MET`` stays clear.
+
+``ID`` is the same in releases 1.1 and 1.2. A host tells them apart by a read of ``OPTIONS``, which is DONE from release 1.2 on and REFUSED before.
 
 Partition registers (stations 0 to 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -346,6 +372,18 @@ Requests that meet
      - the tile holds the beat; the run waits in ``UNLOAD``
    * - ``STEPS`` or ``LEVELS`` zero
      - the run builds H, does no trial, and unloads the initial results
+   * - write of ``TARGET_COST`` or ``OPTIONS`` in ``BUILD``, ``ANNEAL`` or ``UNLOAD``
+     - REFUSED, no effect, also after the run ends; the stop uses the values held at START
+   * - the stop and the last trial by count in one completion cycle
+     - the run ends once; ``TARGET_MET`` follows the best cost
+   * - CLEAR in the cycle in which the last result beat moves
+     - ``RUN_DONE`` and ``TARGET_MET`` are set
+   * - CLEAR while the tile waits in ``UNLOAD``
+     - clears only what is already set; ``RUN_DONE`` and ``TARGET_MET`` are set later, at the last beat
+   * - ``rst_n`` in a run with the stop armed
+     - the run is aborted; ``TARGET_COST``, ``OPTIONS`` and ``TARGET_MET`` take their reset values
+   * - ``ring_rst_n`` alone in a run with the stop armed
+     - the run goes on and stops as armed; register contents are kept
 
 Resets
 ------

@@ -78,6 +78,12 @@ Cooling and the run
 
 A run is ``LEVELS`` x ``STEPS`` trials. Trial t uses the temperature T(t / ``STEPS``), where T(0) = ``T0`` and T(n+1) = (T(n) * ``ALPHA``) >> 16 on 32 bits. When the last trial completes, the tile sends the results on the unload stream. The counts of trials and accepted trials and the anneal cycle count go out with them.
 
+A run may also stop on a target cost. With ``STOP_ON_TARGET`` set in ``OPTIONS``, the run controller compares ``BEST_COST`` with ``TARGET_COST`` (signed) wherever a trial would start: in the cycle in which the first trial would start, against the initial cost, and in each trial's completion cycle. When the best cost is at or below the target there, no trial starts and the run ends in that cycle, as after its last trial by count. The stop is a change of release 1.2, made as an ECO on the routed top of release 1.1.
+
+The change adds 35 flip-flops to the top: ``TARGET_COST`` (32) and ``STOP_ON_TARGET`` on the configuration bank's gated clock, ``TARGET_MET`` beside ``RUN_DONE``, and the registered comparison of ``BEST_COST`` with ``TARGET_COST`` in the run controller. The comparison is registered so that it adds no logic to the paths that start a trial. ``BEST_COST`` settles two cycles after an accept and the configuration changes only outside a run, so the registered result is current wherever the stop is judged, which an assertion in the run controller states. Every new flip-flop is a scan flip-flop in the chain of its own clock leaf.
+
+We estimate the change at about 230 cells from the patched RTL's synthesis. The whole synthesized top grows by 135 cells (35 flip-flops, 73 buffers and 27 gates), but synthesis rebuilds the cones around the change, so that figure hides what the change itself needs. Compared cone by cone with the routed top of release 1.1, the patched synthesis needs the 35 flip-flops, 148 gates of its own and about 20 small mends of existing signals, about 230 cells in all.
+
 Next facility's location
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

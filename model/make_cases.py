@@ -170,6 +170,8 @@ def write_case(directory, name, beats, config):
     problem = parse_load(beats)
     write_lines(directory / f"{name}.load.hex", [f"{beat:016x}" for beat in beats])
     write_lines(directory / f"{name}.config.hex", [f"{value:08x}" for value in config.registers()])
+    if config.stop_on_target:
+        write_lines(directory / f"{name}.stop.hex", [f"{value:08x}" for value in config.stop_registers()])
 
     result = None
     if not problem.repeated_location():
@@ -378,6 +380,36 @@ def rounding_case(directory):
     return write_case(directory, "rounding", beats, config)
 
 
+def target_case(directory):
+    source = Source(0x100B)
+    flow = symmetric_matrix(source, 256)
+    distance = symmetric_matrix(source, 256)
+    permutation = source.shuffled(SIZE)
+    beats = load_beats(flow, distance, permutation)
+    problem = parse_load(beats)
+    config = Config(t0=0x1000000, alpha=0xE000, steps=16, levels=8, seed_pick=0x1313, seed_noise=0x1425)
+    full = run(problem, config)
+
+    # The target is the best cost that the first improving trial of the sixth level reaches
+    previous = full.initial_cost
+    stop_trial = None
+    for record in full.records:
+        if record.best_cost < previous and record.trial >= 5 * config.steps:
+            stop_trial = record.trial
+            config.target_cost = record.best_cost
+            break
+        previous = record.best_cost
+
+    assert stop_trial is not None
+    config.options = 1
+    problem, result = write_case(directory, "target", beats, config)
+    assert result.trials == stop_trial + 1 < full.trials
+    assert result.target_met
+    assert result.records == full.records[:stop_trial + 1]
+    assert 0 < result.accepts < result.trials
+    return problem, result
+
+
 CASES = [
     workload_case,
     all_accept_case,
@@ -389,6 +421,7 @@ CASES = [
     second_case,
     short_case,
     rounding_case,
+    target_case,
 ]
 
 

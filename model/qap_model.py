@@ -118,6 +118,15 @@ class Config:
     levels: int = 8
     seed_pick: int = 1
     seed_noise: int = 2
+    target_cost: int = 0
+    options: int = 0
+
+    @property
+    def stop_on_target(self):
+        return bool(self.options & 1)
+
+    def stop_registers(self):
+        return [self.target_cost & MASK32, self.options & 1]
 
     def registers(self):
         return [
@@ -226,6 +235,8 @@ class Result:
     ties: int = 0
     equal_best: int = 0
     zero_metric_slots: int = 0
+    temperature: int | None = None
+    target_met: bool = False
 
     def unload_beats(self):
         beats = [
@@ -274,7 +285,13 @@ def run(problem, config, noise_table=NOISE_TABLE, stale_column_trials=()):
     column_location = la
     temperature = t0
 
-    for trial in range(result.trials):
+    # Stop on a target cost, decided where a trial would start
+    target = signed32(config.target_cost)
+    target_reached = config.stop_on_target and result.best_cost <= target
+
+    for trial in range(steps * levels):
+        if target_reached:
+            break
         if trial > 0 and trial % steps == 0:
             temperature = (temperature * alpha) >> 16
 
@@ -322,7 +339,8 @@ def run(problem, config, noise_table=NOISE_TABLE, stale_column_trials=()):
             result.accepts_per_partition[partition] += 1
             if winner_count > 1:
                 result.ties += 1
-            if trial + 1 < result.trials:
+            target_reached = config.stop_on_target and result.best_cost <= target
+            if trial + 1 < result.trials and not target_reached:
                 if next_a == a:
                     result.next_is_a += 1
                 if next_a == b:
@@ -349,6 +367,10 @@ def run(problem, config, noise_table=NOISE_TABLE, stale_column_trials=()):
         if trial + 1 in stale_column_trials:
             column_location = stale_location
 
+    result.trials = len(result.records)
+    if result.records:
+        result.temperature = temperature
+    result.target_met = config.stop_on_target and result.best_cost <= target
     result.final_cost = cost
     result.final_permutation = list(tile.permutation)
     return result

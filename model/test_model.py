@@ -340,6 +340,163 @@ def test_negative_cost_in_unload():
     assert beats[2] == 0xFFFFFFFF00000000
 
 
+# STOP ON A TARGET COST
+
+def stopped(config, target_cost, options=1):
+    return Config(*config.registers(), target_cost=target_cost, options=options)
+
+
+def improving_trials(result):
+    trials = []
+    previous = result.initial_cost
+    for record in result.records:
+        if record.best_cost < previous:
+            trials.append(record.trial)
+        previous = record.best_cost
+    return trials
+
+
+def test_stop_after_an_improving_trial():
+    problem = random_problem(81)
+    config = Config(t0=0x1000000, alpha=0xE000, steps=8, levels=4, seed_pick=19, seed_noise=20)
+    full = run(problem, config)
+    trials = [t for t in improving_trials(full) if 0 < t < full.trials - 1]
+    assert len(trials) >= 2
+
+    for trial in trials[:3]:
+        best = full.records[trial].best_cost
+        previous = full.records[trial - 1].best_cost
+        for target in (best, (best + previous) // 2, previous - 1):
+            result = run(problem, stopped(config, target))
+            assert result.trials == trial + 1
+            assert result.records == full.records[:trial + 1]
+            assert result.final_cost == full.records[trial].cost
+            assert result.best_cost == best
+            assert result.accepts == sum(r.winner is not None for r in full.records[:trial + 1])
+            assert result.temperature == full.records[trial].temperature
+            assert result.target_met
+
+
+def test_stop_equals_shorter_run():
+    # Same trials as a run whose last trial by count is the one that meets the target
+    problem = random_problem(82)
+    config = Config(t0=0x800000, alpha=0xF000, steps=64, levels=1, seed_pick=21, seed_noise=22)
+    full = run(problem, config)
+    for trial in improving_trials(full)[:4]:
+        result = run(problem, stopped(config, full.records[trial].best_cost))
+        shorter = run(problem, Config(t0=config.t0, alpha=config.alpha, steps=trial + 1, levels=1,
+                                      seed_pick=config.seed_pick, seed_noise=config.seed_noise))
+        assert result.unload_beats() == shorter.unload_beats()
+        assert result.records == shorter.records
+        assert result.temperature == shorter.temperature
+
+
+def test_stop_at_a_level_end_keeps_the_temperature():
+    problem = random_problem(83)
+    config = Config(t0=0x1000000, alpha=0x8000, steps=4, levels=6, seed_pick=23, seed_noise=24)
+    full = run(problem, config)
+    ends = [t for t in improving_trials(full) if t % config.steps == config.steps - 1 and t + 1 < full.trials]
+    assert ends
+    trial = ends[0]
+    result = run(problem, stopped(config, full.records[trial].best_cost))
+    assert result.trials == trial + 1
+    temperature = config.t0
+    for _ in range(trial // config.steps):
+        temperature = (temperature * config.alpha) >> 16
+    assert result.temperature == temperature
+    assert result.temperature != full.records[trial + 1].temperature
+
+
+def test_stop_on_the_initial_cost():
+    problem = random_problem(84)
+    config = Config(t0=0x1000000, steps=8, levels=2)
+    full = run(problem, config)
+    no_trials = run(problem, Config(t0=0x1000000, steps=0, levels=2))
+    for target in (full.initial_cost, full.initial_cost + 1, 0x7FFFFFFF):
+        result = run(problem, stopped(config, target))
+        assert result.trials == 0
+        assert result.records == []
+        assert result.unload_beats() == no_trials.unload_beats()
+        assert result.target_met
+
+
+def test_target_below_the_initial_cost_runs():
+    # BEST_COST reads 0 before the initial cost is known, which the stop never compares
+    problem = random_problem(85)
+    config = Config(t0=0x1000000, alpha=0xE000, steps=8, levels=2, seed_pick=25, seed_noise=26)
+    full = run(problem, config)
+    assert full.best_cost > 0
+    for target in (0, 1, full.best_cost - 1):
+        result = run(problem, stopped(config, target))
+        assert result.unload_beats() == full.unload_beats()
+        assert result.records == full.records
+        assert not result.target_met
+
+
+def test_target_is_signed():
+    problem = random_problem(86)
+    config = Config(t0=0x1000000, steps=4, levels=2)
+    full = run(problem, config)
+    never = run(problem, stopped(config, 0xFFFFFFFF))
+    assert never.unload_beats() == full.unload_beats()
+    assert not never.target_met
+    never = run(problem, stopped(config, 0x80000000))
+    assert never.unload_beats() == full.unload_beats()
+    assert run(problem, stopped(config, 0x7FFFFFFF)).trials == 0
+
+
+def test_stop_and_count_in_one_trial():
+    problem = random_problem(87)
+    config = Config(t0=0x1000000, alpha=0xE000, steps=64, levels=1, seed_pick=27, seed_noise=28)
+    full = run(problem, config)
+    trial = improving_trials(full)[2]
+    last = Config(t0=config.t0, alpha=config.alpha, steps=trial + 1, levels=1, seed_pick=config.seed_pick,
+                  seed_noise=config.seed_noise)
+    by_count = run(problem, last)
+    result = run(problem, stopped(last, full.records[trial].best_cost))
+    assert result.unload_beats() == by_count.unload_beats()
+    assert result.trials == trial + 1
+    assert result.target_met
+    assert not by_count.target_met
+
+
+def test_count_ends_a_run_that_met_no_target():
+    problem = random_problem(88)
+    config = Config(t0=0x1000000, alpha=0xE000, steps=8, levels=2, seed_pick=29, seed_noise=30)
+    full = run(problem, config)
+    result = run(problem, stopped(config, full.best_cost - 1))
+    assert result.unload_beats() == full.unload_beats()
+    assert not result.target_met
+    assert run(problem, stopped(Config(steps=0), full.initial_cost)).target_met
+    assert not run(problem, stopped(Config(steps=0), full.initial_cost - 1)).target_met
+
+
+def test_stop_clear_runs_as_before():
+    problem = random_problem(89)
+    config = Config(t0=0x1000000, alpha=0xE000, steps=8, levels=2, seed_pick=31, seed_noise=32)
+    full = run(problem, config)
+    for options in (0, 0xFFFFFFFE):
+        result = run(problem, stopped(config, 0x7FFFFFFF, options))
+        assert result.unload_beats() == full.unload_beats()
+        assert result.records == full.records
+        assert not result.target_met
+    assert stopped(config, -1, 0xFFFFFFFF).stop_registers() == [0xFFFFFFFF, 1]
+
+
+def test_stop_matches_direct_anneal():
+    problem = random_problem(90)
+    config = Config(t0=0x1000000, alpha=0xC000, steps=40, levels=1, seed_pick=33, seed_noise=34)
+    full = run(problem, config)
+    trial = improving_trials(full)[-1]
+    result = run(problem, stopped(config, full.records[trial].best_cost))
+    shorter = Config(t0=config.t0, alpha=config.alpha, steps=trial + 1, levels=1, seed_pick=config.seed_pick,
+                     seed_noise=config.seed_noise)
+    history, best_permutation, permutation = direct_anneal(problem, shorter)
+    assert [r.cost for r in result.records] == history
+    assert result.final_permutation == permutation
+    assert result.best_permutation == best_permutation
+
+
 # CASE FILES
 
 def read_case(name):
@@ -397,6 +554,20 @@ def test_next_same_exposes_stale_column():
     for trial in following:
         faulty = run(problem, config, stale_column_trials={trial})
         assert faulty.unload_beats() != result.unload_beats()
+
+
+def test_target_case_stops_in_mid_run():
+    problem, config = read_case("target")
+    target_cost, options = [int(line, 16) for line in (CASE_DIRECTORY / "target.stop.hex").read_text().split()]
+    assert options == 1
+    result = run(problem, Config(*config.registers(), target_cost=target_cost, options=options))
+    full = run(problem, config)
+    assert result.target_met
+    assert result.best_cost == signed32(target_cost)
+    assert result.trials < full.trials
+    assert result.records[-1].winner is not None
+    assert result.records == full.records[:result.trials]
+    assert all(record.best_cost > result.best_cost for record in result.records[:-1])
 
 
 def test_asymmetric_case_is_not_assignment_cost():

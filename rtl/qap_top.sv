@@ -102,6 +102,9 @@ module qap_top
   logic [15:0] levels;
   logic [31:0] seed_pick;
   logic [31:0] seed_noise;
+  logic [31:0] target_cost;
+  logic        stop_on_target;
+  logic        target_reached;
 
   qap_top_registers u_registers (
     .clk(clk),
@@ -130,7 +133,10 @@ module qap_top
     .steps(steps),
     .levels(levels),
     .seed_pick(seed_pick),
-    .seed_noise(seed_noise)
+    .seed_noise(seed_noise),
+    .target_cost(target_cost),
+    .stop_on_target(stop_on_target),
+    .target_reached(target_reached)
   );
 
   // LOAD
@@ -213,6 +219,10 @@ module qap_top
     .start(start),
     .steps(steps),
     .levels(levels),
+    .best_cost(best_cost),
+    .target_cost(target_cost),
+    .stop_on_target(stop_on_target),
+    .target_reached(target_reached),
     .run_start(run_start),
     .picker_shift(picker_shift),
     .next_facility(next_facility),

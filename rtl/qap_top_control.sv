@@ -14,6 +14,10 @@ module qap_top_control
   input  logic        start,
   input  logic [15:0] steps,
   input  logic [15:0] levels,
+  input  logic [31:0] best_cost,
+  input  logic [31:0] target_cost,
+  input  logic        stop_on_target,
+  output logic        target_reached,     // armed, and the best cost meets the target
   output logic        run_start,
   // picker and permutation
   output logic        picker_shift,
@@ -89,6 +93,7 @@ module qap_top_control
   logic accepted;
   logic completed;
   logic last_trial;
+  logic target_stop;
 
   assign building = (state == STATE_BUILD);
   assign annealing = (state == STATE_ANNEAL);
@@ -100,13 +105,33 @@ module qap_top_control
   assign completed = rejected || (annealing && (phase == PHASE_EXCHANGE) && sweep_complete);
   assign last_trial = (level_count == levels) && (level_trials == steps);
 
+  // The stop is judged only where a trial would start, so BEST_COST is
+  // never compared before the initial cost is known.
+  assign target_stop = target_reached && (settled || completed);
+
+  // TARGET COMPARISON
+  // The comparison is registered to keep it off the trial start's paths.
+  // BEST_COST settles two cycles after an accept and the configuration only
+  // changes outside a run, so the register holds the current result wherever
+  // the stop is judged, as the assertion below states.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      target_reached <= 1'b0;
+    end else begin
+      target_reached <= stop_on_target && ($signed(best_cost) <= $signed(target_cost));
+    end
+  end
+
+  judged_inputs_settled: assert property (@(posedge clk) disable iff (reset)
+    (settled || completed) |-> ($stable(best_cost) && $stable(target_cost) && $stable(stop_on_target)));
+
   assign run_start = start;
   assign picker_shift = (building && (phase == PHASE_INIT) && (wait_count < 2'd2)) || trial_issue;
   assign inverse_write = build_read;
   assign exchange = accepted;
-  assign trial_issue = (settled && trials_enabled) || (completed && !last_trial);
+  assign trial_issue = ((settled && trials_enabled) || (completed && !last_trial)) && !target_stop;
   assign sites_issue = building && (phase == PHASE_DRAIN) && sweep_complete;
-  assign unload_start = (settled && !trials_enabled) || (completed && last_trial);
+  assign unload_start = (settled && !trials_enabled) || (completed && last_trial) || target_stop;
   assign first_level = trial_issue && first_trial;
   assign next_level = trial_issue && !first_trial && (level_trials == steps);
 

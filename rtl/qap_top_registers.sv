@@ -34,7 +34,10 @@ module qap_top_registers
   output logic [15:0] steps,
   output logic [15:0] levels,
   output logic [31:0] seed_pick,
-  output logic [31:0] seed_noise
+  output logic [31:0] seed_noise,
+  output logic [31:0] target_cost,
+  output logic        stop_on_target,
+  input  logic        target_reached      // armed, and the best cost meets the target
 );
 
   // ADDRESSES
@@ -53,12 +56,15 @@ module qap_top_registers
   localparam logic [7:0] ADDRESS_ACCEPTS = 8'h0C;
   localparam logic [7:0] ADDRESS_TEMPERATURE = 8'h0D;
   localparam logic [7:0] ADDRESS_CYCLES = 8'h0E;
+  localparam logic [7:0] ADDRESS_TARGET_COST = 8'h11;
+  localparam logic [7:0] ADDRESS_OPTIONS = 8'h12;
 
   localparam logic [31:0] IDENTITY = {ID_PREFIX, 8'(LANES), 5'd0, TOP_STATION};
 
   logic perm_error;
   logic start_refused;
   logic run_done;
+  logic target_met;
 
   // ACCESS DECODE
   logic known_address;
@@ -70,8 +76,8 @@ module qap_top_registers
   logic clear;
   logic start_refusal;
 
-  assign known_address = (reg_address <= ADDRESS_CYCLES);
-  assign config_address = (reg_address >= ADDRESS_T0) && (reg_address <= ADDRESS_SEED_NOISE);
+  assign known_address = (reg_address <= ADDRESS_CYCLES) || (reg_address == ADDRESS_TARGET_COST) || (reg_address == ADDRESS_OPTIONS);
+  assign config_address = ((reg_address >= ADDRESS_T0) && (reg_address <= ADDRESS_SEED_NOISE)) || (reg_address == ADDRESS_TARGET_COST) || (reg_address == ADDRESS_OPTIONS);
   assign running = (state == STATE_BUILD) || (state == STATE_ANNEAL) || (state == STATE_UNLOAD);
   assign config_write = reg_request && reg_write && config_address && !running;
   assign control_write = reg_request && reg_write && (reg_address == ADDRESS_CTRL);
@@ -108,6 +114,8 @@ module qap_top_registers
       levels <= 16'd8;
       seed_pick <= 32'd1;
       seed_noise <= 32'd2;
+      target_cost <= 32'd0;
+      stop_on_target <= 1'b0;
     end else begin
       if (reg_address == ADDRESS_T0) begin
         start_temperature <= reg_write_data;
@@ -127,6 +135,12 @@ module qap_top_registers
       if (reg_address == ADDRESS_SEED_NOISE) begin
         seed_noise <= reg_write_data;
       end
+      if (reg_address == ADDRESS_TARGET_COST) begin
+        target_cost <= reg_write_data;
+      end
+      if (reg_address == ADDRESS_OPTIONS) begin
+        stop_on_target <= reg_write_data[0];
+      end
     end
   end
 
@@ -138,10 +152,12 @@ module qap_top_registers
       perm_error <= 1'b0;
       start_refused <= 1'b0;
       run_done <= 1'b0;
+      target_met <= 1'b0;
     end else begin
       perm_error <= ((perm_error && !clear) || perm_error_set) && !perm_error_clear;
       start_refused <= (start_refused && !clear) || start_refusal;
       run_done <= (run_done && !clear && !start) || run_done_set;
+      target_met <= (target_met && !clear && !start) || (run_done_set && target_reached);
     end
   end
 
@@ -149,7 +165,7 @@ module qap_top_registers
   always_comb begin
     case (reg_address)
       ADDRESS_ID: reg_read_data = IDENTITY;
-      ADDRESS_STATUS: reg_read_data = {25'd0, run_done, start_refused, perm_error, 1'b0, state};
+      ADDRESS_STATUS: reg_read_data = {24'd0, target_met, run_done, start_refused, perm_error, 1'b0, state};
       ADDRESS_T0: reg_read_data = start_temperature;
       ADDRESS_ALPHA: reg_read_data = {16'd0, alpha};
       ADDRESS_STEPS: reg_read_data = {16'd0, steps};
@@ -162,6 +178,8 @@ module qap_top_registers
       ADDRESS_ACCEPTS: reg_read_data = accepts;
       ADDRESS_TEMPERATURE: reg_read_data = temperature;
       ADDRESS_CYCLES: reg_read_data = cycles;
+      ADDRESS_TARGET_COST: reg_read_data = target_cost;
+      ADDRESS_OPTIONS: reg_read_data = {31'd0, stop_on_target};
       default: reg_read_data = 32'd0;
     endcase
   end

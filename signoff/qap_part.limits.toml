@@ -15,7 +15,7 @@ macro_mw = { fakeregfile_128x64 = 2.0 }
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.8
 uncertainty_ns = [0.010, 0.030]
 
 [[timing.clock]]
@@ -35,10 +35,3 @@ name = "ring_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
-
-# Outline: the partition at its 54% starting utilization (synthesized cell
-# area with scan flip-flops over core area less macros), 70.416 x 95.04 um.
-[[goal]]
-figure = "die_area_um2"
-min = 6625
-max = 6700

@@ -15,7 +15,7 @@ macro_mw = { fakeram7_64x256 = 3.5 }
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.8
 uncertainty_ns = [0.010, 0.030]
 
 [[timing.clock]]
@@ -79,9 +79,9 @@ figure = "swap_cycle_margin"
 value = "4096 / (4 * bench_lanes) + 56 - bench_swap_cycles"
 min = 0
 
-# Outline: four partitions at their 54% starting utilization in a row, 5:1,
-# 496.8 x 99.36 um.
+# Workload time at the core clock: at least 1.2 times the throughput of the
+# 1.0 GHz grade, whose workload took 47,770 cycles.
 [[goal]]
-figure = "die_area_um2"
-min = 48870
-max = 49400
+figure = "workload_time_ns"
+value = "bench_cycles * period_ns"
+max = 39800

@@ -31,6 +31,10 @@ package qap_reference_pkg;
   bit perm_error;
   bit symmetric;
 
+  // STOP ON A TARGET COST
+  logic [31:0] target_cost = 32'd0;
+  bit stop_on_target = 1'b0;
+
   // RUN STATE
   logic [31:0] field [FACILITIES][FACILITIES];
   placement_t location;
@@ -44,6 +48,8 @@ package qap_reference_pkg;
   int unsigned result_trials;
   int unsigned result_accepts;
   logic [31:0] result_temperature;            // temperature of the last trial
+  bit result_target_met;
+  logic [31:0] trial_best [$];                // best cost after each trial
   int unsigned next_is_a;
   int unsigned next_is_b;
 
@@ -203,8 +209,12 @@ package qap_reference_pkg;
     result_accepts = 0;
     next_is_a = 0;
     next_is_b = 0;
+    trial_best.delete();
 
     for (int unsigned t = 0; t < trials; t++) begin
+      if (stop_on_target && $signed(best_cost) <= $signed(target_cost)) begin
+        break;
+      end
       if (t != 0 && t % steps == 0) begin
         temperature = 32'((64'(temperature) * 64'(settings[SET_ALPHA][15:0])) >> 16);
       end
@@ -267,13 +277,15 @@ package qap_reference_pkg;
           next_is_b++;
         end
       end
+      trial_best.push_back(best_cost);
     end
-    result_trials = trials;
+    result_trials = trial_best.size();
     result_temperature = temperature;
+    result_target_met = stop_on_target && $signed(best_cost) <= $signed(target_cost);
 
     // RESULT BEATS
     result_beats[0] = {best_cost, cost};
-    result_beats[1] = {32'(result_accepts), 32'(trials)};
+    result_beats[1] = {32'(result_accepts), 32'(result_trials)};
     result_beats[2] = {initial_cost, 32'd0};
     for (int n = 0; n < 8; n++) begin
       for (int e = 0; e < 8; e++) begin

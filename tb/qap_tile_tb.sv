@@ -44,6 +44,8 @@ module qap_tile_tb;
   localparam logic [7:0] REG_ACCEPTS = 8'h0C;
   localparam logic [7:0] REG_TEMPERATURE = 8'h0D;
   localparam logic [7:0] REG_CYCLES = 8'h0E;
+  localparam logic [7:0] REG_TARGET_COST = 8'h11;
+  localparam logic [7:0] REG_OPTIONS = 8'h12;
 
   // PARTITION REGISTERS
   localparam logic [7:0] REG_SCRATCH = 8'h01;
@@ -56,6 +58,9 @@ module qap_tile_tb;
   localparam logic [31:0] PERM_ERROR = 32'h10;
   localparam logic [31:0] START_REFUSED = 32'h20;
   localparam logic [31:0] RUN_DONE = 32'h40;
+  localparam logic [31:0] TARGET_MET = 32'h80;
+  localparam logic [31:0] STICKY = 32'hF0;
+  localparam logic [31:0] STOP_ON_TARGET = 32'h1;
   localparam logic [31:0] IDLE = 32'd0;
   localparam logic [31:0] LOADING = 32'd1;
   localparam logic [31:0] LOADED = 32'd2;
@@ -851,7 +856,11 @@ module qap_tile_tb;
       end
 
       // COUNTS AND CYCLES
-      if (got_trials !== 32'(settings[SET_STEPS][15:0]) * 32'(settings[SET_LEVELS][15:0])) begin
+      if (stop_on_target && got_trials > 32'(settings[SET_STEPS][15:0]) * 32'(settings[SET_LEVELS][15:0])) begin
+        fail($sformatf("%s: %0d trials reported for STEPS %0d and LEVELS %0d", check_label, got_trials,
+                       settings[SET_STEPS][15:0], settings[SET_LEVELS][15:0]));
+      end
+      if (!stop_on_target && got_trials !== 32'(settings[SET_STEPS][15:0]) * 32'(settings[SET_LEVELS][15:0])) begin
         fail($sformatf("%s: %0d trials reported for STEPS %0d and LEVELS %0d", check_label, got_trials,
                        settings[SET_STEPS][15:0], settings[SET_LEVELS][15:0]));
       end
@@ -1944,6 +1953,606 @@ module qap_tile_tb;
     expect_settings();
   endtask
 
+  // TEST: TARGET
+  // As built, a rejected trial takes 45 anneal cycles and an accepted one 180 (Cassis-QAP specification,
+  // section Trial and update timing).
+  localparam longint REJECT_CYCLES = 45;
+  localparam longint ACCEPT_CYCLES = 180;
+
+  // CLK EDGES AT RING EDGES
+  // Both clocks keep their phase, so a write to CTRL acts a fixed number of clk edges after its header's slot.
+  longint clk_at_ring [1024];
+
+  always @(negedge ring_clk) begin
+    clk_at_ring[int'(ring_edge % 1024)] = clk_edge;
+  end
+
+  // BENCH STEPS
+  // The simulator copies a task into every caller, so the target tests hand their ring and run steps to one
+  // process that holds the only copy.
+  typedef enum int {
+    STEP_FINISH,
+    STEP_READ_CASE,
+    STEP_READ_STOP,
+    STEP_WRITE_SETTINGS,
+    STEP_EXPECT_SETTINGS,
+    STEP_START,
+    STEP_WAIT_END,
+    STEP_WAIT_STATE,
+    STEP_CORE_RESET
+  } bench_step_t;
+
+  bench_step_t step_kind;
+  string step_name;
+  bit step_flag;
+  logic [31:0] step_state;
+  bit step_busy = 1'b0;
+
+  task automatic bench_step(input bench_step_t kind);
+    step_kind = kind;
+    step_busy = 1'b1;
+    wait (!step_busy);
+  endtask
+
+  initial begin
+    logic [63:0] words [$];
+    bit seen;
+
+    forever begin
+      wait (step_busy);
+      case (step_kind)
+        STEP_FINISH: ring_finish();
+        STEP_READ_CASE: read_case(step_name, step_flag);
+        STEP_READ_STOP: begin
+          read_words({"tests/cases/", step_name, ".stop.hex"}, 2, words);
+          target_cost = (words.size() > 0) ? words[0][31:0] : 32'd0;
+          stop_on_target = (words.size() > 1) ? words[1][0] : 1'b0;
+        end
+        STEP_WRITE_SETTINGS: write_settings();
+        STEP_EXPECT_SETTINGS: expect_settings();
+        STEP_START: start_run();
+        STEP_WAIT_END: wait_run_end();
+        STEP_WAIT_STATE: begin
+          wait_state(step_state, seen);
+          if (!seen) begin
+            fail($sformatf("%s: state %0d not seen", case_name, step_state));
+          end
+        end
+        STEP_CORE_RESET: core_reset_with_offer();
+        default: begin
+        end
+      endcase
+      step_busy = 1'b0;
+    end
+  end
+
+  task automatic load_case(input string name, input bit with_unload);
+    step_name = name;
+    step_flag = with_unload;
+    bench_step(STEP_READ_CASE);
+  endtask
+
+  task automatic read_stop(input string name);
+    step_name = name;
+    bench_step(STEP_READ_STOP);
+  endtask
+
+  task automatic wait_for_state(input logic [31:0] state);
+    step_state = state;
+    bench_step(STEP_WAIT_STATE);
+  endtask
+
+  task automatic check_status(input logic [31:0] expected);
+    register_expect(TOP, REG_STATUS, expected, ALL);
+    bench_step(STEP_FINISH);
+  endtask
+
+  // STOP REGISTERS
+  // The bench keeps TARGET_COST and OPTIONS in the reference's target_cost and stop_on_target.
+  task automatic write_stop(input logic [31:0] target, input logic [31:0] options);
+    target_cost = target;
+    stop_on_target = options[0];
+    register_write(TOP, REG_TARGET_COST, target, DONE);
+    register_write(TOP, REG_OPTIONS, options, DONE);
+    bench_step(STEP_FINISH);
+  endtask
+
+  function automatic void post_stop_reads();
+    register_expect(TOP, REG_TARGET_COST, target_cost, ALL);
+    register_expect(TOP, REG_OPTIONS, 32'(stop_on_target), ALL);
+  endfunction
+
+  task automatic expect_stop();
+    post_stop_reads();
+    bench_step(STEP_FINISH);
+  endtask
+
+  function automatic logic [31:0] initial_cost();
+    return result_beats[2][63:32];
+  endfunction
+
+  function automatic logic [31:0] done_status();
+    return RUN_DONE | (result_target_met ? TARGET_MET : 32'd0) | IDLE;
+  endfunction
+
+  // Returns the first trial from the given one on that lowers the best cost, and that ends a level if level_end
+  // is set, or -1 if there is none.
+  function automatic int improving_trial(input int first, input bit level_end);
+    int steps;
+
+    steps = int'(settings[SET_STEPS][15:0]);
+    for (int t = (first > 0) ? first : 1; t < trial_best.size(); t++) begin
+      if ($signed(trial_best[t]) < $signed(trial_best[t - 1]) && (!level_end || t % steps == steps - 1)) begin
+        return t;
+      end
+    end
+    return -1;
+  endfunction
+
+  // RUNS WITH THE STOP REGISTERS WRITTEN
+  // Like the result checks, these run as single processes that the tests hand requests to.
+  string stop_label;
+  logic [31:0] stop_target;
+  logic [31:0] stop_options;
+  bit stop_check_busy = 1'b0;
+  bit stop_run_busy = 1'b0;
+
+  task automatic check_stop_run(input string label);
+    stop_label = label;
+    stop_check_busy = 1'b1;
+    wait (!stop_check_busy);
+  endtask
+
+  // Loads the case and writes the settings and the stop registers in LOADED before START.
+  task automatic run_stop_case(input string label, input logic [31:0] target, input logic [31:0] options);
+    stop_target = target;
+    stop_options = options;
+    stop_label = label;
+    stop_run_busy = 1'b1;
+    wait (!stop_run_busy);
+  endtask
+
+  initial begin
+    longint expected_cycles;
+
+    forever begin
+      wait (stop_check_busy);
+      check_results(stop_label);
+      expected_cycles = REJECT_CYCLES * (longint'(got_trials) - longint'(got_accepts))
+                        + ACCEPT_CYCLES * longint'(got_accepts);
+      if (longint'(got_cycles) != expected_cycles) begin
+        fail($sformatf("%s: %0d anneal cycles for %0d rejected and %0d accepted trials, expected %0d", stop_label,
+                       got_cycles, got_trials - got_accepts, got_accepts, expected_cycles));
+      end
+      status_expect(done_status());
+      expect_result_registers();
+      expect_stop();
+      $display("%s: %0d of %0d trials, target %0d, STOP_ON_TARGET %0d, TARGET_MET %0d", stop_label, got_trials,
+               32'(settings[SET_STEPS][15:0]) * 32'(settings[SET_LEVELS][15:0]), $signed(target_cost),
+               stop_on_target, result_target_met);
+      stop_check_busy = 1'b0;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (stop_run_busy);
+      target_cost = stop_target;
+      stop_on_target = stop_options[0];
+      prepare_reference();
+      load_send(0, LOAD_BEATS);
+      write_settings();
+      write_stop(stop_target, stop_options);
+      start_run();
+      wait_run_end();
+      check_stop_run(stop_label);
+      stop_run_busy = 1'b0;
+    end
+  end
+
+  // TIMING AGAINST A RUN BY COUNT
+  longint count_port;
+  longint count_cycles;
+  logic [63:0] count_beats [UNLOAD_BEATS];
+  longint timing_differences [$];
+
+  function automatic void keep_count_run();
+    count_port = port_cycles;
+    count_cycles = longint'(got_cycles);
+    for (int b = 0; b < UNLOAD_BEATS; b++) begin
+      count_beats[b] = unload_beats[b];
+    end
+  endfunction
+
+  function automatic void compare_with_count_run(input string label);
+    longint port_difference;
+    longint cycle_difference;
+
+    port_difference = port_cycles - count_port;
+    cycle_difference = longint'(got_cycles) - count_cycles;
+    timing_differences.push_back(port_difference);
+    timing_differences.push_back(cycle_difference);
+    $display("%s: %0d more cycles from START to the first result beat and %0d more anneal cycles than by count",
+             label, port_difference, cycle_difference);
+    if (port_difference != 0 || cycle_difference != 0) begin
+      fail($sformatf("%s: the stop adds %0d cycles at the ports and %0d anneal cycles", label, port_difference,
+                     cycle_difference));
+    end
+    for (int b = 0; b < UNLOAD_BEATS; b++) begin
+      if (unload_beats[b] !== count_beats[b]) begin
+        fail($sformatf("%s: unload beat %0d is %016h, the run by count gave %016h", label, b, unload_beats[b],
+                       count_beats[b]));
+      end
+    end
+  endfunction
+
+  // CLEAR AROUND THE LAST RESULT BEAT
+  // The START of the same run gives the delay from a CTRL header's slot to the edge at which the write acts.
+  // The last result beat is then held and released so that it moves offset edges after the CLEAR acts.
+  task automatic clear_at_last_beat(input int offset);
+    string label;
+    longint effect_delay;
+    longint clear_edge;
+    longint last_edge;
+    int id;
+
+    label = $sformatf("%s with a CLEAR %0d edges before its last result beat", case_name, offset);
+    target_cost = initial_cost();
+    stop_on_target = 1'b1;
+    prepare_reference();
+    load_send(0, LOAD_BEATS);
+    bench_step(STEP_WRITE_SETTINGS);
+    write_stop(target_cost, STOP_ON_TARGET);
+    unload_stop_at = UNLOAD_BEATS - 1;
+    bench_step(STEP_START);
+    id = last_request();
+    effect_delay = start_edge - clk_at_ring[int'(ring_requests[id].slot % 1024)];
+    while (unload_count < UNLOAD_BEATS - 1 && run_phase == 2 && clk_edge - start_edge < run_limit()) begin
+      @(negedge clk);
+    end
+
+    register_write(TOP, REG_CTRL, CTRL_CLEAR, DONE);
+    id = last_request();
+    wait_sent(id);
+    while (ring_edge <= ring_requests[id].slot) begin
+      @(negedge ring_clk);
+    end
+    clear_edge = clk_at_ring[int'(ring_requests[id].slot % 1024)] + effect_delay;
+    last_edge = clear_edge + longint'(offset);
+    wait_clk_edge(last_edge - 1);
+    @(posedge clk);
+    #(clk_period / 4.0);
+    if (clk_edge != last_edge - 1 || unload_count != UNLOAD_BEATS - 1) begin
+      fail($sformatf("%s: the last beat cannot be released for edge %0d at edge %0d with %0d beats moved", label,
+                     last_edge, clk_edge, unload_count));
+    end
+    unload_stop_at = -1;
+    bench_step(STEP_WAIT_END);
+    bench_step(STEP_FINISH);
+    if (last_unload_edge != last_edge) begin
+      fail($sformatf("%s: the last result beat moved at edge %0d, not %0d", label, last_unload_edge, last_edge));
+    end
+    check_results(label);
+    check_status((offset < 0) ? IDLE : RUN_DONE | TARGET_MET | IDLE);
+    $display("%s: START acted %0d clk edges after its header's slot, the CLEAR at edge %0d, the last beat at %0d",
+             label, effect_delay, clear_edge, last_unload_edge);
+  endtask
+
+  task automatic test_target();
+    logic [31:0] low_targets [3] = '{32'd0, 32'd1, ALL};
+    logic [31:0] target;
+    int stop_trial;
+
+    // TARGET MET IN MID-RUN, WITH REQUESTS IN BUILD, ANNEAL AND UNLOAD
+    // Refused writes would stop the run at once or disarm the stop, had they taken effect.
+    load_case("target", 1'b1);
+    read_stop("target");
+    prepare_reference();
+    if (!result_target_met || result_trials >= settings[SET_STEPS][15:0] * settings[SET_LEVELS][15:0]) begin
+      fail("target: the reference does not stop the case in mid-run");
+    end
+    load_send(0, LOAD_BEATS);
+    check_status(LOADED);
+    bench_step(STEP_WRITE_SETTINGS);
+    write_stop(target_cost, STOP_ON_TARGET);
+    expect_stop();
+    unload_stop_at = 1;
+    bench_step(STEP_START);
+    register_write(TOP, REG_TARGET_COST, ~target_cost, REFUSED);
+    register_write(TOP, REG_OPTIONS, 32'd0, REFUSED);
+    register_expect(TOP, REG_STATUS, BUILD, ALL);
+    register_expect(TOP, REG_BEST_COST, 32'd0, ALL);
+    post_stop_reads();
+    bench_step(STEP_FINISH);
+
+    wait_for_state(ANNEAL);
+    register_write(TOP, REG_T0, ~settings[SET_T0], REFUSED);
+    register_write(TOP, REG_TARGET_COST, 32'h7FFF_FFFF, REFUSED);
+    register_write(TOP, REG_OPTIONS, 32'd0, REFUSED);
+    register_write(TOP, REG_CTRL, CTRL_START, REFUSED);
+    post_stop_reads();
+    register_expect(TOP, REG_STATUS, START_REFUSED | ANNEAL, ALL);
+    bench_step(STEP_FINISH);
+
+    wait_for_state(UNLOAD);
+    register_expect(TOP, REG_STATUS, START_REFUSED | UNLOAD, ALL);
+    register_expect(TOP, REG_TRIALS, 32'(result_trials), ALL);
+    register_write(TOP, REG_TARGET_COST, 32'd0, REFUSED);
+    register_write(TOP, REG_OPTIONS, 32'd0, REFUSED);
+    register_write(TOP, REG_CTRL, CTRL_CLEAR, DONE);
+    register_expect(TOP, REG_STATUS, UNLOAD, ALL);
+    post_stop_reads();
+    bench_step(STEP_FINISH);
+    if (unload_count != 1) begin
+      fail($sformatf("target: %0d result beats moved while unload_ready was held low after the first", unload_count));
+    end
+    unload_stall = 50;
+    unload_stop_at = -1;
+    bench_step(STEP_WAIT_END);
+    unload_stall = 0;
+    check_stop_run("target with stalls and a CLEAR in UNLOAD");
+    bench_step(STEP_EXPECT_SETTINGS);
+
+    // MET BY THE INITIAL COST, TARGET_MET CLEARED BY START
+    load_case("short", 1'b0);
+    settings[SET_STEPS] = 32'd0;
+    run_stop_case("short with no trial by count", 32'd0, 32'd0);
+    keep_count_run();
+    load_case("short", 1'b0);
+    run_stop_case("short stopping on its initial cost", initial_cost(), STOP_ON_TARGET);
+    if (result_trials != 0) begin
+      fail("short: the reference runs trials with its initial cost as target");
+    end
+    compare_with_count_run("short stopping on its initial cost");
+    target_cost = initial_cost() - 32'd1;
+    prepare_reference();
+    load_send(0, LOAD_BEATS);
+    check_status(RUN_DONE | TARGET_MET | LOADED);
+    write_stop(target_cost, STOP_ON_TARGET);
+    bench_step(STEP_START);
+    check_status(BUILD);
+    bench_step(STEP_WAIT_END);
+    check_stop_run("short with a target one below its initial cost");
+
+    // NO TRIAL BY COUNT, TARGET_MET CLEARED BY CLEAR
+    settings[SET_STEPS] = 32'd0;
+    run_stop_case("short with no trial by count and its initial cost as target", initial_cost(), STOP_ON_TARGET);
+    register_write(TOP, REG_CTRL, CTRL_CLEAR, DONE);
+    check_status(IDLE);
+
+    // TARGETS BETWEEN 0 AND THE INITIAL COST, AND BELOW 0
+    // BEST_COST reads 0 in BUILD, which the stop must not compare.
+    load_case("short", 1'b0);
+    for (int i = 0; i < 3; i++) begin
+      target_cost = low_targets[i];
+      stop_on_target = 1'b1;
+      prepare_reference();
+      load_send(0, LOAD_BEATS);
+      bench_step(STEP_WRITE_SETTINGS);
+      write_stop(target_cost, STOP_ON_TARGET);
+      bench_step(STEP_START);
+      register_expect(TOP, REG_STATUS, BUILD, ALL);
+      register_expect(TOP, REG_BEST_COST, 32'd0, ALL);
+      bench_step(STEP_FINISH);
+      bench_step(STEP_WAIT_END);
+      check_stop_run($sformatf("short with target %0d", $signed(target_cost)));
+      if (got_trials == 0) begin
+        fail($sformatf("short: a target of %0d ended the run before its first trial", $signed(target_cost)));
+      end
+    end
+
+    // STOP_ON_TARGET CLEAR, AND A TARGET NEVER MET
+    load_case("second", 1'b1);
+    run_stop_case("second", 32'd0, 32'd0);
+    keep_count_run();
+    target = got_best_cost;
+    run_stop_case("second with STOP_ON_TARGET clear and a target met from the start", 32'h7FFF_FFFF, 32'hFFFF_FFFE);
+    compare_with_count_run("second with STOP_ON_TARGET clear");
+    run_stop_case("second with a target one below its best cost", target - 32'd1, STOP_ON_TARGET);
+    compare_with_count_run("second with a target never met");
+    case_has_unload = 1'b0;
+
+    // STOP AT THE END OF A LEVEL
+    // The temperature stays that of the last trial, as at the end of a run by count.
+    target_cost = 32'd0;
+    stop_on_target = 1'b0;
+    prepare_reference();
+    stop_trial = improving_trial(1, 1'b1);
+    if (stop_trial < 0 || stop_trial + 1 >= int'(result_trials)) begin
+      fail("second: no trial that ends a level improves the best cost");
+    end
+    else begin
+      run_stop_case($sformatf("second stopping after trial %0d, the last of level %0d", stop_trial,
+                              stop_trial / int'(settings[SET_STEPS][15:0])), trial_best[stop_trial],
+                    STOP_ON_TARGET);
+    end
+
+    // STOP IN MID-RUN AND STOP AT THE LAST TRIAL BY COUNT, AGAINST THE RUN BY COUNT
+    settings[SET_STEPS] = 32'd48;
+    settings[SET_LEVELS] = 32'd1;
+    target_cost = 32'd0;
+    stop_on_target = 1'b0;
+    prepare_reference();
+    stop_trial = improving_trial(16, 1'b0);
+    if (stop_trial < 0) begin
+      fail("second: no trial after the sixteenth improves the best cost");
+      stop_trial = 16;
+    end
+    target = trial_best[stop_trial];
+    settings[SET_STEPS] = 32'(stop_trial + 1);
+    run_stop_case("second by count", 32'd0, 32'd0);
+    keep_count_run();
+    settings[SET_STEPS] = 32'd48;
+    run_stop_case("second stopping on target", target, STOP_ON_TARGET);
+    if (got_trials != 32'(stop_trial + 1) || !result_target_met) begin
+      fail($sformatf("second: a target of %0d should stop the run after %0d trials", $signed(target),
+                     stop_trial + 1));
+    end
+    compare_with_count_run("second stopping on target");
+    settings[SET_STEPS] = 32'(stop_trial + 1);
+    run_stop_case("second meeting its target in its last trial", target, STOP_ON_TARGET);
+    compare_with_count_run("second meeting its target in its last trial");
+    if (!result_target_met) begin
+      fail("second: the reference misses the target in the last trial");
+    end
+    timing_differences.sort();
+    $display("FIGURE target_stop_extra_cycles %0d", timing_differences[timing_differences.size() - 1]);
+  endtask
+
+  // TEST: TARGET_STATUS
+  // Posts reads of the stop registers and STATUS's sticky bits, the first of them not before the given ring edge.
+  function automatic void expect_stop_reset(input longint earliest);
+    register_expect(TOP, REG_TARGET_COST, 32'd0, ALL);
+    ring_requests[last_request()].earliest = earliest;
+    register_expect(TOP, REG_OPTIONS, 32'd0, ALL);
+    register_expect(TOP, REG_STATUS, 32'd0, STICKY);
+  endfunction
+
+  // Resets the ring while a refused write of a stop register is at the top station, and reads the stop
+  // registers from the first edge at which the ring serves again.
+  task automatic ring_reset_at_refused_write(input logic [7:0] address, input longint delay);
+    longint release_edge;
+    int id;
+
+    register_write(TOP, address, 32'd0, REFUSED);
+    id = last_request();
+    ring_requests[id].outcome = EXPECT_LOST;
+    wait_sent(id);
+    while (ring_edge < ring_requests[id].slot + 2 * STATION_DELAY + delay) begin
+      @(negedge ring_clk);
+    end
+    ring_reset_pulse(release_edge);
+    post_stop_reads();
+    ring_requests[last_request() - 1].earliest = release_edge + 3;
+    register_expect(TOP, REG_STATUS, 32'd0, STICKY);
+    bench_step(STEP_FINISH);
+    if (ring_requests[last_request() - 2].slot != release_edge + 3) begin
+      fail("the first access after a quiet ring release was not sent at the fourth edge");
+    end
+  endtask
+
+  // The anneal starts about as many cycles after START as a run without trials takes to its first result beat.
+  task automatic test_target_status();
+    logic [7:0] unknown [3] = '{8'h0F, 8'h10, 8'h13};
+    longint build_port;
+
+    // STOP REGISTERS IN IDLE
+    load_case("target", 1'b1);
+    bench_step(STEP_WRITE_SETTINGS);
+    register_expect(TOP, REG_TARGET_COST, 32'd0, ALL);
+    register_expect(TOP, REG_OPTIONS, 32'd0, ALL);
+    register_write(TOP, REG_TARGET_COST, 32'h8000_0001, DONE);
+    register_write(TOP, REG_OPTIONS, ALL, DONE);
+    register_expect(TOP, REG_TARGET_COST, 32'h8000_0001, ALL);
+    register_expect(TOP, REG_OPTIONS, STOP_ON_TARGET, ALL);
+    register_write(TOP, REG_OPTIONS, 32'hFFFF_FFFE, DONE);
+    register_expect(TOP, REG_OPTIONS, 32'd0, ALL);
+    bench_step(STEP_FINISH);
+
+    // UNKNOWN ADDRESSES BESIDE THEM
+    write_stop(32'h7FFF_FFFF, STOP_ON_TARGET);
+    for (int i = 0; i < 3; i++) begin
+      register_write(TOP, unknown[i], 32'd0, REFUSED);
+      register_write(TOP, unknown[i], 32'h0BAD_F00D, REFUSED);
+      ring_post(TOP, 1'b0, unknown[i], 32'd0, REFUSED, 32'd0, 32'd0);
+    end
+    bench_step(STEP_FINISH);
+    expect_stop();
+    bench_step(STEP_EXPECT_SETTINGS);
+    check_status(IDLE);
+
+    // STOP REGISTERS IN LOADING
+    load_send(0, 300);
+    check_status(LOADING);
+    write_stop(32'h0000_1234, 32'd0);
+    expect_stop();
+    load_send(300, LOAD_BEATS);
+    check_status(LOADED);
+    expect_stop();
+
+    // CLEAR AROUND THE LAST RESULT BEAT
+    load_case("short", 1'b0);
+    target_cost = 32'd0;
+    stop_on_target = 1'b0;
+    prepare_reference();
+    for (int offset = -1; offset <= 1; offset++) begin
+      clear_at_last_beat(offset);
+    end
+
+    // CORE RESET IN LOADED WITH TARGET_MET SET
+    load_case("short", 1'b0);
+    prepare_reference();
+    run_stop_case("short stopping on its initial cost", initial_cost(), STOP_ON_TARGET);
+    build_port = port_cycles;
+    load_case("target", 1'b0);
+    load_send(0, LOAD_BEATS);
+    check_status(RUN_DONE | TARGET_MET | LOADED);
+    bench_step(STEP_CORE_RESET);
+    expect_stop_reset(ring_edge + 5);
+    load_send(0, LOAD_BEATS);
+    bench_step(STEP_FINISH);
+    check_status(LOADED);
+
+    // CORE RESET IN MID-ANNEAL WITH THE STOP ARMED
+    read_stop("target");
+    prepare_reference();
+    bench_step(STEP_WRITE_SETTINGS);
+    write_stop(target_cost, STOP_ON_TARGET);
+    bench_step(STEP_START);
+    wait_clk_edge(start_edge + build_port + 2000);
+    if (run_phase != 2) begin
+      fail("target: the run ended before the core reset");
+    end
+    $display("core reset asserted about 2000 cycles into the anneal of a run armed to stop");
+    bench_step(STEP_CORE_RESET);
+    expect_stop_reset(ring_edge + 5);
+    target_cost = 32'd0;
+    stop_on_target = 1'b0;
+    prepare_reference();
+    load_send(0, LOAD_BEATS);
+    bench_step(STEP_FINISH);
+    finish_loaded_run("target after a core reset in mid-anneal, without the stop");
+    check_status(RUN_DONE | IDLE);
+    expect_stop();
+
+    // RING RESETS IN BUILD AND IN ANNEAL WITH THE STOP ARMED
+    // The run goes on and stops as armed. The refused writes cut by the resets must have no effect either.
+    load_case("target", 1'b1);
+    read_stop("target");
+    prepare_reference();
+    load_send(0, LOAD_BEATS);
+    bench_step(STEP_WRITE_SETTINGS);
+    write_stop(target_cost, STOP_ON_TARGET);
+    bench_step(STEP_START);
+    ring_reset_at_refused_write(REG_OPTIONS, 1);
+    register_expect(TOP, REG_STATUS, BUILD, ALL);
+    bench_step(STEP_FINISH);
+    wait_clk_edge(start_edge + build_port + 200);
+    ring_reset_at_refused_write(REG_TARGET_COST, 3);
+    register_expect(TOP, REG_STATUS, ANNEAL, ALL);
+    bench_step(STEP_FINISH);
+    bench_step(STEP_WAIT_END);
+    check_stop_run("target under ring resets");
+    bench_step(STEP_EXPECT_SETTINGS);
+  endtask
+
+  // TARGET TEST PROCESSES
+  // Each of these tests runs in a process of its own, so that the main process does not grow by their copies.
+  bit target_requested = 1'b0;
+  bit target_status_requested = 1'b0;
+
+  initial begin
+    wait (target_requested);
+    test_target();
+    target_requested = 1'b0;
+  end
+
+  initial begin
+    wait (target_status_requested);
+    test_target_status();
+    target_status_requested = 1'b0;
+  end
+
   // MAIN
   string test_name;
 
@@ -1984,6 +2593,14 @@ module qap_tile_tb;
       "reset_ring": test_reset_ring();
       "reset_both": test_reset_both();
       "ring": test_ring();
+      "target": begin
+        target_requested = 1'b1;
+        wait (!target_requested);
+      end
+      "target_status": begin
+        target_status_requested = 1'b1;
+        wait (!target_status_requested);
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
