@@ -1,1 +1,0 @@
-update_netlist $::env(ECO_NETLIST)
