@@ -93,6 +93,11 @@ place-$(1): inputs-$(1)
 	  SDC=$(BUILD)/$(1)/inputs/flow.sdc EXTRA_LEFS="$($(1)_LEFS)" EXTRA_LIBS="$($(1)_LIBS)" \
 	  $(PNR_RUN) $(CURDIR)/flow/common/report_placed.tcl > $(BUILD)/$(1)/report_placed.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/report_placed.log; exit 1; }
+	cd $(BUILD)/$(1) && DATABASE=$(call results,$(1))/3_place.odb PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SDC=$(BUILD)/$(1)/inputs/flow.sdc EXTRA_LEFS="$($(1)_LEFS)" EXTRA_LIBS="$($(1)_LIBS)" REPORT=placed_classes.rpt \
+	  $(PNR_RUN) $(CURDIR)/flow/common/report_classes.tcl > $(BUILD)/$(1)/report_classes.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/report_classes.log; exit 1; }
+	head -12 $(BUILD)/$(1)/placed_classes.rpt
 
 check-$(1): place-$(1)
 	cd $(BUILD)/$(1) && PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(call results,$(1))/3_place.odb \

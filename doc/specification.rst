@@ -1,7 +1,7 @@
 Cassis-QAP specification
 ========================
 
-Cassis-QAP is the annealing tile of a digital annealing accelerator. One tile solves one quadratic assignment problem of 64 facilities and 64 locations by simulated annealing at 1.0 GHz on ASAP7. The accelerator carries 32 tiles. The tile is hardened as two levels: the annealing partition ``qap_part``, placed four times, and the top ``qap_tile`` with the shared logic and four SRAMs. The ports and registers are given in the Cassis-QAP interface note.
+Cassis-QAP is the annealing tile of a digital annealing accelerator. One tile solves one quadratic assignment problem of 64 facilities and 64 locations by simulated annealing on ASAP7. Release 1.2 runs the core clock at 1.0 GHz. The speed grade of release 1.3 runs it at 1.25 GHz (0.8 ns), with the function of release 1.2 and every other target unchanged. The accelerator carries 32 tiles. The tile is hardened as two levels: the annealing partition ``qap_part``, placed four times, and the top ``qap_tile`` with the shared logic and four SRAMs. The ports and registers are given in the Cassis-QAP interface note.
 
 Function
 --------
@@ -225,7 +225,7 @@ Cycles count from the one in which a beat is in the partition's input register.
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``clk`` runs at 1.0 ns in ``func`` and 10 ns in ``shift``. ``ring_clk`` runs at 10 ns in both and is asynchronous to ``clk``. ``func`` holds ``scan_en`` and ``test_mode`` at 0, ``shift`` holds both at 1.
+``clk`` runs at 0.8 ns in ``func`` (1.0 ns in release 1.2) and 10 ns in ``shift``. ``ring_clk`` runs at 10 ns in both and is asynchronous to ``clk``. ``func`` holds ``scan_en`` and ``test_mode`` at 0, ``shift`` holds both at 1.
 
 The only crossings are inside the ring stations. A register access crosses by a request toggle and an acknowledge toggle through three-stage ``qap_sync`` chains, with the address, data and answer held stable while they cross.
 
@@ -262,8 +262,16 @@ Outline
 The outline follows from the partition's synthesized area (run r03):
 
 - The partition's cell area is 2,897.1 um2. At 54% it needs 5,365 um2 of core less macros, and with its four register files (4 x 8.36 x 33.6 = 1,123.6 um2) 6,489 um2. Its core is as tall as the tile allows, 93.96 um (a 95.04 um die on the 2.16 um grid with 0.54 um margins), so it is 69.06 um wide, and the die snaps to 70.416 x 95.04 um. The utilization is then 53.7%.
+- At 0.8 ns the folded RTL of release 1.2 synthesizes to a partition cell area of 2,907.0 um2 (run r14), 54.2% of the same core less macros, so the 1.25 GHz grade keeps the outline of release 1.2. The outline is derived again from the synthesis at this grade's RTL freeze.
 - The tile's core holds the partitions' height with a 2.16 um margin, so the die is 99.36 um tall and, at 5:1, 496.8 um wide.
 - Four partitions and four 10 um channels take 321.7 um of the 492.5 um core width, which leaves 170.8 um for the center. The two SRAM columns take 66.5 um of that, and the top logic band is 104.3 um wide.
+
+Floorplan at 0.8 ns
+~~~~~~~~~~~~~~~~~~~
+
+- The SRAMs keep their places and orientations, pins facing the logic band. The load unit's 256-bit write word goes to all four SRAMs, two at the west side of the band and two at the east, so each write-data net spans the band whatever the orientation. The net's load sits at the macro pins, which need about 50 ps of hold at every corner. We measure the buffers on those nets in the routed tile of run r14 and keep the write word's last register beside the macros that it feeds, if the count shows that the wire and not the hold margin adds them.
+- The partition's minimum input delay on ``bcast`` and ``scan_in`` follows the tile's early timing (section Port budgets).
+- The router's buffering against crosstalk stays off at 0.8 ns. No limit of the specification asks for it, the sign-off does not judge crosstalk, and at the tile it added 5,289 buffers in release 1.0 that lengthened the very wires whose delay the faster clock shortens. Crosstalk delay and glitch noise remain unanalysed, as in release 1.2.
 
 Sizes and budgets
 -----------------
@@ -301,6 +309,8 @@ The sign-off limits set each level's cell figure at twice its estimate, 42,000 f
 Trial and update timing
 ~~~~~~~~~~~~~~~~~~~~~~~
 
+The cycle table of the 1.25 GHz grade is that of release 1.2. The rework at 0.8 ns builds faster circuits in the existing stages and adds no stage to a trial, a sweep or the broadcast (section Timing plan at 0.8 ns). The testbench takes its expected cycle counts from this table.
+
 .. list-table::
    :header-rows: 1
 
@@ -328,44 +338,90 @@ Trial and update timing
 
 A trial starts in the cycle after the previous one completes. Counting the decision as cycle 1, the first entry is written in cycle 9: the F and D read address, the read data and the header's differences in one stage, the header in the top's output register, the first DATA beat in the top's output register, the DATA beat in the partition's input register, the old word and the product, the sum, and the write. The two spare cycles are the only room for an added stage, so the broadcast wires across the channels must close in one cycle.
 
+The bench's workload takes 47,770 cycles at 1.0 ns and 48,163 at 0.8 ns (run r14). The run is the same, but the ring accesses that start and read it take a fixed time of 10 ns ring cycles, which is more core cycles at the faster clock. At 0.8 ns the workload takes 38,530 ns against the specification's 39,800 ns, at least 1.2 times the throughput of release 1.2. The 1,590 cycles left would pay for about six stages added to every trial of the workload's 256, but the accepted trial has only 4 spare cycles and the decision-to-write path 2.
+
+Timing plan at 0.8 ns
+~~~~~~~~~~~~~~~~~~~~~
+
+The folded RTL of release 1.2, synthesized and placed at 0.8 ns with no other change (run r14), misses setup at SS by 166.4 ps in the partition and by 186.1 ps in the top, with scan flip-flops, clock gates, the 5% derates and the 30 ps uncertainty in and ideal clocks. The partition's misses are its ``scan_out`` budget and one lane sum 3.9 ps short. The top misses at 412 endpoints in 38 classes, led by the slot products and sums of the evaluation, the noise products and the cost update.
+
+The top's classes share one cause. The noise unit forms T * NL from 3-bit digits, and each digit's product of the 32-bit temperature with a 3-bit digit takes a whole carry-propagate sum. Synthesis estimates that path 192 ps late at 0.8 ns and then judges the clock out of reach, so it aims only at what is in reach and builds the other sums of the top, which have time at that relaxed aim, as ripple carry chains of majority gates. The slot sums in ``u_evaluate`` are 30 such gates deep (159.2 ps late) and the 8 x 8 slot products end in a ripple of full adders (186.1 ps late).
+
+The rework is made at these causes, worst first, and adds no stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (run r14, placed, SS)
+     - Cause
+     - Rework in the same stage
+   * - ``u_noise`` temperature and ``logarithm`` into ``digit_product``, -166.0 ps
+     - a 32 x 3 product in one stage, and the clock relaxed behind it
+     - the odd multiples 3T, 5T and 7T kept in registers that follow T one cycle late, so that each digit's product is a choice of one multiple. T changes only as a trial starts, at least six cycles before the trial's first noise step, which an assertion states.
+   * - ``u_evaluate`` sums and products, ``u_accept`` metric, ``u_cost`` cost and best cost, ``u_noise`` pair sums, ``u_rows`` into ``bcast_data``, -159.6 to -8.0 ps
+     - ripple carry chains built under the relaxed clock
+     - fast carry networks, which synthesis builds once the clock is in reach. Any class still short at placement gets a faster circuit of its own, and only after that a stage.
+   * - ``load_valid`` into the load count, state, ready and best cost, -104.6 ps; ``unload_ready`` into ``unload_data``, -40.7 ps
+     - a port that arrives 450 ps into the cycle drives an increment and a choice
+     - the increment and the choice are formed ahead from registers, so that the port only selects or enables
+   * - partition ``scan_out`` and the tile's ``scan_out``, -166.4 ps and -39.5 ps
+     - the budget of 750 ps outside the partition leaves it 20 ps at 0.8 ns
+     - the budgets below
+   * - run-controller counters (``cycles``, ``trials``, ``accepts``, ``level_trials``, ``level_count``), -43.5 to -9.0 ps
+     - wide increments under the relaxed clock
+     - as the sums
+
+Should a class not close in its stage, the room for a stage is the 4 spare cycles of the accepted trial, of which a stage in the evaluation takes one from the trial that accepts nothing too (45 of 56), and the 2 spare cycles from decision to first write. Every added stage is entered in the cycle table above, and the bench follows that table.
+
 Clock budgets
 ~~~~~~~~~~~~~
 
-- Each partition's ``clk`` insertion delay, from its ``clk`` pin to every flip-flop and register file clock pin, is budgeted at 200 ps and must be met within 25 ps at SS. Its ``ring_clk`` budget is 150 ps. The routed partition of run r04 meets them with means of 196.7 ps (register files 197.0 ps) and 139.7 ps.
-- The top drives each partition's ``clk`` pin early by the partition's insertion, which its timing views carry, so that the partitions' sinks land with the top's own flip-flops and SRAM clock pins. The first estimate put every sink near 450 ps at SS. The top's own tree came out shorter, and in run r05 every sink of both levels lands between 300 and 338 ps at SS, 38 ps of skew, well inside the limits of 600 ps of insertion and 100 ps of skew.
+- Each partition's ``clk`` insertion delay, from its ``clk`` pin to every flip-flop and register file clock pin, is budgeted at 200 ps and must be met within 25 ps at SS. Its ``ring_clk`` budget is 150 ps. We keep both at 0.8 ns. The partition's tree, from one pin to about 5,500 sinks over 70 x 95 um, measured 196.0 ps (register files 202.8 ps) and 141.7 ps at SS when routed at 0.8 ns (run r14), so a shorter budget would need a different tree and not a different figure. The top drives each partition's ``clk`` pin early by that insertion, so that the partitions' sinks land with the top's own sinks. Release 1.2 measured 330.8 ps of insertion and 32.7 ps of skew across both levels at SS, against limits of 600 ps and 100 ps, which do not depend on the period. At 0.8 ns the 5% late and early derates on 330 ps of insertion cost about 33 ps of a cycle on paths whose ends share little of the tree, the same as at 1.0 ns but a larger share of the cycle.
+- The top drives each partition's ``clk`` pin early by the partition's insertion, which its timing views carry. The first estimate put every sink near 450 ps at SS. The top's own tree came out shorter, and in release 1.2 every sink of both levels lands between 300 and 338 ps at SS.
 - The top's ``ring_clk`` tree runs from the west pin to ``u_part3`` over about 420 um. It is bounded to 40 ps of skew, which keeps the four partitions' ring pins within 5 ps of each other, so that no hold buffer is needed on the ring between partitions. Every ring path has a 10 ns cycle.
 
 Port budgets
 ~~~~~~~~~~~~
 
-Tile ports count from the mean clock arrival at the registers: 450 ps each way for ``load_*`` and ``unload_*``, and 5.0 ns each way for ``ring_in_*`` and ``ring_out_*``, with a BUFx2 driver and a 5 fF load.
+Tile ports count from the mean clock arrival at the registers: 450 ps each way for ``load_*`` and ``unload_*``, and 5.0 ns each way for ``ring_in_*`` and ``ring_out_*``, with a BUFx2 driver and a 5 fF load. At 0.8 ns the stream ports leave 320 ps inside the tile, from the pin to the first register and from the last register to the pin, against 520 ps at 1.0 ns. A stream port therefore drives only an enable or a select, and every stream output comes straight from a register.
 
-Every ``bcast`` and ``ret`` bit is registered on both sides of the partition boundary, and the top's boundary flip-flops share the partitions' clock arrival. One cycle of 1,000 ps less 30 ps of uncertainty holds both halves. The top gets 600 ps for its clock-to-output and up to 250 um of repeated wire to an outer partition, and the partition keeps 370 ps for its pin, input buffer and the setup of the boundary flip-flop, which sits at the inner edge beside the pins.
+Every ``bcast`` and ``ret`` bit is registered on both sides of the partition boundary, and the top's boundary flip-flops share the partitions' clock arrival. One cycle of 800 ps less 30 ps of uncertainty holds both halves, 770 ps against 970 ps at 1.0 ns. Release 1.1 used 338 ps of the top's 600 ps for ``bcast`` (clock-to-output and up to 250 um of repeated wire to an outer partition) and 219 ps of the partition's 370 ps, 557 ps in all (budget table of run r12). We split 770 ps as 450 ps outside and 320 ps inside, which leaves 112 ps and 101 ps over those figures. ``ret`` used 52 ps outside and 181 ps inside, and takes the same split.
+
+A core scan chain enters a partition from a top flip-flop like the broadcast, and leaves it for a tile pin at the north center, which keeps 450 ps of the cycle outside the tile. At 1.0 ns the partition's ``scan_out`` kept 220 ps for its last flip-flop and the top 300 ps for its wire. At 0.8 ns the 320 ps inside the tile are split as 170 ps in the partition and 150 ps of top wire, so the partition's ``scan_out`` has 600 ps outside. The last flip-flop of each chain is stitched beside its pin, and the top wire is up to 250 um of repeated M6 and M7.
+
+The early side follows the tile's own timing. A ``bcast`` bit leaves a top flip-flop at the clock's arrival and reaches a partition pin no sooner than the flip-flop's clock-to-output and the wire to the nearest partition. The minimum input delay of ``bcast`` and ``scan_in`` is set to the earliest such arrival at FF, less 10 ps, from the tile of run r14, in place of 0 ps, which had cost the partition about 260 hold buffers at its inputs in release 1.0.
 
 .. list-table::
    :header-rows: 1
 
    * - Partition ports
      - Clock
-     - Outside delay
+     - Outside delay, max
+     - Outside delay, min
    * - ``bcast_valid``, ``bcast_data``, ``scan_in``
      - clk
-     - 600 ps in
+     - 450 ps in
+     - the earliest arrival at FF less 10 ps
    * - ``ret_valid``, ``ret_data``
      - clk
-     - 600 ps out
+     - 450 ps out
+     - 0 ps
    * - ``scan_out``
      - clk
-     - 750 ps out
+     - 600 ps out
+     - 0 ps
    * - ``ring_in_*``, ``scan_ring_in``
      - ring_clk
      - 6,000 ps in
+     - 0 ps
    * - ``ring_out_*``, ``scan_ring_out``
      - ring_clk
      - 6,000 ps out
+     - 0 ps
    * - ``rst_n``, ``ring_rst_n``
      - none
      - at most 400 ps and 2,000 ps to the synchronizer
+     -
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
