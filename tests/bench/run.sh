@@ -21,6 +21,13 @@ else
   runs=$(read_design "d['bench']['plusargs']")
 fi
 
+# PERIOD OF THE FIRST CLOCK, OR PERIOD_NS
+period_ns=${PERIOD_NS:-$(read_design "[str(d['clocks'][0]['period_ns'])]")}
+if [ -z "$period_ns" ]; then
+  echo "no clock period in designs/qap_tile.json and none in PERIOD_NS"
+  exit 1
+fi
+
 # BUILD
 echo "building $bench_top in $build/obj"
 start=$(date +%s.%N)
@@ -33,6 +40,7 @@ fi
 printf 'built in %.0f s\n' "$(echo "$(date +%s.%N) - $start" | bc)"
 
 # RUNS
+echo "runs at +period_ns=$period_ns"
 failed=0
 total=0
 printf '%-22s %-6s %8s  %s\n' run result seconds figures
@@ -42,7 +50,7 @@ while read -r plusargs; do
   log="$build/logs/$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 300 "$build/obj/V$bench_top" $plusargs +period_ns=1 > "$log" 2>&1
+  timeout 300 "$build/obj/V$bench_top" $plusargs +period_ns="$period_ns" > "$log" 2>&1
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
   last=$(grep -v '^- ' "$log" | tail -1)
