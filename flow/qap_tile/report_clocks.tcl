@@ -78,3 +78,35 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     $clock $earliest $latest [expr {$latest - $earliest}]]
 }
 close $report
+
+# EARLY ARRIVAL AT THE PARTITION INPUTS
+# The partition's minimum input delay on bcast and scan_in counts from the
+# mean clock arrival at its registers, which is its clk pin's arrival plus
+# its own tree. The earliest data arrival at those pins, less that mean,
+# bounds the minimum input delay that the partition may assume.
+set inner_mean [lindex [dict get $inner clk] 0]
+set earliest_lead ""
+set earliest_pin ""
+foreach inst [lsort [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq "qap_part" ? [$inst getName] : [continue]}}]] {
+  set register_clock [expr {[arrival_at clk [get_pins $inst/clk]] + $inner_mean}]
+  foreach pin [get_pins [list $inst/bcast_* $inst/scan_in*]] {
+    sta::redirect_string_begin
+    report_arrival -digits 3 $pin
+    set text [sta::redirect_string_end]
+    foreach {match early} [regexp -all -inline {\(clk \^\) [rf] ([-\d.]+):} $text] {
+      set lead [expr {$early - $register_clock}]
+      if {$earliest_lead eq "" || $lead < $earliest_lead} {
+        set earliest_lead $lead
+        set earliest_pin [get_full_name $pin]
+      }
+    }
+  }
+}
+if {$earliest_lead eq ""} {
+  error "No arrival was found at the partitions' bcast and scan_in pins."
+}
+set report [open $::env(REPORT) a]
+puts $report [format "partition inputs: earliest bcast or scan_in arrival %.1f ps after the partition's mean register clock, at %s" \
+  $earliest_lead $earliest_pin]
+close $report
