@@ -417,6 +417,7 @@ module qap_tile_tb;
   } ring_request_t;
 
   longint ring_edge = 0;
+  longint clk_at_ring [1024];                 // clk edges before each ring edge
   logic ring_in_was_valid = 1'b0;             // ring_in_valid at the last edge
   int ring_low = 0;
   int ring_high = 0;
@@ -531,6 +532,7 @@ module qap_tile_tb;
 
   always @(posedge ring_clk) begin
     ring_edge++;
+    clk_at_ring[int'(ring_edge % 1024)] = clk_edge;
     ring_in_was_valid = ring_in_valid;
 
     if (!ring_rst_n && !test_mode) begin
@@ -1959,13 +1961,26 @@ module qap_tile_tb;
   localparam longint REJECT_CYCLES = 45;
   localparam longint ACCEPT_CYCLES = 180;
 
-  // CLK EDGES AT RING EDGES
-  // Both clocks keep their phase, so a write to CTRL acts a fixed number of clk edges after its header's slot.
-  longint clk_at_ring [1024];
+  // REGISTER ACCESS ACROSS THE CLOCKS
+  // The Cassis-QAP interface note (section Packets) keeps a station busy from the start of an access until its
+  // header leaves, STATION_DELAY edges after it arrived, and serves packets MIN_STATION_SPACING edges apart, so an
+  // access starts ACCESS_START ring edges after its header arrives. Its request toggle then crosses into clk through
+  // a synchronizer, so the access acts a fixed number of clk edges after the last clk edge before that ring edge,
+  // whatever the ratio of the clocks.
+  localparam longint MIN_STATION_SPACING = 8;
+  localparam longint ACCESS_START = STATION_DELAY - MIN_STATION_SPACING;
 
-  always @(negedge ring_clk) begin
-    clk_at_ring[int'(ring_edge % 1024)] = clk_edge;
-  end
+  function automatic longint access_ring_edge(input int id);
+    int position;
+
+    position = 0;
+    for (int i = 0; i < 5; i++) begin
+      if (ring_order[i] == int'(ring_requests[id].words[15:13])) begin
+        position = i;
+      end
+    end
+    return ring_requests[id].slot + STATION_DELAY * longint'(position) + ACCESS_START;
+  endfunction
 
   // BENCH STEPS
   // The simulator copies a task into every caller, so the target tests hand their ring and run steps to one
@@ -2187,11 +2202,12 @@ module qap_tile_tb;
   endfunction
 
   // CLEAR AROUND THE LAST RESULT BEAT
-  // The START of the same run gives the delay from a CTRL header's slot to the edge at which the write acts.
+  // The START of the same run gives the clk edges from the start of a CTRL access to the edge at which it acts.
   // The last result beat is then held and released so that it moves offset edges after the CLEAR acts.
   task automatic clear_at_last_beat(input int offset);
     string label;
     longint effect_delay;
+    longint access_edge;
     longint clear_edge;
     longint last_edge;
     int id;
@@ -2206,7 +2222,7 @@ module qap_tile_tb;
     unload_stop_at = UNLOAD_BEATS - 1;
     bench_step(STEP_START);
     id = last_request();
-    effect_delay = start_edge - clk_at_ring[int'(ring_requests[id].slot % 1024)];
+    effect_delay = start_edge - clk_at_ring[int'(access_ring_edge(id) % 1024)];
     while (unload_count < UNLOAD_BEATS - 1 && run_phase == 2 && clk_edge - start_edge < run_limit()) begin
       @(negedge clk);
     end
@@ -2214,10 +2230,11 @@ module qap_tile_tb;
     register_write(TOP, REG_CTRL, CTRL_CLEAR, DONE);
     id = last_request();
     wait_sent(id);
-    while (ring_edge <= ring_requests[id].slot) begin
-      @(negedge ring_clk);
+    access_edge = access_ring_edge(id);
+    while (ring_edge < access_edge) begin
+      @(negedge clk);
     end
-    clear_edge = clk_at_ring[int'(ring_requests[id].slot % 1024)] + effect_delay;
+    clear_edge = clk_at_ring[int'(access_edge % 1024)] + effect_delay;
     last_edge = clear_edge + longint'(offset);
     wait_clk_edge(last_edge - 1);
     @(posedge clk);
@@ -2234,7 +2251,7 @@ module qap_tile_tb;
     end
     check_results(label);
     check_status((offset < 0) ? IDLE : RUN_DONE | TARGET_MET | IDLE);
-    $display("%s: START acted %0d clk edges after its header's slot, the CLEAR at edge %0d, the last beat at %0d",
+    $display("%s: START acted %0d clk edges after its access started, the CLEAR at edge %0d, the last beat at %0d",
              label, effect_delay, clear_edge, last_unload_edge);
   endtask
 
