@@ -183,3 +183,103 @@ The change request was reviewed by reading it against the requirements and the d
      - minor
      - The note says that a read of ``OPTIONS`` is DONE from release 1.2 on and REFUSED before.
      - ``target_status``
+
+Review of the 1.25 GHz grade (release 1.3)
+------------------------------------------
+
+Rows S1 to S5 are faults found in the request for the grade, before any work. Rows T1 to T12 come from a review of the grade's plan (the specification's cycle table, timing plan, budgets and floorplan at 0.8 ns, with the baseline of run r14), made before any RTL change from the requirements, the locked limits and that plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The stop runs of release 1.2's bench hard-code 45 and 180 anneal cycles a trial, so any stage added to a trial fails the ``target`` runs (88 trials and 79 accepts expect 14,625 cycles, one added stage gives 14,713).
+     - medium
+     - The bench derives both counts from one set of stage constants that mirror the specification's cycle table.
+     - ``target`` and ``target_stop`` at this grade's counts
+   * - S2
+     - ``target_status`` at 0.8 ns depends on which ring slots the START and the CLEAR take. The bench predicted the CLEAR's effect edge from the START's at a 10 to 1 clock ratio.
+     - medium
+     - The prediction follows from the ring edge that starts the CLEAR's access, at any ratio.
+     - ``target_status`` at 0.8 ns and 1.0 ns (CI step ``bench_1ns``)
+   * - S3
+     - A review after the rework, without the requirements, would come too late to change the plan.
+     - medium
+     - The plan was written from the baseline and reviewed before the first RTL change (rows T1 to T12).
+     - this table, ahead of the rework in the commit history
+   * - S4
+     - The partition's ``scan_out`` budget of 750 ps leaves 20 ps at 0.8 ns. Run r14 misses it by 166.4 ps placed and 130.8 ps routed.
+     - high
+     - 600 ps outside and 170 ps inside, with 150 ps of top wire and the tile's 450 ps port budget.
+     - the partition's port budgets in its sign-off run; flat timing
+   * - S5
+     - Folding the patch breaks CI's ECO steps unless the fold, the limits and the removal of those steps land together.
+     - medium
+     - One commit folds the patch, copies the limits and removes the ECO steps and files.
+     - CI on that landing
+   * - T1
+     - The plan rested on placed slack before repair. The same RTL routed at 0.8 ns meets setup in the top at +41.6 ps, and every port class that the plan reworked passes routed (``load_valid`` into ``load_ready`` +42.6 ps, ``unload_ready`` into ``unload_data`` +45.3 ps).
+     - high
+     - The plan records the routed figures and their price (31,381 top cells against 28,827, SLVT 14.2% against 5.5%, hold buffers 5.2% against 3.8%). The rework is kept to the causes that placement shows, so that synthesis and not repair meets the clock, and every change is judged routed and in flat timing.
+     - run records r14 (baseline routed) and the full pass at this grade
+   * - T2
+     - A minimum input delay on ``bcast`` from the placed tile, with 10 ps of margin, misses the launch clock's offset and the top's clock spread (21.5 ps at SS, 38 ps in release 1.2). Set too high, it leaves the partition's input paths short and the top must repair up to 4 x 99 pins.
+     - medium
+     - 40 ps, which is the routed tile's earliest arrival at FF (69.8 ps after the partition's mean register clock) less 30 ps. ``scan_in`` keeps 0 ps, since its drivers change with each stitch. The top's hold check against the partition's view catches an earlier arrival.
+     - flat hold at FF across both levels; the tile's stage reports give the earliest arrival
+   * - T3
+     - The 450 ps and 320 ps split came from slacks of whole paths. At 0.8 ns the top uses about 389 ps of a ``bcast`` cycle (``u_part0/bcast_data[12]``), which leaves 61 ps at 450 ps, while the partition uses 158 ps of 320 ps. The 52 ps quoted for the top's ``ret`` share had the same error.
+     - medium
+     - 490 ps outside and 280 ps inside for ``bcast``, ``scan_in`` and ``ret``. Flat timing judges the whole path, and the budget table gives each side's use.
+     - flat timing; the budget table
+   * - T4
+     - Five failing classes had no row in the rework table (cooling partial product, noise state into ``logarithm``, the target comparison, the register bank into ``unload_data``, the broadcast beat into ``bcast_data``), and the noise state path is a table read, not a carry chain.
+     - low
+     - Every class of run r14 has a row. For the noise state, the generator may run a step ahead, since its draws depend on no data.
+     - the class report of the reworked RTL at placement
+   * - T5
+     - ``unload_ready`` only enables registers whose next beat is already formed, so the unload row changed nothing. ``load_valid`` reaches the run controller through the START refusal, which the interface fixes in the same cycle and which cannot be formed ahead.
+     - low
+     - The unload and START rows make no RTL change. The load count rework adds no register, so no reset or first-beat case is new.
+     - routed timing of those ports; ``checks`` and ``backpressure``
+   * - T6
+     - "T changes only as a trial starts" is false: START and reset clear it too.
+     - low
+     - The specification says that T changes at a trial start, at START and at reset, each at least seven cycles before the multiples are read. The assertion checks the multiples in every cycle that reads them.
+     - the assertion in the noise unit, in every bench run
+   * - T7
+     - The table's first row (6 cycles to the first slot pair) and its 45 cycles did not add up with 32 pairs: the pair is in the input register in cycle 7.
+     - low
+     - The row states its counting, and a row for the 7 cycles from the last pair to the decision is added.
+     - ``all_reject`` and the bench's stage constants
+   * - T8
+     - The spare workload time was 1,587 cycles, not 1,590, and one stage in the evaluation also needs one more noise register, or each slot takes the next pair's noise.
+     - low
+     - Corrected, and the noise alignment is stated.
+     - ``workload`` (``workload_time_ns``)
+   * - T9
+     - 2,907.0 um2 over 5,391.2 um2 of core less macros is 53.9%, not 54.2%.
+     - low
+     - Corrected.
+     - the outline derivation at RTL freeze
+   * - T10
+     - One write word feeds both SRAM columns, whose pin edges are 104 um apart, so it cannot sit beside both. The routed tile already carries hold buffers on it.
+     - low
+     - The write word stays shared. The hold buffers are taken at their cause, the macros' hold against the clock-to-output, by clocking each SRAM ahead of the flip-flops that feed it.
+     - the write-data buffer count and the flat clock check of the full pass
+   * - T11
+     - The tile's ``rst_n`` bound of 1,000 ps lets the levels release up to two edges apart at 0.8 ns, the reason given for the 1,000 ps bound between the clocks is no longer true, and the interface note still gives 1.0 ns.
+     - low
+     - ``rst_n`` is bounded to 800 ps, the crossing bound's reason is the synchronizer's 1,600 ps, and the interface note gives 0.8 ns.
+     - the timing check of the tile's constraints
+   * - T12
+     - The partitions' ring pins were said to lie within 5 ps; they spread over 10.5 ps at SS.
+     - low
+     - The measured spread is stated, and the hold check at each boundary judges it.
+     - flat hold at FF

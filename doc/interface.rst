@@ -18,7 +18,7 @@ Ports
      - 1
      - in
      -
-     - core clock, 1.0 ns in the functional mode, 10 ns in scan shift
+     - core clock, 0.8 ns in the functional mode (1.0 ns in release 1.2), 10 ns in scan shift
    * - ``rst_n``
      - 1
      - in

@@ -262,14 +262,14 @@ Outline
 The outline follows from the partition's synthesized area (run r03):
 
 - The partition's cell area is 2,897.1 um2. At 54% it needs 5,365 um2 of core less macros, and with its four register files (4 x 8.36 x 33.6 = 1,123.6 um2) 6,489 um2. Its core is as tall as the tile allows, 93.96 um (a 95.04 um die on the 2.16 um grid with 0.54 um margins), so it is 69.06 um wide, and the die snaps to 70.416 x 95.04 um. The utilization is then 53.7%.
-- At 0.8 ns the folded RTL of release 1.2 synthesizes to a partition cell area of 2,907.0 um2 (run r14), 54.2% of the same core less macros, so the 1.25 GHz grade keeps the outline of release 1.2. The outline is derived again from the synthesis at this grade's RTL freeze.
+- At 0.8 ns the folded RTL of release 1.2 synthesizes to a partition cell area of 2,907.0 um2 (run r14), 53.9% of the same core less macros (5,391.2 um2), so the 1.25 GHz grade keeps the outline of release 1.2. The outline is derived again from the synthesis at this grade's RTL freeze.
 - The tile's core holds the partitions' height with a 2.16 um margin, so the die is 99.36 um tall and, at 5:1, 496.8 um wide.
 - Four partitions and four 10 um channels take 321.7 um of the 492.5 um core width, which leaves 170.8 um for the center. The two SRAM columns take 66.5 um of that, and the top logic band is 104.3 um wide.
 
 Floorplan at 0.8 ns
 ~~~~~~~~~~~~~~~~~~~
 
-- The SRAMs keep their places and orientations, pins facing the logic band. The load unit's 256-bit write word goes to all four SRAMs, two at the west side of the band and two at the east, so each write-data net spans the band whatever the orientation. The net's load sits at the macro pins, which need about 50 ps of hold at every corner. We measure the buffers on those nets in the routed tile of run r14 and keep the write word's last register beside the macros that it feeds, if the count shows that the wire and not the hold margin adds them.
+- The SRAMs keep their places and orientations, pins facing the logic band. The load unit's 256-bit write word goes to all four SRAMs, two at the west side of the band and two at the east, so each write-data net spans the 104 um band whatever the orientation. In the tile routed at 0.8 ns (run r14), 1,310 buffers and inverters stand behind the 1,024 write-data pins: 676 hold buffers, 386 repair buffers and 248 from synthesis. The hold buffers come from the macros' 50 ps of library hold against about 45 ps of clock-to-output at FF, with each macro clocked 13 to 27 ps after the write word's flip-flops. A copy of the write word for each SRAM column would remove the wire's repair buffers for 256 more flip-flops, but not the hold buffers. We take the hold at its cause: each SRAM's clock gate takes its clock from one level up the register tree, so that the macro is clocked ahead of the flip-flops that feed it and its read data arrive earlier too. Every macro clock pin stays within the 100 ps skew limit, which the flat clock check holds.
 - The partition's minimum input delay on ``bcast`` and ``scan_in`` follows the tile's early timing (section Port budgets).
 - The router's buffering against crosstalk stays off at 0.8 ns. No limit of the specification asks for it, the sign-off does not judge crosstalk, and at the tile it added 5,289 buffers in release 1.0 that lengthened the very wires whose delay the faster clock shortens. Crosstalk delay and glitch noise remain unanalysed, as in release 1.2.
 
@@ -309,7 +309,7 @@ The sign-off limits set each level's cell figure at twice its estimate, 42,000 f
 Trial and update timing
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The cycle table of the 1.25 GHz grade is that of release 1.2. The rework at 0.8 ns builds faster circuits in the existing stages and adds no stage to a trial, a sweep or the broadcast (section Timing plan at 0.8 ns). The testbench takes its expected cycle counts from this table.
+The cycle table of the 1.25 GHz grade is that of release 1.2. The rework at 0.8 ns builds faster circuits in the existing stages and adds no stage to a trial, a sweep or the broadcast (section Timing plan at 0.8 ns). The testbench takes its expected cycle counts from the first five rows and the sweep.
 
 .. list-table::
    :header-rows: 1
@@ -318,12 +318,16 @@ The cycle table of the 1.25 GHz grade is that of release 1.2. The rework at 0.8 
      - Cycles, as built
      - Bound
    * - trial start to first slot pair in the top's input register
-     - 6
+     - 6 (the pair is there in cycle 7, counting the start as cycle 1)
      -
    * - slot pairs
      - 32
      -
+   * - last slot pair in the top's input register to decision
+     - 7
+     -
    * - trial that accepts nothing, start to decision
+
      - 45
      - 56
    * - decision to first rewritten entry in ``u_part0`` and ``u_part3``
@@ -338,38 +342,48 @@ The cycle table of the 1.25 GHz grade is that of release 1.2. The rework at 0.8 
 
 A trial starts in the cycle after the previous one completes. Counting the decision as cycle 1, the first entry is written in cycle 9: the F and D read address, the read data and the header's differences in one stage, the header in the top's output register, the first DATA beat in the top's output register, the DATA beat in the partition's input register, the old word and the product, the sum, and the write. The two spare cycles are the only room for an added stage, so the broadcast wires across the channels must close in one cycle.
 
-The bench's workload takes 47,770 cycles at 1.0 ns and 48,163 at 0.8 ns (run r14). The run is the same, but the ring accesses that start and read it take a fixed time of 10 ns ring cycles, which is more core cycles at the faster clock. At 0.8 ns the workload takes 38,530 ns against the specification's 39,800 ns, at least 1.2 times the throughput of release 1.2. The 1,590 cycles left would pay for about six stages added to every trial of the workload's 256, but the accepted trial has only 4 spare cycles and the decision-to-write path 2.
+The bench's workload takes 47,770 cycles at 1.0 ns and 48,163 at 0.8 ns (run r14). The run is the same, but the ring accesses that start and read it take a fixed time of 10 ns ring cycles, which is more core cycles at the faster clock. At 0.8 ns the workload takes 38,530 ns against the specification's 39,800 ns (49,750 cycles), at least 1.2 times the throughput of release 1.2. The 1,587 cycles left would pay for about six stages added to every trial of the workload's 256, but the accepted trial has only 4 spare cycles and the decision-to-write path 2. One stage added in the evaluation makes a rejected trial 46 cycles, an accepted one 181 and the workload 48,419 cycles (38,735 ns), and the noise of each slot pair would then need one more register to stay aligned with its pair. One stage added between the decision and the first write makes an accepted trial 181 cycles and the latency 10.
 
 Timing plan at 0.8 ns
 ~~~~~~~~~~~~~~~~~~~~~
 
-The folded RTL of release 1.2, synthesized and placed at 0.8 ns with no other change (run r14), misses setup at SS by 166.4 ps in the partition and by 186.1 ps in the top, with scan flip-flops, clock gates, the 5% derates and the 30 ps uncertainty in and ideal clocks. The partition's misses are its ``scan_out`` budget and one lane sum 3.9 ps short. The top misses at 412 endpoints in 38 classes, led by the slot products and sums of the evaluation, the noise products and the cost update.
+The folded RTL of release 1.2, synthesized and placed at 0.8 ns with no other change (run r14), misses setup at SS by 166.4 ps in the partition and by 186.1 ps in the top, with scan flip-flops, clock gates, the 5% derates and the 30 ps uncertainty in, ideal clocks and no setup repair yet. The partition's misses are its ``scan_out`` budget and one lane sum 3.9 ps short. The top misses at 412 endpoints in 38 classes, led by the slot products and sums of the evaluation, the noise products and the cost update.
+
+Routed with the flow's repair, the same RTL meets setup in the top at +41.6 ps by the flow's own report (run r14), but repair pays for it: the top grows to 31,381 cells against 28,827 in release 1.2, SLVT cells to 14.2% against 5.5%, and hold buffers to 5.2% of cell area against 3.8%. The routed partition misses only its ``scan_out`` budget (-130.8 ps) and, by 0.4 ps at SS, hold at a scan input. We therefore rework the RTL and its synthesis at the causes that placement shows, so that synthesis and not repair meets the clock, and judge the result routed and in flat timing.
 
 The top's classes share one cause. The noise unit forms T * NL from 3-bit digits, and each digit's product of the 32-bit temperature with a 3-bit digit takes a whole carry-propagate sum. Synthesis estimates that path 192 ps late at 0.8 ns and then judges the clock out of reach, so it aims only at what is in reach and builds the other sums of the top, which have time at that relaxed aim, as ripple carry chains of majority gates. The slot sums in ``u_evaluate`` are 30 such gates deep (159.2 ps late) and the 8 x 8 slot products end in a ripple of full adders (186.1 ps late).
 
-The rework is made at these causes, worst first, and adds no stage:
+The rework adds no stage. Every class of run r14 is in one row.
 
 .. list-table::
    :header-rows: 1
 
-   * - Class (run r14, placed, SS)
+   * - Classes (run r14, placed, SS)
      - Cause
      - Rework in the same stage
-   * - ``u_noise`` temperature and ``logarithm`` into ``digit_product``, -166.0 ps
+   * - ``u_noise`` temperature and ``logarithm`` into ``digit_product``, -166.0 and -156.1 ps
      - a 32 x 3 product in one stage, and the clock relaxed behind it
-     - the odd multiples 3T, 5T and 7T kept in registers that follow T one cycle late, so that each digit's product is a choice of one multiple. T changes only as a trial starts, at least six cycles before the trial's first noise step, which an assertion states.
-   * - ``u_evaluate`` sums and products, ``u_accept`` metric, ``u_cost`` cost and best cost, ``u_noise`` pair sums, ``u_rows`` into ``bcast_data``, -159.6 to -8.0 ps
-     - ripple carry chains built under the relaxed clock
-     - fast carry networks, which synthesis builds once the clock is in reach. Any class still short at placement gets a faster circuit of its own, and only after that a stage.
-   * - ``load_valid`` into the load count, state, ready and best cost, -104.6 ps; ``unload_ready`` into ``unload_data``, -40.7 ps
-     - a port that arrives 450 ps into the cycle drives an increment and a choice
-     - the increment and the choice are formed ahead from registers, so that the port only selects or enables
-   * - partition ``scan_out`` and the tile's ``scan_out``, -166.4 ps and -39.5 ps
+     - T and its odd multiples 3T, 5T and 7T held in registers of the noise unit one cycle behind the temperature, so that each digit's product is a choice among registers and the temperature drives four sums in place of eight products. An assertion states that the multiples equal T wherever a digit product reads them.
+   * - ``u_evaluate`` sums and products, ``u_accept`` metric and accept, ``u_cost`` cost and best cost, ``u_noise`` pair sums and final sum, ``u_cooling`` partial product, ``u_rows`` and ``u_broadcast`` into ``bcast_data``, the run-controller counters, the target comparison, the register bank into ``unload_data``, -159.6 to -2.3 ps
+     - ripple carry chains and narrow logic built under the relaxed clock
+     - synthesis at the full clock once it is in reach, and at its high effort, which builds fast carry networks where the timing asks for them
+   * - ``u_noise`` state into ``logarithm``, -98.2 ps
+     - the xorshift step and the 1,024-entry table in one stage, built under the relaxed clock
+     - as above. If it still misses, the generator state runs one step ahead, since the draws depend on no data.
+   * - ``load_valid`` into the load count, -104.6 ps
+     - a port that arrives 450 ps into the cycle selects the first position and then drives an 11-bit increment
+     - the position, its increment and the matrix-write decode formed from registers alone, so that ``load_valid`` only enables them. No register is added.
+   * - ``load_valid`` into the run controller, ``load_ready`` and the best cost, -12.6 to -10.4 ps
+     - the START refusal, which the interface fixes in the same cycle
+     - none in the RTL. Routed, these paths meet with 42.6 ps and more (run r14).
+   * - ``unload_ready`` into ``unload_data``, -40.7 ps
+     - the port enables 70 registers whose next beat is already formed
+     - none in the RTL. Routed, it meets with 45.3 ps.
+   * - partition ``scan_out`` and the tile's ``scan_out``, -166.4 and -39.5 ps
      - the budget of 750 ps outside the partition leaves it 20 ps at 0.8 ns
      - the budgets below
-   * - run-controller counters (``cycles``, ``trials``, ``accepts``, ``level_trials``, ``level_count``), -43.5 to -9.0 ps
-     - wide increments under the relaxed clock
-     - as the sums
+
+T changes at a trial start, at START and at reset. After each of these the first noise step comes at least seven cycles later, and the digit products read the multiples in the cycle after a step, so no reader sees a stale multiple.
 
 Should a class not close in its stage, the room for a stage is the 4 spare cycles of the accepted trial, of which a stage in the evaluation takes one from the trial that accepts nothing too (45 of 56), and the 2 spare cycles from decision to first write. Every added stage is entered in the cycle table above, and the bench follows that table.
 
@@ -378,18 +392,18 @@ Clock budgets
 
 - Each partition's ``clk`` insertion delay, from its ``clk`` pin to every flip-flop and register file clock pin, is budgeted at 200 ps and must be met within 25 ps at SS. Its ``ring_clk`` budget is 150 ps. We keep both at 0.8 ns. The partition's tree, from one pin to about 5,500 sinks over 70 x 95 um, measured 196.0 ps (register files 202.8 ps) and 141.7 ps at SS when routed at 0.8 ns (run r14), so a shorter budget would need a different tree and not a different figure. The top drives each partition's ``clk`` pin early by that insertion, so that the partitions' sinks land with the top's own sinks. Release 1.2 measured 330.8 ps of insertion and 32.7 ps of skew across both levels at SS, against limits of 600 ps and 100 ps, which do not depend on the period. At 0.8 ns the 5% late and early derates on 330 ps of insertion cost about 33 ps of a cycle on paths whose ends share little of the tree, the same as at 1.0 ns but a larger share of the cycle.
 - The top drives each partition's ``clk`` pin early by the partition's insertion, which its timing views carry. The first estimate put every sink near 450 ps at SS. The top's own tree came out shorter, and in release 1.2 every sink of both levels lands between 300 and 338 ps at SS.
-- The top's ``ring_clk`` tree runs from the west pin to ``u_part3`` over about 420 um. It is bounded to 40 ps of skew, which keeps the four partitions' ring pins within 5 ps of each other, so that no hold buffer is needed on the ring between partitions. Every ring path has a 10 ns cycle.
+- The top's ``ring_clk`` tree runs from the west pin to ``u_part3`` over about 420 um. It is bounded to 40 ps of skew, which kept the four partitions' ring pins within 10.5 ps of each other at SS in the routed tile of run r14 (10.9 ps in release 1.1). Every ring path has a 10 ns cycle, and the hold check at each partition boundary judges the spread.
 
 Port budgets
 ~~~~~~~~~~~~
 
 Tile ports count from the mean clock arrival at the registers: 450 ps each way for ``load_*`` and ``unload_*``, and 5.0 ns each way for ``ring_in_*`` and ``ring_out_*``, with a BUFx2 driver and a 5 fF load. At 0.8 ns the stream ports leave 320 ps inside the tile, from the pin to the first register and from the last register to the pin, against 520 ps at 1.0 ns. A stream port therefore drives only an enable or a select, and every stream output comes straight from a register.
 
-Every ``bcast`` and ``ret`` bit is registered on both sides of the partition boundary, and the top's boundary flip-flops share the partitions' clock arrival. One cycle of 800 ps less 30 ps of uncertainty holds both halves, 770 ps against 970 ps at 1.0 ns. Release 1.1 used 338 ps of the top's 600 ps for ``bcast`` (clock-to-output and up to 250 um of repeated wire to an outer partition) and 219 ps of the partition's 370 ps, 557 ps in all (budget table of run r12). We split 770 ps as 450 ps outside and 320 ps inside, which leaves 112 ps and 101 ps over those figures. ``ret`` used 52 ps outside and 181 ps inside, and takes the same split.
+Every ``bcast`` and ``ret`` bit is registered on both sides of the partition boundary, and the top's boundary flip-flops share the partitions' clock arrival. One cycle of 800 ps less 30 ps of uncertainty holds both halves, 770 ps against 970 ps at 1.0 ns. In the tile routed at 0.8 ns (run r14), ``u_part0/bcast_data[12]`` arrives about 389 ps after the partition's reference clock, which is the top's clock-to-output, its repeaters and up to 250 um of wire to an outer partition. Inside, the partition uses 158 ps for ``bcast`` (99 ps of it hold buffers, at a minimum input delay of 0 ps) and 110 ps for ``ret``. We split the 770 ps as 490 ps outside and 280 ps inside, for ``bcast``, ``scan_in`` and ``ret`` alike. Nothing at the top stops at the partition pin, so the top's share is judged by flat timing across both levels, and the budget table of the hand-off gives each side's use.
 
-A core scan chain enters a partition from a top flip-flop like the broadcast, and leaves it for a tile pin at the north center, which keeps 450 ps of the cycle outside the tile. At 1.0 ns the partition's ``scan_out`` kept 220 ps for its last flip-flop and the top 300 ps for its wire. At 0.8 ns the 320 ps inside the tile are split as 170 ps in the partition and 150 ps of top wire, so the partition's ``scan_out`` has 600 ps outside. The last flip-flop of each chain is stitched beside its pin, and the top wire is up to 250 um of repeated M6 and M7.
+A core scan chain enters a partition from a top flip-flop like the broadcast, and leaves it for a tile pin at the north center, which keeps 450 ps of the cycle outside the tile. At 1.0 ns the partition's ``scan_out`` kept 220 ps for its last flip-flop and the top 300 ps for its wire. At 0.8 ns the 320 ps inside the tile are split as 170 ps in the partition and 150 ps of top wire, so the partition's ``scan_out`` has 600 ps outside. The last flip-flop of each chain is stitched beside its pin, and the top wire is up to 250 um of repeated M6 and M7. The routed tile of run r14 met the tile's ``scan_out`` budget with 107.9 ps to spare.
 
-The early side follows the tile's own timing. A ``bcast`` bit leaves a top flip-flop at the clock's arrival and reaches a partition pin no sooner than the flip-flop's clock-to-output and the wire to the nearest partition. The minimum input delay of ``bcast`` and ``scan_in`` is set to the earliest such arrival at FF, less 10 ps, from the tile of run r14, in place of 0 ps, which had cost the partition about 260 hold buffers at its inputs in release 1.0.
+The early side follows the tile's own timing. A ``bcast`` bit leaves one top flip-flop for all four partitions, so its earliest arrival is that of the nearest partition. In the tile routed at 0.8 ns the earliest ``bcast`` arrival at FF is 69.8 ps after the partition's mean register clock (``u_part2/bcast_data[25]``, stage report of run r14). The top's flip-flops spread over 21.5 ps at SS and 38 ps in release 1.2, and a new placement moves the repeaters, so we keep 30 ps below that figure: the minimum input delay of ``bcast`` is 40 ps, in place of 0 ps. ``scan_in`` keeps 0 ps, since its drivers are whichever top flip-flops end a chain segment after stitching. If a later tile brings a ``bcast`` bit in earlier than 40 ps, its hold check against the partition's view fails at the top and the top repairs it there.
 
 .. list-table::
    :header-rows: 1
@@ -398,13 +412,17 @@ The early side follows the tile's own timing. A ``bcast`` bit leaves a top flip-
      - Clock
      - Outside delay, max
      - Outside delay, min
-   * - ``bcast_valid``, ``bcast_data``, ``scan_in``
+   * - ``bcast_valid``, ``bcast_data``
      - clk
-     - 450 ps in
-     - the earliest arrival at FF less 10 ps
+     - 490 ps in
+     - 40 ps in
+   * - ``scan_in``
+     - clk
+     - 490 ps in
+     - 0 ps
    * - ``ret_valid``, ``ret_data``
      - clk
-     - 450 ps out
+     - 490 ps out
      - 0 ps
    * - ``scan_out``
      - clk
@@ -422,6 +440,8 @@ The early side follows the tile's own timing. A ``bcast`` bit leaves a top flip-
      - none
      - at most 400 ps and 2,000 ps to the synchronizer
      -
+
+The tile bounds ``rst_n`` from its pin to every reset synchronizer of both levels to one period of ``clk``, 800 ps, so that the top and the partitions release within one edge of each other. The paths between ``clk`` and ``ring_clk`` pass only through the ring stations' synchronizers and held fields, and are bounded to 1,000 ps, well inside the 1,600 ps that the three-stage synchronizer of a toggle takes at 0.8 ns.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
