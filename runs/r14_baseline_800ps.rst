@@ -81,4 +81,43 @@ As a probe, a copy of the RTL in which each digit's product is a choice among th
 
 The partition routed at 0.8 ns with the old budgets, as a check of its tree and repair: setup -130.8 ps (``scan_out``), hold -0.4 ps at SS and -2.1 ps at FF, clock insertion 196.0 ps (register files 202.8 ps) and ``ring_clk`` 141.7 ps, hold buffers 3.0% of cell area, SLVT 7.3% (``make final-qap_part``, same commit).
 
-Not run: the clock tree, routing and sign-off of the tile on this RTL.
+Routed baseline
+---------------
+
+``make final-qap_tile THREADS=8`` then took both levels of the same RTL and constraints through the clock tree, routing and the flow's final report, to see what repair makes of the misses. The flow's own reports (``reports/final.rpt`` of each level, timed one corner a session on the final extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup SS (ps)
+     - Hold SS / FF (ps)
+     - Cells
+     - Hold buffers
+     - SLVT
+     - Clock
+   * - ``qap_part``
+     - -130.8 (``scan_out``)
+     - -0.4 / -2.1 (``scan_in`` into a scan input)
+     - 18,658
+     - 3.0%
+     - 7.3%
+     - clk 196.0 ps, register files 202.8 ps, ring_clk 141.7 ps
+   * - ``qap_tile`` top
+     - +41.6
+     - +35.7 / +15.8
+     - 31,381
+     - 5.2%
+     - 14.2%
+     - clk sinks of both levels 307.3 to 337.4 ps (30.1 ps), ring_clk 357.2 to 369.7 ps
+
+Repair closes the top's 412 placed misses, but at a price against the routed top of release 1.2 (28,827 cells, 5.5% SLVT, 3.8% hold buffers). The partition's only misses are the ``scan_out`` budget and the 0 ps minimum input delay of its scan input.
+
+Two more figures from this routed tile set items of the plan:
+
+- The earliest ``bcast`` or ``scan_in`` arrival at a partition pin at FF is 69.8 ps after the partition's mean register clock, at ``u_part2/bcast_data[25]`` (145.0 ps at SS), from the tile's stage report.
+- 1,310 buffers and inverters stand behind the 1,024 write-data pins of the four SRAMs: 676 hold buffers, 386 repair buffers and 248 from synthesis, counted by walking back from each ``wd_in`` pin through buffers and inverters. A hold path into ``u_flow0`` shows the macro's 50 ps library hold against 44.6 ps of clock-to-output at FF, with the macro clocked 12.7 ps after the flip-flop, which two BUFx2 hold buffers cover.
+
+The bench on this RTL at 0.8 ns (``signoff run signoff/qap_tile.toml --only lock,design,bench``) passes every run but ``target_status`` and gives 48,163 workload cycles, 180 for an accepted swap and 45 for a rejected trial.
+
+Not run: sign-off and flat timing on this RTL.
