@@ -41,24 +41,32 @@ set ring_edge [at_mean_arrival ring_clk]
 # BROADCAST, RETURN AND CORE SCAN
 # Every bcast and ret bit is registered on both sides of the boundary, and the
 # top clocks its boundary flip-flops with this partition's, since it drives
-# the clk pin early by the insertion budget. One cycle of 1000 ps less 30 ps
-# of uncertainty then holds both halves. We give the top 600 ps for its
-# clock-to-output and the 250 um of repeated wire to an outer partition, and
-# keep 370 ps for the pin, its buffer and the setup of the boundary
-# flip-flops, which sit at the inner edge beside the pins.
+# the clk pin early by the insertion budget. One cycle of 800 ps less 30 ps
+# of uncertainty holds both halves. The top takes 490 ps for its
+# clock-to-output and up to 250 um of repeated wire to an outer partition,
+# and we keep 280 ps for the pin, its buffer and the boundary flip-flop,
+# which sits at the inner edge beside the pins.
 #
-# A core chain enters from a top flip-flop like the broadcast, but leaves for
-# a tile pin at the north centre that takes 450 ps of the cycle outside the
-# tile. We give the top 750 ps for it and keep 220 ps for the last scan
-# flip-flop of the chain, which must be stitched beside the pin.
-set core_inputs [get_ports {bcast_valid bcast_data[*] scan_in[*]}]
-set_input_delay {*}$core_edge -max 600 $core_inputs
-set_input_delay {*}$core_edge -min 0 $core_inputs
+# A bcast bit reaches the nearest partition no sooner than 40 ps after this
+# partition's mean register clock: the routed tile's earliest arrival at FF
+# less 30 ps for the top's clock spread and a new placement. A chain's
+# scan_in comes from whichever top flip-flop ends a segment, so it keeps 0.
+#
+# A core chain leaves for a tile pin at the north centre that keeps 450 ps of
+# the cycle outside the tile. We give the top 600 ps for that and its 150 ps
+# of wire, and keep 170 ps for the last scan flip-flop of the chain, which
+# must be stitched beside the pin.
+set bcast_inputs [get_ports {bcast_valid bcast_data[*]}]
+set_input_delay {*}$core_edge -max 490 $bcast_inputs
+set_input_delay {*}$core_edge -min 40 $bcast_inputs
 
-set_output_delay {*}$core_edge -max 600 [get_ports {ret_valid ret_data[*]}]
+set_input_delay {*}$core_edge -max 490 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
+
+set_output_delay {*}$core_edge -max 490 [get_ports {ret_valid ret_data[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {ret_valid ret_data[*]}]
 
-set_output_delay {*}$core_edge -max 750 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -max 600 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
 
 # RING AND RING SCAN
@@ -77,7 +85,7 @@ set_output_delay {*}$ring_edge -min 0 $ring_outputs
 # ASYNCHRONOUS INPUTS
 # The resets enter only this partition's reset synchronizers, so each gets a
 # bound in place of setup and no hold check. The bound is the part of the
-# tile's bound (1000 ps for rst_n, 5000 ps for ring_rst_n) that is not
+# tile's bound (800 ps for rst_n, 5000 ps for ring_rst_n) that is not
 # top-level wire.
 set_max_delay 400 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 2000 -ignore_clock_latency -from [get_ports ring_rst_n]
@@ -89,9 +97,11 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {part_id[*]}]
 set_false_path -hold -from [get_ports {part_id[*]}]
 
 # CLOCK CROSSINGS
-# The ring station crosses between clk and ring_clk only through qap_sync
-# chains and fields held stable while a toggle crosses. One clk period bounds
-# each path between the clocks, and hold is not checked across them.
+# The ring station crosses between clk and ring_clk only through
+# qap_sync chains and fields held stable while a toggle crosses. The far
+# side takes the fields no sooner than two whole cycles of its clock after the
+# toggle moves, 1600 ps at least, so a bound of 1000 ps on each path between
+# the clocks keeps them ahead of the toggle. Hold is not checked across them.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

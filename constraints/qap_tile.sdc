@@ -52,15 +52,16 @@ set_output_delay {*}$ring_edge -min 0 $ring_outputs
 # partition, so each gets a bound in place of setup and no hold check: one
 # clk period for rst_n, and half a ring_clk period for ring_rst_n, which
 # crosses the tile from the west edge to u_part3.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 800 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # CLOCK CROSSINGS
 # The top's ring station crosses between clk and ring_clk only through
-# qap_sync chains and fields held stable while a toggle crosses. One clk
-# period bounds each path between the clocks, and hold is not checked across
-# them.
+# qap_sync chains and fields held stable while a toggle crosses. The far
+# side takes the fields no sooner than two whole cycles of its clock after the
+# toggle moves, 1600 ps at least, so a bound of 1000 ps on each path between
+# the clocks keeps them ahead of the toggle. Hold is not checked across them.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

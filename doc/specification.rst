@@ -441,7 +441,7 @@ The early side follows the tile's own timing. A ``bcast`` bit leaves one top fli
      - at most 400 ps and 2,000 ps to the synchronizer
      -
 
-The tile bounds ``rst_n`` from its pin to every reset synchronizer of both levels to one period of ``clk``, 800 ps, so that the top and the partitions release within one edge of each other. The paths between ``clk`` and ``ring_clk`` pass only through the ring stations' synchronizers and held fields, and are bounded to 1,000 ps, well inside the 1,600 ps that the three-stage synchronizer of a toggle takes at 0.8 ns.
+The tile bounds ``rst_n`` from its pin to every reset synchronizer of both levels to one period of ``clk``, 800 ps, so that the top and the partitions release within one edge of each other. The paths between ``clk`` and ``ring_clk`` pass only through the ring stations' synchronizers and held fields, and are bounded to 1,000 ps. The far side takes the held fields no sooner than two whole cycles of its clock after the toggle moves, 1,600 ps at 0.8 ns.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~

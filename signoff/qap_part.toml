@@ -67,13 +67,13 @@ sdc = ["constraints/qap_part_shift.sdc"]
 # the partition's constraints.
 [[timing.port]]
 name = "bcast_*"
-input_ns = [0.0, 0.6]
+input_ns = [0.04, 0.49]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "ret_*"
-output_ns = [0.0, 0.6]
+output_ns = [0.0, 0.49]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -93,13 +93,13 @@ load_ff = 5.0
 # pin at the north centre on the way out. The ring chain runs like the ring.
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.49]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0.0, 0.75]
+output_ns = [0.0, 0.6]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
