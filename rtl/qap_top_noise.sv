@@ -55,17 +55,53 @@ module qap_top_noise (
     logarithm <= table_value;
   end
 
-  // PRODUCT
-  // T * NL is formed from four 3-bit digits of NL, paired in the next cycle and summed in the
-  // third, so that no stage holds both a multiply and a long carry.
-  logic [1:0][3:0][34:0] digit_product;
+  // MULTIPLES OF T
+  // T and its odd multiples are held here one cycle behind the temperature,
+  // so that each digit's product is a choice among registers. T changes at a
+  // trial start, at START and at reset, each at least seven cycles before a
+  // digit product reads the multiples.
+  logic [31:0] temperature_1;
+  logic [34:0] temperature_3;
+  logic [34:0] temperature_5;
+  logic [34:0] temperature_7;
 
   always_ff @(posedge clk) begin
+    temperature_1 <= temperature;
+    temperature_3 <= {3'd0, temperature} + {2'd0, temperature, 1'b0};
+    temperature_5 <= {3'd0, temperature} + {1'd0, temperature, 2'b0};
+    temperature_7 <= {temperature, 3'b0} - {3'd0, temperature};
+  end
+
+  // The digit products read the multiples in the cycle after each step.
+  assert property (@(posedge clk) disable iff (reset) $past(step) |-> (temperature_1 == temperature));
+
+  // PRODUCT
+  // T * NL is formed from four 3-bit digits of NL, each a choice among the
+  // multiples of T, paired in the next cycle and summed in the third.
+  logic [1:0][3:0][2:0]  digit;
+  logic [1:0][3:0][34:0] digit_multiple;
+  logic [1:0][3:0][34:0] digit_product;
+
+  always_comb begin
     for (int s = 0; s < 2; s++) begin
       for (int d = 0; d < 4; d++) begin
-        digit_product[s][d] <= temperature * 3'(logarithm[s] >> (3 * d));
+        digit[s][d] = 3'(logarithm[s] >> (3 * d));
+        case (digit[s][d])
+          3'd0: digit_multiple[s][d] = '0;
+          3'd1: digit_multiple[s][d] = {3'd0, temperature_1};
+          3'd2: digit_multiple[s][d] = {2'd0, temperature_1, 1'b0};
+          3'd3: digit_multiple[s][d] = temperature_3;
+          3'd4: digit_multiple[s][d] = {1'd0, temperature_1, 2'b0};
+          3'd5: digit_multiple[s][d] = temperature_5;
+          3'd6: digit_multiple[s][d] = {temperature_3[33:0], 1'b0};
+          default: digit_multiple[s][d] = temperature_7;
+        endcase
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    digit_product <= digit_multiple;
   end
 
   // Digits 0 and 1, digits 2 and 3
