@@ -35,8 +35,13 @@ module qap_top_load (
   logic        check_pending;
 
   // PORT STAGE
+  // load_valid arrives late in the cycle, so everything that a moving beat
+  // loads is formed from registers alone, and the port only enables it.
+  logic first_position;          // the next beat to move begins a new load
+
+  assign first_position = !loading || (count == 11'(LOAD_BEATS));
   assign load_moving = load_valid && load_ready;
-  assign load_first_beat = load_moving && (!loading || (count == 11'(LOAD_BEATS)));
+  assign load_first_beat = load_moving && first_position;
 
   // Beat n carries row n / 8 of its matrix, entries 8 (n mod 8) to 8 (n mod 8) + 7.
   logic [7:0] diagonal;
@@ -48,8 +53,12 @@ module qap_top_load (
   end
 
   logic [10:0] moving_index;
+  logic [10:0] next_count;
+  logic        next_matrix_write;
 
-  assign moving_index = load_first_beat ? 11'd0 : count;
+  assign moving_index = first_position ? 11'd0 : count;
+  assign next_count = moving_index + 11'd1;
+  assign next_matrix_write = (moving_index < 11'(MATRIX_BEATS)) && (moving_index[1:0] == 2'd3);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -58,9 +67,9 @@ module qap_top_load (
       matrix_write <= 1'b0;
     end else begin
       beat_valid <= load_moving;
-      matrix_write <= load_moving && (moving_index < 11'(MATRIX_BEATS)) && (moving_index[1:0] == 2'd3);
+      matrix_write <= load_moving && next_matrix_write;
       if (load_moving) begin
-        count <= moving_index + 11'd1;
+        count <= next_count;
       end
     end
   end
@@ -68,7 +77,7 @@ module qap_top_load (
   // A first beat is beat 0 whatever count holds, so it takes the mask of F row 0.
   logic [7:0] moving_diagonal;
 
-  assign moving_diagonal = load_first_beat ? 8'h01 : diagonal;
+  assign moving_diagonal = first_position ? 8'h01 : diagonal;
 
   always_ff @(posedge clk) begin
     if (load_moving) begin
