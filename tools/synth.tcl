@@ -57,7 +57,9 @@ set_keep_hierarchy qap_*sync
 
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -stages $out_dir/stages
+# High effort builds twice and keeps the better. At 0.8 ns it took the top
+# from -58.0 to -29.8 ps at placement, with the same area.
+synthesize -effort high -stages $out_dir/stages
 
 # RESULTS
 write_netlist $out_dir/$top.v
