@@ -8,6 +8,19 @@ package qap_reference_pkg;
   localparam int SETTINGS = 6;
   localparam logic [31:0] ZERO_SEED = 32'h6D2B79F5;
 
+  // TRIAL AND UPDATE CYCLES
+  // These mirror the cycle table of the Cassis-QAP specification, section Trial and update timing. The table has no
+  // row for the stages from the last slot pair in the top's input register to the decision, so LAST_PAIR_TO_DECISION
+  // is its trial that accepts nothing (45 cycles) less the first pair's 6 cycles and the 32 pairs. A stage added to a
+  // trial changes one of the first five constants.
+  localparam int START_TO_FIRST_PAIR = 6;
+  localparam int SLOT_PAIRS = 32;
+  localparam int LAST_PAIR_TO_DECISION = 7;
+  localparam int DECISION_TO_FIRST_WRITE = 9;          // counting the decision as cycle 1
+  localparam int SWEEP_CYCLES = 128;
+  localparam int REJECT_CYCLES = START_TO_FIRST_PAIR + SLOT_PAIRS + LAST_PAIR_TO_DECISION;
+  localparam int ACCEPT_CYCLES = REJECT_CYCLES + DECISION_TO_FIRST_WRITE - 1 + SWEEP_CYCLES - 1;
+
   // SETTING INDICES
   localparam int SET_T0 = 0;
   localparam int SET_ALPHA = 1;

@@ -1956,10 +1956,8 @@ module qap_tile_tb;
   endtask
 
   // TEST: TARGET
-  // As built, a rejected trial takes 45 anneal cycles and an accepted one 180 (Cassis-QAP specification,
-  // section Trial and update timing).
-  localparam longint REJECT_CYCLES = 45;
-  localparam longint ACCEPT_CYCLES = 180;
+  // The stop runs expect REJECT_CYCLES anneal cycles for each rejected trial and ACCEPT_CYCLES for each accepted one,
+  // from the cycle table in the reference package.
 
   // REGISTER ACCESS ACROSS THE CLOCKS
   // The Cassis-QAP interface note (section Packets) keeps a station busy from the start of an access until its
@@ -2133,8 +2131,8 @@ module qap_tile_tb;
     forever begin
       wait (stop_check_busy);
       check_results(stop_label);
-      expected_cycles = REJECT_CYCLES * (longint'(got_trials) - longint'(got_accepts))
-                        + ACCEPT_CYCLES * longint'(got_accepts);
+      expected_cycles = longint'(REJECT_CYCLES) * (longint'(got_trials) - longint'(got_accepts))
+                        + longint'(ACCEPT_CYCLES) * longint'(got_accepts);
       if (longint'(got_cycles) != expected_cycles) begin
         fail($sformatf("%s: %0d anneal cycles for %0d rejected and %0d accepted trials, expected %0d", stop_label,
                        got_cycles, got_trials - got_accepts, got_accepts, expected_cycles));

@@ -8,10 +8,18 @@ module part_ports_tb;
 
   localparam int PART = 2;
   localparam int GROUPS = 8 / LANES;
-  localparam int SITES_DELAY = 18;
   localparam int RESET_CYCLES = 24;
   localparam real RING_PERIOD = 10.0;
   localparam real RING_OFFSET = 3.7;
+
+  // PARTITION TIMING CONTRACT
+  // These mirror the partition timing contract of the Cassis-QAP specification. A DATA beat is written three stages
+  // behind the input register (the old word with the product, the sum, the write). SITES adds up one site entry a
+  // cycle, behind a stage that starts the sum and ahead of the return register.
+  localparam int WRITE_STAGES = 3;
+  localparam int SITES_STAGES = 2;
+  localparam int WRITE_DELAY = WRITE_STAGES;              // the specification's SWEEP_WRITE_DELAY
+  localparam int SITES_DELAY = ROWS + SITES_STAGES;
 
   // PORTS
   logic        clk = 1'b0;
@@ -259,7 +267,7 @@ module part_ports_tb;
     for (int r = 0; r < 16; r++) begin
       build_sweep(16 * PART + r, 16 * PART + 5, r == 0);
     end
-    idle(SWEEP_WRITE_DELAY);
+    idle(WRITE_DELAY);
     sites("after the sweeps");
     rst_n = 1'b0;
     idle(RESET_CYCLES);

@@ -11,6 +11,15 @@ module part_tb;
   localparam int TRIALS = 40;
   localparam int PAIRS_PER_TRIAL = 32;
 
+  // PARTITION TIMING CONTRACT
+  // These mirror the partition timing contract of the Cassis-QAP specification. A DATA beat is written three stages
+  // behind the input register (the old word with the product, the sum, the write). A TRIAL's first return beat
+  // comes at most four cycles after it, and the next command may follow the last return beat by four cycles.
+  localparam int WRITE_STAGES = 3;
+  localparam int WRITE_DELAY = WRITE_STAGES;              // the specification's SWEEP_WRITE_DELAY
+  localparam int TRIAL_RETURN_LIMIT = 4;
+  localparam int TRIAL_NEXT_COMMAND = 4;
+
   // CLOCKS AND PORTS
   logic              clk = 1'b0;
   logic              ring_clk = 1'b0;
@@ -111,10 +120,10 @@ module part_tb;
   end
 
   // WRITE TIMING
-  // Every DATA beat is written exactly three cycles after it is in the input register. A core
+  // Every DATA beat is written exactly WRITE_DELAY cycles after it is in the input register. A core
   // reset cuts a sweep short, so the check rests around it.
   bit write_check = 1'b1;
-  logic [PARTS-1:0][2:0] data_history;
+  logic [PARTS-1:0][WRITE_DELAY-1:0] data_history;
   int header_cycle [PARTS];
   int first_write_delay = -1;
   bit header_seen [PARTS];
@@ -135,19 +144,19 @@ module part_tb;
       if (!write_check) begin
         data_beat = 1'b0;
       end
-      else if ((writes != 0) != data_history[P][SWEEP_WRITE_DELAY - 1]) begin
+      else if ((writes != 0) != data_history[P][WRITE_DELAY - 1]) begin
         fail($sformatf("partition %0d writes %0d banks, DATA beat %0d cycles before: %0b", P, writes,
-                       SWEEP_WRITE_DELAY, data_history[P][SWEEP_WRITE_DELAY - 1]));
+                       WRITE_DELAY, data_history[P][WRITE_DELAY - 1]));
       end
       if (writes != 0 && writes != LANES / 2) begin
         fail($sformatf("partition %0d writes %0d banks at once", P, writes));
       end
       // First write of a sweep, skipping the last writes of the sweep before it
-      if (writes != 0 && header_seen[P] && cycle - SWEEP_WRITE_DELAY > header_cycle[P]) begin
+      if (writes != 0 && header_seen[P] && cycle - WRITE_DELAY > header_cycle[P]) begin
         if (P == 0 && first_write_delay < 0) begin
           first_write_delay = cycle - header_cycle[P];
         end
-        if (cycle - header_cycle[P] != SWEEP_WRITE_DELAY + 1) begin
+        if (cycle - header_cycle[P] != WRITE_DELAY + 1) begin
           fail($sformatf("partition %0d first write %0d cycles after the header", P, cycle - header_cycle[P]));
         end
         header_seen[P] = 1'b0;
@@ -156,7 +165,7 @@ module part_tb;
         header_cycle[P] = cycle;
         header_seen[P] = 1'b1;
       end
-      data_history[P] = {data_history[P][1:0], data_beat};
+      data_history[P] = {data_history[P][WRITE_DELAY-2:0], data_beat};
     end
   end
 
@@ -337,7 +346,7 @@ module part_tb;
       model_sweep(j == 0);
       sweeps_done++;
     end
-    idle(SWEEP_WRITE_DELAY);
+    idle(WRITE_DELAY);
   endtask
 
   // Site sums, one beat from each partition
@@ -414,8 +423,9 @@ module part_tb;
       end
     end
 
-    // The next command may be in the input register four cycles after the last beat.
-    idle(2);
+    // The loop saw the last beat in its cycle, and a beat driven after idle(n) is in the input register n + 2
+    // cycles after it.
+    idle(TRIAL_NEXT_COMMAND - 2);
     returns_expected = 1'b0;
     for (int P = 0; P < PARTS; P++) begin
       int first;
@@ -427,7 +437,7 @@ module part_tb;
       if (trial_delay < 0) begin
         trial_delay = first;
       end
-      if (first != trial_delay || first > 4) begin
+      if (first != trial_delay || first > TRIAL_RETURN_LIMIT) begin
         fail($sformatf("partition %0d first return %0d cycles after TRIAL", P, first));
       end
       trial_last = returns[P][PAIRS_PER_TRIAL - 1].cycle - command_cycle;
@@ -464,7 +474,7 @@ module part_tb;
     sweep(a, la, b, lb, next, next_location, 1'b0, 1'b0);
     model_sweep(1'b0);
     sweeps_done++;
-    idle(SWEEP_WRITE_DELAY);
+    idle(WRITE_DELAY);
   endtask
 
   // RING ACCESS
