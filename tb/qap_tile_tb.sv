@@ -1603,8 +1603,10 @@ module qap_tile_tb;
     longint short_port;
     longint short_cycles;
     longint anneal_edge;
+    longint reset_cycle;
     longint clk_from;
     longint ring_from;
+    real ring_cycle;
     int id;
 
     read_case("short", 1'b1);
@@ -1613,12 +1615,15 @@ module qap_tile_tb;
     short_cycles = longint'(got_cycles);
 
     // BOTH IN MID-ANNEAL WITH A WRITE IN FLIGHT
-    // The write is sent so that the resets reach it at station 2 about halfway through the anneal.
+    // The write is sent so that the resets reach it at station 2 halfway through the anneal, 3 * STATION_DELAY + 4
+    // ring cycles after it is posted. The resets fall on a ring edge, so they may miss halfway by up to two ring
+    // cycles.
     register_write(2, REG_SCRATCH, 32'h2222_2222, DONE);
     ring_finish();
     start_case("short");
     anneal_edge = start_edge + short_port - short_cycles;
-    wait_clk_edge(anneal_edge + short_cycles / 2 - 10 * (3 * STATION_DELAY + 3) - 10);
+    ring_cycle = RING_PERIOD / clk_period;
+    wait_clk_edge(anneal_edge + short_cycles / 2 - longint'(ring_cycle * real'(3 * STATION_DELAY + 4)));
     register_write(2, REG_SCRATCH, 32'h3333_3333, DONE);
     id = last_request();
     ring_requests[id].outcome = EXPECT_LOST;
@@ -1630,7 +1635,13 @@ module qap_tile_tb;
     ring_from = ring_edge;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    $display("both resets asserted %0d cycles after the estimated start of the anneal", clk_edge - anneal_edge);
+    reset_cycle = clk_edge - anneal_edge;
+    $display("both resets asserted %0d cycles after the estimated start of the anneal", reset_cycle);
+    if (real'(reset_cycle - short_cycles / 2) > 2.0 * ring_cycle
+        || real'(short_cycles / 2 - reset_cycle) > 2.0 * ring_cycle) begin
+      fail($sformatf("both resets asserted %0d cycles into an anneal of %0d cycles, over two ring cycles off halfway",
+                     reset_cycle, short_cycles));
+    end
     wait_reset_length(clk_from, ring_from, CORE_RESET_RING_EDGES, 1'b1);
     load_valid = 1'b1;
     load_data = case_load[0];
