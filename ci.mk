@@ -13,6 +13,11 @@ ci_model = python3 -m pytest -q model
 
 ci_function = signoff run signoff/$(1).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/signoff_$(1)
 
+# The ring and reset runs again at the 1.0 ns clock of release 1.2, for its
+# ratio of 10 clk cycles to a ring cycle.
+ci_bench_1ns = PERIOD_NS=1.0 BENCH_BUILD=$(CI_BUILD)/bench_1ns bash tests/bench/run.sh \
+  ring reset_core reset_ring reset_both target_status
+
 ci_flow = $(MAKE) --no-print-directory ci-flow THREADS=$(THREADS)
 
 ci_early_part = signoff run signoff/qap_part.toml -j $(THREADS) \
@@ -46,6 +51,7 @@ ci:
 	@$(call ci_step,model,$(ci_model))
 	@$(call ci_step,function_qap_part,$(call ci_function,qap_part))
 	@$(call ci_step,function_qap_tile,$(call ci_function,qap_tile))
+	@$(call ci_step,bench_1ns,$(ci_bench_1ns))
 	@$(call ci_step,flow,$(ci_flow))
 	@$(call ci_step,early_qap_part,$(ci_early_part))
 	@$(call ci_step,early_qap_tile,$(ci_early_tile))
