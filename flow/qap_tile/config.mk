@@ -40,7 +40,7 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_BUILD)/inputs/scan_stitch.tcl
-QAP_HOOK_SOURCES = $(LEVEL_BUILD)/inputs/port_nets.tcl
+QAP_HOOK_SOURCES = $(LEVEL_BUILD)/inputs/port_nets.tcl $(LEVEL_BUILD)/inputs/sram_clock.tcl
 export HOLD_SLACK_MARGIN = 20
 
 # Setup repair works to 40 ps for the same reason as in the partition.
@@ -49,7 +49,9 @@ export SETUP_SLACK_MARGIN = 40
 # CLOCK TREE
 # The tree builder drives each partition's clock pins early by the insertion
 # delay that its views give. Each memory hangs behind its own clock gate, so
-# it is a sink of the register tree like any gated register.
+# it is a sink of the register tree like any gated register. After the tree,
+# the SRAMs' gates climb the tree until the SRAMs are clocked ahead of the
+# flip-flops that feed them (sram_clock.tcl).
 # Without a skew limit the ring_clk tree reached u_part0 about 120 ps before
 # the other partitions, and the ring's boundaries then needed hold buffers.
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -max_skew 40
