@@ -8,13 +8,15 @@ Release 1.2
 
 Release 1.2 changes the top's function by an ECO on the routed top of release 1.1 (run r13). For chip integration:
 
-- The top station (4) has two new registers, ``TARGET_COST`` at 0x11 and ``OPTIONS`` at 0x12, and ``STATUS`` bit 7 ``TARGET_MET``. ``ID`` is unchanged, so software tells the releases apart by a read of ``OPTIONS``, which is DONE from 1.2 on and REFUSED before. The register map and the stop are in the interface note of release 1.2, which ``make eco-source`` writes to ``build/eco/source/doc/``.
+- The top station (4) has two new registers, ``TARGET_COST`` at 0x11 and ``OPTIONS`` at 0x12, and ``STATUS`` bit 7 ``TARGET_MET``. ``ID`` is unchanged, so software tells the releases apart by a read of ``OPTIONS``, which is DONE from 1.2 on and REFUSED before. The register map and the stop are in the interface note of release 1.2, which is the checkout's own interface note from the fold of the change into the RTL on, and at tag ``v1.2`` is written by ``make eco-source`` to ``build/eco/source/doc/``.
 - Outline, pins, pin order, the grid and the partition are those of 1.1. The sign-off's frozen check compares them with the routed top of 1.1, and the tile's LEF in the two packages is the same file.
 - The tile's timing views differ a little on the unload ports, whose paths the change touched: ``unload_valid``'s clock-to-output is up to 23 ps later at SS, and ``unload_ready``'s hold arc grows by up to 26 ps at SS, since the last beat's move now also sets ``TARGET_MET``. The port budgets hold (budget table of r13): the unload outputs keep 210.0 ps of setup at SS and 59.4 ps of hold at FF, and ``unload_ready`` has 98.7 ps and 16.6 ps, against 98.9 ps and 31.9 ps in 1.1.
 - Scan chain 2 holds the 35 new flip-flops, so it grows from 3,340 to 3,375 and now inverts its data. The other chains are those of 1.1 (section Scan).
-- The hand-off package of the ECO's tile comes from ``make handoff TILE_VARIANT=target`` and is listed in ``doc/handoff_manifest_target.txt``.
+- The hand-off package of the ECO's tile comes from ``make handoff TILE_VARIANT=target`` at tag ``v1.2`` and is listed in ``doc/handoff_manifest_target.txt`` there.
 
 The tables below give release 1.1. Where release 1.2 differs, the text says so.
+
+These notes describe the released design. The 1.25 GHz grade of release 1.3 is in work on the checkout's main line and is not released: its ``clk`` runs at 0.8 ns and its partition port budgets differ (specification, section Port budgets). Its outline, pins, pin order and partition places are those of release 1.2.
 
 Outline
 -------
