@@ -11,7 +11,7 @@ Each release rebuilds from its tag, with the limits that were locked for it, whi
    git checkout v1.2    # or v1.1, v1.0
    make signoff SIGNOFF_FLAGS=--record HANDOFF_RUN=NAME THREADS=8 SIGNOFF_JOBS=8 FLAT_THREADS=4
 
-Release 1.2 is commit b9be891, 1.1 is 14a6b62 and 1.0 is 72cfb85, should the tags be missing from a copy of the repository. At an old tag, ``signoff run`` compares the committed limits with the limits locked now, so its lock check reports the newer grade's limits. The other checks judge the release as built.
+Release 1.2 is commit b9be891, 1.1 is 14a6b62 and 1.0 is 72cfb85, should the tags be missing from a copy of the repository. At an old tag, ``signoff run`` compares the committed limits with the limits locked now, so its lock check fails there. The other checks judge the release as built.
 
 On the main line, release 1.2's function is folded into the RTL, the bench, both reference models and the documents, and the ECO's patch, stage and configuration are gone. The main line is the 1.25 GHz grade in work, which becomes release 1.3.
 
