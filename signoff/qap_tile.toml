@@ -42,6 +42,14 @@ files = ["tb/qap_reference_pkg.sv", "tb/qap_tile_tb.sv",
          "tests/unit/memory_clock/memory_clock_check.sv", "tests/unit/memory_clock/memory_clock_tile_bind.sv"]
 plusargs = ["+test=workload", "+test=reset_core"]
 
+# BEST COST TIMING
+# A best cost taken one cycle late shows only in a register read sampled in
+# that cycle, so this bench stops clk for each read to choose its cycle.
+[[extra_bench]]
+top = "best_cost_tb"
+files = ["tb/qap_reference_pkg.sv", "tests/unit/mutants/best_cost_tb.sv"]
+plusargs = ["+test=best_cost"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/qap_tile_func.sdc"]
