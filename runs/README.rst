@@ -266,5 +266,6 @@ Records
 - ``r11_release.rst``: release 1.0, the hand-off package, and shift-mode timing of the gated registers.
 - ``r12_release.rst``: release 1.1, each memory port clocked by its own access, power before and after, and the cells gained after synthesis by class.
 - ``r13_eco.rst``: release 1.2, the stop on a target cost as an ECO on the routed top of 1.1, the frozen check's figures and timing before and after.
+- ``r15_bench_800ps.rst``: the bench at the 0.8 ns core clock, its three fixes against release 1.2, and its figures at 0.8 ns and 1.0 ns.
 
 From r04 on, WNS, TNS and hold are the flow's final report with extracted parasitics and the built clock tree (r06, r12 and r13: the sign-off command's own figures), hold at FF, and area includes the tree and the repair buffers. Overflow is the global router's count of tracks over the derated capacity, all on edges that still had free tracks, and DRC is the router's marker count.
