@@ -9,10 +9,8 @@ package qap_reference_pkg;
   localparam logic [31:0] ZERO_SEED = 32'h6D2B79F5;
 
   // TRIAL AND UPDATE CYCLES
-  // These mirror the cycle table of the Cassis-QAP specification, section Trial and update timing. The table has no
-  // row for the stages from the last slot pair in the top's input register to the decision, so LAST_PAIR_TO_DECISION
-  // is its trial that accepts nothing (45 cycles) less the first pair's 6 cycles and the 32 pairs. A stage added to a
-  // trial changes one of the first five constants.
+  // These mirror the first five rows and the sweep of the cycle table in the Cassis-QAP specification, section
+  // Trial and update timing. A stage added to a trial changes one of the first five constants.
   localparam int START_TO_FIRST_PAIR = 6;
   localparam int SLOT_PAIRS = 32;
   localparam int LAST_PAIR_TO_DECISION = 7;
