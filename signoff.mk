@@ -1,7 +1,8 @@
 # SIGN-OFF
-# Every level from a clean checkout to GDS, then the sign-off command on each
-# level, the partition first since the tile's run reads its verdict, and the
-# project's own checks of what the command does not measure.
+# Every level from a clean checkout to GDS and the hand-off package, then the
+# sign-off command on each level, the partition first since the tile's run
+# reads its verdict, and the project's own checks of what the command does
+# not measure.
 SIGNOFF_BUILD := $(BUILD)/signoff_checks
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
@@ -11,10 +12,13 @@ signoff_step = { $(2); } > $(SIGNOFF_BUILD)/$(1).log 2>&1 \
   || echo "FAIL $(1): see $(SIGNOFF_BUILD)/$(1).log" >> $(SIGNOFF_BUILD)/results; \
   tail -1 $(SIGNOFF_BUILD)/results
 
+# The layouts are built first. The hand-off package is a step of its own,
+# so that a failing flat check in it leaves the other steps to run.
 .PHONY: signoff
-signoff: handoff
+signoff: final-qap_tile abstract-qap_part-routed
 	@rm -rf $(SIGNOFF_BUILD)
 	@mkdir -p $(SIGNOFF_BUILD)
+	@$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
 	@$(call signoff_step,signoff_qap_part,signoff run signoff/qap_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 	@$(call signoff_step,signoff_qap_tile,signoff run signoff/qap_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 	@$(call signoff_step,flat_timing,$(MAKE) --no-print-directory flat-timing)

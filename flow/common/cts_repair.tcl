@@ -3,8 +3,10 @@ source [file join [file dirname [info script]] built_constraints.tcl]
 # ROOT DELAY
 # A tree that arrives early is delayed at its root: buffers go in at the
 # clock port one at a time until the mean arrival at the registers, at the
-# slow corner, lies within half a buffer of the budget. Later repairs leave
-# them in place.
+# slow corner, lies within half a buffer of the budget. The placement
+# estimate reads the tree longer than the extraction of the routed tree
+# (197.3 against 187.5 ps for the partition's clk in run r16), so the aim is
+# 10 ps above the budget. Later repairs leave the buffers in place.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -21,7 +23,7 @@ foreach clock [lsort [array names ::clock_insertion_budget]] {
   set mean [mean_clock_arrival $clock slow]
   set step 15.0
   set added 0
-  while {$budget - $mean > $step / 2 && $added < 16} {
+  while {$budget + 10.0 - $mean > $step / 2 && $added < 16} {
     set buffer [insert_buffer -buffer_cell $root_master -net $port_net -location [list $x $y] \
       -buffer_name ${clock}_root -net_name ${clock}_root]
     set_dont_touch [get_full_name $buffer]
