@@ -174,3 +174,11 @@ reason = "the flow swaps in scan flip-flops after the floorplan and stitches the
 what = "unread_input"
 names = ["bcast_data[84]", "bcast_data[85]", "bcast_data[86]", "bcast_data[87]", "bcast_data[88]", "bcast_data[89]", "bcast_data[90]", "bcast_data[91]"]
 reason = "bits 91 to 84 of a broadcast beat carry nothing in any command, so no boundary register keeps them"
+
+# POWER AT 1.25 GHZ
+# Energy per cycle on the workload at most 10% above release 1.2's (25.89 mW
+# at 1.0 GHz, run r13), at 0.8 ns. An estimate, since the register files
+# have typical views only.
+[[goal]]
+figure = "power_mw"
+max = 35.6

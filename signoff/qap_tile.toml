@@ -14,6 +14,14 @@ power_test = "workload"
 [power]
 workload = "test=$power_test"
 
+# POWER AT 1.25 GHZ
+# Energy per cycle on the workload at most 10% above release 1.2's (124.57 mW
+# at 1.0 GHz, run r13), at 0.8 ns. An estimate, since the macros have typical
+# views only.
+[[goal]]
+figure = "power_mw"
+max = 171
+
 [[macro]]
 name = "fakeram7_64x256"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
