@@ -103,7 +103,7 @@ Every check of the design passed. ``record`` failed because ``runs/signoff.csv``
      - 48,163 cycles (38,530 ns), 180, 45, 9 cycles
      - 39,800 ns, 184, 56, 11
    * - coverage, lines and branches (tile)
-     - 
+     - not taken from r13 here
      - 99.9%, 99.9%
      - 90%
    * - mutants, all and control (tile, partition)
