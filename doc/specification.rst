@@ -262,7 +262,7 @@ Outline
 The outline follows from the partition's synthesized area (run r03):
 
 - The partition's cell area is 2,897.1 um2. At 54% it needs 5,365 um2 of core less macros, and with its four register files (4 x 8.36 x 33.6 = 1,123.6 um2) 6,489 um2. Its core is as tall as the tile allows, 93.96 um (a 95.04 um die on the 2.16 um grid with 0.54 um margins), so it is 69.06 um wide, and the die snaps to 70.416 x 95.04 um. The utilization is then 53.7%.
-- At 0.8 ns the folded RTL of release 1.2 synthesizes to a partition cell area of 2,907.0 um2 (run r14), 53.9% of the same core less macros (5,391.2 um2), so the 1.25 GHz grade keeps the outline of release 1.2. The outline is derived again from the synthesis at this grade's RTL freeze.
+- The 1.25 GHz grade's RTL at its freeze synthesizes to a partition cell area of 2,889.5 um2 with scan flip-flops (run r16). At 54% it needs 5,350.9 um2 of core less macros and 6,474.5 um2 of core, which at 93.96 um of height is 68.91 um wide, and the die again snaps to 70.416 x 95.04 um. The utilization is 53.6% (2,889.5 over 5,391.2 um2), so the grade keeps the outline of release 1.2, and the tile's outline with it.
 - The tile's core holds the partitions' height with a 2.16 um margin, so the die is 99.36 um tall and, at 5:1, 496.8 um wide.
 - Four partitions and four 10 um channels take 321.7 um of the 492.5 um core width, which leaves 170.8 um for the center. The two SRAM columns take 66.5 um of that, and the top logic band is 104.3 um wide.
 
@@ -455,4 +455,27 @@ Hold buffers stay under 10% of cell area, and SLVT cells under 25% of cells. Aft
 RTL freeze
 ----------
 
-The RTL is frozen at commit 33fd076, the first commit on which the partition passed the whole sign-off with the final bench. Later RTL changes need a reason from a report, a review or a failing test, and are recorded in the run records. The memory clock gates of release 1.1 are such a change, made for the power report of release 1.0 (run record r12).
+Release 1.2's RTL was frozen at commit 33fd076, the first commit on which the partition passed the whole sign-off with the final bench, and later changed only with a reason from a report, a review or a failing test (the memory clock gates of release 1.1, run record r12, and the stop on a target cost of release 1.2, run record r13).
+
+The 1.25 GHz grade's RTL is frozen with the RTL of commit 052e882, the last change to ``rtl/``, after the first full pass at 0.8 ns (run r16). At the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Flip-flops
+     - Cell area (scan size)
+     - Outline
+   * - ``qap_part``
+     - 15,303
+     - 5,479
+     - 2,889.5 um2
+     - 70.416 x 95.04 um, 53.6% starting utilization
+   * - ``qap_tile`` top logic
+     - 23,403
+     - 6,451
+     - 4,134.0 um2
+     - 496.8 x 99.36 um, four partitions in a row with 10 um channels
+
+The cycle table is that of section Trial and update timing, unchanged from release 1.2. An RTL or bench change after the freeze needs a reason from a report, a review or a failing test, and is recorded in a run record.

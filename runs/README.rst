@@ -250,6 +250,56 @@ One row for each run that decided something. Slack is at SS with the 5% derates,
      -
      - 0
      - 4,607
+   * - r14
+     - 0c8b9fc
+     - qap_part
+     - GDS (flow only)
+     - -130.8
+     - -223.5
+     - -2.1 (FF)
+     -
+     - 0
+     - 3,180
+   * - r14
+     - 0c8b9fc
+     - qap_tile
+     - GDS (flow only)
+     - +41.6
+     - 0
+     - +15.8 (FF)
+     -
+     - 0
+     - 4,829
+   * - r16
+     - 4a18716
+     - qap_part
+     - whole sign-off (failed: record)
+     - +28.7
+     - 0
+     - +12.6 (FF)
+     -
+     - 0
+     - 3,114
+   * - r16
+     - 4a18716
+     - qap_tile
+     - whole sign-off (failed: levels, record)
+     - +31.1
+     - 0
+     - +15.3 (FF)
+     -
+     - 0
+     - 4,680
+   * - r16
+     - 4a18716
+     - both, flat
+     - flat timing
+     - +28.1
+     - 0
+     - +12.6 (FF)
+     -
+     -
+     -
 
 Records
 -------
@@ -266,6 +316,8 @@ Records
 - ``r11_release.rst``: release 1.0, the hand-off package, and shift-mode timing of the gated registers.
 - ``r12_release.rst``: release 1.1, each memory port clocked by its own access, power before and after, and the cells gained after synthesis by class.
 - ``r13_eco.rst``: release 1.2, the stop on a target cost as an ECO on the routed top of 1.1, the frozen check's figures and timing before and after.
+- ``r14_baseline_800ps.rst``: release 1.2's RTL at 0.8 ns, placed by class of failing path and routed, the baseline of the 1.25 GHz grade.
 - ``r15_bench_800ps.rst``: the bench at the 0.8 ns core clock, its three fixes against release 1.2, and its figures at 0.8 ns and 1.0 ns.
+- ``r16_first_pass_800ps.rst``: the first full pass of the 1.25 GHz grade, with the reworked RTL, the budgets at 0.8 ns and the SRAMs clocked ahead of their inputs.
 
-From r04 on, WNS, TNS and hold are the flow's final report with extracted parasitics and the built clock tree (r06, r12 and r13: the sign-off command's own figures), hold at FF, and area includes the tree and the repair buffers. Overflow is the global router's count of tracks over the derated capacity, all on edges that still had free tracks, and DRC is the router's marker count.
+From r04 on, WNS, TNS and hold are the flow's final report with extracted parasitics and the built clock tree (r06, r12, r13 and r16: the sign-off command's own figures), hold at FF, and area includes the tree and the repair buffers. Overflow is the global router's count of tracks over the derated capacity, all on edges that still had free tracks, and DRC is the router's marker count.
