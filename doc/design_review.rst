@@ -202,7 +202,7 @@ Rows S1 to S5 are faults found in the request for the grade, before any work. Ro
      - The stop runs of release 1.2's bench hard-code 45 and 180 anneal cycles a trial, so any stage added to a trial fails the ``target`` runs (88 trials and 79 accepts expect 14,625 cycles, one added stage gives 14,713).
      - medium
      - The bench derives both counts from one set of stage constants that mirror the specification's cycle table.
-     - ``target`` and ``target_stop`` at this grade's counts
+     - ``target`` and ``target_status`` at this grade's counts
    * - S2
      - ``target_status`` at 0.8 ns depends on which ring slots the START and the CLEAR take. The bench predicted the CLEAR's effect edge from the START's at a 10 to 1 clock ratio.
      - medium
