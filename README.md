@@ -8,7 +8,7 @@ The tile routed at 0.8 ns (run r16): `u_part0` to `u_part3` in a row, with the f
 
 ## Status
 
-**Released: release 1.2** (commit `b9be891`, tag `v1.2`), signed off at 1.0 GHz in run r13: SIGNOFF PASS on `qap_part`, `qap_tile` and the ECO's `qap_tile_target`, with every project check passed. Its figures are in `doc/release.rst` and the r13 record, and it rebuilds from its tag as the release notes say. Releases 1.1 (`14a6b62`, `v1.1`) and 1.0 (`72cfb85`, `v1.0`) rebuild the same way.
+**Released: release 1.2** (commit `b9be891`, tag `v1.2`), signed off at 1.0 GHz in run r13: SIGNOFF PASS on `qap_part`, `qap_tile` and the ECO's `qap_tile_target`, with every project check passed. Its figures are in `doc/release.rst` and the r13 record, and it rebuilds from its tag as the release notes say. Releases 1.1 (`14a6b62`, `v1.1`) and 1.0 (`72cfb85`, `v1.0`) rebuild the same way, each with the limits committed at its tag: `git checkout v1.2` (or the commit), then `make signoff SIGNOFF_FLAGS=--record HANDOFF_RUN=NAME THREADS=8 SIGNOFF_JOBS=8 FLAT_THREADS=4`. At an old tag the lock check fails, since the locked limits are now the 1.25 GHz grade's.
 
 **In work: the 1.25 GHz grade.** Release 1.2's stop on a target cost is now folded into the RTL, the bench, both reference models and the documents, and the ECO's patch and stage are gone from the main line. The grade's RTL is frozen with the RTL of commit `052e882` (specification, section RTL freeze). Its first full pass, run r16 on commit `4a18716`, passed every check of the design on both levels. Neither level is signed off: the sign-off command failed both on its `record` check, since `runs/signoff.csv` still held release 1.2's figures, and the tile also on `levels`, which follows the partition's verdict. The figures below come from r16 unless the source says otherwise, and are work in progress.
 
