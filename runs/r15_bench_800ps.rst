@@ -26,7 +26,7 @@ Changes against the bench of release 1.2
      - ``tb/qap_tile_tb.sv``, ``test_reset_both``: the lead of 3 x ``STATION_DELAY`` + 4 ring cycles is converted with ``RING_PERIOD`` / ``+period_ns`` in place of a factor of 10, and the run fails when the resets land over two ring cycles off halfway.
      - At 0.6 ns the old conversion put the resets after the anneal had ended, and no check saw it.
 
-``LAST_PAIR_TO_DECISION`` (7) has no row of its own in the cycle table of the specification (section Trial and update timing). It is the table's 45 cycles of a trial that accepts nothing less the first pair's 6 cycles and the 32 pairs, and it matches the seven registers from the top's return register to the decision. ``REJECT_CYCLES`` is 6 + 32 + 7 = 45 and ``ACCEPT_CYCLES`` is 45 + (9 - 1) + (128 - 1) = 180. A stage added to a trial is then a change of one constant.
+``LAST_PAIR_TO_DECISION`` (7) had no row of its own in the cycle table of the specification (section Trial and update timing) when the bench was mended, and the table has one since the review of the grade's plan (row T7). It is the table's 45 cycles of a trial that accepts nothing less the first pair's 6 cycles and the 32 pairs, and it matches the seven registers from the top's return register to the decision. ``REJECT_CYCLES`` is 6 + 32 + 7 = 45 and ``ACCEPT_CYCLES`` is 45 + (9 - 1) + (128 - 1) = 180. A stage added to a trial is then a change of one constant.
 
 Two more changes go with these. ``tests/bench/run.sh`` (commit 4753cf6) takes the period of the first clock from ``designs/qap_tile.json`` unless ``PERIOD_NS`` gives one, where it passed 1 ns always. The CI step ``bench_1ns`` (commit efdd638) runs ``ring``, ``reset_core``, ``reset_ring``, ``reset_both`` and ``target_status`` at 1.0 ns through that script, so that the clock ratio of release 1.2 stays covered.
 
@@ -35,18 +35,18 @@ Before and after
 
 The CLEAR around the last result beat:
 
-- Before: ``signoff run signoff/qap_tile.toml -j 4 --only lock,design,bench --out build/helper_bench/s1`` gave ``OPEN bench 15 of 16 items passed`` with ``packet 52 (station 4, read, address 0x02) read 0x000000c0, expected 0x00000000``.
-- After: the same command with ``--out build/helper_bench/s2`` gave ``PASS bench 16 of 16 items passed``. ``PERIOD_NS=1.0 BENCH_BUILD=build/helper_bench/bench bash tests/bench/run.sh target_status`` passed too. The START acted 5 clk edges after the start of its access at every period we tried (0.6 to 1.5 ns), and ``target_status`` passed at each of them. With the access start taken one ring edge early the run fails at 0.8 and 1.5 ns, and one edge late at every period.
+- Before: ``signoff run signoff/qap_tile.toml -j 4 --only lock,design,bench --out build/bench_800ps/s1`` gave ``OPEN bench 15 of 16 items passed`` with ``packet 52 (station 4, read, address 0x02) read 0x000000c0, expected 0x00000000``.
+- After: the same command with ``--out build/bench_800ps/s2`` gave ``PASS bench 16 of 16 items passed``. ``PERIOD_NS=1.0 BENCH_BUILD=build/bench_800ps/bench bash tests/bench/run.sh target_status`` passed too. The START acted 5 clk edges after the start of its access at every period we tried (0.6 to 1.5 ns), and ``target_status`` passed at each of them. With the access start taken one ring edge early the run fails at 0.8 and 1.5 ns, and one edge late at every period.
 
 The trial cycles:
 
 - Before: on a copy of the RTL with one more stage ahead of the decision (46 and 181 cycles, inside the bounds of 56 and 184), the bench at 0.8 ns failed its ``target`` run with ``target with stalls and a CLEAR in UNLOAD: 14713 anneal cycles for 9 rejected and 79 accepted trials, expected 14625`` (12 errors).
-- After: with ``LAST_PAIR_TO_DECISION`` set to 8, the same copy passes. On the checkout, ``--out build/helper_bench/s3`` gave ``PASS bench 16 of 16`` for the tile, ``signoff run signoff/qap_part.toml -j 4 --only lock,design,bench --out build/helper_bench/p3`` gave ``PASS bench 14 of 14``, and ``tests/unit/part/run.sh`` passed in both simulators. ``WRITE_STAGES`` set to 4 in ``part_tb`` and ``SITES_STAGES`` set to 3 in ``part_ports_tb`` each fail, so the checks follow the constants.
+- After: with ``LAST_PAIR_TO_DECISION`` set to 8, the same copy passes. On the checkout, ``--out build/bench_800ps/s3`` gave ``PASS bench 16 of 16`` for the tile, ``signoff run signoff/qap_part.toml -j 4 --only lock,design,bench --out build/bench_800ps/p3`` gave ``PASS bench 14 of 14``, and ``tests/unit/part/run.sh`` passed in both simulators. ``WRITE_STAGES`` set to 4 in ``part_tb`` and ``SITES_STAGES`` set to 3 in ``part_ports_tb`` each fail, so the checks follow the constants.
 
 The resets of ``reset_both``:
 
 - Before: at 0.8 ns ``both resets asserted 319 cycles after the estimated start of the anneal`` of 450 cycles, 388 at 0.7 ns and 479 at 0.6 ns. With the new check the old conversion fails at 0.6, 0.7, 0.8, 1.25 and 2.0 ns.
-- After: ``--out build/helper_bench/s4`` gave 219 cycles and ``PASS bench 16 of 16``, and the script at 1.0 ns gave 223. At 0.6, 0.7, 1.25 and 2.0 ns the resets land 213, 217, 218 and 221 cycles in.
+- After: ``--out build/bench_800ps/s4`` gave 219 cycles and ``PASS bench 16 of 16``, and the script at 1.0 ns gave 223. At 0.6, 0.7, 1.25 and 2.0 ns the resets land 213, 217, 218 and 221 cycles in.
 
 Final runs
 ----------
@@ -58,14 +58,14 @@ On commit efdd638, with the RTL as of commit 052e882:
 
    * - Command
      - Result
-   * - ``signoff run signoff/qap_tile.toml -j 4 --only lock,design,bench --out build/helper_bench/final``
+   * - ``signoff run signoff/qap_tile.toml -j 4 --only lock,design,bench --out build/bench_800ps/final``
      - lock, design and bench PASS, 16 of 16 bench items, SIGNOFF PARTIAL as ``--only`` gives
-   * - ``signoff run signoff/qap_part.toml -j 4 --only lock,design,bench --out build/helper_bench/final_part``
+   * - ``signoff run signoff/qap_part.toml -j 4 --only lock,design,bench --out build/bench_800ps/final_part``
      - lock, design and bench PASS, 14 of 14 bench items
-   * - ``PERIOD_NS=1.0 BENCH_BUILD=build/helper_bench/final_1ns bash tests/bench/run.sh ring reset_core reset_ring reset_both target_status``
+   * - ``PERIOD_NS=1.0 BENCH_BUILD=build/bench_800ps/final_1ns bash tests/bench/run.sh ring reset_core reset_ring reset_both target_status``
      - all five pass, 6.58 s of runs
 
-Figures of all twelve runs through the bench script (``BENCH_BUILD=build/helper_bench/full_800`` and ``full_1ns``):
+Figures of all twelve runs through the bench script (``BENCH_BUILD=build/bench_800ps/full_800`` and ``full_1ns``):
 
 .. list-table::
    :header-rows: 1
