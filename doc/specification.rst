@@ -457,7 +457,7 @@ RTL freeze
 
 Release 1.2's RTL was frozen at commit 33fd076, the first commit on which the partition passed the whole sign-off with the final bench, and later changed only with a reason from a report, a review or a failing test (the memory clock gates of release 1.1, run record r12, and the stop on a target cost of release 1.2, run record r13).
 
-The 1.25 GHz grade's RTL is frozen with the RTL of commit 052e882, the last change to ``rtl/``, after the first full pass at 0.8 ns (run r16). At the freeze:
+The 1.25 GHz grade's RTL is frozen with the RTL of commit 7b85a68, the last change to ``rtl/``, after the first full pass at 0.8 ns (run r16). At the freeze:
 
 .. list-table::
    :header-rows: 1

@@ -271,7 +271,7 @@ One row for each run that decided something. Slack is at SS with the 5% derates,
      - 0
      - 4,829
    * - r16
-     - 4a18716
+     - f684648
      - qap_part
      - whole sign-off (failed: record)
      - +28.7
@@ -281,7 +281,7 @@ One row for each run that decided something. Slack is at SS with the 5% derates,
      - 0
      - 3,114
    * - r16
-     - 4a18716
+     - f684648
      - qap_tile
      - whole sign-off (failed: levels, record)
      - +31.1
@@ -291,7 +291,7 @@ One row for each run that decided something. Slack is at SS with the 5% derates,
      - 0
      - 4,680
    * - r16
-     - 4a18716
+     - f684648
      - both, flat
      - flat timing
      - +28.1

@@ -14,21 +14,21 @@ Changes against the bench of release 1.2
      - Lines changed
      - Why
    * - The CLEAR around the last result beat was predicted one edge off for one CLEAR in two
-     - c095b69
+     - e350313
      - ``tb/qap_tile_tb.sv``: ``clk_at_ring`` is written in the ring monitor at the rising ring edge, in place of a process on the falling edge. New ``MIN_STATION_SPACING`` (8), ``ACCESS_START`` (``STATION_DELAY`` less 8) and ``access_ring_edge``. ``clear_at_last_beat`` counts from the ring edge that starts each access. ``tb/pending`` is removed.
      - The bench took the clk edges from the START's header slot to its effect and added them to the CLEAR's slot. At 12.5 clk cycles a ring cycle that count alternates between two values with the slot.
    * - The stop runs held the trial cycles as the constants 45 and 180
-     - e3e50ae
+     - bf6829f
      - ``tb/qap_reference_pkg.sv``: ``START_TO_FIRST_PAIR``, ``SLOT_PAIRS``, ``LAST_PAIR_TO_DECISION``, ``DECISION_TO_FIRST_WRITE``, ``SWEEP_CYCLES`` and the derived ``REJECT_CYCLES`` and ``ACCEPT_CYCLES``, which leave ``tb/qap_tile_tb.sv``. ``tests/unit/part/part_ports_tb.sv`` and ``part_tb.sv``: one block each for the partition timing contract (``WRITE_STAGES``, ``SITES_STAGES``, ``TRIAL_RETURN_LIMIT``, ``TRIAL_NEXT_COMMAND``), which every check and wait of those delays uses.
      - Any stage added to a trial failed the stop runs, inside the bounds or not. The partition benches used the RTL's own ``SWEEP_WRITE_DELAY``, a literal 18 and a literal 4.
    * - ``reset_both`` placed its resets at 71% of the anneal instead of halfway
-     - 02c652c
+     - 30ea64a
      - ``tb/qap_tile_tb.sv``, ``test_reset_both``: the lead of 3 x ``STATION_DELAY`` + 4 ring cycles is converted with ``RING_PERIOD`` / ``+period_ns`` in place of a factor of 10, and the run fails when the resets land over two ring cycles off halfway.
      - At 0.6 ns the old conversion put the resets after the anneal had ended, and no check saw it.
 
 ``LAST_PAIR_TO_DECISION`` (7) had no row of its own in the cycle table of the specification (section Trial and update timing) when the bench was mended, and the table has one since the review of the grade's plan (row T7). It is the table's 45 cycles of a trial that accepts nothing less the first pair's 6 cycles and the 32 pairs, and it matches the seven registers from the top's return register to the decision. ``REJECT_CYCLES`` is 6 + 32 + 7 = 45 and ``ACCEPT_CYCLES`` is 45 + (9 - 1) + (128 - 1) = 180. A stage added to a trial is then a change of one constant.
 
-Two more changes go with these. ``tests/bench/run.sh`` (commit 4753cf6) takes the period of the first clock from ``designs/qap_tile.json`` unless ``PERIOD_NS`` gives one, where it passed 1 ns always. The CI step ``bench_1ns`` (commit efdd638) runs ``ring``, ``reset_core``, ``reset_ring``, ``reset_both`` and ``target_status`` at 1.0 ns through that script, so that the clock ratio of release 1.2 stays covered.
+Two more changes go with these. ``tests/bench/run.sh`` (commit 4753cf6) takes the period of the first clock from ``designs/qap_tile.json`` unless ``PERIOD_NS`` gives one, where it passed 1 ns always. The CI step ``bench_1ns`` (commit 68fb092) runs ``ring``, ``reset_core``, ``reset_ring``, ``reset_both`` and ``target_status`` at 1.0 ns through that script, so that the clock ratio of release 1.2 stays covered.
 
 Before and after
 ----------------
@@ -51,7 +51,7 @@ The resets of ``reset_both``:
 Final runs
 ----------
 
-On commit efdd638, with the RTL as of commit 052e882:
+On commit 68fb092, with the RTL as of commit 7b85a68:
 
 .. list-table::
    :header-rows: 1

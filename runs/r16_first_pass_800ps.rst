@@ -6,12 +6,12 @@ The reworked RTL, its synthesis at high effort, the port budgets of the plan at 
 Changes since the baseline (r14)
 --------------------------------
 
-- Noise unit: each 3-bit digit's product with T is a choice among T, 3T, 5T and 7T held in registers (commit 50406f6). Synthesis no longer judges the clock out of reach (its FLOW-042 note is gone from both levels' logs), so it builds the other sums with carry networks for the clock.
-- Load unit: ``load_valid`` only enables a count, position and decode formed from registers (052e882).
-- Synthesis at high effort (e1cada4).
-- Partition port budgets: ``bcast``, ``scan_in`` and ``ret`` 490 ps outside and 280 ps inside, ``scan_out`` 600 ps outside, ``bcast`` minimum input delay 40 ps (531a56d).
-- Each SRAM's clock gate climbs two levels of the tile's tree after it is built (ca4ab57).
-- The clock root delay aims 10 ps above the budget, and ``make signoff`` runs the hand-off as a step of its own (4a18716, below).
+- Noise unit: each 3-bit digit's product with T is a choice among T, 3T, 5T and 7T held in registers (commit 492f3d8). Synthesis no longer judges the clock out of reach (its FLOW-042 note is gone from both levels' logs), so it builds the other sums with carry networks for the clock.
+- Load unit: ``load_valid`` only enables a count, position and decode formed from registers (7b85a68).
+- Synthesis at high effort (862d18e).
+- Partition port budgets: ``bcast``, ``scan_in`` and ``ret`` 490 ps outside and 280 ps inside, ``scan_out`` 600 ps outside, ``bcast`` minimum input delay 40 ps (b32514d).
+- Each SRAM's clock gate climbs two levels of the tile's tree after it is built (87135c8).
+- The clock root delay aims 10 ps above the budget, and ``make signoff`` runs the hand-off as a step of its own (f684648, below).
 
 The slot sum into ``sum_west_1[31]``, before and after, placed at SS with ideal clocks::
 
@@ -24,7 +24,7 @@ The slot product into ``product_3[14]`` went from -186.1 ps (a ripple of twelve 
 A first attempt
 ---------------
 
-The first ``make signoff`` on ca4ab57 stopped in the hand-off package after 766 s. Flat timing met every path, but the clock check failed::
+The first ``make signoff`` on 87135c8 stopped in the hand-off package after 766 s. Flat timing met every path, but the clock check failed::
 
     FAIL clk u_part0: own tree 173.9 to 191.0 ps, outside 200 +- 25 ps
 
@@ -33,7 +33,7 @@ The root delay had added no buffer to the partition's ``clk`` tree, since the pl
 The run
 -------
 
-``make signoff HANDOFF_RUN=r16 THREADS=8 SIGNOFF_JOBS=8 FLAT_THREADS=4`` on commit 4a18716 in a fresh clone with an empty build folder, 2,305 s. The clone had no lock folder beside it, so the lock check did not apply (CI checks it)::
+``make signoff HANDOFF_RUN=r16 THREADS=8 SIGNOFF_JOBS=8 FLAT_THREADS=4`` on commit f684648 in a fresh clone with an empty build folder, 2,305 s. The clone had no lock folder beside it, so the lock check did not apply (CI checks it)::
 
     PASS handoff
     FAIL signoff_qap_part     SIGNOFF FAIL qap_part: 27 passed; failed: record

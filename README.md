@@ -10,7 +10,7 @@ The tile routed at 0.8 ns (run r16): `u_part0` to `u_part3` in a row, with the f
 
 **Released: release 1.2** (commit `b9be891`, tag `v1.2`), signed off at 1.0 GHz in run r13: SIGNOFF PASS on `qap_part`, `qap_tile` and the ECO's `qap_tile_target`, with every project check passed. Its figures are in `doc/release.rst` and the r13 record, and it rebuilds from its tag as the release notes say. Releases 1.1 (`14a6b62`, `v1.1`) and 1.0 (`72cfb85`, `v1.0`) rebuild the same way, each with the limits committed at its tag: `git checkout v1.2` (or the commit), then `make signoff SIGNOFF_FLAGS=--record HANDOFF_RUN=NAME THREADS=8 SIGNOFF_JOBS=8 FLAT_THREADS=4`. At an old tag the lock check fails, since the locked limits are now the 1.25 GHz grade's.
 
-**In work: the 1.25 GHz grade.** Release 1.2's stop on a target cost is now folded into the RTL, the bench, both reference models and the documents, and the ECO's patch and stage are gone from the main line. The grade's RTL is frozen with the RTL of commit `052e882` (specification, section RTL freeze). Its first full pass, run r16 on commit `4a18716`, passed every check of the design on both levels. Neither level is signed off: the sign-off command failed both on its `record` check, since `runs/signoff.csv` still held release 1.2's figures, and the tile also on `levels`, which follows the partition's verdict. The figures below come from r16 unless the source says otherwise, and are work in progress.
+**In work: the 1.25 GHz grade.** Release 1.2's stop on a target cost is now folded into the RTL, the bench, both reference models and the documents, and the ECO's patch and stage are gone from the main line. The grade's RTL is frozen with the RTL of commit `7b85a68` (specification, section RTL freeze). Its first full pass, run r16 on commit `f684648`, passed every check of the design on both levels. Neither level is signed off: the sign-off command failed both on its `record` check, since `runs/signoff.csv` still held release 1.2's figures, and the tile also on `levels`, which follows the partition's verdict. The figures below come from r16 unless the source says otherwise, and are work in progress.
 
 | Target | Limit | Release 1.2 (r13, 1.0 ns) | 1.25 GHz grade (r16, 0.8 ns) |
 |---|---|---|---|
@@ -65,7 +65,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's tests, the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the ring and reset runs of the bench again at release 1.2's 1.0 ns clock, the flow of `qap_part` through global placement with its equivalence proof, the early sign-off of both levels, and the floorplan checks with their bad cases. It took 17.5 minutes on 4 threads on 5870c47. Other targets: `make final-qap_part` and `make final-qap_tile` (each level to GDS), `make pictures`, `python3 model/make_cases.py` (regenerates `tests/cases/`), `tests/bench/run.sh` (the bench in Verilator, at the design's clock or `PERIOD_NS`), `tests/latency/run.sh`, `tests/scan/run.sh` (scan shift through every chain), `tests/xcheck/run.sh` (no unknown control output after reset), and the unit tests under `tests/unit/`. A whole sign-off of a level is `signoff run signoff/qap_part.toml` (about 8 minutes on 8 cores) and `signoff run signoff/qap_tile.toml` (about 26). `make signoff` builds both levels from a clean checkout with the hand-off package, runs the command on each, the partition first, and then the project's own checks (38 minutes on 8 threads in run r16). `make handoff HANDOFF_RUN=NAME` builds the hand-off package into `build/handoff/`. `make flat-timing` times the tile flat across both levels, `make cell-growth` breaks down each level's cells gained after synthesis, `make memory-gates` reports the gating checks of the memory gates, and `make flat-assembled coupling-compare` repeats flat timing on one extraction of the assembled tile and compares the two endpoint by endpoint. `scripts/write_data_buffers.tcl` and `scripts/port_buffers.tcl` count the buffers on the SRAMs' write data and after a partition's inputs, and `make place-LEVEL` writes the failing placed endpoints by class to `build/LEVEL/placed_classes.rpt`. Run times vary with the machine.
+It runs the model's tests, the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the ring and reset runs of the bench again at release 1.2's 1.0 ns clock, the flow of `qap_part` through global placement with its equivalence proof, the early sign-off of both levels, and the floorplan checks with their bad cases. It took 17.5 minutes on 4 threads on ea80601. Other targets: `make final-qap_part` and `make final-qap_tile` (each level to GDS), `make pictures`, `python3 model/make_cases.py` (regenerates `tests/cases/`), `tests/bench/run.sh` (the bench in Verilator, at the design's clock or `PERIOD_NS`), `tests/latency/run.sh`, `tests/scan/run.sh` (scan shift through every chain), `tests/xcheck/run.sh` (no unknown control output after reset), and the unit tests under `tests/unit/`. A whole sign-off of a level is `signoff run signoff/qap_part.toml` (about 8 minutes on 8 cores) and `signoff run signoff/qap_tile.toml` (about 26). `make signoff` builds both levels from a clean checkout with the hand-off package, runs the command on each, the partition first, and then the project's own checks (38 minutes on 8 threads in run r16). `make handoff HANDOFF_RUN=NAME` builds the hand-off package into `build/handoff/`. `make flat-timing` times the tile flat across both levels, `make cell-growth` breaks down each level's cells gained after synthesis, `make memory-gates` reports the gating checks of the memory gates, and `make flat-assembled coupling-compare` repeats flat timing on one extraction of the assembled tile and compares the two endpoint by endpoint. `scripts/write_data_buffers.tcl` and `scripts/port_buffers.tcl` count the buffers on the SRAMs' write data and after a partition's inputs, and `make place-LEVEL` writes the failing placed endpoints by class to `build/LEVEL/placed_classes.rpt`. Run times vary with the machine.
 
 ## Tools
 
