@@ -179,7 +179,8 @@ final-qap_part: route-qap_part
 	$(call report_part_stage,final,$(PART_RESULTS)/6_final.odb,$(PART_RESULTS)/6_final.spef,$(PART_LOGS)/6_report.log $(PART_LOGS)/6_1_merge.log)
 
 # The routed netlist against the RTL, since repair after the tree rebuilds
-# cones of logic.
+# cones of logic. The sign-off's own comparison leaves some lane product bits
+# resting on random cycles, which this proof covers.
 .PHONY: equivalence-qap_part-final
 equivalence-qap_part-final: final-qap_part
 	$(call prove_equivalence,qap_part,$(BUILD)/qap_part/files.f,$(PART_RESULTS)/6_final.v,$(BUILD)/qap_part/synth/stages,$(BUILD)/qap_part/equivalence_final)
@@ -249,6 +250,13 @@ route-qap_tile: cts-qap_tile
 	$(call report_tile_stage,global_route,$(TILE_RESULTS)/5_1_grt.odb,global_routing,$(TILE_LOGS)/5_1_grt.log)
 	python3 tools/route_overflow.py $(TILE_LOGS)/5_1_grt.log $(TILE_REPORTS)/global_route.rpt
 	$(call report_tile_stage,route,$(TILE_RESULTS)/5_route.odb,extract,$(TILE_LOGS)/5_2_route.log $(TILE_LOGS)/5_3_fillcell.log,--markers)
+
+# The routed top against its RTL, with the partitions as black boxes
+# compared at their pins. The sign-off's own comparison leaves some product
+# bits resting on random cycles.
+.PHONY: equivalence-qap_tile-final
+equivalence-qap_tile-final: final-qap_tile
+	$(call prove_equivalence,qap_tile,$(BUILD)/qap_tile/files.f,$(TILE_RESULTS)/6_final.v,$(BUILD)/qap_tile/synth/stages,$(BUILD)/qap_tile/equivalence_final)
 
 # The tile's GDS holds the partition's GDS under each of the four instances.
 final-qap_tile: route-qap_tile

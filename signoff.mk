@@ -21,6 +21,7 @@ signoff: final-qap_tile abstract-qap_part-routed
 	@$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
 	@$(call signoff_step,signoff_qap_part,signoff run signoff/qap_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 	@$(call signoff_step,signoff_qap_tile,signoff run signoff/qap_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+	@$(call signoff_step,equivalence,$(MAKE) --no-print-directory equivalence-qap_part-final equivalence-qap_tile-final)
 	@$(call signoff_step,flat_timing,$(MAKE) --no-print-directory flat-timing)
 	@$(call signoff_step,scan_shift,bash tests/scan/run.sh)
 	@$(call signoff_step,reset_unknowns,bash tests/xcheck/run.sh)
