@@ -300,6 +300,26 @@ One row for each run that decided something. Slack is at SS with the 5% derates,
      -
      -
      -
+   * - r17
+     - 1791bec
+     - qap_part
+     - SIGNOFF PASS
+     - +28.7
+     - 0
+     - +12.6 (FF)
+     -
+     - 0
+     - 3,114
+   * - r17
+     - 1791bec
+     - qap_tile
+     - SIGNOFF PASS
+     - +31.1
+     - 0
+     - +15.3 (FF)
+     -
+     - 0
+     - 4,680
 
 Records
 -------
@@ -319,5 +339,6 @@ Records
 - ``r14_baseline_800ps.rst``: release 1.2's RTL at 0.8 ns, placed by class of failing path and routed, the baseline of the 1.25 GHz grade.
 - ``r15_bench_800ps.rst``: the bench at the 0.8 ns core clock, its three fixes against release 1.2, and its figures at 0.8 ns and 1.0 ns.
 - ``r16_first_pass_800ps.rst``: the first full pass of the 1.25 GHz grade, with the reworked RTL, the budgets at 0.8 ns and the SRAMs clocked ahead of their inputs.
+- ``r17_signoff_800ps.rst``: the 1.25 GHz grade signs off on both levels, with the equivalence proofs of the routed netlists and the coupling comparison at 0.8 ns.
 
-From r04 on, WNS, TNS and hold are the flow's final report with extracted parasitics and the built clock tree (r06, r12, r13 and r16: the sign-off command's own figures), hold at FF, and area includes the tree and the repair buffers. Overflow is the global router's count of tracks over the derated capacity, all on edges that still had free tracks, and DRC is the router's marker count.
+From r04 on, WNS, TNS and hold are the flow's final report with extracted parasitics and the built clock tree (r06, r12, r13, r16 and r17: the sign-off command's own figures), hold at FF, and area includes the tree and the repair buffers. Overflow is the global router's count of tracks over the derated capacity, all on edges that still had free tracks, and DRC is the router's marker count.
