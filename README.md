@@ -10,9 +10,9 @@ The tile routed at 0.8 ns (run r16): `u_part0` to `u_part3` in a row, with the f
 
 **Released: release 1.2** (commit `b9be891`, tag `v1.2`), signed off at 1.0 GHz in run r13: SIGNOFF PASS on `qap_part`, `qap_tile` and the ECO's `qap_tile_target`, with every project check passed. Its figures are in `doc/release.rst` and the r13 record, and it rebuilds from its tag as the release notes say. Releases 1.1 (`14a6b62`, `v1.1`) and 1.0 (`72cfb85`, `v1.0`) rebuild the same way, each with the limits committed at its tag: `git checkout v1.2` (or the commit), then `make signoff SIGNOFF_FLAGS=--record HANDOFF_RUN=NAME THREADS=8 SIGNOFF_JOBS=8 FLAT_THREADS=4`. At an old tag the lock check fails, since the locked limits are now the 1.25 GHz grade's.
 
-**In work: the 1.25 GHz grade.** Release 1.2's stop on a target cost is now folded into the RTL, the bench, both reference models and the documents, and the ECO's patch and stage are gone from the main line. The grade's RTL is frozen with the RTL of commit `7b85a68` (specification, section RTL freeze). Its first full pass, run r16 on commit `f684648`, passed every check of the design on both levels. Neither level is signed off: the sign-off command failed both on its `record` check, since `runs/signoff.csv` still held release 1.2's figures, and the tile also on `levels`, which follows the partition's verdict. The figures below come from r16 unless the source says otherwise, and are work in progress.
+**In work: the 1.25 GHz grade, signed off, not yet released.** Release 1.2's stop on a target cost is now folded into the RTL, the bench, both reference models and the documents, and the ECO's patch and stage are gone from the main line. The grade's RTL is frozen with the RTL of commit `7b85a68` (specification, section RTL freeze). `make signoff SIGNOFF_FLAGS=--record HANDOFF_RUN=r17 THREADS=8 SIGNOFF_JOBS=8 FLAT_THREADS=4` on commit `1791bec`, in a fresh clone with an empty build folder, gave SIGNOFF PASS on `qap_part` (28 passed) and `qap_tile` (29 passed) at 0.8 ns, and all nine steps passed: the hand-off package, flat timing with the clock check, scan shift through every chain, no unknown control output after reset, latency, and the cell mix with its bad case (run r17, 2,373 s on 8 threads). The routed netlists of both levels were then proved equal to the RTL on that build, a step of `make signoff` since. The release bars, the release notes and the grade's hand-off documents are not done yet. Figures of the grade come from r17, which equal those of the first full pass r16, unless the source says otherwise.
 
-| Target | Limit | Release 1.2 (r13, 1.0 ns) | 1.25 GHz grade (r16, 0.8 ns) |
+| Target | Limit | Release 1.2 (r13, 1.0 ns) | 1.25 GHz grade (r17, 0.8 ns) |
 |---|---|---|---|
 | Setup, every mode, SS, extracted | 0 | partition +68.8 ps, tile +65.2 ps, flat +65.2 ps | partition +28.7 ps, tile +31.1 ps, flat +28.1 ps |
 | Hold, every mode, SS and FF, extracted | 0 | partition +12.7 ps, tile +15.4 ps, flat +9.9 ps at FF | partition +12.6 ps, tile +15.3 ps, flat +12.6 ps at FF |
@@ -34,11 +34,10 @@ The tile routed at 0.8 ns (run r16): `u_part0` to `u_part3` in a row, with the f
 | Partition cells (L = 8) | about 21,000 | 15,235 at synthesis, 17,966 placed | 15,303, 17,856 |
 | Top logic cells | about 16,000 | 22,666 at synthesis, 28,827 placed | 23,403, 29,496 |
 
-The grade's own records are r14 (the folded RTL of 1.2 at 0.8 ns, placed and routed), r15 (the bench at the new clock), r16 (the first full pass) in `runs/`, with the plan and its review in the specification and `doc/design_review.rst` (rows S1 to S5 and T1 to T12).
+The grade's own records are r14 (the folded RTL of 1.2 at 0.8 ns, placed and routed), r15 (the bench at the new clock), r16 (the first full pass) and r17 (the sign-off) in `runs/`, with the plan and its review in the specification and `doc/design_review.rst` (rows S1 to S5 and T1 to T12).
 
 These items are open or weak in the 1.25 GHz grade:
 
-- Not signed off: both levels' sign-off runs of r16 failed the `record` check against release 1.2's recorded figures, and the tile's `levels` check with it. A run with `--record` has not been made on this grade.
 - Placed at SS before setup repair, the top misses the specification's 5% (-40 ps) in one class: -57.5 ps at 16 endpoints of the broadcast's DATA beat. The flow's repair closes it by global route (+24.4 ps), and flat timing ends at +28.1 ps.
 - Clocking the SRAMs ahead of their inputs removed the 676 hold buffers on their write-data nets, but widened the clk skew across both levels from 30.1 ps to 75.5 ps of the 100 ps limit.
 - The partition's flow report reads +3.4 ps at `scan_out[1]`, whose chain ends on a late gated branch, though the sign-off reads +28.7 ps for the partition.
@@ -47,7 +46,8 @@ These items are open or weak in the 1.25 GHz grade:
 - The bench's partition unit test `part_tb` sends a TRIAL 3 cycles after the SITES return beat where the partition timing contract allows 4, and runs at 1.0 ns. The partition's extra bench `part_ports_tb` runs at the sign-off's 0.8 ns.
 - Macro paths, power and IR drop rest on typical-only views and the stated macro power, so those figures are estimates.
 - The router's buffering against crosstalk is off at 0.8 ns as at 1.0 ns. No limit asks for it and the sign-off does not judge crosstalk. Glitch noise is not analysed.
-- The assembled-extraction comparison of flat timing (`make flat-assembled coupling-compare`) was not repeated at 0.8 ns. No capture-mode constraints, and M8/M9 chip wiring over the tile is not analysed.
+- One extraction of the assembled tile at 0.8 ns (`make flat-assembled coupling-compare`, on the layouts of r16) moves no verdict, with setup at SS 2.5 ps lower than flat timing's joined extractions. There are no capture-mode constraints, and M8/M9 chip wiring over the tile is not analysed.
+- The sign-off's own RTL comparison leaves 88 product bits in the partition and 13 in the top resting on random cycles. The equivalence checker's proofs of both routed netlists cover them.
 
 ## Documents
 
