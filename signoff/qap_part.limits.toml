@@ -35,3 +35,11 @@ name = "ring_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline of the 1.25 GHz grade at its RTL freeze: the partition at its 54%
+# starting utilization (synthesized cell area with scan flip-flops over core
+# area less macros, 53.6%), 70.416 x 95.04 um.
+[[goal]]
+figure = "die_area_um2"
+min = 6625
+max = 6700

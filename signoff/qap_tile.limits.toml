@@ -85,3 +85,10 @@ min = 0
 figure = "workload_time_ns"
 value = "bench_cycles * period_ns"
 max = 39800
+
+# Outline of the 1.25 GHz grade at its RTL freeze: four partitions at their
+# 54% starting utilization in a row, 5:1, 496.8 x 99.36 um.
+[[goal]]
+figure = "die_area_um2"
+min = 48870
+max = 49400
