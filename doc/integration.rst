@@ -1,22 +1,18 @@
 Cassis-QAP integration notes
 ============================
 
-These notes give what chip integration needs to place and connect the tile. Figures come from run r10 on commit 5c3c732, except those of power, IR drop and clocks, which come from run r12 on commit 14a6b62 (release 1.1). The outline, places, pins and grid are the same in both runs and are read from the release layouts, the routed layouts of both levels and the routed abstract of the partition. Timing figures come from flat timing and the flow's final reports of the same run, as each table says. Lengths are in um, counted from the lower-left corner of each level's die, and pin positions are pin centers. The ports, registers and protocols themselves are defined in the Cassis-QAP interface note.
+These notes give what chip integration needs to place and connect the tile in release 1.3, which runs ``clk`` at 0.8 ns (1.25 GHz). Figures come from the sign-off run r17 on commit 1791bec, whose RTL is that of commit 7b85a68, and each table or paragraph names its source in that run: the hand-off package with its budget and clock-latency tables, flat timing across both levels, the flow's final reports, or the sign-off reports of each level. Lengths are in um, counted from the lower-left corner of each level's die, and pin positions are pin centers. The ports, registers and protocols themselves are defined in the Cassis-QAP interface note.
 
-Release 1.2
------------
+The integration notes of earlier releases stay at their tags, v1.0 (commit 72cfb85), v1.1 (14a6b62) and v1.2 (b9be891).
 
-Release 1.2 changes the top's function by an ECO on the routed top of release 1.1 (run r13). For chip integration:
+Changes from release 1.2
+------------------------
 
-- The top station (4) has two new registers, ``TARGET_COST`` at 0x11 and ``OPTIONS`` at 0x12, and ``STATUS`` bit 7 ``TARGET_MET``. ``ID`` is unchanged, so software tells the releases apart by a read of ``OPTIONS``, which is DONE from 1.2 on and REFUSED before. The register map and the stop are in the interface note of release 1.2, which is the checkout's own interface note from the fold of the change into the RTL on, and at tag ``v1.2`` is written by ``make eco-source`` to ``build/eco/source/doc/``.
-- Outline, pins, pin order, the grid and the partition are those of 1.1. The sign-off's frozen check compares them with the routed top of 1.1, and the tile's LEF in the two packages is the same file.
-- The tile's timing views differ a little on the unload ports, whose paths the change touched: ``unload_valid``'s clock-to-output is up to 23 ps later at SS, and ``unload_ready``'s hold arc grows by up to 26 ps at SS, since the last beat's move now also sets ``TARGET_MET``. The port budgets hold (budget table of r13): the unload outputs keep 210.0 ps of setup at SS and 59.4 ps of hold at FF, and ``unload_ready`` has 98.7 ps and 16.6 ps, against 98.9 ps and 31.9 ps in 1.1.
-- Scan chain 2 holds the 35 new flip-flops, so it grows from 3,340 to 3,375 and now inverts its data. The other chains are those of 1.1 (section Scan).
-- The hand-off package of the ECO's tile comes from ``make handoff TILE_VARIANT=target`` at tag ``v1.2`` and is listed in ``doc/handoff_manifest_target.txt`` there.
-
-The tables below give release 1.1. Where release 1.2 differs, the text says so.
-
-These notes describe the released design. The 1.25 GHz grade of release 1.3 is in work on the checkout's main line and is not released: its ``clk`` runs at 0.8 ns and its partition port budgets differ (specification, section Port budgets). Its outline, pins, pin order and partition places are those of release 1.2.
+- ``clk`` runs at 0.8 ns in the functional mode, in place of 1.0 ns. ``ring_clk`` and the scan shift clock stay at 10 ns.
+- The tile's port budgets are unchanged, so a stream port keeps 320 ps inside the tile in place of 520 ps. The partition's port budgets are split anew for 0.8 ns, and the tile bounds ``rst_n`` to 800 ps in place of 1,000 ps (section Port budgets).
+- The four SRAMs are clocked ahead of the top's flip-flops (section SRAM clocks).
+- The stop on a target cost, which release 1.2 added by an ECO on the routed top of release 1.1, is now part of the RTL, and both levels are built from it. Its registers and behaviour are those of release 1.2 (the Cassis-QAP interface note, section Run). The scan chains are stitched anew (section Scan).
+- The outline, pins, pin order, supply pins, grid and partition places are those of release 1.2. We compared them with the LEF of both levels in the hand-off package of r17 and with the routed tile's DEF of r17.
 
 Outline
 -------
@@ -37,7 +33,7 @@ Outline
      - 0.54, 0.54 to 69.876, 94.5
      - 163 sites of 0.432 across, 44 steps of 2.16 up
 
-We place the tile in R0, MX, MY or R180 only. ASAP7 has all gates in one direction, so a turned block cannot be made (Design review, finding S5). The floorplan of the Cassis-QAP specification puts the router to the north of the tile and the next tile to the south.
+We place the tile in R0, MX, MY or R180 only. ASAP7 has all gates in one direction, so a turned block cannot be made (the design review, section Second review, finding S5). The Cassis-QAP specification, section Floorplan, puts the router to the north of the tile and the next tile to the south.
 
 Places in the tile
 ~~~~~~~~~~~~~~~~~~
@@ -371,17 +367,17 @@ Tile grid
 
 A partition takes its supply only through the tile's M6 straps, which cross its M5 strap pins with a via array at every crossing, 576 for each partition. The top's straps above M5 were set to this pitch to keep the partitions' drop within budget, so a parent that places the partition elsewhere needs M6 straps at this pitch or closer over its M5 pins.
 
-Static IR drop in r12 is 0.27% in the partition and 0.99% in the top, against 1.0% and 2.0%. The specification holds the drop within 3% per rail across both levels (section Power and IR drop), so the drop of the chip grid above the M9 pins comes on top of it. The tile draws 124.6 mW on the workload at TT (r12, four partitions included), with each memory port clocked only in the cycles that use it. Power and IR drop are estimates, since the macros have typical views only and a stated power.
+Static IR drop in r17 is 0.35% in the partition and 1.13% in the tile, partitions included, against 1.0% and 2.0% (sign-off reports of both levels). The tile's worst point is on ``VSS`` inside ``u_part3``, and its worst ``VDD`` drop is 0.96%. Each analysis takes ideal supplies at the level's own supply pins. The specification holds the drop within 3% per rail across both levels (section Power and IR drop), so the drop of the chip grid above the M9 pins comes on top of it. The tile draws 141.3 mW and one partition 29.6 mW on the workload at TT with ``clk`` at 0.8 ns (sign-off reports of r17, four partitions included in the tile), with each memory port clocked only in the cycles that use it. Power and IR drop are estimates, since the macros have typical views only and a stated power.
 
 Routing over the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The top may route over a partition on M6 and M7. In r10, 425 of the top's nets run over a partition, all on M6 and M7.
-- The top must not route over a partition on M1 to M5. The routed abstract blocks M1 to M5 over the whole outline, since the partition routes on M2 to M5. The top's M4 wires reach the partition's pins at the pin edge only.
+- The top may route over a partition on M6 and M7. In the routed tile of r17, 432 of the top's nets run over a partition, all on M6 and 51 of them also on M7, as read from its DEF.
+- The top must not route over a partition on M1 to M5. The routed abstract blocks M1 to M5 over the whole outline, since the partition routes on M2 to M5. The top's M4 wires reach the partition's pins at the pin edge only, and enter the outline by no more than 0.03 um.
 - The top must not cut or narrow the M6 straps over a partition, which carry all of its supply, and places no cell inside the 1.08 um halo.
-- M8 and M9 carry the grid only. The tile routes its signals up to M7.
+- M8 and M9 carry the grid only. The tile routes its signals up to M7, and the tile's sign-off finds no signal net above M7.
 
-One extraction of the assembled tile moved no timing verdict and no worst slack against the joined extractions of the two levels in r12, and no slack among the worst 100 setup endpoints by more than 1.3 ps (run record r12, section Coupling; r10 gave 1.9 ps).
+One extraction of the assembled tile moved no timing verdict against the joined extractions of the two levels (run record r17, section Coupling across the levels, on the layouts of r16, which r17 repeats). Setup at SS came out at +25.6 ps against +28.1 ps, and hold at FF at +12.4 ps against +12.6 ps. Nets across the partitions' edges gain 11.8% of capacitance in the assembled extraction.
 
 Clocks
 ------
@@ -395,19 +391,19 @@ Clocks
      - Pin load
      - Transition at the pin, SS and FF
    * - ``clk``
-     - 1.0 ns in the functional mode, 10 ns in scan shift
+     - 0.8 ns in the functional mode, 10 ns in scan shift
      - ``BUFx2_ASAP7_75t_R``
-     - 1.4 to 1.6 fF
-     - 16.5 ps and 8.2 ps
+     - 1.2 to 1.7 fF
+     - 14.6 to 16.6 ps and 7.5 to 8.3 ps
    * - ``ring_clk``
      - 10 ns, asynchronous to ``clk``
      - ``BUFx2_ASAP7_75t_R``
-     - 7.8 to 7.9 fF
-     - 64.0 ps and 28.1 ps
+     - 7.9 to 8.3 fF
+     - 64.8 to 66.4 ps and 28.6 to 29.3 ps
 
-The constraints put a ``BUFx2_ASAP7_75t_R`` driver on every input, the clocks included, and 5 fF on every output. They set no input transition and no source latency, so the transitions above are what that driver gives into the built pin loads (flat timing of r10). The chip drives each clock pin at least as hard. The ``ring_clk`` edge is slower because its wire runs over ``u_part0`` to the first buffer of its tree, which stands in the channel at x = 73.8. Clock uncertainty is 30 ps for setup and 10 ps for hold.
+The constraints put a ``BUFx2_ASAP7_75t_R`` driver on every input, the clocks included, and 5 fF on every output. They set no input transition and no source latency, so the transitions above are what that driver gives into the built pin loads (path reports of flat timing, r17). The chip drives each clock pin at least as hard. The ``ring_clk`` edge is slower because its wire runs over ``u_part0`` on M6 to the first buffer of its tree, which stands in the channel at x = 73.8. Clock uncertainty is 30 ps for setup and 10 ps for hold. Cells and nets are derated by 5% early and late, and the macros, which have typical views only, by 10%.
 
-The table gives the insertion delays as built, counted from the input of the modelled driver.
+The table gives the insertion delays as built, counted from the input of the modelled driver (clock-latency table of r17, from flat timing). The specification holds insertion to 600 ps and skew to 100 ps across both levels (section Clock budgets).
 
 .. list-table::
    :header-rows: 1
@@ -417,20 +413,140 @@ The table gives the insertion delays as built, counted from the input of the mod
      - SS, flat timing
      - FF, flat timing
    * - ``clk``
-     - 26,776 pins, all 20 memories among them
-     - 298.1 to 329.4 ps, mean 313.5 ps, skew 31.4 ps
-     - 172.6 to 196.5 ps, skew 23.9 ps
+     - 26,948 pins, the 36 clock pins of all 20 memories among them
+     - 273.8 to 349.3 ps, mean 334.6 ps, skew 75.5 ps
+     - 161.3 to 206.0 ps, skew 44.7 ps
    * - ``ring_clk``
      - 1,475 pins
-     - 361.4 to 375.6 ps, mean 368.7 ps, skew 14.2 ps
-     - 209.2 to 222.4 ps, skew 13.2 ps
+     - 353.0 to 363.6 ps, mean 359.1 ps, skew 10.6 ps
+     - 208.3 to 220.0 ps, skew 11.6 ps
 
-The top drives each partition's clock pins early by the partition's own insertion. At SS the partitions' ``clk`` pins see the edge at 119.1 to 126.7 ps and their own trees add 178.9 to 195.5 ps, against a budget of 200 ps within 25 ps. Their ``ring_clk`` pins see it at 225.1 to 236.0 ps and their trees add 136.3 to 140.2 ps, against 150 ps within 25 ps. Every memory clock pin, behind its own gate, arrives inside its level's flip-flop spread.
+The top drives each partition's clock pins early by the partition's own insertion. At SS the partitions' ``clk`` pins see the edge at 126.9 to 131.3 ps and their own trees add 199.7 to 218.0 ps, with means of 206.4 to 207.2 ps, against a budget of 200 ps within 25 ps. Their ``ring_clk`` pins see it at 214.2 to 221.4 ps and their trees add 138.8 to 144.4 ps, against 150 ps within 25 ps. The partition's own sign-off run puts its mean insertion at 210.0 ps for ``clk`` and 143.6 ps for ``ring_clk`` at SS. The eight register file clock pins of each partition arrive inside its flip-flops' spread.
+
+SRAM clocks
+~~~~~~~~~~~
+
+The SRAMs hold their inputs 50 ps after their clock edge, longer than the load unit's write-word flip-flops take to change at FF. Clocked with the top's flip-flops, they needed 676 hold buffers behind their 1,024 write-data pins in the tile routed at 0.8 ns in run r14 (the Cassis-QAP specification, section Floorplan at 0.8 ns, and the design review, section Review of the 1.25 GHz grade, row T10). After the tile's tree is built, the flow therefore moves each SRAM's clock gate up the register tree one buffer level at a time, until the placement estimate puts the macro's clock pin 40 ps or more ahead of the top's mean register arrival at SS. In r17 the flow SRAMs climbed two levels and the distance SRAMs three (the flow's clock tree log). The hold buffers are gone, so that 669 cells stand behind the write-data pins in place of 1,310, none of them hold buffers (run record r16, section Items of the floorplan, whose layouts r17 repeats). The read data leave the SRAMs earlier by the same lead.
+
+The table gives each SRAM's clock pin against the top's 6,156 flip-flops, which arrive at 314.3 to 343.5 ps with a mean of 331.5 ps at SS, and at 183.9 to 205.6 ps with a mean of 198.2 ps at FF. The arrivals come from flat timing of r17, whose clock-latency table gives each SRAM in a row of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Clock pin, SS
+     - Ahead of the top's mean, SS
+     - Ahead of the earliest top flip-flop, SS
+     - Clock pin, FF
+     - Ahead of the top's mean, FF
+   * - ``u_top.u_flow0.u_macro``
+     - 277.4 ps
+     - 54.2 ps
+     - 37.0 ps
+     - 165.0 ps
+     - 33.2 ps
+   * - ``u_top.u_flow1.u_macro``
+     - 273.8 ps
+     - 57.8 ps
+     - 40.6 ps
+     - 161.4 ps
+     - 36.9 ps
+   * - ``u_top.u_dist0.u_macro``
+     - 283.3 ps
+     - 48.3 ps
+     - 31.1 ps
+     - 163.0 ps
+     - 35.3 ps
+   * - ``u_top.u_dist1.u_macro``
+     - 281.3 ps
+     - 50.2 ps
+     - 33.0 ps
+     - 161.3 ps
+     - 36.9 ps
+
+Flat timing of r17 gives the SRAMs' own paths as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Worst setup into its pins, SS
+     - Worst hold into its pins, FF
+     - Worst setup from its read data, SS
+   * - ``u_top.u_flow0.u_macro``
+     - +183.1 ps
+     - +32.1 ps, ``wd_in[48]``
+     - +96.9 ps, into ``bcast_data[54]``
+   * - ``u_top.u_flow1.u_macro``
+     - +164.6 ps
+     - +48.2 ps, ``wd_in[48]``
+     - +133.8 ps, into ``bcast_data[71]``
+   * - ``u_top.u_dist0.u_macro``
+     - +158.1 ps
+     - +37.1 ps, ``wd_in[254]``
+     - +396.6 ps
+   * - ``u_top.u_dist1.u_macro``
+     - +143.0 ps
+     - +46.6 ps, ``wd_in[254]``
+     - +466.0 ps
+
+The lead widens the ``clk`` skew across both levels. Without the SRAMs, the sinks of both levels span 314.3 to 349.3 ps at SS, and the latest of them is a register file clock pin in ``u_part1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` at SS, flat timing of r17
+     - ps
+   * - skew across both levels, all sinks
+     - 75.5
+   * - skew without the four SRAM clock pins
+     - 35.0
+   * - taken by the SRAMs' lead
+     - 40.5
+   * - limit of the specification
+     - 100
+   * - left to chip integration
+     - 24.5
+
+The skew counts from the tile's ``clk`` pin, so the chip's skew between tiles does not enter it. What enters it is anything that moves the arrivals inside the tile unevenly, such as coupling from chip wiring over the tile's clock nets. The chip keeps such effects within the 24.5 ps left. The lead is intended, so a chip timing run keeps the tile's tree as built and does not balance it.
+
+The clock-latency table's row of top registers counts the four SRAM clock pins among its 6,160 pins, so its minimum of 273.8 ps at SS is that of ``u_flow1`` and not a flip-flop's. For the same reason the flat clock check reports each SRAM clock pin inside the top flip-flops' spread. The SRAMs are in fact 31.1 to 40.6 ps ahead of the earliest top flip-flop at SS, as the table above gives.
+
+Flat timing
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Worst setup
+     - Worst hold
+   * - ``func``
+     - SS
+     - +28.1 ps
+     - +37.6 ps
+   * - ``func``
+     - FF
+     - +150.9 ps
+     - +12.6 ps
+   * - ``shift``
+     - SS
+     - +467.3 ps, the ``rst_n`` bound
+     - +38.4 ps
+   * - ``shift``
+     - FF
+     - +622.7 ps, the ``rst_n`` bound
+     - +12.6 ps
+
+The table comes from the flat timing tables of the hand-off package of r17, with each partition as its routed netlist and the extractions of both levels joined at the partition pins. The worst setup path at SS in ``func`` runs from ``unload_ready`` into ``unload_data[44]``, inside the top.
 
 Port budgets
 ~~~~~~~~~~~~
 
-Tile port delays count from the mean clock arrival at the registers, near 310 ps after the ``clk`` pin at SS as built. A chip that times the ports from the clock pin adds this arrival.
+Tile port delays count from the mean clock arrival at the top's registers, 331.5 ps after the ``clk`` pin at SS and 198.2 ps at FF, and 359.8 ps and 216.2 ps for ``ring_clk`` (sign-off report of the tile, r17). A chip that times the ports from the clock pin adds this arrival. The arrival moves with the tree, so the chip's view of the budgets follows the tile's timing views rather than a fixed figure.
+
+The last column comes from the package's budget table of r17, section Tile ports, in the functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -438,24 +554,137 @@ Tile port delays count from the mean clock arrival at the registers, near 310 ps
    * - Ports
      - Clock
      - Outside the tile, each way
-   * - ``load_*``, ``unload_*``
+     - Setup at SS, hold at FF
+   * - ``load_valid``, ``load_data``
      - clk
      - 450 ps
+     - +33.3 ps, +16.5 ps
+   * - ``load_ready``
+     - clk
+     - 450 ps
+     - +139.0 ps, +63.0 ps
+   * - ``unload_ready``
+     - clk
+     - 450 ps
+     - +28.2 ps, +21.4 ps
+   * - ``unload_valid``, ``unload_data``
+     - clk
+     - 450 ps
+     - +109.6 ps, +58.4 ps
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - clk
      - 450 ps
-   * - ``ring_in_*``, ``ring_out_*``
+     - not in the budget table
+   * - ``ring_in_*``
      - ring_clk
      - 5.0 ns
+     - +4,619.9 ps, +47.4 ps
+   * - ``ring_out_*``
+     - ring_clk
+     - 5.0 ns
+     - +4,722.5 ps, +79.8 ps
    * - ``scan_ring_in``, ``scan_ring_out``
      - ring_clk
      - 5.0 ns
+     - not in the budget table
    * - ``rst_n``, ``ring_rst_n``
      - none
      - asynchronous, see Resets
+     -
    * - ``scan_en``, ``test_mode``
      - none
      - static in each mode
+     -
+
+At 0.8 ns a stream port keeps 320 ps inside the tile, so a stream input drives only an enable or a select and every stream output comes straight from a register (the Cassis-QAP specification, section Port budgets). The budget table does not list the tile's scan ports. The tile's sign-off times each of them against its budget in both modes, and flat timing of r17 reaches the tile's ``scan_out`` pins with 89.6 ps or more of setup at SS.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every ``bcast`` and ``ret`` bit is registered on both sides of the partition boundary, and the parent's boundary flip-flops share the partition's clock arrival. One cycle of 800 ps less 30 ps of uncertainty holds both halves, which the partition's constraints split as below (the Cassis-QAP specification, section Port budgets). Delays count from the partition's mean register clock. The results come from the package's budget table of r17, section Partition ports, in the functional mode. The partition side is the routed partition alone, and the top side is the routed tile with the partition as its abstract, worst over the four instances. Each figure is the worst over the ports of its row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Clock
+     - Parent's share, max
+     - Earliest arrival from the parent
+     - Partition's share
+     - Partition side, setup SS and hold FF
+     - Top side, setup SS and hold FF
+   * - ``bcast_valid``, ``bcast_data``
+     - clk
+     - 490 ps in
+     - 40 ps
+     - 280 ps
+     - +143.5 ps, +20.9 ps
+     - +210.9 ps, +77.8 ps
+   * - ``scan_in``
+     - clk
+     - 490 ps in
+     - 0 ps
+     - 280 ps
+     - +80.0 ps, +20.3 ps
+     - +268.7 ps, +114.0 ps
+   * - ``ret_valid``, ``ret_data``
+     - clk
+     - 490 ps out
+     - 0 ps
+     - 280 ps
+     - +131.5 ps, +42.0 ps
+     - +373.0 ps, +49.1 ps
+   * - ``scan_out``
+     - clk
+     - 600 ps out
+     - 0 ps
+     - 170 ps
+     - +28.5 ps, +46.4 ps
+     - +86.8 ps, +77.0 ps
+   * - ``ring_in_*``, ``scan_ring_in``
+     - ring_clk
+     - 6,000 ps in
+     - 0 ps
+     - 3,970 ps
+     - +3,797.7 ps, +16.9 ps
+     - +4,619.9 ps, +47.4 ps
+   * - ``ring_out_*``, ``scan_ring_out``
+     - ring_clk
+     - 6,000 ps out
+     - 0 ps
+     - 3,970 ps
+     - +3,799.6 ps, +47.1 ps
+     - +4,722.5 ps, +45.8 ps
+   * - ``rst_n``
+     - none
+     - 400 ps of the tile's 800 ps
+     -
+     - 400 ps to the synchronizer
+     - +339.2 ps
+     - +661.1 ps
+   * - ``ring_rst_n``
+     - none
+     - 3,000 ps of the tile's 5,000 ps
+     -
+     - 2,000 ps to the synchronizer
+     - +1,940.7 ps
+     - +4,536.9 ps
+   * - ``part_id``
+     - none
+     - tied in the parent
+     -
+     - 1,000 ps
+     - +436.9 ps
+     -
+
+``bcast_data[91:84]`` reach no register in the partition and ``ret_data[63]`` is read by nothing at the top, so those pins are not timed. For a parent that places the partition, the split means the following.
+
+- The parent drives each partition's ``clk`` pin early by the partition's insertion, which is budgeted at 200 ps within 25 ps at SS and which the partition's timing views carry as built. Its ``ring_clk`` budget is 150 ps.
+- The parent has 490 ps from the partition's mean register clock to bring a ``bcast`` or ``scan_in`` bit to the pin, and 490 ps from then on to take a ``ret`` bit from the pin into its register. A ``scan_out`` bit leaves the partition's last scan flip-flop, stitched beside its pin, with 600 ps for the parent, which in the tile holds 150 ps of top wire and the tile's own 450 ps.
+- The partition's hold on ``bcast`` is closed only for bits that arrive 40 ps or more after its mean register clock at FF. In the tile of r17 the earliest arrival is 69.6 ps, at ``u_part1/bcast_data[84]`` (the tile's final report at FF), a pin that reaches no register, so the bits that the partition reads arrive no sooner. A parent that brings a ``bcast`` bit in earlier sees its hold check against the partition's view fail and repairs it on its own side.
+- ``scan_in``, ``ret`` and the ring ports assume 0 ps on the early side.
+- A ring word moves from one station to the next in one 10 ns cycle. Each partition keeps 3,970 ps on each side, which leaves 2,000 ps of wire between neighbours.
+- The parent's wire from its reset pins to the partition's has 400 ps for ``rst_n`` and 3,000 ps for ``ring_rst_n``. ``part_id`` is tied to the instance's number.
 
 Resets
 ------
@@ -472,11 +701,19 @@ Both resets are active low and may be asserted and released at any time. Each le
    * - ``rst_n``
      - 16 ``clk`` cycles and 5 ``ring_clk`` cycles
      - core back to ``IDLE``, every register to its reset value, ring keeps passing words
-     - 1,000 ps, no hold check
+     - 800 ps, one ``clk`` period, no hold check
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles and 16 ``clk`` cycles
      - ring words in flight and accesses in progress cleared, register contents kept
      - 5,000 ps, no hold check
+
+The ``rst_n`` bound keeps the release at the top and at the four partitions within one ``clk`` edge of each other. In flat timing of r17, ``rst_n`` reaches the ten synchronizer inputs of both levels 138.1 to 298.7 ps after the pin at SS, and the bound is met with 467.3 ps to spare. The ``ring_rst_n`` bound is met with 4,536.9 ps to spare (budget table of r17).
+
+The chip guarantees the following for both resets.
+
+- It holds each reset asserted for at least its minimum length, counted in cycles of running clocks. A shorter pulse may reach some of the tile's synchronizers and not others.
+- It drives each reset with one clean edge each way, without glitches, and at least as hard as the modelled ``BUFx2_ASAP7_75t_R``.
+- It needs no timing relation between either reset and either clock, since every synchronizer takes both edges. Tiles on one chip may therefore leave reset on different clock edges.
 
 Scan
 ----
@@ -493,9 +730,9 @@ Scan
    * - 0 to 7
      - ``scan_in[n]`` to ``scan_out[n]``
      - clk
-     - 748 in the top, then chain n mod 2 of the partition n/2 with 2,592
-     - 3,340 each
-     - true
+     - 770 in the top for even n and 769 for odd n, then chain n mod 2 of the partition n/2 with 2,592
+     - 3,362 for even n, 3,361 for odd n
+     - true for even n, inverted for odd n
    * - ring
      - ``scan_ring_in`` to ``scan_ring_out``
      - ring_clk
@@ -503,7 +740,7 @@ Scan
      - 1,475
      - inverted
 
-All 28,195 scan flip-flops of the tile are on these nine chains. The lengths and inversions were measured by shifting through every chain of the release netlist in r10, with no mismatch. In release 1.2 chain 2 holds 783 flip-flops in the top and 3,375 in all, and its data at the output is inverted, so that the tile has 28,230 scan flip-flops. The scan shift simulation of r13 measured that on the ECO's netlist, with no mismatch on any chain. ASAP7's scan flip-flops have only an inverted output, so a chain inverts when it holds an odd number of them.
+All 28,367 scan flip-flops of the tile are on these nine chains. The lengths and inversions were measured by shifting through every chain of the routed netlists in r17, with no mismatch. ASAP7's scan flip-flops have only an inverted output, so a chain inverts when it holds an odd number of them.
 
 We set up the shift mode as follows.
 
@@ -576,17 +813,27 @@ Streams
 
 The router loads a problem and takes the results over two 64-bit valid/ready streams on ``clk``, under the usual rule that a beat moves on an edge at which valid and ready are both high. A load is 1,032 beats (F, D and the permutation) and a result is 19 beats. ``load_ready`` is low from an accepted START until the last result beat has moved, and while the core is in reset. The tile raises ``load_ready`` without waiting for ``load_valid``, and the router may do the same with ``unload_ready``. Beat formats and the outcome of requests that meet are in the Cassis-QAP interface note, sections Load stream, Unload stream and Requests that meet.
 
-Open items
-----------
+What stays unanalysed
+---------------------
 
-- Macro timing, power and IR drop rest on typical-only macro views and the stated macro power, so those figures are estimates.
-- The ECO of release 1.2 leaves 63 gates of 1.1 in place, unloaded, since its rule is that no start cell is moved or removed. Its worst hold path is new, ``unload_ready`` into ``TARGET_MET``, at +9.9 ps at FF in flat timing.
-- The slowest paths of both levels are 32-bit sums that synthesis built as ripple carry chains. Setup repair to a 40 ps margin covers them, and they were not rebuilt.
-- The clock arrivals land near 320 ps rather than the planned 450 ps, inside both limits. Port budgets count from the mean arrival, so the chip's view of them moves with the tree.
-- Flat timing in sign-off joins the two levels' extractions at the partition pins. One extraction of the assembled tile agreed within 1.3 ps among the worst 100 setup endpoints in r12, but it is a separate run and not part of sign-off.
-- Two mutants survive in the tile (a register-file read enable and ``next_owner`` in ``u_part3``, both stuck at 1). The note Surviving mutants argues why no tile port can show either of them.
-- At a release only the design's own bench counts, so the partition's mutant 96 stays a survivor there (95% of control mutants caught, against at least 70%), since its port bench counts only as an extra bench. Both levels pass the release bars.
-- Only the shift mode is timed. A capture mode (``test_mode`` 1, ``scan_en`` 0) has no constraints, and no fault figure was taken, since the fault check does not apply to either level in r10.
-- The router's buffering against crosstalk is off at both levels. No limit asks for it and the sign-off does not judge crosstalk, so glitch noise on the tile's nets is not analysed.
-- The memories' contents are not defined after scan shift, since their gates clock them on the enables that the chains shift through.
-- Chip wires over the tile on M8 and M9 between the grid straps were not analyzed, since both levels were built and timed with nothing above the tile's own grid.
+- Crosstalk delay and glitch noise. The router's buffering against crosstalk is off at both levels, since no limit asks for it and the sign-off does not judge crosstalk. The extraction of the assembled tile covers coupling capacitance in timing, but no noise analysis was run.
+- The capture mode. Only the functional and shift modes are timed, and a capture mode (``test_mode`` 1, ``scan_en`` 0) has no constraints. No fault figure was taken, since the sign-off's fault check does not apply to either level in r17.
+- Chip wires over the tile on M8 and M9 between the grid straps, since both levels were built and timed with nothing above the tile's own grid.
+- The macros' corners. The register files and SRAMs have typical views only, so their timing rests on those views with a 10% derate, and power and IR drop rest on the stated macro power. These figures are estimates.
+- Flat timing in sign-off joins the two levels' extractions at the partition pins. The extraction of the assembled tile is a separate run and not part of the sign-off.
+- The memories' contents after scan shift, which are not defined, since their gates clock them on the enables that the chains shift through.
+
+What chip integration checks
+----------------------------
+
+- The tile is placed in R0, MX, MY or R180 only.
+- ``clk`` and ``ring_clk`` are driven at least as hard as the modelled driver, with transitions no slower than those in section Clocks, and the chip times the tile with its timing views, which carry the clock insertion.
+- Coupling from chip wiring onto the tile's clock nets stays within the 24.5 ps left of the ``clk`` skew limit, and the tile's tree is kept as built.
+- The stream and scan ports meet 450 ps outside the tile and the ring ports 5.0 ns, counted from the tile's mean register clock, and the chip holds every input steady until that clock at FF.
+- Both resets meet section Resets, and ``scan_en`` and ``test_mode`` are static in each mode, with ``clk`` at 10 ns in shift.
+- The chip's M9 grid continues the tile's straps at the same positions, and the drop of the chip grid adds to the tile's 1.13% within the chip's supply budget.
+- Chip wiring over the tile stays on M8 and M9 between the grid straps, and is analysed there for timing and noise.
+- Crosstalk and glitch noise on the tile's nets are analysed in the chip's context where the chip's sign-off asks for them.
+- Macro timing, power and IR drop are taken again when SS and FF views of the register files and SRAMs are available.
+- A capture mode is constrained and timed if the chip's test uses one.
+- After scan shift, the host loads F, D and the permutation again before a run, since the memories' contents are not defined.
