@@ -1,7 +1,7 @@
 Cassis-QAP interface
 ====================
 
-The tile is a block with two clocks and three interfaces. The tile router loads a problem and takes the results over two 64-bit valid/ready streams on ``clk``. A daisy-chained register ring on ``ring_clk`` starts runs and reads status. Scan ports serve test. This note gives what is seen at the ports and registers, with enough detail to verify the tile from it. The function behind it is in the Cassis-QAP specification.
+The tile is a block with two clocks and three interfaces. The tile router loads a problem and takes the results over two 64-bit valid/ready streams on ``clk``. A daisy-chained register ring on ``ring_clk`` starts runs and reads status. Scan ports serve test. ``clk`` runs at 0.8 ns (1.25 GHz) in the functional mode and ``ring_clk`` at 10 ns. This note gives what is seen at the ports and registers, with enough detail to verify the tile from it. The function behind it is in the Cassis-QAP specification.
 
 Ports
 -----
@@ -18,7 +18,7 @@ Ports
      - 1
      - in
      -
-     - core clock, 0.8 ns in the functional mode (1.0 ns in release 1.2), 10 ns in scan shift
+     - core clock, 0.8 ns (1.25 GHz) in the functional mode, 10 ns in scan shift
    * - ``rst_n``
      - 1
      - in
@@ -104,6 +104,22 @@ Entries are unsigned 8-bit values. The tile writes zero on the diagonal of F and
 When the last beat has moved, the load is complete. If p gives two facilities the same location, the load completes with ``PERM_ERROR`` set in ``STATUS``, and the tile stays in ``IDLE``. Otherwise the tile enters ``LOADED``.
 
 ``load_ready`` is high in ``IDLE``, ``LOADING`` and ``LOADED``, and low from the edge that accepts START until the last result beat has moved. It is also low while the core is in reset.
+
+Run
+---
+
+A run starts with an accepted START in ``LOADED`` and uses the configuration registers as they are at that edge. The tile builds H in ``BUILD``, runs trials in ``ANNEAL``, sends the results in ``UNLOAD`` and returns to ``IDLE``. The function of each step is given in the Cassis-QAP specification, section Function.
+
+A run ends only where a trial would start, which is in the cycle in which the first trial would start and in the completion cycle of each trial. It ends there in one of two ways.
+
+- By count, when ``LEVELS`` x ``STEPS`` trials are done, or at once when ``STEPS`` or ``LEVELS`` is zero.
+- By target, when ``STOP_ON_TARGET`` is set in ``OPTIONS`` and ``BEST_COST`` is at or below ``TARGET_COST``, compared as signed numbers. Where the first trial would start, ``BEST_COST`` is the initial cost, and in a trial's completion cycle it is the best cost as that trial leaves it.
+
+When a run ends by target, no trial starts and the run ends in that same cycle, exactly as a run ends after its last trial by count. The 19 result beats follow with the counts of the trials done, and the stop adds no cycle. The first result beat, ``CYCLES`` and beat 2 come exactly as in a run whose last trial by count completes in that cycle. A run whose initial cost meets the target therefore runs no trial, and its anneal cycle count is zero. The stop applies no cooling, so ``TEMPERATURE`` holds the temperature of the last trial done, and 0 after a run without trials, as after a run that ends by count.
+
+From START until the initial cost is known, ``BEST_COST`` reads 0. That value is never compared, so no target ends a run in ``BUILD``, and a target at or above the initial cost ends the run where its first trial would start.
+
+``TARGET_MET`` in ``STATUS`` is set on the edge at which the last result beat moves, together with ``RUN_DONE``, in a run with ``STOP_ON_TARGET`` set whose ``BEST_COST`` is at or below ``TARGET_COST``, whether the target or the count ended the run. With ``STOP_ON_TARGET`` clear a run ends by count alone, and ``TARGET_MET`` stays clear.
 
 Unload stream
 -------------
@@ -296,23 +312,11 @@ Top registers (station 4)
 
 States in ``STATUS``: 0 ``IDLE``, 1 ``LOADING``, 2 ``LOADED``, 3 ``BUILD``, 4 ``ANNEAL``, 5 ``UNLOAD``.
 
-The bits of a register above its stated width read as zero and are ignored on a write. ``COST``, ``BEST_COST``, ``TRIALS``, ``ACCEPTS``, ``TEMPERATURE`` and ``CYCLES`` are cleared when a run starts. ``RUN_DONE`` is set when the last result beat moves and cleared by START or CLEAR. ``PERM_ERROR`` is set by a completed load with a repeated location and cleared by the first beat of the next load or by CLEAR. ``START_REFUSED`` is set by a refused START and cleared by CLEAR. Addresses 0x0F, 0x10 and 0x13 to 0xFF are unknown.
+The bits of a register above its stated width read as zero and are ignored on a write. ``COST``, ``BEST_COST``, ``TRIALS``, ``ACCEPTS``, ``TEMPERATURE`` and ``CYCLES`` are cleared when a run starts. ``RUN_DONE`` is set when the last result beat moves and cleared by START or CLEAR. ``TARGET_MET`` is set with it in a run that met its target (section Run), and START and CLEAR clear it in the same way, so that a CLEAR in the cycle of the last beat leaves both set. ``PERM_ERROR`` is set by a completed load with a repeated location and cleared by the first beat of the next load or by CLEAR. ``START_REFUSED`` is set by a refused START and cleared by CLEAR. Addresses 0x0F, 0x10 and 0x13 to 0xFF are unknown.
 
-``TARGET_COST`` and ``OPTIONS`` are configuration registers like ``T0`` to ``SEED_NOISE``. A write is refused in ``BUILD``, ``ANNEAL`` and ``UNLOAD``, and a refused write never takes effect later.
+``T0`` to ``SEED_NOISE``, ``TARGET_COST`` and ``OPTIONS`` hold the run's configuration. A write of any of them is refused in ``BUILD``, ``ANNEAL`` and ``UNLOAD``, and a refused write never takes effect later, so a run uses the values held at its START.
 
-Stop on a target cost
-~~~~~~~~~~~~~~~~~~~~~
-
-With ``STOP_ON_TARGET`` set, a run ends as soon as it has found a cost at or below ``TARGET_COST``. The stop is decided only where a trial would start:
-
-- in the cycle in which the first trial would start, against the initial cost;
-- in the completion cycle of each trial, against ``BEST_COST`` as that trial leaves it.
-
-If ``BEST_COST`` <= ``TARGET_COST`` there, compared as signed numbers, no trial starts and the run ends in that same cycle, exactly as a run ends after its last trial by count. The 19 result beats follow with the counts of the trials done, and the stop adds no cycle. The first result beat, ``CYCLES`` and beat 2 come exactly as in a run whose last trial by count completes in that cycle. A run whose initial cost meets the target therefore runs no trial, and its anneal cycle count is zero. The stop applies no cooling, so ``TEMPERATURE`` holds the temperature of the last trial done, and 0 after a run without trials, as after a run that ends by its count. From START until the initial cost is known, ``BEST_COST`` reads 0. That value is never compared, so no target ends a run in ``BUILD``, and a target at or above the initial cost ends the run where its first trial would start.
-
-``TARGET_MET`` is set on the edge at which the last result beat moves, together with ``RUN_DONE``, in a run with ``STOP_ON_TARGET`` set whose ``BEST_COST`` is at or below ``TARGET_COST``, whether the target or the count ended the run. START and CLEAR clear it as they clear ``RUN_DONE``, and in the same order: a CLEAR in the cycle of the last beat leaves it set. With ``STOP_ON_TARGET`` clear the tile runs exactly as without the feature, and ``TARGET_MET`` stays clear.
-
-``ID`` is the same in releases 1.1 and 1.2. A host tells them apart by a read of ``OPTIONS``, which is DONE from release 1.2 on and REFUSED before.
+``ID`` is the same in every release. A read of ``OPTIONS`` is DONE from release 1.2 on and REFUSED in releases 1.0 and 1.1, so a host arms the stop only where that read is DONE.
 
 Partition registers (stations 0 to 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -360,8 +364,8 @@ Requests that meet
      - REFUSED, ``START_REFUSED`` set, no other effect
    * - START and CLEAR in one write
      - CLEAR acts first, then START is judged
-   * - write of ``T0`` to ``SEED_NOISE`` in ``BUILD``, ``ANNEAL`` or ``UNLOAD``
-     - REFUSED, no effect; the run uses the values it read at START
+   * - write of ``T0`` to ``SEED_NOISE``, ``TARGET_COST`` or ``OPTIONS`` in ``BUILD``, ``ANNEAL`` or ``UNLOAD``
+     - REFUSED, no effect, also after the run ends; the run uses the values held at START
    * - write of a read-only register or an unknown address
      - REFUSED, no effect
    * - read of any register at any time
@@ -372,8 +376,8 @@ Requests that meet
      - the tile holds the beat; the run waits in ``UNLOAD``
    * - ``STEPS`` or ``LEVELS`` zero
      - the run builds H, does no trial, and unloads the initial results
-   * - write of ``TARGET_COST`` or ``OPTIONS`` in ``BUILD``, ``ANNEAL`` or ``UNLOAD``
-     - REFUSED, no effect, also after the run ends; the stop uses the values held at START
+   * - ``STOP_ON_TARGET`` set and ``TARGET_COST`` at or above the initial cost
+     - the run builds H, does no trial, and unloads the initial results with ``TARGET_MET``
    * - the stop and the last trial by count in one completion cycle
      - the run ends once; ``TARGET_MET`` follows the best cost
    * - CLEAR in the cycle in which the last result beat moves
