@@ -78,7 +78,7 @@ Cooling and the run
 
 A run is ``LEVELS`` x ``STEPS`` trials. Trial t uses the temperature T(t / ``STEPS``), where T(0) = ``T0`` and T(n+1) = (T(n) * ``ALPHA``) >> 16 on 32 bits. When the last trial completes, the tile sends the results on the unload stream. The counts of trials and accepted trials and the anneal cycle count go out with them.
 
-A run may also stop on a target cost. With ``STOP_ON_TARGET`` set in ``OPTIONS``, the run controller compares ``BEST_COST`` with ``TARGET_COST`` (signed) wherever a trial would start: in the cycle in which the first trial would start, against the initial cost, and in each trial's completion cycle. When the best cost is at or below the target there, no trial starts and the run ends in that cycle, as after its last trial by count. The stop is a change of release 1.2, made as an ECO on the routed top of release 1.1.
+A run may also stop on a target cost. With ``STOP_ON_TARGET`` set in ``OPTIONS``, the run controller compares ``BEST_COST`` with ``TARGET_COST`` (signed) wherever a trial would start: in the cycle in which the first trial would start, against the initial cost, and in each trial's completion cycle. When the best cost is at or below the target there, no trial starts and the run ends in that cycle, as after its last trial by count. Release 1.2 added the stop by an ECO on the routed top of release 1.1. From release 1.3 on it is part of the RTL, and both levels are built with it.
 
 The change adds 35 flip-flops to the top: ``TARGET_COST`` (32) and ``STOP_ON_TARGET`` on the configuration bank's gated clock, ``TARGET_MET`` beside ``RUN_DONE``, and the registered comparison of ``BEST_COST`` with ``TARGET_COST`` in the run controller. The comparison is registered so that it adds no logic to the paths that start a trial. ``BEST_COST`` settles two cycles after an accept and the configuration changes only outside a run, so the registered result is current wherever the stop is judged, which an assertion in the run controller states. Every new flip-flop is a scan flip-flop in the chain of its own clock leaf.
 
@@ -269,7 +269,7 @@ The outline follows from the partition's synthesized area (run r03):
 Floorplan at 0.8 ns
 ~~~~~~~~~~~~~~~~~~~
 
-- The SRAMs keep their places and orientations, pins facing the logic band. The load unit's 256-bit write word goes to all four SRAMs, two at the west side of the band and two at the east, so each write-data net spans the 104 um band whatever the orientation. In the tile routed at 0.8 ns (run r14), 1,310 buffers and inverters stand behind the 1,024 write-data pins: 676 hold buffers, 386 repair buffers and 248 from synthesis. The hold buffers come from the macros' 50 ps of library hold against about 45 ps of clock-to-output at FF, with each macro clocked 13 to 27 ps after the write word's flip-flops. A copy of the write word for each SRAM column would remove the wire's repair buffers for 256 more flip-flops, but not the hold buffers. We take the hold at its cause: each SRAM's clock gate takes its clock from one level up the register tree, so that the macro is clocked ahead of the flip-flops that feed it and its read data arrive earlier too. Every macro clock pin stays within the 100 ps skew limit, which the flat clock check holds.
+- The SRAMs keep their places and orientations, pins facing the logic band. The load unit's 256-bit write word goes to all four SRAMs, two at the west side of the band and two at the east, so each write-data net spans the 104 um band whatever the orientation. In the tile routed at 0.8 ns (run r14), 1,310 buffers and inverters stand behind the 1,024 write-data pins: 676 hold buffers, 386 repair buffers and 248 from synthesis. The hold buffers come from the macros' 50 ps of library hold against about 45 ps of clock-to-output at FF, with each macro clocked 13 to 27 ps after the write word's flip-flops. A copy of the write word for each SRAM column would remove the wire's repair buffers for 256 more flip-flops, but not the hold buffers. We take the hold at its cause: after the tree is built, each SRAM's clock gate takes its clock one buffer level higher up the register tree at a time, until the macro is clocked at least 40 ps ahead of the top's mean register arrival at SS, so that it is clocked ahead of the flip-flops that feed it and its read data arrive earlier too. In run r17 the flow SRAMs' gates climbed two levels and the distance SRAMs' gates three. Every macro clock pin stays within the 100 ps skew limit, which the flat clock check holds.
 - The partition's minimum input delay on ``bcast`` and ``scan_in`` follows the tile's early timing (section Port budgets).
 - The router's buffering against crosstalk stays off at 0.8 ns. No limit of the specification asks for it, the sign-off does not judge crosstalk, and at the tile it added 5,289 buffers in release 1.0 that lengthened the very wires whose delay the faster clock shortens. Crosstalk delay and glitch noise remain unanalysed, as in release 1.2.
 
