@@ -105,8 +105,18 @@ def main():
                 failures.append(f"{clock}: {len(instances)} memories among the sinks, not {macro_counts[clock]}")
         for level, pin, arrival in sorted(macros):
             flops = groups.get((level, "flop"), [])
-            place = "inside" if flops and min(flops) <= arrival <= max(flops) else "outside"
-            print(f"    {pin:60} {arrival:6.1f} ps, {place} the {level} flip-flops' spread")
+            if not flops:
+                failures.append(f"{clock} {pin}: no flip-flops of level {level} to compare with")
+                continue
+            low, high, mean = spread(flops)
+            if arrival < low:
+                place = f"{low - arrival:.1f} ps before"
+            elif arrival > high:
+                place = f"{arrival - high:.1f} ps after"
+            else:
+                place = "inside"
+            print(f"    {pin:60} {arrival:6.1f} ps, {arrival - mean:+6.1f} ps from the {level} flip-flops' mean,"
+                  f" {place} their spread")
 
         if checked and high > arguments.max_insertion:
             failures.append(f"{clock}: insertion {high:.1f} ps over {arguments.max_insertion:.0f} ps")

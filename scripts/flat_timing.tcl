@@ -275,7 +275,7 @@ dict for {kind count} $problems {
 }
 
 # CLOCK ARRIVALS
-# Every flip-flop of both levels (clock gates and dividers left out) and every
+# Every flip-flop of both levels (clock gates, dividers and memories left out) and every
 # memory clock pin, each midway between its early and late arrival, and the
 # clock pin of each partition instance as the arrival at the inputs of the
 # partition's first buffers. The insertion counts from the clock's port,
@@ -309,6 +309,10 @@ if {[info exists ::env(ARRIVALS)]} {
     foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
       set cell [$pin instance]
       if {1 in [lmap output [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $output}]} {
+        continue
+      }
+      # The memories are registers to the timer too, and are written below.
+      if {[get_property $cell ref_name] in $::env(TYPICAL_ONLY)} {
         continue
       }
       set name [get_full_name $pin]
