@@ -3,24 +3,53 @@
 
 module part_tb;
 
-  import qap_pkg::*;
+  import qap_pkg::CMD_DATA;
+  import qap_pkg::CMD_SITES;
+  import qap_pkg::CMD_SWEEP;
+  import qap_pkg::CMD_TRIAL;
+  import qap_pkg::ID_PREFIX;
+  import qap_pkg::LANES;
+  import qap_pkg::SWEEP_BEATS;
 
   localparam int PARTS = 4;
   localparam int GROUPS = 8 / LANES;
   localparam int MACROS = 4;
   localparam int TRIALS = 40;
   localparam int PAIRS_PER_TRIAL = 32;
+  localparam int RETURN_TIMEOUT = 200;
 
   // PARTITION TIMING CONTRACT
-  // These mirror the partition timing contract of the Cassis-QAP specification. A DATA beat is written three stages
-  // behind the input register (the old word with the product, the sum, the write). A TRIAL's first return beat
-  // comes at most four cycles after it, and the next command may follow the last return beat by four cycles.
-  localparam int WRITE_STAGES = 3;
-  localparam int WRITE_DELAY = WRITE_STAGES;              // the specification's SWEEP_WRITE_DELAY
-  localparam int TRIAL_RETURN_LIMIT = 4;
-  localparam int TRIAL_NEXT_COMMAND = 4;
+  // Cycles count from the one in which a beat is in the partition's input register, as in the partition timing
+  // contract of the Cassis-QAP specification. The write delay is stated here and not taken from the design's
+  // package, so that a wrong constant there cannot pass its own test.
+  localparam int LANE_STAGES = 3;                              // old word and product, sum, write
+  localparam int SWEEP_WRITE_DELAY = LANE_STAGES;              // DATA beat to the write of its entries
+  localparam int SWEEP_NEXT_HEADER = 1;                        // last DATA beat to the next SWEEP header
+  localparam int SWEEP_NEXT_COMMAND = SWEEP_WRITE_DELAY + 1;   // last DATA beat to the next TRIAL or SITES
+  localparam int TRIAL_RETURN_LIMIT = 4;                       // TRIAL to its first return beat, at most
+  localparam int TRIAL_NEXT_COMMAND = 4;                       // last return beat to the next command
+  localparam int SITES_RETURN_DELAY = 18;                      // SITES to its return beat
+  localparam int SITES_NEXT_COMMAND = 4;                       // return beat to the next command
 
-  // CLOCKS AND PORTS
+  // RESETS
+  // Minimum lengths from the resets table of the Cassis-QAP interface note. The contract sets no spacing after a
+  // core reset, so the first command comes at the first edge after the two-stage reset synchronizer releases.
+  localparam int CORE_RESET_CLK_CYCLES = 16;
+  localparam int CORE_RESET_RING_CYCLES = 5;
+  localparam int RING_RESET_CLK_CYCLES = 16;
+  localparam int RING_RESET_RING_CYCLES = 4;
+  localparam int RESET_SYNC_STAGES = 2;
+  localparam int RESET_FIRST_COMMAND = RESET_SYNC_STAGES + 1;  // rst_n rising to the first command
+
+  // CLOCKS
+  // The core clock defaults to the grade's 0.8 ns and follows +period_ns. The ring clock is asynchronous to clk in
+  // the design, so its phase is offset here.
+  localparam real RING_PERIOD = 10.0;
+  localparam real RING_OFFSET = 3.7;
+
+  real clk_period = 0.8;
+
+  // PORTS
   logic              clk = 1'b0;
   logic              ring_clk = 1'b0;
   logic              rst_n = 1'b0;
@@ -34,13 +63,28 @@ module part_tb;
   logic [1:0]        scan_out [PARTS];
   logic [PARTS-1:0]  scan_ring_out;
 
-  always #0.5 clk = ~clk;
-
-  // The ring clock is asynchronous to clk in the design, so its phase is offset here.
   initial begin
-    #3.7;
-    forever #5 ring_clk = ~ring_clk;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
   end
+
+  initial begin
+    #(RING_OFFSET);
+    forever begin
+      #(RING_PERIOD / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // Cycles of clk that cover both minimum lengths of a reset
+  function automatic int reset_cycles(input int clk_cycles, input int ring_cycles);
+    int cycles;
+    cycles = int'($ceil(real'(ring_cycles) * RING_PERIOD / clk_period));
+    return cycles > clk_cycles ? cycles : clk_cycles;
+  endfunction
 
   initial begin
     ring_valid[0] = 1'b0;
@@ -120,10 +164,10 @@ module part_tb;
   end
 
   // WRITE TIMING
-  // Every DATA beat is written exactly WRITE_DELAY cycles after it is in the input register. A core
+  // Every DATA beat is written exactly SWEEP_WRITE_DELAY cycles after it is in the input register. A core
   // reset cuts a sweep short, so the check rests around it.
   bit write_check = 1'b1;
-  logic [PARTS-1:0][WRITE_DELAY-1:0] data_history;
+  logic [PARTS-1:0][SWEEP_WRITE_DELAY-1:0] data_history;
   int header_cycle [PARTS];
   int first_write_delay = -1;
   bit header_seen [PARTS];
@@ -144,19 +188,19 @@ module part_tb;
       if (!write_check) begin
         data_beat = 1'b0;
       end
-      else if ((writes != 0) != data_history[P][WRITE_DELAY - 1]) begin
+      else if ((writes != 0) != data_history[P][SWEEP_WRITE_DELAY - 1]) begin
         fail($sformatf("partition %0d writes %0d banks, DATA beat %0d cycles before: %0b", P, writes,
-                       WRITE_DELAY, data_history[P][WRITE_DELAY - 1]));
+                       SWEEP_WRITE_DELAY, data_history[P][SWEEP_WRITE_DELAY - 1]));
       end
       if (writes != 0 && writes != LANES / 2) begin
         fail($sformatf("partition %0d writes %0d banks at once", P, writes));
       end
       // First write of a sweep, skipping the last writes of the sweep before it
-      if (writes != 0 && header_seen[P] && cycle - WRITE_DELAY > header_cycle[P]) begin
+      if (writes != 0 && header_seen[P] && cycle - SWEEP_WRITE_DELAY > header_cycle[P]) begin
         if (P == 0 && first_write_delay < 0) begin
           first_write_delay = cycle - header_cycle[P];
         end
-        if (cycle - header_cycle[P] != WRITE_DELAY + 1) begin
+        if (cycle - header_cycle[P] != SWEEP_WRITE_DELAY + 1) begin
           fail($sformatf("partition %0d first write %0d cycles after the header", P, cycle - header_cycle[P]));
         end
         header_seen[P] = 1'b0;
@@ -165,7 +209,153 @@ module part_tb;
         header_cycle[P] = cycle;
         header_seen[P] = 1'b1;
       end
-      data_history[P] = {data_history[P][WRITE_DELAY-2:0], data_beat};
+      data_history[P] = {data_history[P][SWEEP_WRITE_DELAY-2:0], data_beat};
+    end
+  end
+
+  // COMMAND SPACING
+  // Every command at the ports is held against the contract, whatever the driver meant to send. A command counts from
+  // the last DATA beat of a sweep, or from the last return beat of a trial or a site sum in any partition. The
+  // least spacing seen for each pair of commands shows whether the runs reach the contract's earliest cycle.
+  typedef enum int {
+    KIND_SWEEP,
+    KIND_TRIAL,
+    KIND_SITES,
+    KIND_NONE
+  } kind_t;
+
+  kind_t previous_kind = KIND_NONE;
+  int    previous_end = 0;
+  int    data_left = 0;
+  int    returns_left [PARTS];
+  int    least_spacing [3][3];
+  int    spacing_errors = 0;
+  string spacing_message = "";
+
+  initial begin
+    for (int P = 0; P < PARTS; P++) begin
+      returns_left[P] = 0;
+    end
+    for (int i = 0; i < 3; i++) begin
+      for (int j = 0; j < 3; j++) begin
+        least_spacing[i][j] = -1;
+      end
+    end
+  end
+
+  function automatic kind_t kind_of(input logic [3:0] code);
+    case (code)
+      CMD_SWEEP: return KIND_SWEEP;
+      CMD_TRIAL: return KIND_TRIAL;
+      CMD_SITES: return KIND_SITES;
+      default: return KIND_NONE;
+    endcase
+  endfunction
+
+  function automatic string kind_name(input kind_t kind);
+    case (kind)
+      KIND_SWEEP: return "SWEEP";
+      KIND_TRIAL: return "TRIAL";
+      KIND_SITES: return "SITES";
+      default: return "none";
+    endcase
+  endfunction
+
+  function automatic int earliest_spacing(input kind_t previous, input kind_t next);
+    case (previous)
+      KIND_SWEEP: return next == KIND_SWEEP ? SWEEP_NEXT_HEADER : SWEEP_NEXT_COMMAND;
+      KIND_TRIAL: return TRIAL_NEXT_COMMAND;
+      KIND_SITES: return SITES_NEXT_COMMAND;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic void spacing_fail(input string message);
+    spacing_errors++;
+    spacing_message = message;
+    $display("SPACING at cycle %0d: %s", cycle + 1, message);
+  endfunction
+
+  // A beat at the ports at a rising edge is in the input register in the cycle that the edge starts.
+  always @(posedge clk) begin
+    kind_t kind;
+    int    beat_cycle;
+    int    spacing;
+    bit    pending;
+    beat_cycle = cycle + 1;
+    kind = kind_of(bcast_data[95:92]);
+    pending = 1'b0;
+    for (int P = 0; P < PARTS; P++) begin
+      pending = pending || returns_left[P] != 0;
+    end
+    if (rst_n !== 1'b1) begin
+      previous_kind = KIND_NONE;
+      data_left = 0;
+      for (int P = 0; P < PARTS; P++) begin
+        returns_left[P] = 0;
+      end
+    end
+    else if (bcast_valid === 1'b1 && bcast_data[95:92] == CMD_DATA) begin
+      if (data_left == 0) begin
+        spacing_fail("DATA beat outside a sweep");
+      end
+      else begin
+        data_left--;
+        if (data_left == 0) begin
+          previous_kind = KIND_SWEEP;
+          previous_end = beat_cycle;
+        end
+      end
+    end
+    else if (bcast_valid === 1'b1) begin
+      spacing = beat_cycle - previous_end;
+      if (kind == KIND_NONE) begin
+        spacing_fail($sformatf("unknown command %0d", bcast_data[95:92]));
+      end
+      else if (data_left != 0) begin
+        spacing_fail($sformatf("%s with %0d DATA beats of the sweep missing", kind_name(kind), data_left));
+      end
+      else if (pending) begin
+        spacing_fail($sformatf("%s before the last return beat of the %s", kind_name(kind), kind_name(previous_kind)));
+      end
+      else if (previous_kind != KIND_NONE && spacing < earliest_spacing(previous_kind, kind)) begin
+        spacing_fail($sformatf("%s %0d cycles after the last beat of the %s, the contract allows %0d at the earliest",
+                               kind_name(kind), spacing, kind_name(previous_kind),
+                               earliest_spacing(previous_kind, kind)));
+      end
+      else if (previous_kind != KIND_NONE) begin
+        if (least_spacing[previous_kind][kind] < 0 || spacing < least_spacing[previous_kind][kind]) begin
+          least_spacing[previous_kind][kind] = spacing;
+        end
+      end
+      previous_kind = kind;
+      case (kind)
+        KIND_SWEEP: data_left = SWEEP_BEATS;
+        KIND_TRIAL: begin
+          for (int P = 0; P < PARTS; P++) begin
+            returns_left[P] = PAIRS_PER_TRIAL;
+          end
+        end
+        KIND_SITES: begin
+          for (int P = 0; P < PARTS; P++) begin
+            returns_left[P] = 1;
+          end
+        end
+        default: ;
+      endcase
+    end
+    else if (data_left != 0) begin
+      spacing_fail($sformatf("sweep stopped with %0d DATA beats missing", data_left));
+      data_left = 0;
+    end
+  end
+
+  always @(negedge clk) begin
+    for (int P = 0; P < PARTS; P++) begin
+      if (ret_valid[P] === 1'b1 && returns_left[P] != 0) begin
+        returns_left[P]--;
+        previous_end = cycle;
+      end
     end
   end
 
@@ -281,6 +471,27 @@ module part_tb;
     end
   endtask
 
+  // COMMAND SCHEDULE
+  // Earliest input register cycles that the contract allows for the next SWEEP header and for the next TRIAL or
+  // SITES. Each command goes in exactly at its own, unless a ring access has already passed it. The early cycles
+  // move one command ahead of the contract, for the run that shows what the partition does with it.
+  int next_header = 0;
+  int next_command = 0;
+  int early_cycles = 0;
+
+  task automatic send(input logic [95:0] beat);
+    int earliest;
+    earliest = beat[95:92] == CMD_SWEEP ? next_header : next_command;
+    earliest = earliest - early_cycles;
+    early_cycles = 0;
+
+    // A beat driven after this falling edge is in the input register two cycles on.
+    while (cycle + 2 < earliest) begin
+      idle(1);
+    end
+    drive(beat);
+  endtask
+
   // Column of lane l in beat n of a sweep
   function automatic int lane_column(input int n, input int l);
     int c;
@@ -311,7 +522,7 @@ module part_tb;
     for (int P = 0; P < PARTS; P++) begin
       beat[38 + 9 * P +: 9] = 9'(flow_difference[16 * P]);
     end
-    drive(beat);
+    send(beat);
     for (int n = 0; n < beats; n++) begin
       int r;
       int position;
@@ -333,6 +544,8 @@ module part_tb;
       end
       drive(beat);
     end
+    next_header = cycle + 1 + SWEEP_NEXT_HEADER;
+    next_command = cycle + 1 + SWEEP_NEXT_COMMAND;
   endtask
 
   // Build of H as after START: 64 sweeps back to back
@@ -346,7 +559,6 @@ module part_tb;
       model_sweep(j == 0);
       sweeps_done++;
     end
-    idle(WRITE_DELAY);
   endtask
 
   // Site sums, one beat from each partition
@@ -356,48 +568,64 @@ module part_tb;
     logic [95:0] beat;
     int start;
     int seen;
+    int last;
     for (int P = 0; P < PARTS; P++) begin
       returns[P].delete();
     end
     beat = '0;
     beat[95:92] = CMD_SITES;
     returns_expected = 1'b1;
-    drive(beat);
+    send(beat);
     start = cycle;
     seen = 0;
     while (seen == 0) begin
       idle(1);
       seen = ret_valid[0] === 1'b1;
-      if (cycle - start > 100) begin
+      if (cycle - start > RETURN_TIMEOUT) begin
         fail("no return beat after SITES");
         seen = 1;
       end
     end
+    last = cycle;
     idle(1);
     returns_expected = 1'b0;
     for (int P = 0; P < PARTS; P++) begin
+      int delay;
       if (returns[P].size() != 1) begin
         fail($sformatf("partition %0d returned %0d beats after SITES", P, returns[P].size()));
+        continue;
       end
-      else begin
-        if (returns[P][0].data !== {32'd0, site_sum(P)}) begin
-          fail($sformatf("partition %0d site sum %h, expected %h", P, returns[P][0].data, site_sum(P)));
-        end
-        if (P == 0) begin
-          sites_delay = returns[P][0].cycle - command_cycle;
-        end
+      if (returns[P][0].data !== {32'd0, site_sum(P)}) begin
+        fail($sformatf("partition %0d site sum %h, expected %h", P, returns[P][0].data, site_sum(P)));
+      end
+      delay = returns[P][0].cycle - command_cycle;
+      if (P == 0) begin
+        sites_delay = delay;
+      end
+      if (delay != SITES_RETURN_DELAY) begin
+        fail($sformatf("partition %0d SITES return beat %0d cycles after SITES, the contract says %0d", P, delay,
+                       SITES_RETURN_DELAY));
+      end
+      if (returns[P][0].cycle > last) begin
+        last = returns[P][0].cycle;
       end
     end
+    next_header = last + SITES_NEXT_COMMAND;
+    next_command = last + SITES_NEXT_COMMAND;
   endtask
 
   // One trial, checked beat by beat in every partition
+  // A TRIAL sent ahead of the contract is not held to it, so its findings are counted apart.
   int trial_delay = -1;
   int trial_last = -1;
+  int early_findings = 0;
 
   task automatic trial(input int a, input int next, input int next_location);
     logic [95:0] beat;
     int seen;
     int start;
+    int last;
+    bit early;
     for (int P = 0; P < PARTS; P++) begin
       returns[P].delete();
     end
@@ -408,7 +636,8 @@ module part_tb;
     beat[17:12] = 6'(next);
     beat[23:18] = 6'(next_location);
     returns_expected = 1'b1;
-    drive(beat);
+    early = early_cycles != 0;
+    send(beat);
     trials_done++;
     start = cycle;
     seen = 0;
@@ -417,20 +646,19 @@ module part_tb;
       if (ret_valid[0] === 1'b1) begin
         seen++;
       end
-      if (cycle - start > 200) begin
+      if (cycle - start > RETURN_TIMEOUT) begin
         fail("trial return incomplete");
         seen = PAIRS_PER_TRIAL;
       end
     end
-
-    // The loop saw the last beat in its cycle, and a beat driven after idle(n) is in the input register n + 2
-    // cycles after it.
-    idle(TRIAL_NEXT_COMMAND - 2);
+    last = cycle;
+    idle(1);
     returns_expected = 1'b0;
+
     for (int P = 0; P < PARTS; P++) begin
       int first;
       if (returns[P].size() != PAIRS_PER_TRIAL) begin
-        fail($sformatf("partition %0d returned %0d beats", P, returns[P].size()));
+        trial_fail(early, $sformatf("partition %0d returned %0d beats", P, returns[P].size()));
         continue;
       end
       first = returns[P][0].cycle - command_cycle;
@@ -438,22 +666,37 @@ module part_tb;
         trial_delay = first;
       end
       if (first != trial_delay || first > TRIAL_RETURN_LIMIT) begin
-        fail($sformatf("partition %0d first return %0d cycles after TRIAL", P, first));
+        trial_fail(early, $sformatf("partition %0d first return %0d cycles after TRIAL", P, first));
       end
       trial_last = returns[P][PAIRS_PER_TRIAL - 1].cycle - command_cycle;
+      if (returns[P][PAIRS_PER_TRIAL - 1].cycle > last) begin
+        last = returns[P][PAIRS_PER_TRIAL - 1].cycle;
+      end
       for (int j = 0; j < PAIRS_PER_TRIAL; j++) begin
         logic [63:0] expected;
         expected = {slot_term(P, a, location[a], 2 * j + 1), slot_term(P, a, location[a], 2 * j)};
         if (returns[P][j].cycle != returns[P][0].cycle + j) begin
-          fail($sformatf("partition %0d beat %0d not on consecutive cycles", P, j));
+          trial_fail(early, $sformatf("partition %0d beat %0d not on consecutive cycles", P, j));
         end
         if (returns[P][j].data !== expected) begin
-          fail($sformatf("partition %0d trial a=%0d beat %0d: %h, expected %h", P, a, j, returns[P][j].data,
-                         expected));
+          trial_fail(early, $sformatf("partition %0d trial a=%0d beat %0d: %h, expected %h", P, a, j,
+                                      returns[P][j].data, expected));
         end
       end
     end
+    next_header = last + TRIAL_NEXT_COMMAND;
+    next_command = last + TRIAL_NEXT_COMMAND;
   endtask
+
+  function automatic void trial_fail(input bit early, input string message);
+    if (early) begin
+      early_findings++;
+      $display("EARLY TRIAL at cycle %0d: %s", cycle, message);
+    end
+    else begin
+      fail(message);
+    end
+  endfunction
 
   // Exchange of a with the facility at location lb, then the sweep that rewrites H
   task automatic exchange(input int a, input int lb, input int next);
@@ -474,7 +717,6 @@ module part_tb;
     sweep(a, la, b, lb, next, next_location, 1'b0, 1'b0);
     model_sweep(1'b0);
     sweeps_done++;
-    idle(WRITE_DELAY);
   endtask
 
   // RING ACCESS
@@ -483,6 +725,9 @@ module part_tb;
     logic [15:0] words [3];
     int count;
     int waited;
+
+    // The last DATA beat of a sweep stays driven until the next beat or an idle cycle replaces it.
+    idle(1);
     @(negedge ring_clk);
     ring_valid[0] = 1'b1;
     ring_data[0] = {station, write, 2'b00, 2'b00, address};
@@ -530,15 +775,15 @@ module part_tb;
   endtask
 
   // RESETS
-  // Both resets held for at least 16 clk and 4 ring_clk cycles.
   task automatic core_reset();
     idle(1);
     rst_n = 1'b0;
     write_check = 1'b0;
-    idle(44);
+    idle(reset_cycles(CORE_RESET_CLK_CYCLES, CORE_RESET_RING_CYCLES));
     rst_n = 1'b1;
     write_check = 1'b1;
-    idle(1);
+    next_header = cycle + RESET_FIRST_COMMAND;
+    next_command = cycle + RESET_FIRST_COMMAND;
     sweeps_done = 0;
     trials_done = 0;
   endtask
@@ -640,28 +885,73 @@ module part_tb;
     beat[17:12] = 6'(a);
     beat[23:18] = 6'(location[a]);
     returns_expected = 1'b1;
-    drive(beat);
+    send(beat);
     idle(12);
     core_reset();
     returns_expected = 1'b0;
   endtask
 
+  // SPACING COVERAGE
+  task automatic expect_earliest(input kind_t previous, input kind_t next);
+    int earliest;
+    earliest = earliest_spacing(previous, next);
+    if (least_spacing[previous][next] != earliest) begin
+      fail($sformatf("%s after %s: least spacing %0d cycles, not the contract's earliest %0d", kind_name(next),
+                     kind_name(previous), least_spacing[previous][next], earliest));
+    end
+  endtask
+
+  task automatic report_spacing();
+    for (int i = 0; i < 3; i++) begin
+      string line;
+      line = $sformatf("MEASURE least spacing after the last beat of %s:", kind_name(kind_t'(i)));
+      for (int j = 0; j < 3; j++) begin
+        if (least_spacing[i][j] < 0) begin
+          line = {line, $sformatf(" %s -", kind_name(kind_t'(j)))};
+        end
+        else begin
+          line = {line, $sformatf(" %s %0d", kind_name(kind_t'(j)), least_spacing[i][j])};
+        end
+      end
+      $display("%s cycles", line);
+    end
+    expect_earliest(KIND_SWEEP, KIND_SWEEP);
+    expect_earliest(KIND_SWEEP, KIND_TRIAL);
+    expect_earliest(KIND_SWEEP, KIND_SITES);
+    expect_earliest(KIND_TRIAL, KIND_SWEEP);
+    expect_earliest(KIND_TRIAL, KIND_TRIAL);
+    expect_earliest(KIND_SITES, KIND_TRIAL);
+  endtask
+
   // MAIN
+  // With +trial_early the first TRIAL after the first SITES comes one cycle before the contract allows, 3 cycles
+  // after the return beat. The run shows that the spacing check flags it, and counts what the partition returns
+  // for it against the model. Every other command keeps the contract.
   logic [1:0]  ring_status;
   logic [31:0] ring_value;
   int seed;
+  bit trial_early;
+  string run_name;
+  int reset_hold;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
     void'($urandom(seed));
+    trial_early = $test$plusargs("trial_early");
+    run_name = trial_early ? "trial_early" : "contract";
 
-    // Reset of both domains
+    // Reset of both domains, as long as the longer of the two asks
     idle(2);
+    $display("MEASURE clk period %0.3f ns, ring_clk %0.1f ns", clk_period, RING_PERIOD);
+    reset_hold = reset_cycles(CORE_RESET_CLK_CYCLES, CORE_RESET_RING_CYCLES);
+    if (reset_cycles(RING_RESET_CLK_CYCLES, RING_RESET_RING_CYCLES) > reset_hold) begin
+      reset_hold = reset_cycles(RING_RESET_CLK_CYCLES, RING_RESET_RING_CYCLES);
+    end
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    idle(60);
+    idle(reset_hold);
     x_check = 1'b1;
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
@@ -691,6 +981,9 @@ module part_tb;
     sites();
     $display("MEASURE header to first write: %0d cycles", first_write_delay);
     $display("MEASURE SITES to return beat: %0d cycles", sites_delay);
+    if (trial_early) begin
+      early_cycles = 1;
+    end
     anneal(TRIALS);
     $display("MEASURE TRIAL to first return beat: %0d cycles, to last: %0d", trial_delay, trial_last);
     sites();
@@ -720,10 +1013,24 @@ module part_tb;
         || refill_same_partition == 0 || refill_other == 0) begin
       fail("scenario not covered");
     end
-    if (errors != 0) begin
-      $fatal(1, "part_tb FAIL: %0d errors (seed %0d, LANES %0d)", errors, seed, LANES);
+    report_spacing();
+    if (trial_early) begin
+      string flagged;
+      flagged = $sformatf("TRIAL %0d cycles after the last beat of the SITES, the contract allows %0d at the earliest",
+                          SITES_NEXT_COMMAND - 1, SITES_NEXT_COMMAND);
+      $display("MEASURE early TRIAL: %0d findings against the model and the return timing", early_findings);
+      if (spacing_errors != 1 || spacing_message != flagged) begin
+        fail($sformatf("spacing check flagged %0d commands, expected the early TRIAL alone", spacing_errors));
+      end
     end
-    $display("part_tb PASS (seed %0d, LANES %0d)", seed, LANES);
+    else if (spacing_errors != 0) begin
+      fail($sformatf("%0d commands against the contract's spacing", spacing_errors));
+    end
+    if (errors != 0) begin
+      $fatal(1, "part_tb FAIL: %0d errors (%s, seed %0d, LANES %0d, clk %0.3f ns)", errors, run_name, seed, LANES,
+             clk_period);
+    end
+    $display("part_tb PASS (%s, seed %0d, LANES %0d, clk %0.3f ns)", run_name, seed, LANES, clk_period);
     $finish;
   end
 
