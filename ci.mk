@@ -18,6 +18,8 @@ ci_function = signoff run signoff/$(1).toml -j $(THREADS) --only lock,design,ben
 ci_bench_1ns = PERIOD_NS=1.0 BENCH_BUILD=$(CI_BUILD)/bench_1ns bash tests/bench/run.sh \
   ring reset_core reset_ring reset_both target_status
 
+ci_part_tb = BUILD_DIR=$(CI_BUILD)/part_tb THREADS=$(THREADS) bash tests/unit/part/run.sh
+
 ci_flow = $(MAKE) --no-print-directory ci-flow THREADS=$(THREADS)
 
 ci_early_part = signoff run signoff/qap_part.toml -j $(THREADS) \
@@ -52,6 +54,7 @@ ci:
 	@$(call ci_step,function_qap_part,$(call ci_function,qap_part))
 	@$(call ci_step,function_qap_tile,$(call ci_function,qap_tile))
 	@$(call ci_step,bench_1ns,$(ci_bench_1ns))
+	@$(call ci_step,part_tb,$(ci_part_tb))
 	@$(call ci_step,flow,$(ci_flow))
 	@$(call ci_step,early_qap_part,$(ci_early_part))
 	@$(call ci_step,early_qap_tile,$(ci_early_tile))
