@@ -54,6 +54,15 @@ files = ["tests/unit/part/part_ports_tb.sv",
          "tests/unit/memory_clock/memory_clock_check.sv", "tests/unit/memory_clock/memory_clock_part_bind.sv"]
 plusargs = ["+test=sites_reset"]
 
+# TRIAL RETURN
+# Every return beat of four trials against the reference. A site entry off by
+# 2^30 in every row cancels in the tile's doubled slot sums and in the 16-entry
+# site sum, so only a partition's own return beats show it.
+[[extra_bench]]
+top = "part_trial_tb"
+files = ["tests/unit/part/part_trial_tb.sv"]
+plusargs = ["+test=trials"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/qap_part_func.sdc"]
