@@ -58,9 +58,12 @@ plusargs = ["+test=sites_reset"]
 # Every return beat of four trials against the reference. A site entry off by
 # 2^30 in every row cancels in the tile's doubled slot sums and in the 16-entry
 # site sum, so only a partition's own return beats show it.
+# No register file port may be clocked between commands. A read enable held
+# high opens its gate with the macro's enable, which the memory clock benches
+# cannot see, and changes only read data that nothing takes.
 [[extra_bench]]
 top = "part_trial_tb"
-files = ["tests/unit/part/part_trial_tb.sv"]
+files = ["tests/unit/part/part_trial_tb.sv", "tests/unit/part/memory_idle_check.sv", "tests/unit/part/memory_idle_bind.sv"]
 plusargs = ["+test=trials"]
 
 [[mode]]

@@ -9,6 +9,7 @@ module part_trial_tb;
   localparam int GROUPS = 8 / LANES;
   localparam real RING_PERIOD = 10.0;
   localparam real RING_OFFSET = 4.1;
+  localparam int IDLE_GAP = 16;
 
   // PARTITION TIMING CONTRACT
   // From the partition timing contract of the Cassis-QAP specification
@@ -108,6 +109,10 @@ module part_trial_tb;
       end
     end
   end
+
+  // MEMORY SCHEDULE
+  // Set in cycles without a command in progress, in which the specification has no memory port clocked
+  bit memories_idle = 1'b0;
 
   // REFERENCE
   // Rows 16 PART to 16 PART + 15 of H after the build sweeps of those rows
@@ -318,6 +323,14 @@ module part_trial_tb;
     end
   endtask
 
+  // Cycles without a command, after a margin for the last write of a sweep
+  task automatic pause(input int cycles);
+    idle(2);
+    memories_idle = 1'b1;
+    idle(cycles);
+    memories_idle = 1'b0;
+  endtask
+
   // TEST: TRIALS
   // The trials take an own facility followed by an own one, which refills the row buffer, an own one followed by a
   // foreign one, and a foreign one followed by an own one.
@@ -333,9 +346,12 @@ module part_trial_tb;
       build_sweep(16 * PART + r, facilities[0], r == 0);
     end
     idle(WRITE_DELAY);
+    pause(IDLE_GAP);
     sites();
+    pause(IDLE_GAP);
     for (int t = 0; t < 4; t++) begin
       trial(facilities[t], facilities[t + 1]);
+      pause(IDLE_GAP);
     end
   endtask
 
@@ -357,7 +373,7 @@ module part_trial_tb;
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
     reset_done = 1'b1;
-    idle(8);
+    pause(IDLE_GAP);
 
     case (test_name)
       "trials": test_trials();
