@@ -66,6 +66,14 @@ top = "part_trial_tb"
 files = ["tests/unit/part/part_trial_tb.sv", "tests/unit/part/memory_idle_check.sv", "tests/unit/part/memory_idle_bind.sv"]
 plusargs = ["+test=trials"]
 
+# RING STATION BUSY TIME
+# Two packets for the station closer than 8 ring cycles, header to header. The
+# tile's bench keeps such packets 13 cycles apart.
+[[extra_bench]]
+top = "part_ring_tb"
+files = ["tests/unit/part/part_ring_tb.sv"]
+plusargs = ["+test=spacing"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/qap_part_func.sdc"]
