@@ -341,5 +341,6 @@ Records
 - ``r16_first_pass_800ps.rst``: the first full pass of the 1.25 GHz grade, with the reworked RTL, the budgets at 0.8 ns and the SRAMs clocked ahead of their inputs.
 - ``r17_signoff_800ps.rst``: the 1.25 GHz grade signs off on both levels, with the equivalence proofs of the routed netlists and the coupling comparison at 0.8 ns.
 - ``r18_scan_out_timing.rst``: why the partition's flow report reads +3.4 ps at ``scan_out[1]`` and the sign-off +28.7 ps, the two timers' reading of the output budget's reference pin, and +10.6 ps counted from the mean arrival.
+- ``r19_data_beat_repair.rst``: how the repair and routing take the top's DATA beat class from -57.6 ps placed to +44.5 ps routed at SS, path by path and by kind of change (sizing, Vt, moves, buffers and rebuilt logic, clock, extraction).
 
 From r04 on, WNS, TNS and hold are the flow's final report with extracted parasitics and the built clock tree (r06, r12, r13, r16 and r17: the sign-off command's own figures), hold at FF, and area includes the tree and the repair buffers. Overflow is the global router's count of tracks over the derated capacity, all on edges that still had free tracks, and DRC is the router's marker count.
