@@ -283,3 +283,48 @@ Rows S1 to S5 are faults found in the request for the grade, before any work. Ro
      - low
      - The measured spread is stated, and the hold check at each boundary judges it.
      - flat hold at FF
+
+Review of the grade's sign-off (release 1.3)
+--------------------------------------------
+
+Rows V1 to V6 come from a review of sign-off run r17 and its records, made before the release run. Each was settled before that run, as the row says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The partition unit bench ``part_tb`` sent a TRIAL 3 cycles after the SITES return beat, where the partition timing contract allows 4 at the earliest, and it ran at 1.0 ns.
+     - medium
+     - Every delay that the bench applies or checks is one constant in one block, named as in the contract: SWEEP_WRITE_DELAY of 3, the next header 1 cycle after a sweep's last DATA beat, the next command 4 cycles after a sweep's last DATA beat, a TRIAL's returns within 4 cycles, the next command 4 cycles after a TRIAL's or a SITES's last return beat, and the SITES return 18 cycles after the command, now checked in every partition. A check at the broadcast ports fails any command sent earlier than the contract allows, and a run fails unless six kinds of spacing reach their earliest allowed cycle. The clock comes from ``+period_ns``, which the script takes from the design's first clock (0.8 ns). The old spacing stays only as the run ``trial_early``, which shows that the port check flags a TRIAL 3 cycles after SITES and that the partition's returns still match the model there.
+     - ``part_tb`` at 0.8 ns, three seeds in both simulators, in the CI step ``part_tb``
+   * - V2
+     - Four mutants of the partition's second draw (0, 90, 96 and 108) survived unanalysed, and the README gave the partition's default draw as surviving mutant 96 at a release while run r16 reported 100%.
+     - medium
+     - Mutant 0 (a captured site bit inverted) is caught by the new extra bench ``part_trial_tb``, mutant 108 (a register file read enable held high) by the check it binds to the register file model, and mutant 90 (the ring station's busy time shortened) by the new extra bench ``part_ring_tb``. Mutant 96 (``finalize`` without its reset) is argued from the RTL in the mutant note. Both figures were true: 100% counts the extra benches, and at a release only the design's own bench counts, where control mutants reach 95% with mutant 96 of the default draw surviving. The mutant note states each figure with its command.
+     - the mutant check of the release run, and the mutant note
+   * - V3
+     - The partition flow's report read +3.4 ps at ``scan_out[1]``, the sign-off +28.7 ps for the partition's worst setup.
+     - low
+     - The constraints are the same. The two timers read an output budget's reference register differently: the flow's timer takes its early arrival for setup and credits the clock path it shares with the launching flip-flop, while the sign-off's takes its late arrival with no credit. Counted from the mean register arrival, as the specification's port budgets are, the endpoint has +10.6 ps. The flow stays the stricter of the two and is not changed. The difference and both reports' lines are stated in the run record.
+     - run record r18
+   * - V4
+     - Placed at SS before setup repair, 16 endpoints of the broadcast's DATA beat missed setup, the worst by -57.5 ps, beyond 5% of the period (-40 ps). Only the flow's repair closed them.
+     - low
+     - The RTL stays frozen. Run record r19 traces the 16 paths from placement to the routed tile: two of them lay beyond -40 ps, the class reads +37.5 ps after the clock tree's repair and +44.5 ps routed, and none of its 84 endpoints is within 40 ps. Of the mean gain of 101 ps on those paths, sizing gave 49.6 ps, Vt swaps 26.8 ps (SLVT cells on them from 72 of 287 to 103 of 297), extraction against the estimate 9.7 ps, placement moves 9.0 ps, buffers and rebuilt logic 8.3 ps, and the clock -2.4 ps. The release notes state it.
+     - run record r19 and the release notes
+   * - V5
+     - The message of the RTL freeze commit (1791bec) names the frozen RTL by a hash, 052e882, that the history does not hold, since the history was rewritten after that message was written.
+     - low
+     - An erratum in the release notes names the frozen RTL as that of commit 7b85a68, whose ``rtl/`` is the same as that of 1791bec and of the release.
+     - ``git diff 7b85a68`` on ``rtl/`` of the release commit
+   * - V6
+     - Clocking the SRAMs ahead of their inputs uses 75.5 ps of the 100 ps of skew allowed across both levels, and no document said how much of it is intended and what is left to chip integration.
+     - medium
+     - The integration notes give each SRAM's intended lead against the top's flip-flops, why it is there, and the skew it leaves. The flat clock arrivals now count each memory clock pin once, as a memory, so that the top's flip-flop row no longer holds the SRAMs, and the clock check prints each memory pin against its level's flip-flop mean.
+     - the hand-off clock-latency table and the flat clock check of the release run
