@@ -421,7 +421,7 @@ The table gives the insertion delays as built, counted from the input of the mod
      - 353.0 to 363.6 ps, mean 359.1 ps, skew 10.6 ps
      - 208.3 to 220.0 ps, skew 11.6 ps
 
-The top drives each partition's clock pins early by the partition's own insertion. At SS the partitions' ``clk`` pins see the edge at 126.9 to 131.3 ps and their own trees add 199.7 to 218.0 ps, with means of 206.4 to 207.2 ps, against a budget of 200 ps within 25 ps. Their ``ring_clk`` pins see it at 214.2 to 221.4 ps and their trees add 138.8 to 144.4 ps, against 150 ps within 25 ps. The partition's own sign-off run puts its mean insertion at 210.0 ps for ``clk`` and 143.6 ps for ``ring_clk`` at SS. The eight register file clock pins of each partition arrive inside its flip-flops' spread.
+The top drives each partition's clock pins early by the partition's own insertion. At SS the partitions' ``clk`` pins see the edge at 126.9 to 131.3 ps and their own trees add 199.7 to 218.0 ps, with means of 206.4 to 207.2 ps, against a budget of 200 ps within 25 ps. Their ``ring_clk`` pins see it at 214.2 to 221.4 ps and their trees add 138.8 to 144.4 ps, against 150 ps within 25 ps. The partition's own sign-off run puts its mean insertion at 210.0 ps for ``clk`` and 143.6 ps for ``ring_clk`` at SS. The eight register file clock pins of each partition arrive -0.8 to +10.8 ps from the mean of its flip-flops at SS. Those of bank 1 arrive up to 1.3 ps after the latest flip-flop of their partition, which adds nothing to the skew across both levels, since the latest sink is a register file clock pin in ``u_part1`` either way.
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -510,7 +510,7 @@ The lead widens the ``clk`` skew across both levels. Without the SRAMs, the sink
 
 The skew counts from the tile's ``clk`` pin, so the chip's skew between tiles does not enter it. What enters it is anything that moves the arrivals inside the tile unevenly, such as coupling from chip wiring over the tile's clock nets. The chip keeps such effects within the 24.5 ps left. The lead is intended, so a chip timing run keeps the tile's tree as built and does not balance it.
 
-The clock-latency table's row of top registers counts the four SRAM clock pins among its 6,160 pins, so its minimum of 273.8 ps at SS is that of ``u_flow1`` and not a flip-flop's. For the same reason the flat clock check reports each SRAM clock pin inside the top flip-flops' spread. The SRAMs are in fact 31.1 to 40.6 ps ahead of the earliest top flip-flop at SS, as the table above gives.
+The clock-latency table of the hand-off gives the top's 6,156 flip-flops and each SRAM clock pin in rows of their own, and the flat clock check prints each SRAM clock pin against the top flip-flops' mean, 48.3 to 57.8 ps ahead at SS and 31.1 to 40.6 ps before the earliest top flip-flop.
 
 Flat timing
 ~~~~~~~~~~~
