@@ -320,6 +320,26 @@ One row for each run that decided something. Slack is at SS with the 5% derates,
      -
      - 0
      - 4,680
+   * - r20
+     - 7e3b795
+     - qap_part
+     - SIGNOFF PASS, release bars
+     - +28.7
+     - 0
+     - +12.6 (FF)
+     -
+     - 0
+     - 3,114
+   * - r20
+     - 7e3b795
+     - qap_tile
+     - SIGNOFF PASS, release bars
+     - +31.1
+     - 0
+     - +15.3 (FF)
+     -
+     - 0
+     - 4,680
 
 Records
 -------
@@ -342,5 +362,6 @@ Records
 - ``r17_signoff_800ps.rst``: the 1.25 GHz grade signs off on both levels, with the equivalence proofs of the routed netlists and the coupling comparison at 0.8 ns.
 - ``r18_scan_out_timing.rst``: why the partition's flow report reads +3.4 ps at ``scan_out[1]`` and the sign-off +28.7 ps, the two timers' reading of the output budget's reference pin, and +10.6 ps counted from the mean arrival.
 - ``r19_data_beat_repair.rst``: how the repair and routing take the top's DATA beat class from -57.6 ps placed to +44.5 ps routed at SS, path by path and by kind of change (sizing, Vt, moves, buffers and rebuilt logic, clock, extraction).
+- ``r20_release.rst``: release 1.3, the release run with the release bars on both levels, its figures, coverage and the mutant figures of both draws.
 
-From r04 on, WNS, TNS and hold are the flow's final report with extracted parasitics and the built clock tree (r06, r12, r13, r16 and r17: the sign-off command's own figures), hold at FF, and area includes the tree and the repair buffers. Overflow is the global router's count of tracks over the derated capacity, all on edges that still had free tracks, and DRC is the router's marker count.
+From r04 on, WNS, TNS and hold are the flow's final report with extracted parasitics and the built clock tree (r06, r12, r13, r16, r17 and r20: the sign-off command's own figures), hold at FF, and area includes the tree and the repair buffers. Overflow is the global router's count of tracks over the derated capacity, all on edges that still had free tracks, and DRC is the router's marker count.
