@@ -4,16 +4,185 @@ Cassis-QAP releases
 Rebuilding a release
 --------------------
 
-Each release rebuilds from its tag, with the limits that were locked for it, which are committed at that tag:
+Each release rebuilds from its commit, with the limits that were locked for it, which are committed there. A copy of the repository may lack the tags, so the commits are given too:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Tag
+     - Commit
+     - Clock
+   * - 1.3
+     - ``v1.3``
+     - the tagged commit; its layouts and figures are those of 7e3b795
+     - 0.8 ns
+   * - 1.2
+     - ``v1.2``
+     - b9be891
+     - 1.0 ns
+   * - 1.1
+     - ``v1.1``
+     - 14a6b62
+     - 1.0 ns
+   * - 1.0
+     - ``v1.0``
+     - 72cfb85
+     - 1.0 ns
 
 .. code-block:: none
 
-   git checkout v1.2    # or v1.1, v1.0
+   git checkout 7e3b795    # or v1.3, b9be891, 14a6b62, 72cfb85
    make signoff SIGNOFF_FLAGS=--record HANDOFF_RUN=NAME THREADS=8 SIGNOFF_JOBS=8 FLAT_THREADS=4
+   signoff run signoff/qap_part.toml --release -j 8 --out build/release/qap_part
+   signoff run signoff/qap_tile.toml --release -j 8 --out build/release/qap_tile
 
-Release 1.2 is commit b9be891, 1.1 is 14a6b62 and 1.0 is 72cfb85, should the tags be missing from a copy of the repository. At an old tag, ``signoff run`` compares the committed limits with the limits locked now, so its lock check fails there. The other checks judge the release as built.
+``signoff run`` compares the committed limits with the limits locked now, so at a release older than the locked limits its lock check fails. The other checks judge the release as built. Release 1.2 was an ECO on the routed top of release 1.1, and its own configuration ``signoff/qap_tile_target.toml`` is signed off at its commit as its section below says.
 
-On the main line, release 1.2's function is folded into the RTL, the bench, both reference models and the documents, and the ECO's patch, stage and configuration are gone. The main line is the 1.25 GHz grade in work, which becomes release 1.3.
+Release 1.3
+-----------
+
+Release 1.3 is the 1.25 GHz grade: the function of release 1.2 with ``clk`` at 0.8 ns in place of 1.0 ns. It is tagged ``v1.3``. Its release run was made on commit 7e3b795, and the commits after it up to the tag change only documents, run records with the analysis script of record r19, and the committed hand-off tables (``git diff 7e3b795 v1.3`` shows no other file), so that nothing that the build reads changes. The workload takes 48,163 cycles, 38,530.4 ns, against 47,770 ns in release 1.2, so the tile does the same work 1.24 times as fast. Ports, pins, outline, the partition places, the register map and the cycle counts of a trial are those of release 1.2.
+
+What changed from 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+- The stop on a target cost, an ECO on the routed top in release 1.2, is part of the RTL, the bench, both reference models and the documents. The ECO's patch, stage, configuration and make and CI steps are gone.
+- The noise unit holds T and its odd multiples 3T, 5T and 7T in registers one cycle behind the temperature, so that each digit's product is a choice among registers. Before, synthesis could not fit the 32 x 3 product in 0.8 ns and relaxed the whole top's clock behind it (run record r14). An assertion states that the multiples are current wherever they are read.
+- The load unit forms the first position, the count's increment and the matrix-write decode from registers alone, so that ``load_valid`` only enables them.
+- Synthesis runs at its high effort.
+- Port budgets at 0.8 ns: the partition's ``bcast``, ``scan_in`` and ``ret`` split the 770 ps of a cycle as 490 ps outside and 280 ps inside, ``scan_out`` has 600 ps outside, and ``bcast`` has a minimum input delay of 40 ps. The tile's ``rst_n`` is bounded to 800 ps (specification, section Port budgets).
+- After the tile's tree is built, each SRAM's clock gate climbs the register tree until the macro is clocked at least 40 ps ahead of the top's mean register arrival. This removed the 676 hold buffers on the SRAMs' write data and uses 40.5 ps of the clock skew allowed across both levels (integration notes, section SRAM clocks).
+- The partition's clock root delay is aimed 10 ps above its insertion budget, so that the tree lands inside 200 ps within 25 ps in flat timing too.
+- The bench takes a trial's cycles from one set of stage constants that mirror the specification's cycle table, predicts the CLEAR's effect edge at any ratio of the two clocks, and times ``reset_both`` by the actual periods (run record r15). The partition unit bench follows the partition timing contract at 0.8 ns (design review, row V1).
+- New extra benches: ``best_cost_tb`` at the tile, ``part_trial_tb`` and ``part_ring_tb`` at the partition (mutant note).
+- ``make signoff`` proves both routed netlists equal to the RTL, the tile with its partitions as black boxes, and runs the hand-off as a step of its own.
+- The flat clock arrivals count each memory clock pin once, as a memory, and the clock check gives each memory pin against its level's flip-flop mean.
+- The locked limits carry the grade's outline as a goal on ``die_area_um2``, and the bench is locked with its cases.
+
+The release run
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What ran
+     - Threads
+     - Time
+     - Result
+   * - r20
+     - ``make signoff SIGNOFF_FLAGS=--record HANDOFF_RUN=r20`` on 7e3b795, fresh clone, empty build folder, lock folder beside it
+     - 8 (``THREADS=8 SIGNOFF_JOBS=8 FLAT_THREADS=4``)
+     - 34 min 25 s
+     - SIGNOFF PASS ``qap_part`` (28 passed) and ``qap_tile`` (29 passed), 10 of 10 steps, the equivalence proofs of both routed netlists among them, package and tables written
+   * - r20
+     - ``signoff run --release`` on both levels, on the build of r20
+     - 8
+     - 23 min 40 s for both
+     - SIGNOFF PASS ``qap_part`` (29 passed) and ``qap_tile`` (30 passed)
+   * - r20
+     - ``make ci`` through ``.ci/run`` on 7e3b795, fresh clone, empty HOME
+     - 8
+     - 10 min 53 s
+     - 11 passed, 0 failed
+
+The release run rebuilt the layouts of the sign-off run r17 (commit 1791bec): the GDS, LEF, netlists and extraction of both levels have the same SHA-256 sums, and every figure is the same. The run record ``runs/r20_release.rst`` gives the figures with their sources, coverage and the mutant figures of both draws.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 (r13, 1.0 ns)
+     - 1.3 (r20, 0.8 ns)
+   * - setup at SS, partition, tile and flat
+     - +68.8 ps, +65.2 ps, +65.2 ps
+     - +28.7 ps, +31.1 ps, +28.1 ps
+   * - hold at FF, partition, tile and flat
+     - +12.7 ps, +15.4 ps, +9.9 ps
+     - +12.6 ps, +15.3 ps, +12.6 ps
+   * - workload
+     - 47,770 cycles, 47,770 ns
+     - 48,163 cycles, 38,530.4 ns (goal 39,800 ns)
+   * - power on the workload, partition and tile (estimates)
+     - 25.89 mW, 124.57 mW
+     - 29.61 mW, 141.33 mW (goals 35.6 mW and 171 mW)
+   * - die area, partition and tile
+     - 6,692.3 um2, 49,362 um2
+     - the same (goals 6,625 to 6,700 um2 and 48,870 to 49,400 um2)
+   * - clk insertion and skew across both levels, SS
+     - 330.8 ps, 32.7 ps
+     - 349.3 ps, 75.5 ps
+   * - ring_clk insertion and skew across both levels, SS
+     - 375.6 ps, 14.2 ps
+     - 363.6 ps, 10.6 ps
+   * - hold buffers, partition and top
+     - 2.5%, 3.8%
+     - 2.4%, 4.5%
+   * - SLVT cells, partition and top
+     - 2.8%, 5.5%
+     - 10.1%, 8.7%
+   * - static IR drop, partition and tile (estimates)
+     - 0.27%, 0.99%
+     - 0.35%, 1.13%
+   * - synthesized cells, partition and top
+     - 15,235, 22,666
+     - 15,303, 23,403
+   * - placed standard cells in the tile
+     - 100,691
+     - 100,920
+   * - swap, reject and latency cycles
+     - 180, 45, 9
+     - 180, 45, 9
+   * - mutants at the release bar, partition and tile
+     - 100% and 95%, 96.7% and 95%
+     - 100% and 95%, 96.7% and 95%
+
+Placed timing of the broadcast's DATA beat
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Placed at SS before setup repair, the top fails setup at 16 endpoints of the broadcast's DATA beat, from ``u_broadcast.beat`` through the 64-way choice of the row registers into ``bcast_data``. Two of them lie beyond 5% of the period, the worst at -57.6 ps. The RTL is frozen, so the flow's repair closes the class, and run record r19 traces its 16 paths through the stages on the layouts of r17, which the release run repeats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, SS
+     - Class worst
+     - Mean of the 16 paths
+   * - placed, before repair
+     - -57.6 ps
+     - -20.5 ps
+   * - clock tree and its repair
+     - +37.5 ps
+     - +94.9 ps
+   * - global route
+     - +35.2 ps
+     - +70.9 ps
+   * - routed, extracted
+     - +44.5 ps
+     - +80.6 ps
+
+Routed, none of the class's 84 endpoints is within 40 ps. Of the mean gain of 101.0 ps on the 16 paths, sizing gives 49.6 ps, Vt swaps 26.8 ps (SLVT cells on those paths go from 72 of 287 to 103 of 297), the extraction against the placement estimate 9.7 ps, placement moves 9.0 ps, added buffers and rebuilt logic 8.3 ps, and the clock -2.4 ps, so no useful skew is taken. On the worst path, from ``beat[0]`` to ``bcast_data[34]``, Vt swaps give 59.4 ps and sizing 51.1 ps of its 146.3 ps.
+
+Listed misses and weak items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No target is missed. These items are weak or not analysed, and the README and the integration notes list them too.
+
+- The sign-off times an output budget from a reference register near the mean clock arrival, at its late arrival for setup and its early one for hold. Each partition output gets 18.1 ps more than when counted from the mean, as the specification's budgets are. Counted from the mean, the worst output, ``scan_out[1]``, has +10.6 ps of setup, and every output at least +73 ps of hold (run record r18). The tile's own outputs were not timed from their mean.
+- The DATA beat class closes only by the flow's repair (above).
+- The SRAMs clocked ahead use 40.5 ps of the 75.5 ps of clk skew across both levels, leaving 24.5 ps of the 100 ps limit to chip integration (integration notes, section SRAM clocks).
+- At the release bar, partition mutant 96 and tile mutants 21 and 98 survive. 96 is caught by the extra bench ``part_ports_tb``, and 21 and 98 are argued from the RTL in the mutant note. Every survivor of the second draws is caught by an extra bench or argued there, except the partition's mutant 30 of that draw, which ``part_ports_tb`` catches and which was not analysed at the tile's ports.
+- Macro timing, power and IR drop rest on typical-only views and the stated macro power, so those figures are estimates.
+- The router's buffering against crosstalk is off, and crosstalk delay and glitch noise are not analysed. There are no capture-mode constraints, and chip wiring over the tile on M8 and M9 is not analysed.
+- The partition unit bench ``part_tb`` sends a SITES right after a TRIAL in one of its three seeds only, and reads signals inside the partition.
+
+Erratum
+~~~~~~~
+
+The message of commit 1791bec, which declares the RTL freeze, names the frozen RTL as that of commit 052e882. No commit of that hash is in the history, since the history was rewritten after the message was written. The frozen RTL is that of commit 7b85a68, the last change to ``rtl/``, and ``rtl/`` of 1791bec and of release 1.3 is the same as at 7b85a68. The specification (section RTL freeze) names 7b85a68.
+
+Run record r16 says that all 16 placed endpoints of the broadcast's DATA beat miss 5% of the period and that the class ends at +28.1 ps in flat timing. Two of them lie beyond -40 ps, and the class ends at +44.5 ps routed (run record r19). +28.1 ps is the flat worst, from ``unload_ready`` into ``unload_data``.
 
 Release 1.2
 -----------
