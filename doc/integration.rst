@@ -1,7 +1,7 @@
 Cassis-QAP integration notes
 ============================
 
-These notes give what chip integration needs to place and connect the tile in release 1.3, which runs ``clk`` at 0.8 ns (1.25 GHz). Figures come from the sign-off run r17 on commit 1791bec, whose RTL is that of commit 7b85a68, and each table or paragraph names its source in that run: the hand-off package with its budget and clock-latency tables, flat timing across both levels, the flow's final reports, or the sign-off reports of each level. Lengths are in um, counted from the lower-left corner of each level's die, and pin positions are pin centers. The ports, registers and protocols themselves are defined in the Cassis-QAP interface note.
+These notes give what chip integration needs to place and connect the tile in release 1.3, which runs ``clk`` at 0.8 ns (1.25 GHz). Figures come from the release run r20 on commit 7e3b795, whose RTL is that of commit 7b85a68, and each table or paragraph names its source in that run: the hand-off package with its budget and clock-latency tables, flat timing across both levels, the flow's final reports, or the sign-off reports of each level. Lengths are in um, counted from the lower-left corner of each level's die, and pin positions are pin centers. The ports, registers and protocols themselves are defined in the Cassis-QAP interface note.
 
 The integration notes of earlier releases stay at their tags, v1.0 (commit 72cfb85), v1.1 (14a6b62) and v1.2 (b9be891).
 
@@ -12,7 +12,7 @@ Changes from release 1.2
 - The tile's port budgets are unchanged, so a stream port keeps 320 ps inside the tile in place of 520 ps. The partition's port budgets are split anew for 0.8 ns, and the tile bounds ``rst_n`` to 800 ps in place of 1,000 ps (section Port budgets).
 - The four SRAMs are clocked ahead of the top's flip-flops (section SRAM clocks).
 - The stop on a target cost, which release 1.2 added by an ECO on the routed top of release 1.1, is now part of the RTL, and both levels are built from it. Its registers and behaviour are those of release 1.2 (the Cassis-QAP interface note, section Run). The scan chains are stitched anew (section Scan).
-- The outline, pins, pin order, supply pins, grid and partition places are those of release 1.2. We compared them with the LEF of both levels in the hand-off package of r17 and with the routed tile's DEF of r17.
+- The outline, pins, pin order, supply pins, grid and partition places are those of release 1.2. We compared them with the LEF of both levels in the hand-off package of r17 and with the routed tile's DEF of r17, and the release run r20 rebuilt the GDS, LEF, netlists and extractions of r17 with the same checksums.
 
 Outline
 -------
@@ -367,17 +367,17 @@ Tile grid
 
 A partition takes its supply only through the tile's M6 straps, which cross its M5 strap pins with a via array at every crossing, 576 for each partition. The top's straps above M5 were set to this pitch to keep the partitions' drop within budget, so a parent that places the partition elsewhere needs M6 straps at this pitch or closer over its M5 pins.
 
-Static IR drop in r17 is 0.35% in the partition and 1.13% in the tile, partitions included, against 1.0% and 2.0% (sign-off reports of both levels). The tile's worst point is on ``VSS`` inside ``u_part3``, and its worst ``VDD`` drop is 0.96%. Each analysis takes ideal supplies at the level's own supply pins. The specification holds the drop within 3% per rail across both levels (section Power and IR drop), so the drop of the chip grid above the M9 pins comes on top of it. The tile draws 141.3 mW and one partition 29.6 mW on the workload at TT with ``clk`` at 0.8 ns (sign-off reports of r17, four partitions included in the tile), with each memory port clocked only in the cycles that use it. Power and IR drop are estimates, since the macros have typical views only and a stated power.
+Static IR drop in r20 is 0.35% in the partition and 1.13% in the tile, partitions included, against 1.0% and 2.0% (sign-off reports of both levels). The tile's worst point is on ``VSS`` inside ``u_part3``, and its worst ``VDD`` drop is 0.96%. Each analysis takes ideal supplies at the level's own supply pins. The specification holds the drop within 3% per rail across both levels (section Power and IR drop), so the drop of the chip grid above the M9 pins comes on top of it. The tile draws 141.3 mW and one partition 29.6 mW on the workload at TT with ``clk`` at 0.8 ns (sign-off reports of r20, four partitions included in the tile), with each memory port clocked only in the cycles that use it. Power and IR drop are estimates, since the macros have typical views only and a stated power.
 
 Routing over the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The top may route over a partition on M6 and M7. In the routed tile of r17, 432 of the top's nets run over a partition, all on M6 and 51 of them also on M7, as read from its DEF.
+- The top may route over a partition on M6 and M7. In the routed tile of r20, 432 of the top's nets run over a partition, all on M6 and 51 of them also on M7, as read from its DEF.
 - The top must not route over a partition on M1 to M5. The routed abstract blocks M1 to M5 over the whole outline, since the partition routes on M2 to M5. The top's M4 wires reach the partition's pins at the pin edge only, and enter the outline by no more than 0.03 um.
 - The top must not cut or narrow the M6 straps over a partition, which carry all of its supply, and places no cell inside the 1.08 um halo.
 - M8 and M9 carry the grid only. The tile routes its signals up to M7, and the tile's sign-off finds no signal net above M7.
 
-One extraction of the assembled tile moved no timing verdict against the joined extractions of the two levels (run record r17, section Coupling across the levels, on the layouts of r16, which r17 repeats). Setup at SS came out at +25.6 ps against +28.1 ps, and hold at FF at +12.4 ps against +12.6 ps. Nets across the partitions' edges gain 11.8% of capacitance in the assembled extraction.
+One extraction of the assembled tile moved no timing verdict against the joined extractions of the two levels (run record r17, section Coupling across the levels, on the layouts of r16, which r20 repeats). Setup at SS came out at +25.6 ps against +28.1 ps, and hold at FF at +12.4 ps against +12.6 ps. Nets across the partitions' edges gain 11.8% of capacitance in the assembled extraction.
 
 Clocks
 ------
@@ -401,9 +401,9 @@ Clocks
      - 7.9 to 8.3 fF
      - 64.8 to 66.4 ps and 28.6 to 29.3 ps
 
-The constraints put a ``BUFx2_ASAP7_75t_R`` driver on every input, the clocks included, and 5 fF on every output. They set no input transition and no source latency, so the transitions above are what that driver gives into the built pin loads (path reports of flat timing, r17). The chip drives each clock pin at least as hard. The ``ring_clk`` edge is slower because its wire runs over ``u_part0`` on M6 to the first buffer of its tree, which stands in the channel at x = 73.8. Clock uncertainty is 30 ps for setup and 10 ps for hold. Cells and nets are derated by 5% early and late, and the macros, which have typical views only, by 10%.
+The constraints put a ``BUFx2_ASAP7_75t_R`` driver on every input, the clocks included, and 5 fF on every output. They set no input transition and no source latency, so the transitions above are what that driver gives into the built pin loads (path reports of flat timing, r20). The chip drives each clock pin at least as hard. The ``ring_clk`` edge is slower because its wire runs over ``u_part0`` on M6 to the first buffer of its tree, which stands in the channel at x = 73.8. Clock uncertainty is 30 ps for setup and 10 ps for hold. Cells and nets are derated by 5% early and late, and the macros, which have typical views only, by 10%.
 
-The table gives the insertion delays as built, counted from the input of the modelled driver (clock-latency table of r17, from flat timing). The specification holds insertion to 600 ps and skew to 100 ps across both levels (section Clock budgets).
+The table gives the insertion delays as built, counted from the input of the modelled driver (clock-latency table of r20, from flat timing). The specification holds insertion to 600 ps and skew to 100 ps across both levels (section Clock budgets).
 
 .. list-table::
    :header-rows: 1
@@ -426,9 +426,9 @@ The top drives each partition's clock pins early by the partition's own insertio
 SRAM clocks
 ~~~~~~~~~~~
 
-The SRAMs hold their inputs 50 ps after their clock edge, longer than the load unit's write-word flip-flops take to change at FF. Clocked with the top's flip-flops, they needed 676 hold buffers behind their 1,024 write-data pins in the tile routed at 0.8 ns in run r14 (the Cassis-QAP specification, section Floorplan at 0.8 ns, and the design review, section Review of the 1.25 GHz grade, row T10). After the tile's tree is built, the flow therefore moves each SRAM's clock gate up the register tree one buffer level at a time, until the placement estimate puts the macro's clock pin 40 ps or more ahead of the top's mean register arrival at SS. In r17 the flow SRAMs climbed two levels and the distance SRAMs three (the flow's clock tree log). The hold buffers are gone, so that 669 cells stand behind the write-data pins in place of 1,310, none of them hold buffers (run record r16, section Items of the floorplan, whose layouts r17 repeats). The read data leave the SRAMs earlier by the same lead.
+The SRAMs hold their inputs 50 ps after their clock edge, longer than the load unit's write-word flip-flops take to change at FF. Clocked with the top's flip-flops, they needed 676 hold buffers behind their 1,024 write-data pins in the tile routed at 0.8 ns in run r14 (the Cassis-QAP specification, section Floorplan at 0.8 ns, and the design review, section Review of the 1.25 GHz grade, row T10, and section Review of the grade's sign-off, row V6). After the tile's tree is built, the flow therefore moves each SRAM's clock gate up the register tree one buffer level at a time, until the placement estimate puts the macro's clock pin 40 ps or more ahead of the top's mean register arrival at SS. In r20 the flow SRAMs climbed two levels and the distance SRAMs three (the flow's clock tree log). The hold buffers are gone, so that 669 cells stand behind the write-data pins in place of 1,310, none of them hold buffers (run record r16, section Items of the floorplan, whose layouts r20 repeats). The read data leave the SRAMs earlier by the same lead.
 
-The table gives each SRAM's clock pin against the top's 6,156 flip-flops, which arrive at 314.3 to 343.5 ps with a mean of 331.5 ps at SS, and at 183.9 to 205.6 ps with a mean of 198.2 ps at FF. The arrivals come from flat timing of r17, whose clock-latency table gives each SRAM in a row of its own.
+The table gives each SRAM's clock pin against the top's 6,156 flip-flops, which arrive at 314.3 to 343.5 ps with a mean of 331.5 ps at SS, and at 183.9 to 205.6 ps with a mean of 198.2 ps at FF. The arrivals come from flat timing of r20, whose clock-latency table gives each SRAM in a row of its own.
 
 .. list-table::
    :header-rows: 1
@@ -464,7 +464,7 @@ The table gives each SRAM's clock pin against the top's 6,156 flip-flops, which 
      - 161.3 ps
      - 36.9 ps
 
-Flat timing of r17 gives the SRAMs' own paths as follows.
+Flat timing of r20 gives the SRAMs' own paths as follows.
 
 .. list-table::
    :header-rows: 1
@@ -495,7 +495,7 @@ The lead widens the ``clk`` skew across both levels. Without the SRAMs, the sink
 .. list-table::
    :header-rows: 1
 
-   * - ``clk`` at SS, flat timing of r17
+   * - ``clk`` at SS, flat timing of r20
      - ps
    * - skew across both levels, all sinks
      - 75.5
@@ -539,14 +539,14 @@ Flat timing
      - +622.7 ps, the ``rst_n`` bound
      - +12.6 ps
 
-The table comes from the flat timing tables of the hand-off package of r17, with each partition as its routed netlist and the extractions of both levels joined at the partition pins. The worst setup path at SS in ``func`` runs from ``unload_ready`` into ``unload_data[44]``, inside the top.
+The table comes from the flat timing tables of the hand-off package of r20, with each partition as its routed netlist and the extractions of both levels joined at the partition pins. The worst setup path at SS in ``func`` runs from ``unload_ready`` into ``unload_data[44]``, inside the top.
 
 Port budgets
 ~~~~~~~~~~~~
 
-Tile port delays count from the mean clock arrival at the top's registers, 331.5 ps after the ``clk`` pin at SS and 198.2 ps at FF, and 359.8 ps and 216.2 ps for ``ring_clk`` (sign-off report of the tile, r17). A chip that times the ports from the clock pin adds this arrival. The arrival moves with the tree, so the chip's view of the budgets follows the tile's timing views rather than a fixed figure.
+Tile port delays count from the mean clock arrival at the top's registers, 331.5 ps after the ``clk`` pin at SS and 198.2 ps at FF, and 359.8 ps and 216.2 ps for ``ring_clk`` (sign-off report of the tile, r20). A chip that times the ports from the clock pin adds this arrival. The arrival moves with the tree, so the chip's view of the budgets follows the tile's timing views rather than a fixed figure.
 
-The last column comes from the package's budget table of r17, section Tile ports, in the functional mode.
+The last column comes from the package's budget table of r20, section Tile ports, in the functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -596,12 +596,12 @@ The last column comes from the package's budget table of r17, section Tile ports
      - static in each mode
      -
 
-At 0.8 ns a stream port keeps 320 ps inside the tile, so a stream input drives only an enable or a select and every stream output comes straight from a register (the Cassis-QAP specification, section Port budgets). The budget table does not list the tile's scan ports. The tile's sign-off times each of them against its budget in both modes, and flat timing of r17 reaches the tile's ``scan_out`` pins with 89.6 ps or more of setup at SS.
+At 0.8 ns a stream port keeps 320 ps inside the tile, so a stream input drives only an enable or a select and every stream output comes straight from a register (the Cassis-QAP specification, section Port budgets). The budget table does not list the tile's scan ports. The tile's sign-off times each of them against its budget in both modes, and flat timing of r20 reaches the tile's ``scan_out`` pins with 89.6 ps or more of setup at SS.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every ``bcast`` and ``ret`` bit is registered on both sides of the partition boundary, and the parent's boundary flip-flops share the partition's clock arrival. One cycle of 800 ps less 30 ps of uncertainty holds both halves, which the partition's constraints split as below (the Cassis-QAP specification, section Port budgets). Delays count from the partition's mean register clock. The results come from the package's budget table of r17, section Partition ports, in the functional mode. The partition side is the routed partition alone, and the top side is the routed tile with the partition as its abstract, worst over the four instances. Each figure is the worst over the ports of its row.
+Every ``bcast`` and ``ret`` bit is registered on both sides of the partition boundary, and the parent's boundary flip-flops share the partition's clock arrival. One cycle of 800 ps less 30 ps of uncertainty holds both halves, which the partition's constraints split as below (the Cassis-QAP specification, section Port budgets). Delays count from the partition's mean register clock. The results come from the package's budget table of r20, section Partition ports, in the functional mode. The partition side is the routed partition alone, and the top side is the routed tile with the partition as its abstract, worst over the four instances. Each figure is the worst over the ports of its row.
 
 .. list-table::
    :header-rows: 1
@@ -681,7 +681,7 @@ Every ``bcast`` and ``ret`` bit is registered on both sides of the partition bou
 
 - The parent drives each partition's ``clk`` pin early by the partition's insertion, which is budgeted at 200 ps within 25 ps at SS and which the partition's timing views carry as built. Its ``ring_clk`` budget is 150 ps.
 - The parent has 490 ps from the partition's mean register clock to bring a ``bcast`` or ``scan_in`` bit to the pin, and 490 ps from then on to take a ``ret`` bit from the pin into its register. A ``scan_out`` bit leaves the partition's last scan flip-flop, stitched beside its pin, with 600 ps for the parent, which in the tile holds 150 ps of top wire and the tile's own 450 ps.
-- The partition's hold on ``bcast`` is closed only for bits that arrive 40 ps or more after its mean register clock at FF. In the tile of r17 the earliest arrival is 69.6 ps, at ``u_part1/bcast_data[84]`` (the tile's final report at FF), a pin that reaches no register, so the bits that the partition reads arrive no sooner. A parent that brings a ``bcast`` bit in earlier sees its hold check against the partition's view fail and repairs it on its own side.
+- The partition's hold on ``bcast`` is closed only for bits that arrive 40 ps or more after its mean register clock at FF. In the tile of r20 the earliest arrival is 69.6 ps, at ``u_part1/bcast_data[84]`` (the tile's final report at FF), a pin that reaches no register, so the bits that the partition reads arrive no sooner. A parent that brings a ``bcast`` bit in earlier sees its hold check against the partition's view fail and repairs it on its own side.
 - ``scan_in``, ``ret`` and the ring ports assume 0 ps on the early side.
 - A ring word moves from one station to the next in one 10 ns cycle. Each partition keeps 3,970 ps on each side, which leaves 2,000 ps of wire between neighbours.
 - The parent's wire from its reset pins to the partition's has 400 ps for ``rst_n`` and 3,000 ps for ``ring_rst_n``. ``part_id`` is tied to the instance's number.
@@ -707,7 +707,7 @@ Both resets are active low and may be asserted and released at any time. Each le
      - ring words in flight and accesses in progress cleared, register contents kept
      - 5,000 ps, no hold check
 
-The ``rst_n`` bound keeps the release at the top and at the four partitions within one ``clk`` edge of each other. In flat timing of r17, ``rst_n`` reaches the ten synchronizer inputs of both levels 138.1 to 298.7 ps after the pin at SS, and the bound is met with 467.3 ps to spare. The ``ring_rst_n`` bound is met with 4,536.9 ps to spare (budget table of r17).
+The ``rst_n`` bound keeps the release at the top and at the four partitions within one ``clk`` edge of each other. In flat timing of r20, ``rst_n`` reaches the ten synchronizer inputs of both levels 138.1 to 298.7 ps after the pin at SS, and the bound is met with 467.3 ps to spare. The ``ring_rst_n`` bound is met with 4,536.9 ps to spare (budget table of r20).
 
 The chip guarantees the following for both resets.
 
@@ -740,7 +740,7 @@ Scan
      - 1,475
      - inverted
 
-All 28,367 scan flip-flops of the tile are on these nine chains. The lengths and inversions were measured by shifting through every chain of the routed netlists in r17, with no mismatch. ASAP7's scan flip-flops have only an inverted output, so a chain inverts when it holds an odd number of them.
+All 28,367 scan flip-flops of the tile are on these nine chains. The lengths and inversions were measured by shifting through every chain of the routed netlists in r20, with no mismatch. ASAP7's scan flip-flops have only an inverted output, so a chain inverts when it holds an odd number of them.
 
 We set up the shift mode as follows.
 
@@ -817,7 +817,7 @@ What stays unanalysed
 ---------------------
 
 - Crosstalk delay and glitch noise. The router's buffering against crosstalk is off at both levels, since no limit asks for it and the sign-off does not judge crosstalk. The extraction of the assembled tile covers coupling capacitance in timing, but no noise analysis was run.
-- The capture mode. Only the functional and shift modes are timed, and a capture mode (``test_mode`` 1, ``scan_en`` 0) has no constraints. No fault figure was taken, since the sign-off's fault check does not apply to either level in r17.
+- The capture mode. Only the functional and shift modes are timed, and a capture mode (``test_mode`` 1, ``scan_en`` 0) has no constraints. No fault figure was taken, since the sign-off's fault check does not apply to either level in r20.
 - Chip wires over the tile on M8 and M9 between the grid straps, since both levels were built and timed with nothing above the tile's own grid.
 - The macros' corners. The register files and SRAMs have typical views only, so their timing rests on those views with a 10% derate, and power and IR drop rest on the stated macro power. These figures are estimates.
 - Flat timing in sign-off joins the two levels' extractions at the partition pins. The extraction of the assembled tile is a separate run and not part of the sign-off.
