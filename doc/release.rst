@@ -184,6 +184,8 @@ The message of commit 1791bec, which declares the RTL freeze, names the frozen R
 
 Run record r16 says that all 16 placed endpoints of the broadcast's DATA beat miss 5% of the period and that the class ends at +28.1 ps in flat timing. Two of them lie beyond -40 ps, and the class ends at +44.5 ps routed (run record r19). +28.1 ps is the flat worst, from ``unload_ready`` into ``unload_data``.
 
+Run record r17 gives the partition's mutant figures as 100% of all and 100% of control mutants by the design's own benches. Those figures count the extra benches. The design's own bench alone catches 100% of all and 95% of control mutants, with mutant 96 surviving, as the release bar of r20 shows.
+
 Release 1.2
 -----------
 
