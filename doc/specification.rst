@@ -479,3 +479,127 @@ The 1.25 GHz grade's RTL is frozen with the RTL of commit 7b85a68, the last chan
      - 496.8 x 99.36 um, four partitions in a row with 10 um channels
 
 The cycle table is that of section Trial and update timing, unchanged from release 1.2. An RTL or bench change after the freeze needs a reason from a report, a review or a failing test, and is recorded in a run record.
+
+Spare cells
+-----------
+
+Release 1.4 adds spare cells to the base layers of both levels, so that a fault found after the base masks are made can be fixed by changing metal and via layers alone. The function, the constraints, the limits and the outline are those of release 1.3. A spare is an ordinary placed cell whose inputs are tied and whose outputs drive nothing, until an ECO cuts its tie wires and joins it to the design.
+
+Cluster
+~~~~~~~
+
+Spares come in clusters of one fixed content, derived from the kinds of fix that this design's units would need. Every cell is RVT at the smallest drive that the flow already uses, since an ECO cell must be slow enough to meet hold where it lands, and the flow bars the ``xp`` drives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind of fix
+     - Example in this design
+     - Cells of a cluster
+   * - decode or control term
+     - one more term in a clock gate's enable or in a command decode of the run controller or the partition's control
+     - 2 NAND2x1, 2 NOR2x1, 1 OAI21x1
+   * - datapath bit
+     - one bit of a lane sum, a slot sum or the cost compare, or a select
+     - 1 XOR2x1, 1 AO22x1
+   * - polarity or delay fix
+     - an inverted enable, or a hold fix on a short path
+     - 4 INVx1, 1 BUFx2
+   * - new state bit
+     - a sticky flag or a pipeline stage of a control signal
+     - 2 SDFHx1, 1 AO22x1 as the hold select
+   * - constants
+     - the ties of the cluster's own inputs
+     - 1 TIELOx1, 1 TIEHIx1
+
+With an inverter the NAND2 and NOR2 make any function of two inputs, and the OAI21 a three-input AND-OR term. The XOR2 and an AO22 make a sum bit or a 2:1 select. An inverter pair adds about 20 ps at SS to a path that misses hold. A new state bit is a spare flip-flop with the second AO22 feeding its output back through an inverter, which holds the bit where the RTL would gate its clock. Two flip-flops let a fix add a flag and its registered copy in one cluster.
+
+A cluster holds 17 cells and 1.969 um2. The NAND2 inputs go to the tie-high cell and every other input to the tie-low cell, so that each cluster offers both constants at its pins. The tie nets and every spare gate and tie cell are dont_touch, so that repair neither buffers a tie net nor resizes or removes an unloaded spare.
+
+Spare flip-flops
+~~~~~~~~~~~~~~~~
+
+A spare flip-flop is the design's own scan flip-flop, SDFHx1. Its clock pin is on the level's ungated ``clk`` net, its scan enable on ``scan_en`` and its D on the cluster's tie-low. The flip-flops are created before the scan chains are stitched, so that the stitching puts them on the ``clk`` chains by location, the tree builder gives them leaves of the ungated tree, and every scan and placement check takes them as ordinary flip-flops. They are not dont_touch, because the tree builder cannot connect a dont_touch flip-flop, so repair may size them.
+
+An ECO changes only a spare flip-flop's D and its functional loads. Its QN keeps feeding the next scan input, so the new bit is scanned like every other, and the clock tree and the chains stay as they are. A register that the RTL would put behind a clock gate is built from a spare on the free clock with the AO22 hold select. There is no ``ring_clk`` spare, since the ring stations are small and a second spare tree would cost a leaf on every cluster. A fix that needs ``ring_clk`` state takes it into the core domain through the station's existing handshake, or waits for a new base.
+
+Each spare flip-flop toggles its clock pin in every cycle. From the library at TT, a clock pin costs about 0.5 fF and 0.8 fJ of internal energy a cycle, about 1.3 uW at 1.25 GHz. The 58 spare flip-flops of a partition then cost about 0.08 mW against 29.6 mW, and the top's 132 about 0.17 mW against 141 mW, before the share of the leaf buffers that drive them. The sign-off's power figures of the release run give the measured cost.
+
+Amount and reach
+~~~~~~~~~~~~~~~~
+
+Every register of a level must lie within 20 um of a complete cluster of the same level, Manhattan, from the register's center to the center of each cell of the cluster. Spare area must be between 1% and 3% of the level's standard-cell area, which is the area of every placed standard cell, spares included, less fill, decap and tap cells.
+
+- We place clusters for a design reach of 13 um. The 7 um left to the bar cover the spread of a cluster's cells about its site (about 2 um) and the later moves of registers by repair and detailed placement (up to 5 um).
+- Manhattan diamonds of radius r tile the plane with their centers on a centered square lattice of pitch 2r, so the clusters sit on such a lattice of 26 um pitch. A point then has a cluster within 13 um, wherever it lies. The lattice is tried at 16 offsets within one reach, and the offset that needs the fewest clusters is kept.
+- A site must lie 2 um inside the core and outside each macro's 1.08 um halo by 2 um more, so that its cluster legalizes there. Lattice points that do not are dropped.
+- The standard-cell area to cover reaches to the core's edge and to the halos. It is sampled every 1 um, and the samples that no site covers get clusters of their own: from the south-west, the uncovered sample gets the site within reach that covers the most uncovered samples. Where the standard-cell area of the sample's row is narrower than a reach, the site must cover that row from one side to the other, so that a channel gets one column of clusters.
+- The top's standard-cell area is the logic band between the SRAM columns and the four channels, where its boundary registers and repeaters stand.
+
+This gives 29 clusters in the partition and 66 at the top, where each of the four channels takes a column of six. With 1.969 um2 a cluster, the partition's spares are 57.1 um2, 1.81% of its 3,148.9 um2 of standard cells, and the top's 129.9 um2, 2.69% of 4,835.7 um2 (run r21). Each instance of the partition holds the same spares, since the four are one layout. A partition ECO therefore changes all four instances alike, and must be correct in each, whatever its ``part_id``.
+
+Placement and names
+~~~~~~~~~~~~~~~~~~~
+
+- The clusters are created in the flow's hook after global placement, before the scan chains are stitched. The cells of a cluster are put in two rows centered on its site, and the detailed placement that follows legalizes them with the rest of the design.
+- Once legalized, the spares are fixed in place (status FIRM). Repair after the clock tree places the design again, and in a first build without this step it spread a partition cluster over 36 um and moved one 20 um off its site.
+- Instances are named ``spare_N_CELL``, where N is the cluster's index and CELL one of ``sdf0``, ``sdf1``, ``ao0``, ``ao1``, ``xor0``, ``oai0``, ``nand0``, ``nand1``, ``nor0``, ``nor1``, ``buf0``, ``inv0`` to ``inv3``, ``tie_low`` and ``tie_high``. The tie nets are ``spare_N_low`` and ``spare_N_high``, since a net named like its cell stops the netlist readers.
+
+Masks that an ECO may change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cell pins are on M1 inside the cells, and the router reaches them from M2 through V1, since neither level routes signals on M1. Each V1 via also draws its landing on M1 over the pin. A tie wire is therefore a short piece of M2, or of M2 and M3, with its V1 and V2. An ECO cuts a spare's tie wire and joins the spare to nets within 20 um, which M2 (horizontal), M3 (vertical) and M4 (horizontal) reach without M5, where the partition's straps run. A rerouted net draws new V1 vias and so new M1 landings, although no M1 wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - An ECO may change
+     - An ECO leaves unchanged
+   * - ``qap_part``
+     - M1 (via landings only), V1, M2, V2, M3, V3, M4
+     - every base layer below M1, V4 and M5 with its straps and pins
+   * - ``qap_tile``
+     - M1 (via landings only), V1, M2, V2, M3, V3, M4
+     - every base layer below M1, V4 to V8 and M5 to M9, the partitions' crossings on M6 and M7 and the grid on M8 and M9
+
+A metal-only ECO of either level is therefore seven masks, the same seven at both levels. A net that an ECO draws again must lie on M4 or below before the ECO too, or removing its old wire changes M5.
+
+Effects on other checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+No check of the project is taught to skip a spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it does with the spares
+   * - equivalence, the sign-off's and the project's proofs of the routed netlists
+     - Spare gates drive nothing, so they lie in no compared cone. A spare flip-flop holds its tied D and is read only by the next scan input, which the functional mode's ``scan_en`` of 0 does not select, so no output and no register of the RTL depends on it.
+   * - scan shift test
+     - The spares are on the ``clk`` chains and shift like every other flip-flop. Each chain is longer by the spares that the stitching put on it.
+   * - floorplan and placed-design checks
+     - Spares are standard cells in the rows outside the macro keep-outs. The spare flip-flops are on chains and on clocked nets.
+   * - tree builder
+     - The spare flip-flops are sinks of the ungated ``clk`` tree and count in the insertion delay and skew.
+   * - repair
+     - Spare gates, ties and tie nets are dont_touch. Spare flip-flops may be sized.
+   * - power
+     - The spare flip-flops' clock pins toggle in every cycle. The gates' inputs are constant.
+   * - cell mix
+     - Spares are RVT and no hold buffers. They add to the count of cells, so the SLVT share falls slightly.
+   * - cell counts
+     - Placed cell counts include the spares. The README's table reports the spares apart from the function's cells.
+
+The spare check (``scripts/check_spares.py``) counts each level's spares by type, gives their area share and their reach (the largest distance from a register to its nearest complete cluster), and fails outside the bars above. ``make signoff`` runs it on both routed levels and once on a layout with one cluster removed, where it must fail.
+
+ECO rehearsal
+~~~~~~~~~~~~~
+
+The ECO scripts are written and tried while the base is still open. The rehearsal makes two changes at each level from spares only, on a copy of the routed database of release 1.4, and changes no function.
+
+- A spare inverter pair is inserted in the D input net of a register that has setup slack to spare.
+- A spare flip-flop takes its D from a register's output, as a dry run of a new state bit. Its QN still feeds only the next scan input. The spare sits on its own leaf of the ungated tree while the launching register may sit under a gate or on another branch, so the launching register is chosen from the routed clock arrivals so that the link meets hold at FF. Where no register within reach does, the link is repaired with spare cells.
+
+Only the changed nets are routed, on M2 to M4. The rehearsal has its own sign-off configuration at each level with the level's locked limits and a frozen table that holds the base layers, the placement, the clock tree, the pins and the outline to the 1.4 routed layout, and the layers that an ECO leaves unchanged. The scan shift test also runs on the rehearsal's netlists.
