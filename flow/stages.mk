@@ -8,8 +8,13 @@ $(RESULTS_DIR)/2_1_floorplan.odb: \
 
 $(RESULTS_DIR)/3_3_place_gp.odb: \
   $(LEVEL_BUILD)/inputs/scan.tcl \
+  $(LEVEL_BUILD)/inputs/spares.tcl \
   $(LEVEL_BUILD)/inputs/scan_stitch.tcl \
   $(LEVEL_BUILD)/inputs/synchronizers.txt
+
+$(RESULTS_DIR)/3_5_place_dp.odb: \
+  $(LEVEL_BUILD)/inputs/spares.tcl \
+  $(LEVEL_BUILD)/inputs/spares_fixed.tcl
 
 # The stages after placement read the constraints again from the inputs.
 $(RESULTS_DIR)/4_1_cts.odb: \

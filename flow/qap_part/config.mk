@@ -33,6 +33,7 @@ export MAX_ROUTING_LAYER = M5
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_BUILD)/inputs/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(LEVEL_BUILD)/inputs/spares_fixed.tcl
 export SKIP_REPORT_METRICS = 0
 
 # CLOCK TREE

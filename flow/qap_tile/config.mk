@@ -40,6 +40,7 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_BUILD)/inputs/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(LEVEL_BUILD)/inputs/spares_fixed.tcl
 QAP_HOOK_SOURCES = $(LEVEL_BUILD)/inputs/port_nets.tcl $(LEVEL_BUILD)/inputs/sram_clock.tcl
 export HOLD_SLACK_MARGIN = 20
 

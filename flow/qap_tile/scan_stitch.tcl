@@ -1,4 +1,10 @@
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] spares.tcl]
+
+# SPARE CELLS
+# Created before the chains, so that their flip-flops are stitched and
+# clocked like any other.
+qap_insert_spares
 
 # DOMAINS
 set domains [qap_scan_flops_by_clock]

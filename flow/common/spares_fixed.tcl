@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] spares.tcl]
+qap_fix_spares
