@@ -46,6 +46,8 @@ ci_bad_tile = python3 scripts/check_floorplan.py --level qap_tile --checks macro
   && grep -q "^FAIL pins: no pin on the south edge; found unload_valid" $(CI_BUILD)/bad_tile.out \
   && grep -q "^FAIL macros: .*u_flow0.* in N, wanted MY" $(CI_BUILD)/bad_tile.out
 
+ci_spares = $(call spare_check,qap_part,$(BUILD)/qap_part/placed.def,$(qap_part_LEFS))
+
 .PHONY: ci
 ci:
 	@rm -rf $(CI_BUILD)
@@ -61,6 +63,8 @@ ci:
 	@$(call ci_step,floorplan_qap_part,$(ci_floorplan))
 	@$(call ci_step,floorplan_bad_part,$(ci_bad_part))
 	@$(call ci_step,floorplan_bad_tile,$(ci_bad_tile))
+	@$(call ci_step,spares_qap_part,$(ci_spares))
+	@$(call ci_step,spares_bad,$(call spare_bad,$(BUILD)/qap_part/placed.def,$(CI_BUILD)))
 	@passed=$$(grep -c '^PASS' $(CI_BUILD)/results); \
 	  failed=$$(grep -c '^FAIL' $(CI_BUILD)/results); \
 	  echo "$$passed passed, $$failed failed"; \

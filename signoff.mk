@@ -12,6 +12,22 @@ signoff_step = { $(2); } > $(SIGNOFF_BUILD)/$(1).log 2>&1 \
   || echo "FAIL $(1): see $(SIGNOFF_BUILD)/$(1).log" >> $(SIGNOFF_BUILD)/results; \
   tail -1 $(SIGNOFF_BUILD)/results
 
+# SPARE CELLS
+SPARE_LEFS = $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+spare_check = python3 scripts/check_spares.py --level $(1) --def $(2) --table flow/common/spares.tcl \
+  $(SPARE_LEFS) $(addprefix --lef ,$(3))
+
+signoff_spares = $(call spare_check,qap_part,$(PART_RESULTS)/6_final.def,$(qap_part_LEFS)); status=$$?; \
+  $(call spare_check,qap_tile,$(TILE_RESULTS)/6_final.def,$(TILE_ROUTED_LEFS)) && test $$status -eq 0
+
+# The partition without the cluster nearest to the most registers must fail
+# the check for its reach.
+spare_bad = python3 scripts/drop_spare_cluster.py $(1) $(2)/part_without_cluster.def \
+  --table flow/common/spares.tcl $(SPARE_LEFS) \
+  && { $(call spare_check,qap_part,$(2)/part_without_cluster.def,$(qap_part_LEFS)) > $(2)/spares_bad.out; \
+  status=$$?; cat $(2)/spares_bad.out; test $$status -eq 1 \
+  && grep -q "^FAIL qap_part spares: .*reach" $(2)/spares_bad.out; }
+
 # The layouts are built first. The hand-off package is a step of its own,
 # so that a failing flat check in it leaves the other steps to run.
 .PHONY: signoff
@@ -28,6 +44,8 @@ signoff: final-qap_tile abstract-qap_part-routed
 	@$(call signoff_step,latency,bash tests/latency/run.sh)
 	@$(call signoff_step,cell_mix,python3 scripts/check_cell_mix.py $(PART_REPORTS)/final.rpt $(TILE_REPORTS)/final.rpt)
 	@$(call signoff_step,cell_mix_bad,! python3 scripts/check_cell_mix.py tests/cases/cell_mix/over_limits.rpt)
+	@$(call signoff_step,spares,$(signoff_spares))
+	@$(call signoff_step,spares_bad,$(call spare_bad,$(PART_RESULTS)/6_final.def,$(SIGNOFF_BUILD)))
 	@passed=$$(grep -c '^PASS' $(SIGNOFF_BUILD)/results); \
 	  failed=$$(grep -c '^FAIL' $(SIGNOFF_BUILD)/results); \
 	  echo "$$passed passed, $$failed failed"; \

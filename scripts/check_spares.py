@@ -1,0 +1,449 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from collections import Counter, defaultdict
+
+SPARE_NAME = re.compile(r"spare_(\d+)_(\w+)")
+TIE_NET = re.compile(r"spare_\d+_(low|high)")
+TIES = {"tie_low": "low", "tie_high": "high"}
+TIE_CLASSES = {"low": "CORE TIELOW", "high": "CORE TIEHIGH"}
+UNTIED_PINS = {"CLK", "SE", "SI"}
+PHYSICAL_ONLY = ("FILLER", "DECAP", "TAPCELL")
+REGISTER_PREFIXES = ("SDF", "DFF")
+EXPECTED_UNITS = {1000, 2000, 4000}
+SWAPPED = {"E", "W", "FE", "FW"}
+
+
+class Unreadable(Exception):
+    pass
+
+
+# SPARE TABLE
+
+def read_table(path):
+    with open(path) as tcl:
+        text = tcl.read()
+    match = re.search(r"^\s*set\s+::qap_spare_cells\s+\{([^{}]*)\}", text, re.M)
+    if not match:
+        raise Unreadable(f"no ::qap_spare_cells table in {path}")
+    rows = {}
+    for line in match.group(1).splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if len(words) != 3 or words[2] not in ("low", "high") or not re.fullmatch(r"[a-z]\w*", words[0]):
+            raise Unreadable(f"unparsed row of ::qap_spare_cells: {line.strip()}")
+        if words[0] in rows or words[0] in TIES:
+            raise Unreadable(f"cell {words[0]} twice in ::qap_spare_cells")
+        rows[words[0]] = (words[1], words[2])
+    if not rows:
+        raise Unreadable(f"empty ::qap_spare_cells table in {path}")
+    return rows
+
+
+# LEF
+
+class Master:
+    def __init__(self, name):
+        self.name = name
+        self.kind = ""
+        self.width = None
+        self.height = None
+        self.inputs = []
+        self.outputs = []
+
+
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        with open(path) as lef:
+            tokens = lef.read().split()
+        master = None
+        pin = None
+        direction = use = None
+        index = 0
+        while index < len(tokens):
+            word = tokens[index]
+            if word == "MACRO":
+                master = Master(tokens[index + 1])
+                masters[master.name] = master
+                index += 2
+                continue
+            if master is None:
+                index += 1
+                continue
+            if word == "CLASS" and pin is None:
+                end = tokens.index(";", index)
+                master.kind = " ".join(tokens[index + 1:end])
+                index = end
+            elif word == "SIZE" and pin is None:
+                master.width = float(tokens[index + 1])
+                master.height = float(tokens[index + 3])
+                index += 4
+            elif word == "PIN":
+                pin = tokens[index + 1]
+                direction = use = None
+                index += 1
+            elif word == "DIRECTION" and pin is not None:
+                direction = tokens[index + 1]
+                index += 1
+            elif word == "USE" and pin is not None:
+                use = tokens[index + 1]
+                index += 1
+            elif word == "END" and index + 1 < len(tokens):
+                if pin is not None and tokens[index + 1] == pin:
+                    if use not in ("POWER", "GROUND"):
+                        if direction == "INPUT":
+                            master.inputs.append(pin)
+                        elif direction == "OUTPUT":
+                            master.outputs.append(pin)
+                    pin = None
+                elif pin is None and tokens[index + 1] == master.name:
+                    if master.width is None:
+                        raise Unreadable(f"no SIZE for {master.name} in {path}")
+                    master = None
+            index += 1
+        if master is not None:
+            raise Unreadable(f"{path} ends inside MACRO {master.name}")
+    return masters
+
+
+# DEF
+
+class Design:
+    def __init__(self):
+        self.name = None
+        self.units = None
+        self.components = {}          # name: (master, x, y, orientation), x and y in um or None
+        self.connections = {}         # (spare instance, pin): net
+        self.counts = {}
+        self.read = Counter()
+
+
+def clean(name):
+    return name.replace("\\", "")
+
+
+def read_def(path, keep=lambda instance: instance.startswith("spare_")):
+    design = Design()
+    section = None
+    words = []
+    skipping = False
+    with open(path) as source:
+        for line in source:
+            tokens = line.split()
+            if not tokens:
+                continue
+            if section is None:
+                if tokens[0] == "DESIGN" and len(tokens) > 1:
+                    design.name = tokens[1]
+                elif tokens[0] == "UNITS" and tokens[1:3] == ["DISTANCE", "MICRONS"]:
+                    design.units = int(float(tokens[3]))
+                    if design.units not in EXPECTED_UNITS:
+                        raise Unreadable(f"DEF unit {tokens[3]} per micron, expected one of "
+                                         f"{', '.join(str(unit) for unit in sorted(EXPECTED_UNITS))}")
+                elif tokens[0] in ("COMPONENTS", "NETS") and len(tokens) == 3 and tokens[2] == ";":
+                    if design.units is None:
+                        raise Unreadable(f"{tokens[0]} before UNITS DISTANCE MICRONS")
+                    section = tokens[0]
+                    design.counts[section] = int(tokens[1])
+                continue
+            if tokens[0] == "END" and not words and not skipping:
+                if tokens[1:2] != [section]:
+                    raise Unreadable(f"unexpected END {' '.join(tokens[1:])} in {section}")
+                section = None
+                continue
+
+            # Route lines are skipped whole: a net's connections all come before its first '+'.
+            if skipping:
+                if ";" not in tokens:
+                    continue
+                tokens = tokens[tokens.index(";") + 1:]
+                skipping = False
+                words = []
+            for token in tokens:
+                if skipping:
+                    if token == ";":
+                        skipping = False
+                        words = []
+                    continue
+                if token == ";":
+                    finish(design, section, words, keep)
+                    words = []
+                elif token == "+" and section == "NETS":
+                    finish(design, section, words, keep)
+                    skipping = True
+                else:
+                    words.append(token)
+    if section is not None or words or skipping:
+        raise Unreadable(f"the DEF ends inside {section or 'a statement'}")
+    for section in ("COMPONENTS", "NETS"):
+        if section not in design.counts:
+            raise Unreadable(f"no {section} section")
+        if design.read[section] != design.counts[section]:
+            raise Unreadable(f"{section} declares {design.counts[section]} statements, "
+                             f"{design.read[section]} read")
+    return design
+
+
+def finish(design, section, words, keep):
+    if len(words) < 2 or words[0] != "-":
+        raise Unreadable(f"unparsed {section} statement: {' '.join(words[:8])}")
+    design.read[section] += 1
+    if section == "COMPONENTS":
+        read_component(design, words)
+    else:
+        read_net(design, words, keep)
+
+
+def read_component(design, words):
+    name = clean(words[1])
+    if len(words) < 3:
+        raise Unreadable(f"component {name} without a master")
+    x = y = None
+    orientation = "N"
+    for index, word in enumerate(words):
+        if word in ("PLACED", "FIXED", "COVER"):
+            if words[index + 1] != "(" or words[index + 4] != ")":
+                raise Unreadable(f"unparsed location of component {name}")
+            x = float(words[index + 2]) / design.units
+            y = float(words[index + 3]) / design.units
+            orientation = words[index + 5]
+    design.components[name] = (words[2], x, y, orientation)
+
+
+def read_net(design, words, keep):
+    name = clean(words[1])
+    index = 2
+    while index < len(words):
+        if words[index] != "(" or index + 3 >= len(words) or words[index + 3] != ")":
+            raise Unreadable(f"unparsed connection of net {name}: {' '.join(words[index:index + 4])}")
+        instance = clean(words[index + 1])
+        if keep(instance):
+            design.connections[(instance, words[index + 2])] = name
+        index += 4
+
+
+# GEOMETRY
+
+def center(design, masters, name):
+    master_name, x, y, orientation = design.components[name]
+    master = masters[master_name]
+    width, height = master.width, master.height
+    if orientation in SWAPPED:
+        width, height = height, width
+    return (x + width / 2, y + height / 2)
+
+
+def family(master_name):
+    match = re.match(r"(.+?)x\d", master_name)
+    return match.group(1) if match else master_name
+
+
+# CLUSTERS
+
+class Cluster:
+    def __init__(self, index):
+        self.index = index
+        self.cells = {}               # table name or tie: instance
+        self.reasons = []
+        self.notes = []
+        self.corners = None           # extremes of x + y and x - y over the cell centers
+
+    def distance(self, x, y):
+        low_sum, high_sum, low_difference, high_difference = self.corners
+        return max(high_sum - (x + y), (x + y) - low_sum, high_difference - (x - y), (x - y) - low_difference)
+
+
+def find_clusters(design, table):
+    clusters = {}
+    spares = []
+    for name in design.components:
+        match = SPARE_NAME.fullmatch(name)
+        if not match:
+            continue
+        index = int(match.group(1))
+        cluster = clusters.setdefault(index, Cluster(index))
+        cell = match.group(2)
+        if cell in table or cell in TIES:
+            cluster.cells[cell] = name
+            spares.append(name)
+        else:
+            cluster.reasons.append(f"{name} is no cell of the table")
+    return [clusters[index] for index in sorted(clusters)], spares
+
+
+def judge_cluster(cluster, design, masters, table):
+    prefix = f"spare_{cluster.index}"
+    for cell in list(table) + list(TIES):
+        if cell not in cluster.cells:
+            cluster.reasons.append(f"no {prefix}_{cell}")
+    for cell, name in sorted(cluster.cells.items()):
+        master_name, x, *_ = design.components[name]
+        master = masters[master_name]
+        if x is None:
+            cluster.reasons.append(f"{name} unplaced")
+
+        # Tie cells
+        if cell in TIES:
+            level = TIES[cell]
+            output = master.outputs[0] if len(master.outputs) == 1 else None
+            if master.kind != TIE_CLASSES[level] or output is None:
+                cluster.reasons.append(f"{name} is {master_name}, not a tie-{level} cell")
+            elif design.connections.get((name, output)) != f"{prefix}_{level}":
+                cluster.reasons.append(f"{name} {output} not on {prefix}_{level}")
+            continue
+
+        # Gates and flip-flops
+        wanted, level = table[cell]
+        register = wanted.startswith(REGISTER_PREFIXES)
+        if master_name != wanted:
+            if register and family(master_name) == family(wanted):
+                cluster.notes.append(f"{name} is {master_name}, table {wanted}")
+            else:
+                cluster.reasons.append(f"{name} is {master_name}, wanted {wanted}")
+                continue
+        for pin in master.inputs:
+            net = design.connections.get((name, pin))
+            if register and pin in UNTIED_PINS:
+                if net and TIE_NET.fullmatch(net):
+                    cluster.reasons.append(f"{name} {pin} tied to {net}")
+            elif net != f"{prefix}_{level}":
+                cluster.reasons.append(f"{name} {pin} on {net or 'no net'}, wanted {prefix}_{level}")
+
+    if not cluster.reasons:
+        centers = [center(design, masters, name) for name in cluster.cells.values()]
+        sums = [x + y for x, y in centers]
+        differences = [x - y for x, y in centers]
+        cluster.corners = (min(sums), max(sums), min(differences), max(differences))
+
+
+def analyse(design, masters, table):
+    for cell, (master_name, _) in table.items():
+        if master_name not in masters:
+            raise Unreadable(f"no LEF for {master_name} of table row {cell}")
+    clusters, spares = find_clusters(design, table)
+    for name in spares:
+        if design.components[name][0] not in masters:
+            raise Unreadable(f"no LEF for {design.components[name][0]} of {name}")
+    for cluster in clusters:
+        judge_cluster(cluster, design, masters, table)
+    spare_set = set(spares)
+    registers = [name for name, (master, *_) in design.components.items()
+                 if master.startswith(REGISTER_PREFIXES) and name not in spare_set]
+    return clusters, spares, registers
+
+
+def nearest(design, masters, clusters, registers):
+    """Each register's reach and the complete cluster that gives it."""
+    complete = [cluster for cluster in clusters if cluster.corners is not None]
+    reaches = {}
+    for name in registers:
+        if design.components[name][1] is None:
+            raise Unreadable(f"register {name} unplaced")
+        if design.components[name][0] not in masters:
+            raise Unreadable(f"no LEF for {design.components[name][0]} of {name}")
+        x, y = center(design, masters, name)
+        reaches[name] = min((cluster.distance(x, y), cluster.index) for cluster in complete)
+    return reaches
+
+
+# REPORT
+
+def check(arguments):
+    level = arguments.level
+    table = read_table(arguments.table)
+    masters = read_lef(arguments.lef)
+    design = read_def(arguments.def_path)
+    if design.name != level:
+        raise Unreadable(f"the DEF is of design {design.name}, not {level}")
+    unknown = Counter(master for master, *_ in design.components.values() if master not in masters)
+    if unknown:
+        raise Unreadable("no LEF for " + ", ".join(f"{master} ({count})" for master, count in unknown.most_common(4)))
+    unplaced = [name for name, (_, x, *_) in design.components.items() if x is None]
+    if unplaced:
+        raise Unreadable(f"{len(unplaced)} components unplaced, such as {unplaced[0]}")
+
+    clusters, spares, registers = analyse(design, masters, table)
+    if not clusters:
+        raise Unreadable("no spare cluster in the DEF")
+    if not registers:
+        raise Unreadable("no register in the DEF")
+    reasons = []
+
+    # Spares by master
+    by_master = Counter(design.components[name][0] for name in spares)
+    spare_area = 0.0
+    print(f"{'master':<24} {'count':>6} {'area um2':>10}")
+    for master_name, count in sorted(by_master.items()):
+        master = masters[master_name]
+        area = count * master.width * master.height
+        spare_area += area
+        print(f"{master_name:<24} {count:>6} {area:>10.2f}")
+
+    # Clusters
+    complete = [cluster for cluster in clusters if cluster.corners is not None]
+    print(f"{level}: {len(clusters)} clusters, {len(complete)} complete, {len(spares)} cells, {spare_area:,.1f} um2")
+    for cluster in clusters:
+        for note in cluster.notes:
+            print(f"{level}: note spare_{cluster.index}: {note}")
+        if cluster.reasons:
+            print(f"{level}: incomplete spare_{cluster.index}: {'; '.join(cluster.reasons)}")
+    if len(complete) < len(clusters):
+        reasons.append(f"{len(clusters) - len(complete)} incomplete clusters")
+
+    # Spare area
+    cell_area = 0.0
+    for master_name, *_ in design.components.values():
+        master = masters[master_name]
+        if master.kind.split()[:1] == ["CORE"] and not master_name.startswith(PHYSICAL_ONLY):
+            cell_area += master.width * master.height
+    if cell_area <= 0:
+        raise Unreadable("no standard-cell area")
+    share = 100 * spare_area / cell_area
+    print(f"{level}: spare area {share:.2f}% of {cell_area:,.1f} um2 of standard cells "
+          f"({arguments.min_area_pct:g} to {arguments.max_area_pct:g})")
+    if share < arguments.min_area_pct:
+        reasons.append(f"spare area {share:.2f}% under {arguments.min_area_pct:g}%")
+    if share > arguments.max_area_pct:
+        reasons.append(f"spare area {share:.2f}% over {arguments.max_area_pct:g}%")
+
+    # Reach
+    if not complete:
+        reasons.append("reach unknown, no complete cluster")
+    else:
+        reaches = nearest(design, masters, clusters, registers)
+        print(f"{level}: {len(registers)} registers")
+        worst = max(reaches, key=lambda name: (reaches[name][0], name))
+        reach = reaches[worst][0]
+        print(f"{level}: reach {reach:.1f} um at {worst} (at most {arguments.max_reach_um:g})")
+        if reach > arguments.max_reach_um:
+            far = sum(1 for distance, _ in reaches.values() if distance > arguments.max_reach_um)
+            reasons.append(f"reach {reach:.1f} um at {worst} over {arguments.max_reach_um:g} um, "
+                           f"{far} registers beyond")
+    return reasons
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True, choices=["qap_part", "qap_tile"])
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--table", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--min-area-pct", type=float, default=1.0)
+    parser.add_argument("--max-area-pct", type=float, default=3.0)
+    parser.add_argument("--max-reach-um", type=float, default=20.0)
+    arguments = parser.parse_args()
+    try:
+        reasons = check(arguments)
+    except (Unreadable, OSError, ValueError, IndexError) as error:
+        reasons = [f"cannot check, {error}"]
+    if reasons:
+        print(f"FAIL {arguments.level} spares: {'; '.join(reasons)}")
+        sys.exit(1)
+    print(f"PASS {arguments.level} spares")
+
+
+if __name__ == "__main__":
+    main()
