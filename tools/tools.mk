@@ -22,3 +22,7 @@ endef
 # ROUTER SETTINGS
 # Read by the flow's first hook, after the floorplan.
 export QAP_ROUTER_SETTINGS := $(CURDIR)/tools/router_settings.tcl
+
+# ECO ROUTING
+# Read by the ECO stage for the layers of the nets that it draws again.
+export QAP_ECO_ROUTE := $(CURDIR)/tools/eco_route.tcl
