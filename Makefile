@@ -318,3 +318,5 @@ ci-flow:
 clean-flow:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS)) $(BUILD)/flow
 
+
+include eco.mk

@@ -2,7 +2,8 @@
 # Every level from a clean checkout to GDS and the hand-off package, then the
 # sign-off command on each level, the partition first since the tile's run
 # reads its verdict, and the project's own checks of what the command does
-# not measure.
+# not measure. The ECO rehearsal follows on copies of the routed levels, with
+# its own sign-off runs and scan shift test.
 SIGNOFF_BUILD := $(BUILD)/signoff_checks
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
@@ -46,6 +47,10 @@ signoff: final-qap_tile abstract-qap_part-routed
 	@$(call signoff_step,cell_mix_bad,! python3 scripts/check_cell_mix.py tests/cases/cell_mix/over_limits.rpt)
 	@$(call signoff_step,spares,$(signoff_spares))
 	@$(call signoff_step,spares_bad,$(call spare_bad,$(PART_RESULTS)/6_final.def,$(SIGNOFF_BUILD)))
+	@$(call signoff_step,eco,$(MAKE) --no-print-directory eco eco-wiring)
+	@$(call signoff_step,signoff_qap_part_eco,signoff run signoff/qap_part_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+	@$(call signoff_step,signoff_qap_tile_eco,signoff run signoff/qap_tile_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+	@$(call signoff_step,scan_shift_eco,$(MAKE) --no-print-directory scan-eco)
 	@passed=$$(grep -c '^PASS' $(SIGNOFF_BUILD)/results); \
 	  failed=$$(grep -c '^FAIL' $(SIGNOFF_BUILD)/results); \
 	  echo "$$passed passed, $$failed failed"; \
