@@ -328,3 +328,93 @@ Rows V1 to V6 come from a review of sign-off run r17 and its records, made befor
      - medium
      - The integration notes give each SRAM's intended lead against the top's flip-flops, why it is there, and the skew it leaves. The flat clock arrivals now count each memory clock pin once, as a memory, so that the top's flip-flop row no longer holds the SRAMs, and the clock check prints each memory pin against its level's flip-flop mean.
      - the hand-off clock-latency table and the flat clock check of the release run
+
+Review of the spare cells (release 1.4)
+---------------------------------------
+
+Rows W1 to W5 come from two reviews of the request for release 1.4, made by reading it side by side with release 1.3 as landed (specification, flow scripts, scan stitching, the project's scan, floorplan and placed-design checks, the sign-off configurations and run r20). No flow was run for them, and the request was changed before the work began. Rows W6 to W15 come from a review of the spare-cell plan in the specification (section Spare cells) and of the flow code that builds it, by a reviewer who had no part in either, working cases through the plan and the first two builds with spares. The fix of each row is in the plan, the flow or the run record that the row names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Spare scan flip-flops with a tied clock and on no chain fail the scan shift test's chain trace (scan flip-flops on no chain), the floorplan check, which lists them on no chain, and the placed-design check, which sees unclocked register pins, and the stitching script stops on a flip-flop clocked from a tie.
+     - serious
+     - Spare flip-flops are clocked from the level's ungated ``clk`` net and created before the chains are stitched, so that the tree builder and the stitching take them like any flip-flop, with D tied. No project check is taught to skip a spare.
+     - scan shift test, floorplan check and placed-design check of run r21
+   * - W2
+     - A new state bit made from a spare outside every chain leaves a live register that shift can neither set nor read. Joining a chain by metal needs a cut link and a ``scan_en`` leaf, which in release 1.2's ECO broke the slew limit on that leaf (0.409 ns against 0.32 ns).
+     - serious
+     - With the spares stitched and clocked in the base, an ECO changes only a spare's D and Q. The rehearsal's flip-flop takes its D from a register, keeps ``clock_tree`` in the frozen table, and the scan shift test runs on the rehearsal's netlists.
+     - the rehearsal's sign-off with ``clock_tree`` kept, and its scan shift test (run r21)
+   * - W3
+     - A record written during the release run leaves the tagged commit differing from the run in the recorded figures, which the release bars read. The spares move the cell area by 1 to 3% against the record's 2%.
+     - medium
+     - The figures are recorded on the build with spares and committed first. The release run on a later commit must leave them unchanged.
+     - release run r22
+   * - W4
+     - A rehearsal kept in the repository but run outside ``make signoff`` makes a release whose sign-off skips an ECO that the repository holds.
+     - medium
+     - The rehearsal, its two sign-off runs and its scan shift test are steps of ``make signoff``. A miss stands in the pending list under the rehearsal's name with its figure and cause.
+     - ``make signoff`` of the release run
+   * - W5
+     - The rehearsal's spare flip-flop takes its D straight from a register. The spare hangs on its own leaf of the ungated tree while the launching register may sit under a gate or on another branch. With 75.5 ps of skew across both levels at SS and +12.6 ps of partition hold at FF, the link can fail hold, and a metal-only change can repair it only with spares.
+     - medium
+     - The launching register is the one within 15 um whose clock leads the spare's most at FF. Should the link still miss hold, the spare's own cluster gives it an inverter pair.
+     - hold of the rehearsal's sign-off at FF, and the stage's report of the link (+34.9 ps and +49.8 ps at FF in run r21)
+   * - W6
+     - The spares were left PLACED, and repair after the clock tree placed the partition again: 313 of 374 spare cells moved more than 2 um (up to 22 um), one cluster spread over 24.0 x 11.9 um, and in the routed partition 966 of 5,479 registers lay beyond 20 um of a complete cluster, the worst at 32.5 um.
+     - serious
+     - Every spare is fixed in place (FIRM) once the detailed placement has legalized it. In the next build that re-placement did not run, so the fix stands untested against it, and the spare check on the routed levels would show it.
+     - spare check of run r21 (reach 16.3 um in the partition, 15.6 um at the top)
+   * - W7
+     - The sites' margins also bounded the area to cover, which stopped 2 um inside the core's edge and the macros' keep-outs. At placement, 4 partition registers (the worst at 20.7 um) and 1 top register (20.2 um) lay beyond 20 um, so the check in CI would have failed.
+     - serious
+     - The area to cover reaches the core's edge and the halos, and only the sites keep the margins. The design reach went from 14 to 13 um.
+     - spare check in CI on the placed partition, and in ``make signoff``
+   * - W8
+     - The plan split the 7 um margin as 2 um of cluster spread and 5 um of register moves. Measured, the 1 um sampling leaves points 14.4 um from a site and a cluster's cells stand up to 3.5 um from it, which leaves about 2 um, while the first build's re-placement moved registers up to 24.7 um. A shorter reach costs the top 75 clusters at 12 um, 3.04% of its area. The greedy pass also places three pairs of sites 1 um apart.
+     - medium
+     - The plan states the measured budget, and the spare check on the routed levels measures the reach met. The pairs of sites are kept: they cost three clusters of area and no reach.
+     - spare check of run r21, and the run record
+   * - W9
+     - The rule that a redrawn net must lie on M4 or below leaves many nets out: 6.4% of the partition's register D nets and 8.0% of its register outputs reach M5, and 15.8% and 15.4% at the top reach M5 to M7. The plan did not say how a fix on such a net is made. It also said that a tie wire is M2, or M2 and M3, where 29 of 58 partition tie nets and 37 of 132 top tie nets use M4.
+     - medium
+     - The plan gives the shares and how such a fix is made: it keeps the net's old wire and draws only the new branch on M2 to M4, or adds that net's upper layers to the masks that it changes. The tie wire sentence is corrected.
+     - the rehearsal's frozen check, and the wiring comparison by layer in run r21
+   * - W10
+     - The plan counted seven masks, M1 among them for its via landings, and nothing checked it. Every V1 landing in both levels lies inside its pin's M1 shape, so the M1 mask need not change. The plan also put the partition's signal pins on M5, where they are on M4.
+     - low
+     - Each layer of the base and the rehearsal's GDS is compared by XOR. Only V1, M2, V2, M3, V3 and M4 differ at both levels, so the plan states six masks, and the partition's pins on M4.
+     - ``scripts/compare_masks.py`` in the rehearsal step, run r21
+   * - W11
+     - The plan said a ``ring_clk`` spare would cost a leaf on every cluster, while the ring station's 295 flip-flops lie near 5 clusters, whose spares would join its existing 8 leaves. It also offered to take ring state through the station's handshake, which adds a crossing that the crossings check does not allow.
+     - low
+     - The plan says that a fix needing new ring-domain state waits for a new base, and why a ``clk`` spare cannot stand in.
+     - text of the plan
+   * - W12
+     - The inverter pair's delay was given at SS, where hold does not bind.
+     - low
+     - The plan gives it at FF, about 15 ps a pair and about 45 ps for a cluster's four inverters and buffer.
+     - the rehearsal's link hold at FF
+   * - W13
+     - The top's 132 spare flip-flops were set against 141 mW, which is the whole tile's power, and each channel was said to take six clusters where one takes five.
+     - low
+     - The plan sets the tile's 364 spare flip-flops (about 0.47 mW) against the tile's power, and gives five or six clusters a channel.
+     - power of run r21 against run r20
+   * - W14
+     - The top's scan cost of the spares was not stated: 196 scan links that touch a spare add 2,617 um of wire, the longest 135.6 um across ``u_part2``, with 150 buffers or inverters on them. The top's scan wire is 19,154 um against 17,147 um in run r20, and its hold buffers 2,797 against 2,630.
+     - low
+     - The run record states the cost. Stitching a channel's spares to that channel's flip-flops is left to a later base, since the chains keep their present order by quarters of the top.
+     - run record r21
+   * - W15
+     - A partition ECO was judged only at its own level: the tile's rehearsal took the base partitions, and nothing timed the changed partition in its four places.
+     - low
+     - Flat timing with its clock check runs on both rehearsal netlists, with the changed partition in all four places. The tile's rehearsal sign-off keeps the base partition's views, since the partition's rehearsal changes nothing at its ports, and a real partition ECO brings new views, the tile's sign-off and flat timing with it.
+     - flat timing of the rehearsal in ``make signoff``

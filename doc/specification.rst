@@ -512,7 +512,7 @@ Spares come in clusters of one fixed content, derived from the kinds of fix that
      - the ties of the cluster's own inputs
      - 1 TIELOx1, 1 TIEHIx1
 
-With an inverter the NAND2 and NOR2 make any function of two inputs, and the OAI21 a three-input AND-OR term. The XOR2 and an AO22 make a sum bit or a 2:1 select. An inverter pair adds about 20 ps at SS to a path that misses hold. A new state bit is a spare flip-flop with the second AO22 feeding its output back through an inverter, which holds the bit where the RTL would gate its clock. Two flip-flops let a fix add a flag and its registered copy in one cluster.
+With an inverter the NAND2 and NOR2 make any function of two inputs, and the OAI21 a three-input AND-OR term. The XOR2 and an AO22 make a sum bit or a 2:1 select. An inverter pair adds about 15 ps at FF, where hold binds, to a path that misses hold, and the four inverters and the buffer of a cluster about 45 ps. A new state bit is a spare flip-flop with the second AO22 feeding its output back through an inverter, which holds the bit where the RTL would gate its clock. Two flip-flops let a fix add a flag and its registered copy in one cluster.
 
 A cluster holds 17 cells and 1.969 um2. The NAND2 inputs go to the tie-high cell and every other input to the tie-low cell, so that each cluster offers both constants at its pins. The tie nets and every spare gate and tie cell are dont_touch, so that repair neither buffers a tie net nor resizes or removes an unloaded spare.
 
@@ -521,22 +521,22 @@ Spare flip-flops
 
 A spare flip-flop is the design's own scan flip-flop, SDFHx1. Its clock pin is on the level's ungated ``clk`` net, its scan enable on ``scan_en`` and its D on the cluster's tie-low. The flip-flops are created before the scan chains are stitched, so that the stitching puts them on the ``clk`` chains by location, the tree builder gives them leaves of the ungated tree, and every scan and placement check takes them as ordinary flip-flops. They are not dont_touch, because the tree builder cannot connect a dont_touch flip-flop, so repair may size them.
 
-An ECO changes only a spare flip-flop's D and its functional loads. Its QN keeps feeding the next scan input, so the new bit is scanned like every other, and the clock tree and the chains stay as they are. A register that the RTL would put behind a clock gate is built from a spare on the free clock with the AO22 hold select. There is no ``ring_clk`` spare, since the ring stations are small and a second spare tree would cost a leaf on every cluster. A fix that needs ``ring_clk`` state takes it into the core domain through the station's existing handshake, or waits for a new base.
+An ECO changes only a spare flip-flop's D and its functional loads. Its QN keeps feeding the next scan input, so the new bit is scanned like every other, and the clock tree and the chains stay as they are. A register that the RTL would put behind a clock gate is built from a spare on the free clock with the AO22 hold select. There is no ``ring_clk`` spare. A fix that needs new state in the ring domain therefore waits for a new base. A ``clk`` spare cannot stand in for it, since its output would cross into the ring domain outside the crossings that the sign-off allows.
 
-Each spare flip-flop toggles its clock pin in every cycle. From the library at TT, a clock pin costs about 0.5 fF and 0.8 fJ of internal energy a cycle, about 1.3 uW at 1.25 GHz. The 58 spare flip-flops of a partition then cost about 0.08 mW against 29.6 mW, and the top's 132 about 0.17 mW against 141 mW, before the share of the leaf buffers that drive them. The sign-off's power figures of the release run give the measured cost.
+Each spare flip-flop toggles its clock pin in every cycle. From the library at TT, a clock pin costs about 0.5 fF and 0.8 fJ of internal energy a cycle, about 1.3 uW at 1.25 GHz. The 58 spare flip-flops of a partition then cost about 0.08 mW against its 29.6 mW, and the tile's 364 (132 at the top and 58 in each partition) about 0.47 mW against its 141 mW, before the share of the leaf buffers that drive them. The sign-off's power figures of the release run give the measured cost.
 
 Amount and reach
 ~~~~~~~~~~~~~~~~
 
 Every register of a level must lie within 20 um of a complete cluster of the same level, Manhattan, from the register's center to the center of each cell of the cluster. Spare area must be between 1% and 3% of the level's standard-cell area, which is the area of every placed standard cell, spares included, less fill, decap and tap cells.
 
-- We place clusters for a design reach of 13 um. The 7 um left to the bar cover the spread of a cluster's cells about its site (about 2 um) and the later moves of registers by repair and detailed placement (up to 5 um).
+- We place clusters for a design reach of 13 um. Sampling the area every 1 um leaves points up to 14.4 um from a site, and a legalized cluster's cells stand up to 3.5 um from its site, so about 2 um are left for the moves of registers by repair after the spares are placed. The top cannot buy more margin with a shorter reach: 12 um would take 75 clusters, 3.04% of its area. The spare check on the routed levels measures the reach that is met (section Effects on other checks).
 - Manhattan diamonds of radius r tile the plane with their centers on a centered square lattice of pitch 2r, so the clusters sit on such a lattice of 26 um pitch. A point then has a cluster within 13 um, wherever it lies. The lattice is tried at 16 offsets within one reach, and the offset that needs the fewest clusters is kept.
 - A site must lie 2 um inside the core and outside each macro's 1.08 um halo by 2 um more, so that its cluster legalizes there. Lattice points that do not are dropped.
 - The standard-cell area to cover reaches to the core's edge and to the halos. It is sampled every 1 um, and the samples that no site covers get clusters of their own: from the south-west, the uncovered sample gets the site within reach that covers the most uncovered samples. Where the standard-cell area of the sample's row is narrower than a reach, the site must cover that row from one side to the other, so that a channel gets one column of clusters.
 - The top's standard-cell area is the logic band between the SRAM columns and the four channels, where its boundary registers and repeaters stand.
 
-This gives 29 clusters in the partition and 66 at the top, where each of the four channels takes a column of six. With 1.969 um2 a cluster, the partition's spares are 57.1 um2, 1.81% of its 3,148.9 um2 of standard cells, and the top's 129.9 um2, 2.69% of 4,835.7 um2 (run r21). Each instance of the partition holds the same spares, since the four are one layout. A partition ECO therefore changes all four instances alike, and must be correct in each, whatever its ``part_id``.
+This gives 29 clusters in the partition and 66 at the top, where each of the four channels takes a column of five or six. The greedy pass places three pairs of sites 1 um apart at the channels' north ends, which costs three clusters of area but no reach. With 1.969 um2 a cluster, the partition's spares are 57.1 um2, 1.81% of its 3,148.9 um2 of standard cells, and the top's 129.9 um2, 2.69% of 4,835.7 um2 (run r21). Each instance of the partition holds the same spares, since the four are one layout. A partition ECO therefore changes all four instances alike, and must be correct in each, whatever its ``part_id``.
 
 Placement and names
 ~~~~~~~~~~~~~~~~~~~
@@ -548,7 +548,7 @@ Placement and names
 Masks that an ECO may change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Cell pins are on M1 inside the cells, and the router reaches them from M2 through V1, since neither level routes signals on M1. Each V1 via also draws its landing on M1 over the pin. A tie wire is therefore a short piece of M2, or of M2 and M3, with its V1 and V2. An ECO cuts a spare's tie wire and joins the spare to nets within 20 um, which M2 (horizontal), M3 (vertical) and M4 (horizontal) reach without M5, where the partition's straps run. A rerouted net draws new V1 vias and so new M1 landings, although no M1 wire.
+Cell pins are on M1 inside the cells, and the router reaches them from M2 through V1, since neither level routes signals on M1. Each V1 via draws its landing on M1 inside the pin's own M1 shape. A tie wire is a short piece of M2, M3 and, in about half the clusters, M4, with its vias. An ECO cuts a spare's tie wire and joins the spare to nets within 20 um, which M2 (horizontal), M3 (vertical) and M4 (horizontal) reach without M5, where the partition's straps run.
 
 .. list-table::
    :header-rows: 1
@@ -557,13 +557,15 @@ Cell pins are on M1 inside the cells, and the router reaches them from M2 throug
      - An ECO may change
      - An ECO leaves unchanged
    * - ``qap_part``
-     - M1 (via landings only), V1, M2, V2, M3, V3, M4
-     - every base layer below M1, V4 and M5 with its straps and pins
+     - V1, M2, V2, M3, V3, M4
+     - every base layer up to M1, V4 and M5 with the straps
    * - ``qap_tile``
-     - M1 (via landings only), V1, M2, V2, M3, V3, M4
-     - every base layer below M1, V4 to V8 and M5 to M9, the partitions' crossings on M6 and M7 and the grid on M8 and M9
+     - V1, M2, V2, M3, V3, M4
+     - every base layer up to M1, V4 to V8 and M5 to M9, the partitions' crossings on M6 and M7 and the grid on M8 and M9
 
-A metal-only ECO of either level is therefore seven masks, the same seven at both levels. A net that an ECO draws again must lie on M4 or below before the ECO too, or removing its old wire changes M5.
+A metal-only ECO of either level is therefore six masks, the same six at both levels. A rerouted net draws new V1 vias and so new M1 landings, but these fall inside the pins, so the M1 mask stays as it was. The rehearsal shows it: the base and the rehearsal's GDS differ on V1, M2, V2, M3, V3 and M4 alone at both levels (run r21, XOR of every layer).
+
+A net that an ECO draws again must lie on M4 or below before the ECO too, or removing its old wire changes M5. In run r21, 6.4% of the partition's register D nets and 8.0% of its register output nets reach M5, and at the top 15.8% and 15.4% reach M5 to M7. A fix on such a net keeps the net's old wire and draws only the new branch to the spare's pin on M2 to M4, or adds that net's upper layers and vias to the masks that it changes. The partition's signal pins are on M4, so a fix at a partition port is drawn on the same six masks.
 
 Effects on other checks
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -602,4 +604,6 @@ The ECO scripts are written and tried while the base is still open. The rehearsa
 - A spare inverter pair is inserted in the D input net of a register that has setup slack to spare.
 - A spare flip-flop takes its D from a register's output, as a dry run of a new state bit. Its QN still feeds only the next scan input. The spare sits on its own leaf of the ungated tree while the launching register may sit under a gate or on another branch, so the launching register is chosen from the routed clock arrivals so that the link meets hold at FF. Where no register within reach does, the link is repaired with spare cells.
 
-Only the changed nets are routed, on M2 to M4. The rehearsal has its own sign-off configuration at each level with the level's locked limits and a frozen table that holds the base layers, the placement, the clock tree, the pins and the outline to the 1.4 routed layout, and the layers that an ECO leaves unchanged. The scan shift test also runs on the rehearsal's netlists.
+- Every net that changes must lie on M4 or below in the base, and only the changed nets are routed, on M2 to M4.
+
+The rehearsal has its own sign-off configuration at each level with the level's locked limits and a frozen table that holds the base layers, the placement, the clock tree, the pins and the outline to the 1.4 routed layout, and the layers from V4 up. M1 is left out of that table, since the table compares via records and a redrawn V1 counts there although the M1 mask stays the same. The streams of the base and the rehearsal are compared layer by layer for that. The scan shift test and flat timing with its clock check also run on the rehearsal's netlists, with the changed partition in all four places. The tile's rehearsal sign-off keeps the base partition's views, since the partition's rehearsal changes nothing at its ports. A real partition ECO brings new views of the partition, and the tile's sign-off and flat timing follow it.
