@@ -54,14 +54,25 @@ eco-qap_tile: final-qap_tile abstract-qap_part-routed
 
 eco: eco-qap_part eco-qap_tile
 
-# Wires of the rehearsal against the base, by net and by layer.
+# Wires of the rehearsal against the base, by net and by layer, and the
+# masks that differ between their streams.
+LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
 .PHONY: eco-wiring
 eco-wiring: eco
 	python3 scripts/compare_wiring.py $(PART_RESULTS)/6_final.def $(PART_ECO)/6_final.def
 	python3 scripts/compare_wiring.py $(TILE_RESULTS)/6_final.def $(TILE_ECO)/6_final.def
+	$(PYTHON_EXE) scripts/compare_masks.py $(LAYER_MAP) $(PART_RESULTS)/6_final.gds $(PART_ECO)/6_final.gds
+	$(PYTHON_EXE) scripts/compare_masks.py $(LAYER_MAP) $(TILE_RESULTS)/6_final.gds $(TILE_ECO)/6_final.gds
 
 # The scan shift test on the rehearsal's netlists.
 .PHONY: scan-eco
 scan-eco: eco
 	BUILD_DIR=$(BUILD)/scan_eco PART_NETLIST=$(PART_ECO)/6_final.v TILE_NETLIST=$(TILE_ECO)/6_final.v \
 	  bash tests/scan/run.sh
+
+# Flat timing and the clock check of the rehearsal, with the changed
+# partition in all four places.
+.PHONY: flat-timing-eco
+flat-timing-eco: eco
+	$(MAKE) --no-print-directory flat-timing FLAT_VARIANT=eco FLAT_BUILD=$(BUILD)/flat_eco

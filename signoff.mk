@@ -3,7 +3,7 @@
 # sign-off command on each level, the partition first since the tile's run
 # reads its verdict, and the project's own checks of what the command does
 # not measure. The ECO rehearsal follows on copies of the routed levels, with
-# its own sign-off runs and scan shift test.
+# its own sign-off runs, scan shift test and flat timing.
 SIGNOFF_BUILD := $(BUILD)/signoff_checks
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
@@ -51,6 +51,7 @@ signoff: final-qap_tile abstract-qap_part-routed
 	@$(call signoff_step,signoff_qap_part_eco,signoff run signoff/qap_part_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 	@$(call signoff_step,signoff_qap_tile_eco,signoff run signoff/qap_tile_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 	@$(call signoff_step,scan_shift_eco,$(MAKE) --no-print-directory scan-eco)
+	@$(call signoff_step,flat_timing_eco,$(MAKE) --no-print-directory flat-timing-eco)
 	@passed=$$(grep -c '^PASS' $(SIGNOFF_BUILD)/results); \
 	  failed=$$(grep -c '^FAIL' $(SIGNOFF_BUILD)/results); \
 	  echo "$$passed passed, $$failed failed"; \

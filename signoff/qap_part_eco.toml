@@ -14,4 +14,4 @@ gds = "build/qap_part/orfs/results/asap7/qap_part/eco/6_final.gds"
 start = "build/qap_part/orfs/results/asap7/qap_part/base/6_final.def"
 keep = ["base_layers", "placement", "clock_tree", "pins", "outline"]
 layers = ["V4", "M5"]
-reason = "the ECO rehearsal rewires spare cells and may change only M1 to M4 and V1 to V3"
+reason = "the ECO rehearsal rewires spare cells and may change only V1 to V3 and M2 to M4"
