@@ -1,7 +1,8 @@
 # HAND-OFF PACKAGE
 # What chip integration takes: each level's GDS, netlist, parasitics and
 # constraints, the partition's abstract with a timing view per corner, the
-# budget and clock-latency tables, the flat timing reports and a manifest.
+# budget, clock-latency and spare-cell tables, the flat timing reports and a
+# manifest.
 # The kit's extraction rules hold one corner, so each level has one SPEF,
 # which every timing corner reads.
 HANDOFF := $(BUILD)/handoff
@@ -14,7 +15,8 @@ HANDOFF_VIEWS := qap_part/qap_part.gds qap_part/qap_part.v qap_part/qap_part.spe
   qap_tile/qap_tile.gds qap_tile/qap_tile.v qap_tile/qap_tile.spef \
   qap_tile/qap_tile.sdc qap_tile/qap_tile_func.sdc qap_tile/qap_tile_shift.sdc \
   qap_tile/qap_tile.lef qap_tile/qap_tile_slow.lib qap_tile/qap_tile_typical.lib qap_tile/qap_tile_fast.lib
-HANDOFF_TABLES := tables/budget.rst tables/budget.txt tables/clock_latency.rst tables/clock_latency.txt
+HANDOFF_TABLES := tables/budget.rst tables/budget.txt tables/clock_latency.rst tables/clock_latency.txt \
+  tables/spares_qap_part.rst tables/spares_qap_tile.rst
 
 .PHONY: handoff handoff-views handoff-bad
 handoff-views: final-qap_tile abstract-qap_part-routed
@@ -45,13 +47,13 @@ handoff-views: final-qap_tile abstract-qap_part-routed
 	done
 
 # The tables and reports name the run and the commit that they come from.
-handoff: handoff-views budget-table clock-table flat-reports
+handoff: handoff-views budget-table clock-table flat-reports spare-table
 	python3 scripts/manifest.py $(HANDOFF) --run $(HANDOFF_RUN) --commit $(HANDOFF_COMMIT) \
 	  --expect $(HANDOFF_VIEWS) $(HANDOFF_TABLES) flat_timing/index.txt --output $(HANDOFF)/MANIFEST.txt
 	cat $(HANDOFF)/MANIFEST.txt
 
 # A release keeps in the documents the manifest of the package that it
-# built, both tables and the head of the flat timing index, each as its
+# built, its tables and the head of the flat timing index, each as its
 # generator wrote it. Nothing is built again, so that the copies come from
 # the same run as the manifest.
 .PHONY: handoff-doc
@@ -59,6 +61,7 @@ handoff-doc:
 	mkdir -p doc/handoff
 	cp $(HANDOFF)/MANIFEST.txt doc/handoff_manifest.txt
 	cp $(HANDOFF)/tables/budget.rst $(HANDOFF)/tables/clock_latency.rst $(FLAT_EXCERPT) doc/handoff/
+	cp $(HANDOFF)/tables/spares_qap_part.rst $(HANDOFF)/tables/spares_qap_tile.rst doc/handoff/
 
 # Each check must fail on a bad input: a GDS stream cut short, and a
 # package that lacks a view.

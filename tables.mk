@@ -38,3 +38,16 @@ budget-table-bad:
 	! $(call budget_table,$(TABLES_BAD)/no_ring_outputs,$(PART_RESULTS)/6_final.spef,$(TABLES_BAD)/constraints) > $(TABLES_BAD)/no_ring_outputs.log
 	cat $(TABLES_BAD)/no_ring_outputs.log
 	grep -q '^FAIL qap_part func: group ring_out_\* has neither port delays nor a bound' $(TABLES_BAD)/no_ring_outputs.log
+
+# SPARE TABLES
+# Each level's spare clusters from its routed layout, and the partition's
+# clusters at each of its instances in the tile. A level that fails the spare
+# check gets no table, so the package cannot carry one from a failing layout.
+.PHONY: spare-table
+spare-table:
+	mkdir -p $(TABLES)
+	$(call spare_check,qap_part,$(PART_RESULTS)/6_final.def,$(qap_part_LEFS)) \
+	  --sites-rst $(TABLES)/spares_qap_part.rst --run "$(HANDOFF_RUN)" --commit $(HANDOFF_COMMIT)
+	$(call spare_check,qap_tile,$(TILE_RESULTS)/6_final.def,$(TILE_ROUTED_LEFS)) \
+	  --partition-sites $(PART_RESULTS)/6_final.def \
+	  --sites-rst $(TABLES)/spares_qap_tile.rst --run "$(HANDOFF_RUN)" --commit $(HANDOFF_COMMIT)
