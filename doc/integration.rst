@@ -1,18 +1,19 @@
 Cassis-QAP integration notes
 ============================
 
-These notes give what chip integration needs to place and connect the tile in release 1.3, which runs ``clk`` at 0.8 ns (1.25 GHz). Figures come from the release run r20 on commit 7e3b795, whose RTL is that of commit 7b85a68, and each table or paragraph names its source in that run: the hand-off package with its budget and clock-latency tables, flat timing across both levels, the flow's final reports, or the sign-off reports of each level. Lengths are in um, counted from the lower-left corner of each level's die, and pin positions are pin centers. The ports, registers and protocols themselves are defined in the Cassis-QAP interface note.
+These notes give what chip integration needs to place and connect the tile in release 1.4, which runs ``clk`` at 0.8 ns (1.25 GHz) and carries spare cells in the base layers of both levels. Figures come from run r21, the sign-off run of the base with spares on the commits after 0762e74, whose RTL is that of commit 7b85a68. The release run r22 rebuilds the layouts of r21 exactly, so the release figures are those of r21. Each table or paragraph names its source in r21: the hand-off package with its budget and clock-latency tables, flat timing across both levels, the flow's final reports, or the sign-off reports of each level. Lengths are in um, counted from the lower-left corner of each level's die, and pin positions are pin centers. The ports, registers and protocols themselves are defined in the Cassis-QAP interface note.
 
-The integration notes of earlier releases stay at their tags, v1.0 (commit 72cfb85), v1.1 (14a6b62) and v1.2 (b9be891).
+The integration notes of earlier releases stay at their tags, v1.0 (commit 72cfb85), v1.1 (14a6b62), v1.2 (b9be891) and v1.3 (the tagged commit, whose layouts are those of 7e3b795).
 
-Changes from release 1.2
+Changes from release 1.3
 ------------------------
 
-- ``clk`` runs at 0.8 ns in the functional mode, in place of 1.0 ns. ``ring_clk`` and the scan shift clock stay at 10 ns.
-- The tile's port budgets are unchanged, so a stream port keeps 320 ps inside the tile in place of 520 ps. The partition's port budgets are split anew for 0.8 ns, and the tile bounds ``rst_n`` to 800 ps in place of 1,000 ps (section Port budgets).
-- The four SRAMs are clocked ahead of the top's flip-flops (section SRAM clocks).
-- The stop on a target cost, which release 1.2 added by an ECO on the routed top of release 1.1, is now part of the RTL, and both levels are built from it. Its registers and behaviour are those of release 1.2 (the Cassis-QAP interface note, section Run). The scan chains are stitched anew (section Scan).
-- The outline, pins, pin order, supply pins, grid and partition places are those of release 1.2. We compared them with the LEF of both levels in the hand-off package of r17 and with the routed tile's DEF of r17, and the release run r20 rebuilt the GDS, LEF, netlists and extractions of r17 with the same checksums.
+- Both levels carry spare cells in their base layers, 29 clusters of 17 cells in the partition and 66 at the top, so that a fault found after the base masks are made can be fixed on six metal and via masks (section Spare cells).
+- The spare scan flip-flops are clocked from the ungated ``clk`` and stitched into the ``clk`` chains, which are longer. Each core chain now holds 786 top flip-flops and 2,621 partition flip-flops, and every core chain inverts (section Scan). The ring chain is unchanged.
+- The spares are fixed in place. They move the placement of both levels, so the timing, clock and power figures of these notes are new.
+- The function, constraints, limits, outline, pins, pin order, supply pins, grid and partition places are those of release 1.3. The LEF of both levels in the hand-off package of r21 equals that of r20 byte for byte, and the routed tile's DEF of r21 places the partitions and SRAMs where that of r20 does.
+
+The changes from release 1.2 are in the integration notes of release 1.3, at tag v1.3.
 
 Outline
 -------
@@ -367,17 +368,17 @@ Tile grid
 
 A partition takes its supply only through the tile's M6 straps, which cross its M5 strap pins with a via array at every crossing, 576 for each partition. The top's straps above M5 were set to this pitch to keep the partitions' drop within budget, so a parent that places the partition elsewhere needs M6 straps at this pitch or closer over its M5 pins.
 
-Static IR drop in r20 is 0.35% in the partition and 1.13% in the tile, partitions included, against 1.0% and 2.0% (sign-off reports of both levels). The tile's worst point is on ``VSS`` inside ``u_part3``, and its worst ``VDD`` drop is 0.96%. Each analysis takes ideal supplies at the level's own supply pins. The specification holds the drop within 3% per rail across both levels (section Power and IR drop), so the drop of the chip grid above the M9 pins comes on top of it. The tile draws 141.3 mW and one partition 29.6 mW on the workload at TT with ``clk`` at 0.8 ns (sign-off reports of r20, four partitions included in the tile), with each memory port clocked only in the cycles that use it. Power and IR drop are estimates, since the macros have typical views only and a stated power.
+Static IR drop in r21 is 0.45% in the partition and 1.14% in the tile, partitions included, against 1.0% and 2.0% (sign-off reports of both levels). The tile's worst point is on ``VSS`` inside ``u_part3``, and its worst ``VDD`` drop is 0.97%. Each analysis takes ideal supplies at the level's own supply pins. The specification holds the drop within 3% per rail across both levels (section Power and IR drop), so the drop of the chip grid above the M9 pins comes on top of it. The tile draws 142.3 mW and one partition 29.8 mW on the workload at TT with ``clk`` at 0.8 ns (sign-off reports of r21, four partitions included in the tile), with each memory port clocked only in the cycles that use it. Power and IR drop are estimates, since the macros have typical views only and a stated power.
 
 Routing over the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The top may route over a partition on M6 and M7. In the routed tile of r20, 432 of the top's nets run over a partition, all on M6 and 51 of them also on M7, as read from its DEF.
+- The top may route over a partition on M6 and M7. In the routed tile of r21, 438 of the top's nets run over a partition, all on M6 and 53 of them also on M7, as read from its DEF.
 - The top must not route over a partition on M1 to M5. The routed abstract blocks M1 to M5 over the whole outline, since the partition routes on M2 to M5. The top's M4 wires reach the partition's pins at the pin edge only, and enter the outline by no more than 0.03 um.
 - The top must not cut or narrow the M6 straps over a partition, which carry all of its supply, and places no cell inside the 1.08 um halo.
 - M8 and M9 carry the grid only. The tile routes its signals up to M7, and the tile's sign-off finds no signal net above M7.
 
-One extraction of the assembled tile moved no timing verdict against the joined extractions of the two levels (run record r17, section Coupling across the levels, on the layouts of r16, which r20 repeats). Setup at SS came out at +25.6 ps against +28.1 ps, and hold at FF at +12.4 ps against +12.6 ps. Nets across the partitions' edges gain 11.8% of capacitance in the assembled extraction.
+On the layouts of release 1.3, one extraction of the assembled tile moved no timing verdict against the joined extractions of the two levels (run record r17, section Coupling across the levels). Setup at SS came out at +25.6 ps against +28.1 ps, and hold at FF at +12.4 ps against +12.6 ps. Nets across the partitions' edges gain 11.8% of capacitance in the assembled extraction. This comparison was not run again on the layouts of r21.
 
 Clocks
 ------
@@ -393,17 +394,17 @@ Clocks
    * - ``clk``
      - 0.8 ns in the functional mode, 10 ns in scan shift
      - ``BUFx2_ASAP7_75t_R``
-     - 1.2 to 1.7 fF
-     - 14.6 to 16.6 ps and 7.5 to 8.3 ps
+     - 1.1 to 1.6 fF
+     - 13.9 to 15.9 ps and 7.2 to 8.0 ps
    * - ``ring_clk``
      - 10 ns, asynchronous to ``clk``
      - ``BUFx2_ASAP7_75t_R``
-     - 7.9 to 8.3 fF
-     - 64.8 to 66.4 ps and 28.6 to 29.3 ps
+     - 7.7 to 7.9 fF
+     - 63.0 to 64.1 ps and 27.6 to 28.1 ps
 
-The constraints put a ``BUFx2_ASAP7_75t_R`` driver on every input, the clocks included, and 5 fF on every output. They set no input transition and no source latency, so the transitions above are what that driver gives into the built pin loads (path reports of flat timing, r20). The chip drives each clock pin at least as hard. The ``ring_clk`` edge is slower because its wire runs over ``u_part0`` on M6 to the first buffer of its tree, which stands in the channel at x = 73.8. Clock uncertainty is 30 ps for setup and 10 ps for hold. Cells and nets are derated by 5% early and late, and the macros, which have typical views only, by 10%.
+The constraints put a ``BUFx2_ASAP7_75t_R`` driver on every input, the clocks included, and 5 fF on every output. They set no input transition and no source latency, so the transitions above are what that driver gives into the built pin loads (path reports of flat timing, r21). The chip drives each clock pin at least as hard. The ``ring_clk`` edge is slower because its wire runs over ``u_part0`` on M6 to the first buffer of its tree, which stands in the channel at x = 73.8. Clock uncertainty is 30 ps for setup and 10 ps for hold. Cells and nets are derated by 5% early and late, and the macros, which have typical views only, by 10%.
 
-The table gives the insertion delays as built, counted from the input of the modelled driver (clock-latency table of r20, from flat timing). The specification holds insertion to 600 ps and skew to 100 ps across both levels (section Clock budgets).
+The table gives the insertion delays as built, counted from the input of the modelled driver (clock-latency table of r21, from flat timing). The specification holds insertion to 600 ps and skew to 100 ps across both levels (section Clock budgets).
 
 .. list-table::
    :header-rows: 1
@@ -413,22 +414,22 @@ The table gives the insertion delays as built, counted from the input of the mod
      - SS, flat timing
      - FF, flat timing
    * - ``clk``
-     - 26,948 pins, the 36 clock pins of all 20 memories among them
-     - 273.8 to 349.3 ps, mean 334.6 ps, skew 75.5 ps
-     - 161.3 to 206.0 ps, skew 44.7 ps
+     - 27,292 pins, the 364 spare flip-flops and the 36 clock pins of all 20 memories among them
+     - 274.4 to 340.2 ps, mean 328.5 ps, skew 65.8 ps
+     - 167.4 to 210.7 ps, skew 43.3 ps
    * - ``ring_clk``
      - 1,475 pins
-     - 353.0 to 363.6 ps, mean 359.1 ps, skew 10.6 ps
-     - 208.3 to 220.0 ps, skew 11.6 ps
+     - 387.0 to 399.4 ps, mean 394.6 ps, skew 12.3 ps
+     - 227.6 to 236.8 ps, skew 9.2 ps
 
-The top drives each partition's clock pins early by the partition's own insertion. At SS the partitions' ``clk`` pins see the edge at 126.9 to 131.3 ps and their own trees add 199.7 to 218.0 ps, with means of 206.4 to 207.2 ps, against a budget of 200 ps within 25 ps. Their ``ring_clk`` pins see it at 214.2 to 221.4 ps and their trees add 138.8 to 144.4 ps, against 150 ps within 25 ps. The partition's own sign-off run puts its mean insertion at 210.0 ps for ``clk`` and 143.6 ps for ``ring_clk`` at SS. The eight register file clock pins of each partition arrive -0.8 to +10.8 ps from the mean of its flip-flops at SS. Those of bank 1 arrive up to 1.3 ps after the latest flip-flop of their partition, which adds nothing to the skew across both levels, since the latest sink is a register file clock pin in ``u_part1`` either way.
+The top drives each partition's clock pins early by the partition's own insertion. At SS the partitions' ``clk`` pins see the edge at 135.2 to 139.7 ps and their own trees add 180.6 to 200.2 ps, with means of 190.4 to 191.3 ps, against a budget of 200 ps within 25 ps. Their ``ring_clk`` pins see it at 225.9 to 234.5 ps and their trees add 161.1 to 164.9 ps, against 150 ps within 25 ps. The partition's own sign-off run puts its mean insertion at 195.9 ps for ``clk`` and 166.2 ps for ``ring_clk`` at SS. The eight register file clock pins of each partition arrive +3.6 to +7.3 ps from the mean of its flip-flops at SS, within the spread of those flip-flops, and the latest sink across both levels is a flip-flop of the top.
 
 SRAM clocks
 ~~~~~~~~~~~
 
-The SRAMs hold their inputs 50 ps after their clock edge, longer than the load unit's write-word flip-flops take to change at FF. Clocked with the top's flip-flops, they needed 676 hold buffers behind their 1,024 write-data pins in the tile routed at 0.8 ns in run r14 (the Cassis-QAP specification, section Floorplan at 0.8 ns, and the design review, section Review of the 1.25 GHz grade, row T10, and section Review of the grade's sign-off, row V6). After the tile's tree is built, the flow therefore moves each SRAM's clock gate up the register tree one buffer level at a time, until the placement estimate puts the macro's clock pin 40 ps or more ahead of the top's mean register arrival at SS. In r20 the flow SRAMs climbed two levels and the distance SRAMs three (the flow's clock tree log). The hold buffers are gone, so that 669 cells stand behind the write-data pins in place of 1,310, none of them hold buffers (run record r16, section Items of the floorplan, whose layouts r20 repeats). The read data leave the SRAMs earlier by the same lead.
+The SRAMs hold their inputs 50 ps after their clock edge, longer than the load unit's write-word flip-flops take to change at FF. Clocked with the top's flip-flops, they needed 676 hold buffers behind their 1,024 write-data pins in the tile routed at 0.8 ns in run r14 (the Cassis-QAP specification, section Floorplan at 0.8 ns, and the design review, section Review of the 1.25 GHz grade, row T10, and section Review of the grade's sign-off, row V6). After the tile's tree is built, the flow therefore moves each SRAM's clock gate up the register tree one buffer level at a time, until the placement estimate puts the macro's clock pin 40 ps or more ahead of the top's mean register arrival at SS. In r21 all four SRAMs climbed two levels (the flow's clock tree log). The hold buffers are nearly all gone, so that 676 cells stand behind the write-data pins in place of 1,310, one of them a hold buffer (the routed tile of r21, counted as in run record r16, section Items of the floorplan). The read data leave the SRAMs earlier by the same lead.
 
-The table gives each SRAM's clock pin against the top's 6,156 flip-flops, which arrive at 314.3 to 343.5 ps with a mean of 331.5 ps at SS, and at 183.9 to 205.6 ps with a mean of 198.2 ps at FF. The arrivals come from flat timing of r20, whose clock-latency table gives each SRAM in a row of its own.
+The table gives each SRAM's clock pin against the top's 6,288 flip-flops, the 132 spare flip-flops among them, which arrive at 314.8 to 340.2 ps with a mean of 331.3 ps at SS, and at 196.4 to 210.7 ps with a mean of 202.6 ps at FF. The arrivals come from flat timing of r21, whose clock-latency table gives each SRAM in a row of its own.
 
 .. list-table::
    :header-rows: 1
@@ -440,31 +441,31 @@ The table gives each SRAM's clock pin against the top's 6,156 flip-flops, which 
      - Clock pin, FF
      - Ahead of the top's mean, FF
    * - ``u_top.u_flow0.u_macro``
-     - 277.4 ps
-     - 54.2 ps
-     - 37.0 ps
-     - 165.0 ps
-     - 33.2 ps
+     - 285.9 ps
+     - 45.3 ps
+     - 28.9 ps
+     - 174.6 ps
+     - 28.1 ps
    * - ``u_top.u_flow1.u_macro``
-     - 273.8 ps
-     - 57.8 ps
-     - 40.6 ps
-     - 161.4 ps
-     - 36.9 ps
+     - 282.1 ps
+     - 49.2 ps
+     - 32.7 ps
+     - 170.5 ps
+     - 32.2 ps
    * - ``u_top.u_dist0.u_macro``
-     - 283.3 ps
-     - 48.3 ps
-     - 31.1 ps
-     - 163.0 ps
-     - 35.3 ps
+     - 285.3 ps
+     - 46.0 ps
+     - 29.5 ps
+     - 174.1 ps
+     - 28.6 ps
    * - ``u_top.u_dist1.u_macro``
-     - 281.3 ps
-     - 50.2 ps
-     - 33.0 ps
-     - 161.3 ps
-     - 36.9 ps
+     - 274.4 ps
+     - 56.9 ps
+     - 40.4 ps
+     - 167.4 ps
+     - 35.3 ps
 
-Flat timing of r20 gives the SRAMs' own paths as follows.
+Flat timing of r21 gives the SRAMs' own paths as follows.
 
 .. list-table::
    :header-rows: 1
@@ -474,43 +475,43 @@ Flat timing of r20 gives the SRAMs' own paths as follows.
      - Worst hold into its pins, FF
      - Worst setup from its read data, SS
    * - ``u_top.u_flow0.u_macro``
-     - +183.1 ps
-     - +32.1 ps, ``wd_in[48]``
-     - +96.9 ps, into ``bcast_data[54]``
+     - +220.0 ps
+     - +22.5 ps, ``wd_in[122]``
+     - +146.7 ps, into ``bcast_data[54]``
    * - ``u_top.u_flow1.u_macro``
-     - +164.6 ps
-     - +48.2 ps, ``wd_in[48]``
-     - +133.8 ps, into ``bcast_data[71]``
+     - +203.0 ps
+     - +28.9 ps, ``wd_in[48]``
+     - +111.1 ps, into ``bcast_data[63]``
    * - ``u_top.u_dist0.u_macro``
-     - +158.1 ps
-     - +37.1 ps, ``wd_in[254]``
-     - +396.6 ps
+     - +167.9 ps
+     - +52.9 ps, ``addr_in[3]``
+     - +461.5 ps
    * - ``u_top.u_dist1.u_macro``
-     - +143.0 ps
-     - +46.6 ps, ``wd_in[254]``
-     - +466.0 ps
+     - +142.2 ps
+     - +53.2 ps, ``addr_in[3]``
+     - +478.2 ps
 
-The lead widens the ``clk`` skew across both levels. Without the SRAMs, the sinks of both levels span 314.3 to 349.3 ps at SS, and the latest of them is a register file clock pin in ``u_part1``.
+The lead widens the ``clk`` skew across both levels. Without the SRAMs, the sinks of both levels span 314.8 to 340.2 ps at SS, and the earliest and the latest of them are flip-flops of the top.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``clk`` at SS, flat timing of r20
+   * - ``clk`` at SS, flat timing of r21
      - ps
    * - skew across both levels, all sinks
-     - 75.5
+     - 65.8
    * - skew without the four SRAM clock pins
-     - 35.0
+     - 25.4
    * - taken by the SRAMs' lead
-     - 40.5
+     - 40.4
    * - limit of the specification
      - 100
    * - left to chip integration
-     - 24.5
+     - 34.2
 
-The skew counts from the tile's ``clk`` pin, so the chip's skew between tiles does not enter it. What enters it is anything that moves the arrivals inside the tile unevenly, such as coupling from chip wiring over the tile's clock nets. The chip keeps such effects within the 24.5 ps left. The lead is intended, so a chip timing run keeps the tile's tree as built and does not balance it.
+The skew counts from the tile's ``clk`` pin, so the chip's skew between tiles does not enter it. What enters it is anything that moves the arrivals inside the tile unevenly, such as coupling from chip wiring over the tile's clock nets. The chip keeps such effects within the 34.2 ps left. The lead is intended, so a chip timing run keeps the tile's tree as built and does not balance it.
 
-The clock-latency table of the hand-off gives the top's 6,156 flip-flops and each SRAM clock pin in rows of their own, and the flat clock check prints each SRAM clock pin against the top flip-flops' mean, 48.3 to 57.8 ps ahead at SS and 31.1 to 40.6 ps before the earliest top flip-flop.
+The clock-latency table of the hand-off gives the top's 6,288 flip-flops and each SRAM clock pin in rows of their own, and the flat clock check prints each SRAM clock pin against the top flip-flops' mean, 45.3 to 56.9 ps ahead at SS and 28.9 to 40.4 ps before the earliest top flip-flop.
 
 Flat timing
 ~~~~~~~~~~~
@@ -525,28 +526,28 @@ Flat timing
    * - ``func``
      - SS
      - +28.1 ps
-     - +37.6 ps
+     - +34.2 ps
    * - ``func``
      - FF
-     - +150.9 ps
-     - +12.6 ps
+     - +163.0 ps
+     - +9.5 ps
    * - ``shift``
      - SS
-     - +467.3 ps, the ``rst_n`` bound
-     - +38.4 ps
+     - +430.5 ps, the ``rst_n`` bound
+     - +36.6 ps
    * - ``shift``
      - FF
-     - +622.7 ps, the ``rst_n`` bound
+     - +627.2 ps, the ``rst_n`` bound
      - +12.6 ps
 
-The table comes from the flat timing tables of the hand-off package of r20, with each partition as its routed netlist and the extractions of both levels joined at the partition pins. The worst setup path at SS in ``func`` runs from ``unload_ready`` into ``unload_data[44]``, inside the top.
+The table comes from the flat timing tables of the hand-off package of r21, with each partition as its routed netlist and the extractions of both levels joined at the partition pins. The worst setup path at SS in ``func`` runs from ``load_valid`` into the enable of the clock gate ``u_top.u_permutation.u_best_gate``, inside the top.
 
 Port budgets
 ~~~~~~~~~~~~
 
-Tile port delays count from the mean clock arrival at the top's registers, 331.5 ps after the ``clk`` pin at SS and 198.2 ps at FF, and 359.8 ps and 216.2 ps for ``ring_clk`` (sign-off report of the tile, r20). A chip that times the ports from the clock pin adds this arrival. The arrival moves with the tree, so the chip's view of the budgets follows the tile's timing views rather than a fixed figure.
+Tile port delays count from the mean clock arrival at the top's registers, 331.3 ps after the ``clk`` pin at SS and 202.6 ps at FF, and 396.7 ps and 233.1 ps for ``ring_clk`` (sign-off report of the tile, r21). A chip that times the ports from the clock pin adds this arrival. The arrival moves with the tree, so the chip's view of the budgets follows the tile's timing views rather than a fixed figure.
 
-The last column comes from the package's budget table of r20, section Tile ports, in the functional mode.
+The last column comes from the package's budget table of r21, section Tile ports, in the functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -558,19 +559,19 @@ The last column comes from the package's budget table of r20, section Tile ports
    * - ``load_valid``, ``load_data``
      - clk
      - 450 ps
-     - +33.3 ps, +16.5 ps
+     - +28.3 ps, +17.6 ps
    * - ``load_ready``
      - clk
      - 450 ps
-     - +139.0 ps, +63.0 ps
+     - +116.7 ps, +73.2 ps
    * - ``unload_ready``
      - clk
      - 450 ps
-     - +28.2 ps, +21.4 ps
+     - +35.0 ps, +24.7 ps
    * - ``unload_valid``, ``unload_data``
      - clk
      - 450 ps
-     - +109.6 ps, +58.4 ps
+     - +115.0 ps, +57.9 ps
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - clk
      - 450 ps
@@ -578,11 +579,11 @@ The last column comes from the package's budget table of r20, section Tile ports
    * - ``ring_in_*``
      - ring_clk
      - 5.0 ns
-     - +4,619.9 ps, +47.4 ps
+     - +4,616.8 ps, +41.5 ps
    * - ``ring_out_*``
      - ring_clk
      - 5.0 ns
-     - +4,722.5 ps, +79.8 ps
+     - +4,714.0 ps, +83.6 ps
    * - ``scan_ring_in``, ``scan_ring_out``
      - ring_clk
      - 5.0 ns
@@ -596,12 +597,12 @@ The last column comes from the package's budget table of r20, section Tile ports
      - static in each mode
      -
 
-At 0.8 ns a stream port keeps 320 ps inside the tile, so a stream input drives only an enable or a select and every stream output comes straight from a register (the Cassis-QAP specification, section Port budgets). The budget table does not list the tile's scan ports. The tile's sign-off times each of them against its budget in both modes, and flat timing of r20 reaches the tile's ``scan_out`` pins with 89.6 ps or more of setup at SS.
+At 0.8 ns a stream port keeps 320 ps inside the tile, so a stream input drives only an enable or a select and every stream output comes straight from a register (the Cassis-QAP specification, section Port budgets). The budget table does not list the tile's scan ports. The tile's sign-off times each of them against its budget in both modes, and flat timing of r21 reaches the tile's ``scan_out`` pins with 73.3 ps or more of setup at SS.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every ``bcast`` and ``ret`` bit is registered on both sides of the partition boundary, and the parent's boundary flip-flops share the partition's clock arrival. One cycle of 800 ps less 30 ps of uncertainty holds both halves, which the partition's constraints split as below (the Cassis-QAP specification, section Port budgets). Delays count from the partition's mean register clock. The results come from the package's budget table of r20, section Partition ports, in the functional mode. The partition side is the routed partition alone, and the top side is the routed tile with the partition as its abstract, worst over the four instances. Each figure is the worst over the ports of its row.
+Every ``bcast`` and ``ret`` bit is registered on both sides of the partition boundary, and the parent's boundary flip-flops share the partition's clock arrival. One cycle of 800 ps less 30 ps of uncertainty holds both halves, which the partition's constraints split as below (the Cassis-QAP specification, section Port budgets). Delays count from the partition's mean register clock. The results come from the package's budget table of r21, section Partition ports, in the functional mode. The partition side is the routed partition alone, and the top side is the routed tile with the partition as its abstract, worst over the four instances. Each figure is the worst over the ports of its row.
 
 .. list-table::
    :header-rows: 1
@@ -618,70 +619,70 @@ Every ``bcast`` and ``ret`` bit is registered on both sides of the partition bou
      - 490 ps in
      - 40 ps
      - 280 ps
-     - +143.5 ps, +20.9 ps
-     - +210.9 ps, +77.8 ps
+     - +144.7 ps, +16.3 ps
+     - +227.6 ps, +65.8 ps
    * - ``scan_in``
      - clk
      - 490 ps in
      - 0 ps
      - 280 ps
-     - +80.0 ps, +20.3 ps
-     - +268.7 ps, +114.0 ps
+     - +88.2 ps, +12.9 ps
+     - +256.1 ps, +85.7 ps
    * - ``ret_valid``, ``ret_data``
      - clk
      - 490 ps out
      - 0 ps
      - 280 ps
-     - +131.5 ps, +42.0 ps
-     - +373.0 ps, +49.1 ps
+     - +124.5 ps, +41.0 ps
+     - +414.5 ps, +51.4 ps
    * - ``scan_out``
      - clk
      - 600 ps out
      - 0 ps
      - 170 ps
-     - +28.5 ps, +46.4 ps
-     - +86.8 ps, +77.0 ps
+     - +45.5 ps, +41.4 ps
+     - +68.3 ps, +79.3 ps
    * - ``ring_in_*``, ``scan_ring_in``
      - ring_clk
      - 6,000 ps in
      - 0 ps
      - 3,970 ps
-     - +3,797.7 ps, +16.9 ps
-     - +4,619.9 ps, +47.4 ps
+     - +3,797.3 ps, +14.9 ps
+     - +4,616.8 ps, +41.5 ps
    * - ``ring_out_*``, ``scan_ring_out``
      - ring_clk
      - 6,000 ps out
      - 0 ps
      - 3,970 ps
-     - +3,799.6 ps, +47.1 ps
-     - +4,722.5 ps, +45.8 ps
+     - +3,800.2 ps, +47.2 ps
+     - +4,714.0 ps, +46.2 ps
    * - ``rst_n``
      - none
      - 400 ps of the tile's 800 ps
      -
      - 400 ps to the synchronizer
-     - +339.2 ps
-     - +661.1 ps
+     - +342.4 ps
+     - +596.7 ps
    * - ``ring_rst_n``
      - none
      - 3,000 ps of the tile's 5,000 ps
      -
      - 2,000 ps to the synchronizer
-     - +1,940.7 ps
-     - +4,536.9 ps
+     - +1,941.3 ps
+     - +4,620.0 ps
    * - ``part_id``
      - none
      - tied in the parent
      -
      - 1,000 ps
-     - +436.9 ps
+     - +448.2 ps
      -
 
 ``bcast_data[91:84]`` reach no register in the partition and ``ret_data[63]`` is read by nothing at the top, so those pins are not timed. For a parent that places the partition, the split means the following.
 
 - The parent drives each partition's ``clk`` pin early by the partition's insertion, which is budgeted at 200 ps within 25 ps at SS and which the partition's timing views carry as built. Its ``ring_clk`` budget is 150 ps.
 - The parent has 490 ps from the partition's mean register clock to bring a ``bcast`` or ``scan_in`` bit to the pin, and 490 ps from then on to take a ``ret`` bit from the pin into its register. A ``scan_out`` bit leaves the partition's last scan flip-flop, stitched beside its pin, with 600 ps for the parent, which in the tile holds 150 ps of top wire and the tile's own 450 ps.
-- The partition's hold on ``bcast`` is closed only for bits that arrive 40 ps or more after its mean register clock at FF. In the tile of r20 the earliest arrival is 69.6 ps, at ``u_part1/bcast_data[84]`` (the tile's final report at FF), a pin that reaches no register, so the bits that the partition reads arrive no sooner. A parent that brings a ``bcast`` bit in earlier sees its hold check against the partition's view fail and repairs it on its own side.
+- The partition's hold on ``bcast`` is closed only for bits that arrive 40 ps or more after its mean register clock at FF. In the tile of r21 the earliest arrival is 47.6 ps, at ``u_part1/bcast_data[86]`` (the tile's final report at FF), a pin that reaches no register, so the bits that the partition reads arrive no sooner. A parent that brings a ``bcast`` bit in earlier sees its hold check against the partition's view fail and repairs it on its own side.
 - ``scan_in``, ``ret`` and the ring ports assume 0 ps on the early side.
 - A ring word moves from one station to the next in one 10 ns cycle. Each partition keeps 3,970 ps on each side, which leaves 2,000 ps of wire between neighbours.
 - The parent's wire from its reset pins to the partition's has 400 ps for ``rst_n`` and 3,000 ps for ``ring_rst_n``. ``part_id`` is tied to the instance's number.
@@ -707,7 +708,7 @@ Both resets are active low and may be asserted and released at any time. Each le
      - ring words in flight and accesses in progress cleared, register contents kept
      - 5,000 ps, no hold check
 
-The ``rst_n`` bound keeps the release at the top and at the four partitions within one ``clk`` edge of each other. In flat timing of r20, ``rst_n`` reaches the ten synchronizer inputs of both levels 138.1 to 298.7 ps after the pin at SS, and the bound is met with 467.3 ps to spare. The ``ring_rst_n`` bound is met with 4,536.9 ps to spare (budget table of r20).
+The ``rst_n`` bound keeps the release at the top and at the four partitions within one ``clk`` edge of each other. In flat timing of r21, ``rst_n`` reaches the five synchronizer inputs of both levels 63.8 to 338.8 ps after the pin at SS, and the bound is met with 430.5 ps to spare. The ``ring_rst_n`` bound is met with 4,620.0 ps to spare (budget table of r21).
 
 The chip guarantees the following for both resets.
 
@@ -730,9 +731,9 @@ Scan
    * - 0 to 7
      - ``scan_in[n]`` to ``scan_out[n]``
      - clk
-     - 770 in the top for even n and 769 for odd n, then chain n mod 2 of the partition n/2 with 2,592
-     - 3,362 for even n, 3,361 for odd n
-     - true for even n, inverted for odd n
+     - 786 in the top, then chain n mod 2 of the partition n/2 with 2,621
+     - 3,407
+     - inverted
    * - ring
      - ``scan_ring_in`` to ``scan_ring_out``
      - ring_clk
@@ -740,7 +741,7 @@ Scan
      - 1,475
      - inverted
 
-All 28,367 scan flip-flops of the tile are on these nine chains. The lengths and inversions were measured by shifting through every chain of the routed netlists in r20, with no mismatch. ASAP7's scan flip-flops have only an inverted output, so a chain inverts when it holds an odd number of them.
+All 28,731 scan flip-flops of the tile are on these nine chains, the 364 spare flip-flops among them. The lengths and inversions were measured by shifting through every chain of the routed netlists in r21, with no mismatch. ASAP7's scan flip-flops have only an inverted output, so a chain inverts when it holds an odd number of them.
 
 We set up the shift mode as follows.
 
@@ -813,11 +814,76 @@ Streams
 
 The router loads a problem and takes the results over two 64-bit valid/ready streams on ``clk``, under the usual rule that a beat moves on an edge at which valid and ready are both high. A load is 1,032 beats (F, D and the permutation) and a result is 19 beats. ``load_ready`` is low from an accepted START until the last result beat has moved, and while the core is in reset. The tile raises ``load_ready`` without waiting for ``load_valid``, and the router may do the same with ``unload_ready``. Beat formats and the outcome of requests that meet are in the Cassis-QAP interface note, sections Load stream, Unload stream and Requests that meet.
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a fault found after the base masks are made can be fixed by changing metal and via masks alone (the Cassis-QAP specification, section Spare cells). A spare gate's inputs are tied and its output drives nothing, and a spare flip-flop holds its tied D, until an ECO joins the spare to the design. Spares come in clusters of 17 RVT cells, each with its own tie cells. The partition holds 29 clusters and the top 66, so the tile holds 182 with its four partitions. The table gives the counts of the spare check on the routed levels of r21, where the top's column leaves out the partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a cluster
+     - ``qap_part``
+     - ``qap_tile``, top
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 58
+     - 132
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 58
+     - 132
+   * - ``OAI21x1_ASAP7_75t_R``
+     - 1
+     - 29
+     - 66
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - 29
+     - 66
+   * - ``AO22x1_ASAP7_75t_R``
+     - 2
+     - 58
+     - 132
+   * - ``INVx1_ASAP7_75t_R``
+     - 4
+     - 116
+     - 264
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - 29
+     - 66
+   * - ``SDFHx1_ASAP7_75t_R``, scan flip-flop
+     - 2
+     - 58
+     - 132
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - 29
+     - 66
+   * - ``TIEHIx1_ASAP7_75t_R``
+     - 1
+     - 29
+     - 66
+   * - all
+     - 17
+     - 493 cells, 57.1 um2
+     - 1,122 cells, 129.9 um2
+
+- Instances are named ``spare_N_CELL``, where N is the cluster's index in its level and CELL one of ``sdf0``, ``sdf1``, ``ao0``, ``ao1``, ``xor0``, ``oai0``, ``nand0``, ``nand1``, ``nor0``, ``nor1``, ``buf0``, ``inv0`` to ``inv3``, ``tie_low`` and ``tie_high``. The tie nets are ``spare_N_low`` and ``spare_N_high``. In the tile a partition's spares carry the instance's name, such as ``u_part2/spare_7_nand0``.
+- The spares are fixed in place. The hand-off package's spare-cell tables give every cluster's center in each level, and the partition's clusters in each of the four instances in tile coordinates. Every register lies within 20 um of a complete cluster of its level, 16.3 um at most in the partition and 15.6 um at the top (spare check of r21).
+- The four partition instances are one layout and hold the same spares. A partition ECO therefore changes all four alike, and must be correct in each of them, whatever its ``part_id``.
+- An ECO cuts a spare's tie wire and joins the spare to nets within 20 um. A spare flip-flop is clocked from the ungated ``clk`` and sits on a ``clk`` chain. An ECO changes only its D and its functional loads, and its QN keeps feeding the next scan input, so the clock tree and the chains stay as built. A register that the RTL would put behind a clock gate takes a spare flip-flop with the cluster's AO22 as its hold select. There is no ``ring_clk`` spare, so a fix that needs new state in the ring domain waits for a new base.
+- An ECO of either level may change V1, M2, V2, M3, V3 and M4, the same six masks at both levels. Every other layer stays as built. The M1 mask stays too, since each V1 via of a new wire lands inside the M1 shape of its pin. The partition's M5 straps, the top's wiring on M6 and M7 over the partitions and the grid on M8 and M9 are not touched.
+- A net that an ECO draws again must lie on M4 or below, since removing its old wire would otherwise change M5 or a layer above. A fix on a net that reaches M5 keeps the net's old wire and draws only the new branch on M2 to M4, or adds that net's upper layers to the masks that it changes.
+- A partition ECO brings new views of the partition. Chip integration takes them together with a new sign-off of the tile and new flat timing, both with the changed partition in all four places.
+
 What stays unanalysed
 ---------------------
 
 - Crosstalk delay and glitch noise. The router's buffering against crosstalk is off at both levels, since no limit asks for it and the sign-off does not judge crosstalk. The extraction of the assembled tile covers coupling capacitance in timing, but no noise analysis was run.
-- The capture mode. Only the functional and shift modes are timed, and a capture mode (``test_mode`` 1, ``scan_en`` 0) has no constraints. No fault figure was taken, since the sign-off's fault check does not apply to either level in r20.
+- The capture mode. Only the functional and shift modes are timed, and a capture mode (``test_mode`` 1, ``scan_en`` 0) has no constraints. No fault figure was taken, since the sign-off's fault check does not apply to either level in r21.
 - Chip wires over the tile on M8 and M9 between the grid straps, since both levels were built and timed with nothing above the tile's own grid.
 - The macros' corners. The register files and SRAMs have typical views only, so their timing rests on those views with a 10% derate, and power and IR drop rest on the stated macro power. These figures are estimates.
 - Flat timing in sign-off joins the two levels' extractions at the partition pins. The extraction of the assembled tile is a separate run and not part of the sign-off.
@@ -828,12 +894,13 @@ What chip integration checks
 
 - The tile is placed in R0, MX, MY or R180 only.
 - ``clk`` and ``ring_clk`` are driven at least as hard as the modelled driver, with transitions no slower than those in section Clocks, and the chip times the tile with its timing views, which carry the clock insertion.
-- Coupling from chip wiring onto the tile's clock nets stays within the 24.5 ps left of the ``clk`` skew limit, and the tile's tree is kept as built.
+- Coupling from chip wiring onto the tile's clock nets stays within the 34.2 ps left of the ``clk`` skew limit, and the tile's tree is kept as built.
 - The stream and scan ports meet 450 ps outside the tile and the ring ports 5.0 ns, counted from the tile's mean register clock, and the chip holds every input steady until that clock at FF.
 - Both resets meet section Resets, and ``scan_en`` and ``test_mode`` are static in each mode, with ``clk`` at 10 ns in shift.
-- The chip's M9 grid continues the tile's straps at the same positions, and the drop of the chip grid adds to the tile's 1.13% within the chip's supply budget.
+- The chip's M9 grid continues the tile's straps at the same positions, and the drop of the chip grid adds to the tile's 1.14% within the chip's supply budget.
 - Chip wiring over the tile stays on M8 and M9 between the grid straps, and is analysed there for timing and noise.
 - Crosstalk and glitch noise on the tile's nets are analysed in the chip's context where the chip's sign-off asks for them.
 - Macro timing, power and IR drop are taken again when SS and FF views of the register files and SRAMs are available.
 - A capture mode is constrained and timed if the chip's test uses one.
 - After scan shift, the host loads F, D and the permutation again before a run, since the memories' contents are not defined.
+- After a metal-only ECO, the chip takes the new views of the changed level, and after a partition ECO also a new sign-off of the tile and new flat timing (section Spare cells).
