@@ -1,7 +1,7 @@
 Cassis-QAP specification
 ========================
 
-Cassis-QAP is the annealing tile of a digital annealing accelerator. One tile solves one quadratic assignment problem of 64 facilities and 64 locations by simulated annealing on ASAP7. Release 1.2 runs the core clock at 1.0 GHz. The speed grade of release 1.3 runs it at 1.25 GHz (0.8 ns), with the function of release 1.2 and every other target unchanged. The accelerator carries 32 tiles. The tile is hardened as two levels: the annealing partition ``qap_part``, placed four times, and the top ``qap_tile`` with the shared logic and four SRAMs. The ports and registers are given in the Cassis-QAP interface note.
+Cassis-QAP is the annealing tile of a digital annealing accelerator. One tile solves one quadratic assignment problem of 64 facilities and 64 locations by simulated annealing on ASAP7. Release 1.2 runs the core clock at 1.0 GHz. The speed grade of release 1.3 runs it at 1.25 GHz (0.8 ns), with the function of release 1.2 and every other target unchanged. Release 1.4 keeps release 1.3 and adds spare cells to the base layers of both levels (section Spare cells). The accelerator carries 32 tiles. The tile is hardened as two levels: the annealing partition ``qap_part``, placed four times, and the top ``qap_tile`` with the shared logic and four SRAMs. The ports and registers are given in the Cassis-QAP interface note.
 
 Function
 --------
