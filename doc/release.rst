@@ -13,6 +13,10 @@ Each release rebuilds from its commit, with the limits that were locked for it, 
      - Tag
      - Commit
      - Clock
+   * - 1.4
+     - ``v1.4``
+     - the tagged commit; its layouts and figures are those of 56611ca
+     - 0.8 ns
    * - 1.3
      - ``v1.3``
      - the tagged commit; its layouts and figures are those of 7e3b795
@@ -32,12 +36,125 @@ Each release rebuilds from its commit, with the limits that were locked for it, 
 
 .. code-block:: none
 
-   git checkout 7e3b795    # or v1.3, b9be891, 14a6b62, 72cfb85
+   git checkout 56611ca    # or v1.4, 7e3b795, v1.3, b9be891, 14a6b62, 72cfb85
    make signoff SIGNOFF_FLAGS=--record HANDOFF_RUN=NAME THREADS=8 SIGNOFF_JOBS=8 FLAT_THREADS=4
    signoff run signoff/qap_part.toml --release -j 8 --out build/release/qap_part
    signoff run signoff/qap_tile.toml --release -j 8 --out build/release/qap_tile
 
 ``signoff run`` compares the committed limits with the limits locked now, so at a release older than the locked limits its lock check fails. The other checks judge the release as built. Release 1.2 was an ECO on the routed top of release 1.1, and its own configuration ``signoff/qap_tile_target.toml`` is signed off at its commit as its section below says.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with spare cells in the base layers of both levels, so that a fault found after the base masks are made can be fixed on six metal and via masks. It is tagged ``v1.4``. Its release run r22 was made on commit 56611ca, and the commits after it up to the tag change only documents, the hand-off tables of r22 and its run record, so that nothing that the build reads changes. The RTL, the constraints, the bench, the limits, the outline, the pins and the partition places are those of release 1.3, and so are the function and every cycle count.
+
+What changed from 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+- Spare clusters in both levels: 29 in the partition and 66 at the top, each of 17 RVT cells with its own tie cells (specification, section Spare cells). Their places are in the hand-off package's spare-cell tables, and the integration notes (section Spare cells) say how an ECO uses them.
+- The spare scan flip-flops are clocked from the ungated ``clk`` and stitched into the ``clk`` chains, which are longer by them.
+- A spare check in ``make signoff`` and in CI counts each level's spares, their area share and their reach, and fails outside the specification's bars and on a layout with one cluster removed.
+- A metal-only ECO rehearsal on copies of both routed levels is a stage of ``make signoff``, with its own sign-off configuration at each level, a frozen table, the scan shift test and flat timing on its netlists, and a comparison of its streams with the base's (run record r21).
+- Each level's sign-off configuration takes its checks from a common file, which the rehearsal's configuration shares.
+- The design review has rows W1 to W15 for the spares and the rehearsal.
+
+The release run
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What ran
+     - Threads
+     - Time
+     - Result
+   * - r22
+     - ``make signoff SIGNOFF_FLAGS=--record HANDOFF_RUN=r22`` on 56611ca, fresh clone, empty build folder, lock folder beside it
+     - 8 (``THREADS=8 SIGNOFF_JOBS=8 FLAT_THREADS=4``)
+     - 71 min 36 s
+     - SIGNOFF PASS ``qap_part`` (28 passed), ``qap_tile`` (29), ``qap_part_eco`` (29) and ``qap_tile_eco`` (30), 17 of 17 steps, ``runs/signoff.csv`` unchanged, package and tables written
+   * - r22
+     - ``signoff run --release`` on both levels, on the build of r22
+     - 8
+     - 23 min 51 s for both
+     - SIGNOFF PASS ``qap_part`` (29 passed) and ``qap_tile`` (30 passed)
+   * - r22
+     - ``make ci`` through ``.ci/run`` on 56611ca, fresh clone, empty HOME, beside the release run
+     - 4
+     - 15 min 9 s
+     - 13 passed, 0 failed
+
+The release run rebuilt the layouts of run r21: the routed DEF and netlists, the partition's views and the package's GDS, LEF, Liberty, netlists and extractions have the same SHA-256 sums, and every figure is the same.
+
+The recorded figures of all four configurations were written in run r21 and committed before the release run, which left ``runs/signoff.csv`` unchanged (design review, row W3). The run record ``runs/r22_release.rst`` gives the release run, and ``runs/r21_spares_signoff.rst`` every figure against release 1.3 with the causes of those that moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3 (r20)
+     - 1.4 (r22)
+   * - setup at SS, partition, tile and flat
+     - +28.7 ps, +31.1 ps, +28.1 ps
+     - +46.0 ps, +29.1 ps, +28.1 ps
+   * - hold at FF, partition, tile and flat
+     - +12.6 ps, +15.3 ps, +12.6 ps
+     - +12.6 ps, +17.0 ps, +9.5 ps
+   * - workload
+     - 48,163 cycles, 38,530.4 ns
+     - the same (goal 39,800 ns)
+   * - power on the workload, partition and tile (estimates)
+     - 29.61 mW, 141.33 mW
+     - 29.76 mW, 142.28 mW (goals 35.6 mW and 171 mW)
+   * - die area, partition and tile
+     - 6,692.3 um2, 49,362 um2
+     - the same
+   * - clk insertion and skew across both levels, SS
+     - 349.3 ps, 75.5 ps
+     - 340.2 ps, 65.8 ps
+   * - ring_clk insertion and skew across both levels, SS
+     - 363.6 ps, 10.6 ps
+     - 399.4 ps, 12.3 ps
+   * - partition clk and ring_clk trees, own run
+     - 210.0 ps, 143.6 ps
+     - 195.9 ps, 166.2 ps
+   * - hold buffers, partition and top
+     - 2.4%, 4.5%
+     - 1.9%, 4.5%
+   * - SLVT cells, partition and top
+     - 10.1%, 8.7%
+     - 7.4%, 10.3%
+   * - static IR drop, partition and tile (estimates)
+     - 0.35%, 1.13%
+     - 0.45%, 1.14%
+   * - spare area and reach, partition and top
+     - none
+     - 1.81% and 16.3 um, 2.69% and 15.6 um (bars 1% to 3% and 20 um)
+   * - placed standard cells in the tile
+     - 100,920
+     - 100,418 for the function and 3,094 spares
+   * - swap, reject and latency cycles
+     - 180, 45, 9
+     - 180, 45, 9
+   * - mutants at the release bar, partition and tile
+     - 100% and 95%, 96.7% and 95%
+     - 100% and 95%, 96.7% and 95%
+   * - ECO rehearsal, partition and tile
+     -
+     - SIGNOFF PASS with the frozen table, 6 nets routed anew at each level, streams different on V1 to V3 and M2 to M4 alone
+
+Listed misses and weak items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No target is missed. The README and the integration notes list the weak items of release 1.3 that still stand, with the figures of 1.4, and these of the spares:
+
+- The reach has 3.7 um of margin in the partition and 4.4 um at the top. No build since the spares were fixed in place has placed the design again after the tree, which once moved registers up to 24.7 um (design review, row W8).
+- There is no ``ring_clk`` spare.
+- The channels' spares join chains whose other flip-flops stand in the logic band, at a cost of 150 buffers and inverters on the top's scan links (design review, row W14).
+- A net that an ECO draws again must lie on M4 or below in the base, which 6.4% of the partition's register D nets and 15.8% of the top's do not.
+- The tile's rehearsal sign-off takes the base partition's views.
+- The analyses of release 1.3's output budgets (run record r18), DATA beat repair (run record r19) and assembled-tile coupling were not repeated on the layouts of 1.4, and releases 1.0 to 1.3 were not rebuilt for this release.
 
 Release 1.3
 -----------

@@ -380,6 +380,26 @@ One row for each run that decided something. Slack is at SS with the 5% derates,
      -
      - 0
      - 4,836
+   * - r22
+     - 56611ca
+     - qap_part
+     - SIGNOFF PASS, release bars
+     - +46.0
+     - 0
+     - +12.6 (FF)
+     - 27
+     - 0
+     - 3,149
+   * - r22
+     - 56611ca
+     - qap_tile
+     - SIGNOFF PASS, release bars
+     - +29.1
+     - 0
+     - +17.0 (FF)
+     - 13
+     - 0
+     - 4,836
 
 Records
 -------
@@ -404,5 +424,6 @@ Records
 - ``r19_data_beat_repair.rst``: how the repair and routing take the top's DATA beat class from -57.6 ps placed to +44.5 ps routed at SS, path by path and by kind of change (sizing, Vt, moves, buffers and rebuilt logic, clock, extraction).
 - ``r20_release.rst``: release 1.3, the release run with the release bars on both levels, its figures, coverage and the mutant figures of both draws.
 - ``r21_spares_signoff.rst``: the base with spare cells signed off and recorded, every figure against r20 with the causes of those that moved, the spare check and its bad case, and the metal-only ECO rehearsal on both levels.
+- ``r22_release.rst``: release 1.4, the release run with the release bars on both levels, the figures equal to r21's, flat timing of the rehearsal and the mutant figures.
 
-From r04 on, WNS, TNS and hold are the flow's final report with extracted parasitics and the built clock tree (r06, r12, r13, r16, r17, r20 and r21: the sign-off command's own figures), hold at FF, and area includes the tree and the repair buffers. Overflow is the global router's count of tracks over the derated capacity, all on edges that still had free tracks, and DRC is the router's marker count.
+From r04 on, WNS, TNS and hold are the flow's final report with extracted parasitics and the built clock tree (r06, r12, r13, r16, r17, r20, r21 and r22: the sign-off command's own figures), hold at FF, and area includes the tree and the repair buffers. Overflow is the global router's count of tracks over the derated capacity, all on edges that still had free tracks, and DRC is the router's marker count.
