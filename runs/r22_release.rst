@@ -42,7 +42,7 @@ We cloned the repository into a fresh folder with the lock folder beside it and 
 
 The partition took 341 s and the tile 1,090 s, 23 min 51 s together on 8 threads. The ``record`` check of both passed against the committed figures.
 
-``make ci`` ran through ``.ci/run`` in another fresh clone of 56611ca with an empty HOME, on 4 threads while the release run took the other cores, and passed 13 of 13 steps in 909 s (15 min 9 s). The spare check on the placed partition and its bad case are two of those steps.
+``make ci`` ran through ``.ci/run`` in another fresh clone of 56611ca with an empty HOME, on 4 threads while the release run took the other cores, and passed 13 of 13 steps in 909 s (15 min 9 s). The spare check on the placed partition and its bad case are two of those steps. On 451d139, which differs from 56611ca only in documents, ``make ci`` passed again in a fresh clone on 8 threads in 673 s.
 
 Against run r21
 ---------------

@@ -77,7 +77,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's tests, the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the ring and reset runs of the bench again at release 1.2's 1.0 ns clock, the partition unit benches (`tests/unit/part/run.sh`) at 0.8 ns, the flow of `qap_part` through global placement with its equivalence proof, the early sign-off of both levels, the floorplan checks with their bad cases, and the spare check on the placed partition with its bad case. It took 15 min 9 s on 4 threads on `56611ca`, beside the release run. Other targets: `make final-qap_part` and `make final-qap_tile` (each level to GDS), `make pictures`, `python3 model/make_cases.py` (regenerates `tests/cases/`), `tests/bench/run.sh` (the bench in Verilator, at the design's clock or `PERIOD_NS`), `tests/latency/run.sh`, `tests/scan/run.sh` (scan shift through every chain), `tests/xcheck/run.sh` (no unknown control output after reset), and the unit tests under `tests/unit/`. A whole sign-off of a level is `signoff run signoff/qap_part.toml` (about 8 minutes on 8 cores) and `signoff run signoff/qap_tile.toml` (about 26). `make signoff` builds both levels from a clean checkout with the hand-off package, runs the command on each, the partition first, then the project's own checks, and then the ECO rehearsal with its two sign-off runs, scan shift test and flat timing (72 minutes on 8 threads in run r22). `make eco` runs the rehearsal alone, `make eco-wiring` compares its wiring and its streams with the base's, and `python3 scripts/check_spares.py` counts a level's spares and measures their reach (its command line is in `signoff.mk`). `make handoff HANDOFF_RUN=NAME` builds the hand-off package into `build/handoff/`. `make flat-timing` times the tile flat across both levels, `make cell-growth` breaks down each level's cells gained after synthesis, `make memory-gates` reports the gating checks of the memory gates, and `make flat-assembled coupling-compare` repeats flat timing on one extraction of the assembled tile and compares the two endpoint by endpoint. `scripts/write_data_buffers.tcl` and `scripts/port_buffers.tcl` count the buffers on the SRAMs' write data and after a partition's inputs, and `make place-LEVEL` writes the failing placed endpoints by class to `build/LEVEL/placed_classes.rpt`. Run times vary with the machine.
+It runs the model's tests, the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the ring and reset runs of the bench again at release 1.2's 1.0 ns clock, the partition unit benches (`tests/unit/part/run.sh`) at 0.8 ns, the flow of `qap_part` through global placement with its equivalence proof, the early sign-off of both levels, the floorplan checks with their bad cases, and the spare check on the placed partition with its bad case. It took 15 min 9 s on 4 threads on `56611ca`, beside the release run, and 11 min 13 s on 8 threads on `451d139`, the release commit but for this sentence. Other targets: `make final-qap_part` and `make final-qap_tile` (each level to GDS), `make pictures`, `python3 model/make_cases.py` (regenerates `tests/cases/`), `tests/bench/run.sh` (the bench in Verilator, at the design's clock or `PERIOD_NS`), `tests/latency/run.sh`, `tests/scan/run.sh` (scan shift through every chain), `tests/xcheck/run.sh` (no unknown control output after reset), and the unit tests under `tests/unit/`. A whole sign-off of a level is `signoff run signoff/qap_part.toml` (about 8 minutes on 8 cores) and `signoff run signoff/qap_tile.toml` (about 26). `make signoff` builds both levels from a clean checkout with the hand-off package, runs the command on each, the partition first, then the project's own checks, and then the ECO rehearsal with its two sign-off runs, scan shift test and flat timing (72 minutes on 8 threads in run r22). `make eco` runs the rehearsal alone, `make eco-wiring` compares its wiring and its streams with the base's, and `python3 scripts/check_spares.py` counts a level's spares and measures their reach (its command line is in `signoff.mk`). `make handoff HANDOFF_RUN=NAME` builds the hand-off package into `build/handoff/`. `make flat-timing` times the tile flat across both levels, `make cell-growth` breaks down each level's cells gained after synthesis, `make memory-gates` reports the gating checks of the memory gates, and `make flat-assembled coupling-compare` repeats flat timing on one extraction of the assembled tile and compares the two endpoint by endpoint. `scripts/write_data_buffers.tcl` and `scripts/port_buffers.tcl` count the buffers on the SRAMs' write data and after a partition's inputs, and `make place-LEVEL` writes the failing placed endpoints by class to `build/LEVEL/placed_classes.rpt`. Run times vary with the machine.
 
 ## Tools
 
