@@ -1,7 +1,7 @@
 Cassis-QAP specification
 ========================
 
-Cassis-QAP is the annealing tile of a digital annealing accelerator. One tile solves one quadratic assignment problem of 64 facilities and 64 locations by simulated annealing on ASAP7. Release 1.2 runs the core clock at 1.0 GHz. The speed grade of release 1.3 runs it at 1.25 GHz (0.8 ns), with the function of release 1.2 and every other target unchanged. Release 1.4 keeps release 1.3 and adds spare cells to the base layers of both levels (section Spare cells). The accelerator carries 32 tiles. The tile is hardened as two levels: the annealing partition ``qap_part``, placed four times, and the top ``qap_tile`` with the shared logic and four SRAMs. The ports and registers are given in the Cassis-QAP interface note.
+Cassis-QAP is the annealing tile of a digital annealing accelerator. One tile solves one quadratic assignment problem of 64 facilities and 64 locations by simulated annealing on ASAP7. Release 1.2 runs the core clock at 1.0 GHz. The speed grade of release 1.3 runs it at 1.25 GHz (0.8 ns), with the function of release 1.2 and every other target unchanged. Release 1.4 keeps release 1.3 and adds spare cells to the base layers of both levels (section Spare cells). Release 1.5 adds the status bit ``FROZEN`` to the top of release 1.4 by a metal-only ECO on those spares (section Frozen status bit). The accelerator carries 32 tiles. The tile is hardened as two levels: the annealing partition ``qap_part``, placed four times, and the top ``qap_tile`` with the shared logic and four SRAMs. The ports and registers are given in the Cassis-QAP interface note.
 
 Function
 --------
@@ -83,6 +83,19 @@ A run may also stop on a target cost. With ``STOP_ON_TARGET`` set in ``OPTIONS``
 The change adds 35 flip-flops to the top: ``TARGET_COST`` (32) and ``STOP_ON_TARGET`` on the configuration bank's gated clock, ``TARGET_MET`` beside ``RUN_DONE``, and the registered comparison of ``BEST_COST`` with ``TARGET_COST`` in the run controller. The comparison is registered so that it adds no logic to the paths that start a trial. ``BEST_COST`` settles two cycles after an accept and the configuration changes only outside a run, so the registered result is current wherever the stop is judged, which an assertion in the run controller states. Every new flip-flop is a scan flip-flop in the chain of its own clock leaf.
 
 We estimate the change at about 230 cells from the patched RTL's synthesis. The whole synthesized top grows by 135 cells (35 flip-flops, 73 buffers and 27 gates), but synthesis rebuilds the cones around the change, so that figure hides what the change itself needs. Compared cone by cone with the routed top of release 1.1, the patched synthesis needs the 35 flip-flops, 148 gates of its own and about 20 small mends of existing signals, about 230 cells in all.
+
+Frozen anneal
+~~~~~~~~~~~~~
+
+A temperature level is frozen when all ``STEPS`` of its trials complete without an accept. Release 1.5 shows this in bit 3 of ``STATUS``, ``FROZEN``, so that a host can stop the run or start it again hotter. The bit read 0 in every earlier release. It is sticky like ``RUN_DONE``.
+
+- A level counts when its last trial completes, whether a next level follows or the run ends by count. The last trial of a frozen level is always a reject.
+- A run without trials (``STEPS`` or ``LEVELS`` zero, or a target met by the initial cost) sets nothing. A target stop sets nothing either, since it ends the level at the completion of the accepted trial that met the target.
+- Let cycle t be the cycle of the decision that rejects a frozen level's last trial. ``FROZEN`` is set at the clock edge that ends cycle t + 1, so that a read of ``STATUS`` whose access is served in cycle t + 1 returns 0 in bit 3 and one served in cycle t + 2 returns 1. The one-cycle lag follows from the registered stand-ins of the ECO (section Frozen status bit).
+- An accepted START clears the bit at the edge that ends the cycle after the START, and CLEAR at the edge that ends its own cycle. A set in the cycle of a CLEAR wins, as for ``RUN_DONE``. A set never meets a START, since a START is accepted only in ``LOADED`` and a set happens only in ``ANNEAL`` or ``UNLOAD``.
+- A core reset clears the bit, and a ring reset keeps it.
+
+Release 1.5 adds the bit by a metal-only ECO on the routed top of release 1.4, from its spare cells alone, and leaves the partition as it was. Section Frozen status bit gives the plan.
 
 Next facility's location
 ~~~~~~~~~~~~~~~~~~~~~~~~
