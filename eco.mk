@@ -76,3 +76,5 @@ scan-eco: eco
 .PHONY: flat-timing-eco
 flat-timing-eco: eco
 	$(MAKE) --no-print-directory flat-timing FLAT_VARIANT=eco FLAT_BUILD=$(BUILD)/flat_eco
+
+include frozen.mk
