@@ -620,3 +620,195 @@ The ECO scripts are written and tried while the base is still open. The rehearsa
 - Every net that changes must lie on M4 or below in the base, and only the changed nets are routed, on M2 to M4.
 
 The rehearsal has its own sign-off configuration at each level with the level's locked limits and a frozen table that holds the base layers, the placement, the clock tree, the pins and the outline to the 1.4 routed layout, and the layers from V4 up. M1 is left out of that table, since the table compares via records and a redrawn V1 counts there although the M1 mask stays the same. The streams of the base and the rehearsal are compared layer by layer for that. The scan shift test and flat timing with its clock check also run on the rehearsal's netlists, with the changed partition in all four places. The tile's rehearsal sign-off keeps the base partition's views, since the partition's rehearsal changes nothing at its ports. A real partition ECO brings new views of the partition, and the tile's sign-off and flat timing follow it.
+
+Frozen status bit
+-----------------
+
+Release 1.5 adds ``FROZEN`` (section Frozen anneal) to the routed top of release 1.4 by a metal-only ECO. The change uses the spare cells of two top clusters and nothing else. No cell is added, removed, moved or resized, the clock tree and the scan chains stay as they are, and the partition, its views and its GDS stay those of release 1.4. The RTL patch of the release is written from the gate-level plan below, term for term, so that both equivalence proofs can compare the two register by register.
+
+Registered stand-ins
+~~~~~~~~~~~~~~~~~~~~
+
+The signals that the RTL would use first are late in the cycle or exist in no single net of the 1.4 netlist. START carries the load input's 450 ps through ``load_moving``, and a level start is formed from the trial completion, which comes from the partitions' sweep complete. The plan therefore taps registers that follow them by one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Tapped register or net
+     - Equal to
+   * - ``level_begun``
+     - ``u_cooling.remaining[4]``
+     - 1 only in the cycle after a level start, since the cooling unit loads its count with 16 at each level start and counts down
+   * - ``in_exchange``
+     - ``u_control.phase[2]`` and ``phase[1]``
+     - phase ``EXCHANGE`` (6), the only reachable phase with both bits set, held from the cycle after an accept to its sweep's completion
+   * - ``anneal_active``
+     - ``u_control.anneal_active``
+     - 1 from the cycle after the first trial's start to the cycle of ``unload_start``
+   * - ``first_trial``
+     - ``u_control.first_trial``
+     - 1 from the cycle after an accepted START to the first trial's start, and after a core reset
+   * - ``clear``
+     - net ``_13736_``, complemented
+     - ``_13736_`` is NAND of the decoded CTRL write and write data bit 1, the complement of CLEAR that the other sticky bits use
+   * - not in reset
+     - net ``_08249_``
+     - the complement of the top's synchronized core reset, the input of the reset's buffer tree
+   * - STATUS read served
+     - nets ``_14586_`` and ``_14698_``
+     - ``_14586_`` is the complement of the station's capture (``reg_request`` with neither side in reset), ``_14698_`` the complement of the STATUS address decode
+
+The equalities of the nets were found by evaluating each net's cone over random states of its registers, and the equivalence proofs of the routed ECO netlist check them exactly.
+
+The RTL then reads:
+
+.. code-block:: none
+
+   level_quiet <= anneal_active & (level_begun | (level_quiet & ~in_exchange))     no reset
+   frozen_set   = level_quiet & (level_begun | ~anneal_active)
+   frozen      <= reset ? 0 : (frozen & ~clear & ~first_trial) | frozen_set
+
+``level_quiet`` is 0 while no run anneals. At a level start it becomes 1, and the first cycle of ``in_exchange`` after an accept clears it. The cycle after a level's last trial completes is either a ``level_begun`` cycle of the next level or the first cycle with ``anneal_active`` low, and ``frozen_set`` there reads the level's ``level_quiet``. At the first level's start ``level_quiet`` is still 0, because ``anneal_active`` was 0 in the cycle before. A target stop completes an accepted trial, whose ``in_exchange`` has cleared ``level_quiet``. The cycles of section Frozen anneal follow: the last decision in cycle t, ``frozen_set`` in t + 1, the bit set at the edge that ends t + 1, and START's clear one cycle late through ``first_trial``. ``level_quiet`` has no reset. A core reset holds ``anneal_active`` at 0, so ``level_quiet`` is 0 from the second reset edge, and ``frozen`` is 0 throughout a reset of the specified 16 cycles.
+
+Gate-level patch
+~~~~~~~~~~~~~~~~
+
+Each spare flip-flop stores the complement of its next state, so that its QN gives the bit itself. Cluster 21 lies 5 to 26 um from the tapped registers, and cluster 25 beside the station's read data register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Inputs
+     - Output net and function
+   * - ``spare_21_inv0``
+     - ``anneal_active`` QN
+     - ``eco_anneal_active`` = ``anneal_active``
+   * - ``spare_21_inv1``
+     - ``remaining[4]`` QN
+     - ``eco_level_begun`` = ``level_begun``
+   * - ``spare_21_ao0``
+     - ``level_quiet``, ``phase[2]`` QN, ``level_quiet``, ``phase[1]`` QN
+     - ``eco_quiet_held`` = ``level_quiet & ~in_exchange``
+   * - ``spare_21_oai0``
+     - ``eco_level_begun``, ``eco_quiet_held``, ``eco_anneal_active``
+     - ``eco_quiet_next_n``, the complement of the next ``level_quiet``
+   * - ``spare_21_sdf0``
+     - D ``eco_quiet_next_n``
+     - QN ``scan_spare_21_sdf0_QN`` = ``level_quiet``
+   * - ``spare_21_nand0``
+     - ``remaining[4]`` QN, ``eco_anneal_active``
+     - ``eco_set_window`` = ``level_begun | ~anneal_active``
+   * - ``spare_21_inv2``
+     - ``_13736_``
+     - ``eco_clear`` = CLEAR
+   * - ``spare_21_inv3``
+     - ``first_trial`` QN
+     - ``eco_first_trial`` = ``first_trial``
+   * - ``spare_21_nor0``
+     - ``eco_clear``, ``eco_first_trial``
+     - ``eco_frozen_keep`` = ``~clear & ~first_trial``
+   * - ``spare_21_ao1``
+     - ``frozen``, ``eco_frozen_keep``, ``level_quiet``, ``eco_set_window``
+     - ``eco_frozen_next`` = ``(frozen & ~clear & ~first_trial) | frozen_set``
+   * - ``spare_21_nand1``
+     - ``_08249_``, ``eco_frozen_next``
+     - ``eco_frozen_next_n``, the complement of the next ``frozen``, which is 0 in reset
+   * - ``spare_21_sdf1``
+     - D ``eco_frozen_next_n``
+     - QN ``scan_spare_21_sdf1_QN`` = ``frozen``
+   * - ``spare_25_nor0``
+     - ``_14586_``, ``_14698_``
+     - ``eco_status_capture``, a STATUS read served in this cycle
+   * - ``spare_25_ao0``
+     - ``_14658_``, ``spare_25_high``, ``eco_status_capture``, ``frozen``
+     - ``eco_read_data_3``, the new D of ``u_station.core_read_data[3]``
+
+The synchronous reset enters through ``spare_21_nand1`` from the reset's complement, so the reset is active high at the tap's source and forces the stored complement to 1. ``_14658_`` was the D net of ``core_read_data[3]``. Its function is the capture's mux with bit 3 of the read data, which is 0 for STATUS, so the AO22 adds ``frozen`` only to reads of STATUS. The two spare flip-flops keep their scan inputs, scan enables and clock leaves, and their QN still feeds the next scan input, so both new bits shift with the ``clk`` chains. The pin list is ``eco/frozen.eco``, and a readable script applies it (section ECO stage).
+
+Timing
+~~~~~~
+
+The estimates were read on the routed 1.4 database with the new pins connected and no wire on the new nets, the figures after routing from the ECO's final extraction (run r23). The new flip-flops' inputs start at registers and take three to four gates, so they have setup slack to spare. Hold is the short side, since the taps are registers on nearby ungated leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Setup at SS, estimate and routed
+     - Hold at FF, estimate and routed
+   * - ``spare_21_sdf0/D`` (``level_quiet``)
+     - +494.0 ps, +469.1 ps
+     - +41.9 ps, +46.3 ps
+   * - ``spare_21_sdf1/D`` (``frozen``)
+     - +276.5 ps, +268.5 ps
+     - +47.7 ps, +49.3 ps
+   * - ``u_station.core_read_data[3]/D``
+     - +126.4 ps, +124.8 ps (base +173.8 ps)
+     - +56.3 ps, +58.5 ps
+
+Every tapped net gains one or two spare input pins (about 0.6 fF each) and a branch of wire. The worst setup slack through each tapped net's driver at SS moves as follows in run r23 (base, then ECO). The two ``phase`` taps lose most, since cluster 21 is 26 um from them, and keep over 60 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tapped net
+     - Load (fF)
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - ``remaining[4]`` QN
+     - 4.7 to 7.5
+     - +423.9 to +399.2
+     - +21.3 to +30.2
+   * - ``phase[1]`` QN
+     - 4.9 to 10.0
+     - +99.8 to +72.2
+     - +32.6 to +46.7
+   * - ``phase[2]`` QN
+     - 1.3 to 7.0
+     - +101.6 to +61.7
+     - +24.9 to +45.4
+   * - ``first_trial`` QN
+     - 2.4 to 3.8
+     - +285.2 to +268.3
+     - +27.6 to +32.9
+   * - ``anneal_active`` QN
+     - 4.6 to 9.6
+     - +194.0 to +154.6
+     - +29.2 to +45.2
+   * - ``_08249_``
+     - 1.3 to 4.9
+     - +164.9 to +124.4
+     - +81.2 to +49.3
+   * - ``_13736_``
+     - 5.4 to 8.4
+     - +325.5 to +268.5
+     - +84.8 to +93.2
+   * - ``_14586_``
+     - 15.8 to 18.1
+     - +171.9 to +165.5
+     - +60.6 to +65.0
+   * - ``_14698_``
+     - 1.5 to 4.1
+     - +212.3 to +136.3
+     - +152.7 to +139.5
+
+No new link misses hold at FF, so no spare is spent on a hold repair. Had one missed, the unused buffer, NOR2 and XOR2 of cluster 21 would have given the delay.
+
+Wiring
+~~~~~~
+
+The ECO changes 28 nets: the 12 new ``eco_*`` nets, the nine tapped nets above and ``_14658_``, the two spare flip-flops' QN nets, and the tie nets ``spare_21_low``, ``spare_21_high``, ``spare_25_low`` and ``spare_25_high``, which lose the pins that leave them. Each of them lies on M4 or below in the 1.4 layout, which the stage checks before it edits, so each is drawn again whole, on M2 to M4. The router moves the wires of neighbouring nets to make room, over M5 and M6 where it must, as a first build of the stage did to three nets. The stage therefore holds the wires of every other net near the change as fixed special wires while it routes, and puts them back.
+
+What stays
+~~~~~~~~~~
+
+- No cell is added, removed, moved or resized. The clock tree and the chains stay as they are.
+- The partition, its views and its GDS are those of release 1.4.
+- Every layer from V4 up, the M1 mask and every base layer are unchanged. The ECO changes V1, M2, V2, M3, V3 and M4 of the top.
+
+ECO stage
+~~~~~~~~~
+
+The stage starts from the top's routed database of release 1.4, which ``make`` rebuilds from the locked scripts. Its first step compares the rebuilt base with release 1.4's hand-off manifest, at that run's thread count. The script ``eco/frozen.tcl`` checks that every cell, pin and old net of the pin list exists and that every changed net lies on M4 or below, applies the list, routes only the changed nets, checks their layers again and reports the timing above. The flow's final report and GDS merge finish the layout as the variant ``frozen``.
