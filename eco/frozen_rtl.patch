@@ -1,6 +1,5 @@
-diff -ru a/rtl/qap_top.sv b/rtl/qap_top.sv
---- a/rtl/qap_top.sv	2026-12-24 21:59:35.474277407 +0000
-+++ b/rtl/qap_top.sv	2026-12-24 21:59:38.726685298 +0000
+--- a/rtl/qap_top.sv
++++ b/rtl/qap_top.sv
 @@ -105,6 +105,8 @@
    logic [31:0] target_cost;
    logic        stop_on_target;
@@ -47,9 +46,8 @@ diff -ru a/rtl/qap_top.sv b/rtl/qap_top.sv
    );
  
    // PERMUTATION
-diff -ru a/rtl/qap_top_control.sv b/rtl/qap_top_control.sv
---- a/rtl/qap_top_control.sv	2026-12-24 21:59:35.474701732 +0000
-+++ b/rtl/qap_top_control.sv	2026-12-24 21:59:35.715761404 +0000
+--- a/rtl/qap_top_control.sv
++++ b/rtl/qap_top_control.sv
 @@ -56,6 +56,10 @@
    // cooling
    output logic        first_level,
@@ -69,7 +67,7 @@ diff -ru a/rtl/qap_top_control.sv b/rtl/qap_top_control.sv
    logic [15:0] level_count;        // temperatures begun
    logic [15:0] level_trials;       // trials begun at this temperature
    logic       anneal_active;       // from the first trial's start to the last one's end
-@@ -263,6 +266,23 @@
+@@ -263,6 +266,26 @@
      end
    end
  
@@ -79,13 +77,16 @@ diff -ru a/rtl/qap_top_control.sv b/rtl/qap_top_control.sv
 +  // and phase EXCHANGE the cycles after an accept. A level is judged frozen
 +  // in the cycle after its last trial completes, either at the next level's
 +  // start or where anneal_active has fallen at the end of the run.
++  // The register holds the complement, as the spare flip-flop does.
++  logic level_quiet_n;
 +  logic level_quiet;               // no accept since this level's first trial
 +  logic in_exchange;
 +
++  assign level_quiet = ~level_quiet_n;
 +  assign in_exchange = phase[2] & phase[1];
 +
 +  always_ff @(posedge clk) begin
-+    level_quiet <= anneal_active & (level_begun | (level_quiet & ~in_exchange));
++    level_quiet_n <= ~(anneal_active & (level_begun | (level_quiet & ~in_exchange)));
 +  end
 +
 +  assign frozen_set = level_quiet & (level_begun | ~anneal_active);
@@ -93,9 +94,8 @@ diff -ru a/rtl/qap_top_control.sv b/rtl/qap_top_control.sv
    // TRIAL REGISTERS
    always_ff @(posedge clk) begin
      if (trial_issue) begin
-diff -ru a/rtl/qap_top_cooling.sv b/rtl/qap_top_cooling.sv
---- a/rtl/qap_top_cooling.sv	2026-12-24 21:59:35.474834861 +0000
-+++ b/rtl/qap_top_cooling.sv	2026-12-24 21:59:35.714502998 +0000
+--- a/rtl/qap_top_cooling.sv
++++ b/rtl/qap_top_cooling.sv
 @@ -8,7 +8,8 @@
    input  logic        next_level,         // a trial starts a new temperature
    input  logic [31:0] start_temperature,
@@ -116,9 +116,8 @@ diff -ru a/rtl/qap_top_cooling.sv b/rtl/qap_top_cooling.sv
    always_ff @(posedge clk) begin
      if (reset || run_start) begin
        temperature <= '0;
-diff -ru a/rtl/qap_top_registers.sv b/rtl/qap_top_registers.sv
---- a/rtl/qap_top_registers.sv	2026-12-24 21:59:35.476350810 +0000
-+++ b/rtl/qap_top_registers.sv	2026-12-24 21:59:35.717946226 +0000
+--- a/rtl/qap_top_registers.sv
++++ b/rtl/qap_top_registers.sv
 @@ -20,6 +20,8 @@
    input  logic        perm_error_set,
    input  logic        perm_error_clear,
@@ -128,15 +127,18 @@ diff -ru a/rtl/qap_top_registers.sv b/rtl/qap_top_registers.sv
    output logic        start,              // accepted START
    // status values
    input  logic [31:0] cost,
-@@ -65,6 +67,7 @@
+@@ -65,6 +67,10 @@
    logic start_refused;
    logic run_done;
    logic target_met;
++  logic frozen_n;                  // complement, as the spare flip-flop holds it
 +  logic frozen;
++
++  assign frozen = ~frozen_n;
  
    // ACCESS DECODE
    logic known_address;
-@@ -147,17 +150,21 @@
+@@ -147,17 +153,21 @@
    // STICKY STATUS BITS
    // CLEAR acts before the events of its own cycle. A load that completes with
    // an error as the next load's first beat moves leaves the flag clear.
@@ -148,17 +150,17 @@ diff -ru a/rtl/qap_top_registers.sv b/rtl/qap_top_registers.sv
        start_refused <= 1'b0;
        run_done <= 1'b0;
        target_met <= 1'b0;
-+      frozen <= 1'b0;
++      frozen_n <= 1'b1;
      end else begin
        perm_error <= ((perm_error && !clear) || perm_error_set) && !perm_error_clear;
        start_refused <= (start_refused && !clear) || start_refusal;
        run_done <= (run_done && !clear && !start) || run_done_set;
        target_met <= (target_met && !clear && !start) || (run_done_set && target_reached);
-+      frozen <= (frozen && !clear && !first_trial) || frozen_set;
++      frozen_n <= !((frozen && !clear && !first_trial) || frozen_set);
      end
    end
  
-@@ -165,7 +172,7 @@
+@@ -165,7 +175,7 @@
    always_comb begin
      case (reg_address)
        ADDRESS_ID: reg_read_data = IDENTITY;
