@@ -16,6 +16,7 @@ design["inc"] = [rooted(path) for path in design["inc"]]
 bench = design["bench"]
 bench["files"] = [rooted(path) for path in bench["files"]]
 bench["inc"] = [rooted(path) for path in bench["inc"]]
+bench["data"] = [rooted(path) for path in bench.get("data", [])]
 design["spec"] = rooted(design["spec"])
 design["model"] = rooted(design["model"])
 design["flow"]["sdc"] = [rooted(path) for path in design["flow"]["sdc"]]

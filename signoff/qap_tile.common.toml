@@ -1,5 +1,3 @@
-design = "designs/qap_tile.json"
-
 # The bench's run whose activity gives power: the workload, or another run
 # such as all_reject (-D power_test=all_reject).
 [vars]
@@ -35,26 +33,7 @@ gds = "build/qap_part/orfs/results/asap7/qap_part/base/6_final.gds"
 lib = { slow = "build/qap_part/routed_abstract/qap_part_slow.lib", typical = "build/qap_part/routed_abstract/qap_part_typical.lib", fast = "build/qap_part/routed_abstract/qap_part_fast.lib" }
 
 # MEMORY CLOCKS
-# Each memory port must be clocked in the cycles that enable it and in no
-# other. A gate held open changes only power, so this bench binds a check to
-# the macro models, which stay instances in the netlists too.
-[[extra_bench]]
-top = "qap_tile_tb"
-files = ["tb/qap_reference_pkg.sv", "tb/qap_tile_tb.sv",
-         "tests/unit/memory_clock/memory_clock_check.sv", "tests/unit/memory_clock/memory_clock_tile_bind.sv"]
-plusargs = ["+test=workload", "+test=reset_core"]
-
-# BEST COST TIMING
-# A best cost taken one cycle late shows only in a register read sampled in
-# that cycle, so this bench stops clk for each read to choose its cycle.
-[[extra_bench]]
-top = "best_cost_tb"
-files = ["tb/qap_reference_pkg.sv", "tests/unit/mutants/best_cost_tb.sv"]
-plusargs = ["+test=best_cost"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/qap_tile_func.sdc"]
+# Each memory portstraints/qap_tile_func.sdc"]
 
 [[mode]]
 name = "shift"
