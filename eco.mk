@@ -78,3 +78,4 @@ flat-timing-eco: eco
 	$(MAKE) --no-print-directory flat-timing FLAT_VARIANT=eco FLAT_BUILD=$(BUILD)/flat_eco
 
 include frozen.mk
+include spares_eco.mk

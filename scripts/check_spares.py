@@ -47,6 +47,53 @@ def read_table(path):
     return rows
 
 
+# ECO PIN LIST
+
+def read_used(path):
+    pins = []
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            words = line.split()
+            if len(words) != 3:
+                raise Unreadable(f"unparsed line {number} of {path}: {line}")
+            pins.append((number, clean(words[0]), words[1], clean(words[2])))
+    if not pins:
+        raise Unreadable(f"no pin in {path}")
+    return pins
+
+
+def resolve_used(design, table, pins):
+    """Spare cells that the pin list uses, the netlist pins that it moves, and its errors."""
+    indices = {match.group(1) for match in map(SPARE_NAME.fullmatch, design.components) if match}
+    used = set()
+    rewired = []
+    errors = []
+    for number, cell, pin, net in pins:
+        match = SPARE_NAME.fullmatch(cell)
+        if match:
+            if match.group(1) not in indices:
+                errors.append(f"used cell {cell} (line {number}) in no cluster of the layout")
+                continue
+            if cell not in design.components or not (match.group(2) in table or match.group(2) in TIES):
+                errors.append(f"used cell {cell} (line {number}) is not a spare of spare_{match.group(1)}")
+                continue
+            used.add(cell)
+        elif cell not in design.components:
+            errors.append(f"used cell {cell} (line {number}) is not a spare and not in the layout")
+            continue
+        elif (cell, pin) not in rewired:
+            rewired.append((cell, pin))
+
+        # The layout must carry the listed connection, or the list would excuse a cell that was never joined.
+        found = design.connections.get((cell, pin))
+        if found != net:
+            errors.append(f"{cell} {pin} on {found or 'no net'} in the layout, {net} in the pin list (line {number})")
+    return used, rewired, errors
+
+
 # LEF
 
 class Master:
@@ -257,6 +304,7 @@ class Cluster:
         self.cells = {}               # table name or tie: instance
         self.reasons = []
         self.notes = []
+        self.used = []                # table names of the cells that an ECO joined
         self.corners = None           # extremes of x + y and x - y over the cell centers
 
     def distance(self, x, y):
@@ -282,7 +330,7 @@ def find_clusters(design, table):
     return [clusters[index] for index in sorted(clusters)], spares
 
 
-def judge_cluster(cluster, design, masters, table):
+def judge_cluster(cluster, design, masters, table, used=()):
     prefix = f"spare_{cluster.index}"
     for cell in list(table) + list(TIES):
         if cell not in cluster.cells:
@@ -292,6 +340,8 @@ def judge_cluster(cluster, design, masters, table):
         master = masters[master_name]
         if x is None:
             cluster.reasons.append(f"{name} unplaced")
+        if name in used:
+            cluster.used.append(cell)
 
         # Tie cells
         if cell in TIES:
@@ -299,6 +349,8 @@ def judge_cluster(cluster, design, masters, table):
             output = master.outputs[0] if len(master.outputs) == 1 else None
             if master.kind != TIE_CLASSES[level] or output is None:
                 cluster.reasons.append(f"{name} is {master_name}, not a tie-{level} cell")
+            elif name in used:
+                pass
             elif design.connections.get((name, output)) != f"{prefix}_{level}":
                 cluster.reasons.append(f"{name} {output} not on {prefix}_{level}")
             continue
@@ -312,6 +364,8 @@ def judge_cluster(cluster, design, masters, table):
             else:
                 cluster.reasons.append(f"{name} is {master_name}, wanted {wanted}")
                 continue
+        if name in used:
+            continue
         for pin in master.inputs:
             net = design.connections.get((name, pin))
             if register and pin in UNTIED_PINS:
@@ -320,14 +374,14 @@ def judge_cluster(cluster, design, masters, table):
             elif net != f"{prefix}_{level}":
                 cluster.reasons.append(f"{name} {pin} on {net or 'no net'}, wanted {prefix}_{level}")
 
-    if not cluster.reasons:
+    if not cluster.reasons and not cluster.used:
         centers = [center(design, masters, name) for name in cluster.cells.values()]
         sums = [x + y for x, y in centers]
         differences = [x - y for x, y in centers]
         cluster.corners = (min(sums), max(sums), min(differences), max(differences))
 
 
-def analyse(design, masters, table):
+def analyse(design, masters, table, used=()):
     for cell, (master_name, _) in table.items():
         if master_name not in masters:
             raise Unreadable(f"no LEF for {master_name} of table row {cell}")
@@ -336,8 +390,10 @@ def analyse(design, masters, table):
         if design.components[name][0] not in masters:
             raise Unreadable(f"no LEF for {design.components[name][0]} of {name}")
     for cluster in clusters:
-        judge_cluster(cluster, design, masters, table)
-    spare_set = set(spares)
+        judge_cluster(cluster, design, masters, table, used)
+
+    # A used spare flip-flop is a register of the design, so it needs a cluster in reach too.
+    spare_set = set(spares) - set(used)
     registers = [name for name, (master, *_) in design.components.items()
                  if master.startswith(REGISTER_PREFIXES) and name not in spare_set]
     return clusters, spares, registers
@@ -363,7 +419,12 @@ def check(arguments):
     level = arguments.level
     table = read_table(arguments.table)
     masters = read_lef(arguments.lef)
-    design = read_def(arguments.def_path)
+    pins = read_used(arguments.used) if arguments.used else None
+    if pins:
+        listed = {cell for _, cell, *_ in pins}
+        design = read_def(arguments.def_path, lambda instance: instance.startswith("spare_") or instance in listed)
+    else:
+        design = read_def(arguments.def_path)
     if design.name != level:
         raise Unreadable(f"the DEF is of design {design.name}, not {level}")
     unknown = Counter(master for master, *_ in design.components.values() if master not in masters)
@@ -373,7 +434,8 @@ def check(arguments):
     if unplaced:
         raise Unreadable(f"{len(unplaced)} components unplaced, such as {unplaced[0]}")
 
-    clusters, spares, registers = analyse(design, masters, table)
+    used, rewired, errors = resolve_used(design, table, pins) if pins else (set(), [], [])
+    clusters, spares, registers = analyse(design, masters, table, used)
     if not clusters:
         raise Unreadable("no spare cluster in the DEF")
     if not registers:
@@ -392,14 +454,35 @@ def check(arguments):
 
     # Clusters
     complete = [cluster for cluster in clusters if cluster.corners is not None]
-    print(f"{level}: {len(clusters)} clusters, {len(complete)} complete, {len(spares)} cells, {spare_area:,.1f} um2")
+    if pins is None:
+        print(f"{level}: {len(clusters)} clusters, {len(complete)} complete, {len(spares)} cells, {spare_area:,.1f} um2")
+    else:
+        used_clusters = [cluster for cluster in clusters if cluster.used]
+        print(f"{level}: {len(clusters)} clusters, {len(complete)} complete, {len(used_clusters)} used, "
+              f"{len(spares)} cells, {spare_area:,.1f} um2")
     for cluster in clusters:
         for note in cluster.notes:
             print(f"{level}: note spare_{cluster.index}: {note}")
         if cluster.reasons:
             print(f"{level}: incomplete spare_{cluster.index}: {'; '.join(cluster.reasons)}")
-    if len(complete) < len(clusters):
+    failed = [cluster for cluster in clusters if cluster.reasons]
+    if pins is None and len(complete) < len(clusters):
         reasons.append(f"{len(clusters) - len(complete)} incomplete clusters")
+    elif pins is not None and failed:
+        reasons.append(f"{len(failed)} incomplete {'cluster' if len(failed) == 1 else 'clusters'} besides those used")
+
+    # Cells used by the ECO
+    if pins is not None:
+        cell_count = sum(len(cluster.used) for cluster in used_clusters)
+        groups = "; ".join(f"spare_{cluster.index} {' '.join(sorted(cluster.used))}" for cluster in used_clusters)
+        print(f"{level}: used {cell_count} cells of {len(used_clusters)} "
+              f"{'cluster' if len(used_clusters) == 1 else 'clusters'}: {groups or 'none'}")
+        if rewired:
+            print(f"{level}: netlist pins joined by the pin list: {', '.join(f'{cell} {pin}' for cell, pin in rewired)}")
+        for error in errors:
+            print(f"{level}: pin list: {error}")
+        if errors:
+            reasons.append(f"{len(errors)} {'error' if len(errors) == 1 else 'errors'} in the pin list {arguments.used}")
 
     # Spare area
     cell_area = 0.0
@@ -425,11 +508,23 @@ def check(arguments):
         print(f"{level}: {len(registers)} registers")
         worst = max(reaches, key=lambda name: (reaches[name][0], name))
         reach = reaches[worst][0]
-        print(f"{level}: reach {reach:.1f} um at {worst} (at most {arguments.max_reach_um:g})")
+        # After an ECO, the reach that is left is reported, since the bar
+        # holds for the base that placed the spares.
+        bar = "reported after the ECO" if pins is not None else f"at most {arguments.max_reach_um:g}"
+        print(f"{level}: reach {reach:.1f} um at {worst} ({bar})")
         if reach > arguments.max_reach_um:
             far = sum(1 for distance, _ in reaches.values() if distance > arguments.max_reach_um)
-            reasons.append(f"reach {reach:.1f} um at {worst} over {arguments.max_reach_um:g} um, "
-                           f"{far} registers beyond")
+            if pins is not None:
+                beyond = sorted((name for name in reaches if reaches[name][0] > arguments.max_reach_um),
+                                key=lambda name: (-reaches[name][0], name))
+                for name in beyond:
+                    print(f"{level}: beyond {arguments.max_reach_um:g} um: {name} {reaches[name][0]:.2f} um "
+                          f"from spare_{reaches[name][1]}")
+            if pins is None:
+                reasons.append(f"reach {reach:.1f} um at {worst} over {arguments.max_reach_um:g} um, "
+                               f"{far} registers beyond")
+            else:
+                print(f"{level}: {far} registers beyond {arguments.max_reach_um:g} um of a complete cluster")
     return reasons, design, masters, table, clusters
 
 
@@ -503,9 +598,24 @@ def write_sites(arguments, design, masters, table, clusters):
              f"instances ``spare_N_CELL``. Coordinates are in um in the level's own frame, as in its DEF. "
              f"A cluster's center is the mean of the centers of its cells, ties included, and its spread is the "
              f"largest Manhattan distance from that center to the center of one of its cells.", ""]
-    rows = [[str(index), f"{x:.3f}", f"{y:.3f}", f"{spread:.2f}"]
-            for index, x, y, spread in cluster_sites(design, masters, clusters)]
-    lines += list_table(f"Clusters of {level}", ["Cluster", "x (um)", "y (um)", "Spread (um)"], rows)
+    if not arguments.used:
+        rows = [[str(index), f"{x:.3f}", f"{y:.3f}", f"{spread:.2f}"]
+                for index, x, y, spread in cluster_sites(design, masters, clusters)]
+        lines += list_table(f"Clusters of {level}", ["Cluster", "x (um)", "y (um)", "Spread (um)"], rows)
+    else:
+        used = {cluster.index: sorted(cluster.used) for cluster in clusters if cluster.used}
+        complete = sum(1 for cluster in clusters if cluster.corners is not None)
+        names = [str(index) for index in sorted(used)] or ["none"]
+        names = names[0] if len(names) == 1 else ", ".join(names[:-1]) + " and " + names[-1]
+        lines += [f"The layout carries a metal-only ECO whose pin list joins spare cells of "
+                  f"{'cluster' if len(used) == 1 else 'clusters'} {names}. A cluster with a used cell is marked "
+                  f"used and no longer counts as complete, so {complete} of the {len(clusters)} clusters are "
+                  f"complete. The unused cells of a used cluster stay tied and can still serve a later ECO.", ""]
+        rows = []
+        for index, x, y, spread in cluster_sites(design, masters, clusters):
+            state = f"used by the ECO ({', '.join(used[index])})" if index in used else "complete"
+            rows.append([str(index), f"{x:.3f}", f"{y:.3f}", f"{spread:.2f}", state])
+        lines += list_table(f"Clusters of {level}", ["Cluster", "x (um)", "y (um)", "Spread (um)", "State"], rows)
 
     # Partition clusters in each instance
     if arguments.partition_sites:
@@ -556,6 +666,7 @@ def main():
     parser.add_argument("--partition-sites")
     parser.add_argument("--run")
     parser.add_argument("--commit")
+    parser.add_argument("--used")
     arguments = parser.parse_args()
     if arguments.sites_rst and not ((arguments.run or "").strip() and (arguments.commit or "").strip()):
         parser.error("--sites-rst needs --run and --commit")
