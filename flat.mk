@@ -5,6 +5,8 @@
 # database, so that the names of the two agree.
 FLAT_BUILD := $(BUILD)/flat
 FLAT_VARIANT := base
+qap_part_FLAT_VARIANT = $(FLAT_VARIANT)
+qap_tile_FLAT_VARIANT = $(FLAT_VARIANT)
 FLAT_THREADS ?= 3
 FLAT_CASES := tests/cases/flat
 FLAT_INSTANCES := u_part0 u_part1 u_part2 u_part3
@@ -28,7 +30,7 @@ qap_tile_FLAT_LEFS := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(BUILD)/qap_part/
 # EXTRACTION
 # $(1) level
 define flat_extraction
-$(FLAT_BUILD)/parasitics/$(1).spef: $(BUILD)/$(1)/orfs/results/asap7/$(1)/$(FLAT_VARIANT)/6_final.def scripts/flat_extract.tcl
+$(FLAT_BUILD)/parasitics/$(1).spef: $(BUILD)/$(1)/orfs/results/asap7/$(1)/$($(1)_FLAT_VARIANT)/6_final.def scripts/flat_extract.tcl
 	mkdir -p $(FLAT_BUILD)/parasitics
 	cd $(FLAT_BUILD)/parasitics && PLATFORM_DIR=$(PLATFORM_DIR) DEF=$$< \
 	  EXTRA_LEFS="$($(1)_FLAT_LEFS)" LIBERTY="$(FLAT_SLOW_LIBS)" SPEF=$$@ NETLIST=$(FLAT_BUILD)/parasitics/$(1).v \

@@ -1,3 +1,4 @@
+import argparse
 import re
 import sys
 
@@ -5,8 +6,15 @@ import klayout.db as db
 
 # Lists the GDS layers on which two layouts of one design differ, by the
 # area of their XOR over the whole hierarchy, with each layer named as the
-# platform's layer map names it.
-technology, before_path, after_path = sys.argv[1:4]
+# platform's layer map names it. With --allowed, a difference on any other
+# layer fails.
+parser = argparse.ArgumentParser()
+parser.add_argument("technology")
+parser.add_argument("before_path")
+parser.add_argument("after_path")
+parser.add_argument("--allowed", nargs="+", help="layers that may differ")
+arguments = parser.parse_args()
+technology, before_path, after_path = arguments.technology, arguments.before_path, arguments.after_path
 
 names = {}
 text = open(technology).read()
@@ -31,6 +39,7 @@ for layout in layouts:
         keys.add((info.layer, info.datatype))
 
 changed = []
+outside = []
 for layer, datatype in sorted(keys):
     regions = []
     for layout in layouts:
@@ -42,6 +51,11 @@ for layer, datatype in sorted(keys):
     difference = regions[0] ^ regions[1]
     if not difference.is_empty():
         area = difference.area() * layouts[0].dbu * layouts[0].dbu
-        changed.append(f"{names.get((layer, datatype), f'{layer}/{datatype}')} {area:.3f} um2")
+        name = names.get((layer, datatype), f"{layer}/{datatype}")
+        changed.append(f"{name} {area:.3f} um2")
+        if arguments.allowed is not None and name not in arguments.allowed:
+            outside.append(name)
 
 print(f"{len(keys)} layers compared, {len(changed)} differ: " + (", ".join(changed) if changed else "none"))
+if outside:
+    sys.exit(f"FAIL masks: {', '.join(outside)} differ, outside {' '.join(arguments.allowed)}")

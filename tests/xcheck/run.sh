@@ -55,8 +55,16 @@ for level in $levels; do
       echo "$here/${level}_tb.sv"
     } > "$folder/files.f" || { echo "xcheck $level $view: FAIL, no file list"; status=1; continue; }
 
+    # The FROZEN bit of release 1.5 is read from the view's own register.
+    probe=()
+    if [ "$level" = tile ] && [ "$view" = rtl ] && [ -n "${FROZEN_RTL:-}" ]; then
+      probe=(-DFROZEN_BIT="$FROZEN_RTL")
+    elif [ "$level" = tile ] && [ "$view" = netlist ] && [ -n "${FROZEN_NETLIST:-}" ]; then
+      probe=(-DFROZEN_BIT="$FROZEN_NETLIST")
+    fi
+
     start=$(date +%s)
-    if "$simulate" --top "${level}_xcheck_tb" --seed "$seed" --threads "$threads" -nospecify \
+    if "$simulate" --top "${level}_xcheck_tb" --seed "$seed" --threads "$threads" -nospecify "${probe[@]}" \
         -f "$folder/files.f" > "$folder/simulation.log" 2>&1; then
       result=PASS
     else

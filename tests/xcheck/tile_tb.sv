@@ -56,13 +56,34 @@ module tile_xcheck_tb;
     .control ({ring_out_valid, unload_valid, load_ready})
   );
 
+`ifdef FROZEN_BIT
+  // STATUS bit 3 from the view's own register, which must be known and 0
+  control_check #(.COUNT(1)) u_frozen_check (
+    .clk     (clk),
+    .ring_clk(ring_clk),
+    .released(released),
+    .control (`FROZEN_BIT)
+  );
+`endif
+
+  int checks;
+
   initial begin
     wait (released);
     repeat (300) @(posedge ring_clk);
     failures = u_check.report(0, "load_ready");
     failures += u_check.report(1, "unload_valid");
     failures += u_check.report(2, "ring_out_valid");
-    $display("xcheck: %0d passed, %0d failed", 3 - failures, failures);
+    checks = 3;
+`ifdef FROZEN_BIT
+    failures += u_frozen_check.report(0, "FROZEN");
+    if (`FROZEN_BIT !== 1'b0) begin
+      $display("xcheck: FROZEN reads %b after reset, 0 expected", `FROZEN_BIT);
+      failures++;
+    end
+    checks = 5;
+`endif
+    $display("xcheck: %0d passed, %0d failed", checks - failures, failures);
     if (failures != 0) begin
       $fatal(1, "xcheck: FAIL");
     end
