@@ -10,6 +10,9 @@ def main():
     parser.add_argument("--run", required=True)
     parser.add_argument("--commit", required=True)
     parser.add_argument("--expect", nargs="*", default=[], help="paths under the root that must be present")
+    parser.add_argument("--against", help="an earlier release's manifest, whose views are compared")
+    parser.add_argument("--against-name", default="the earlier release")
+    parser.add_argument("--views", nargs="*", default=[], help="paths of the views to compare")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
@@ -32,6 +35,24 @@ def main():
     for path in files:
         digest = hashlib.sha256(path.read_bytes()).hexdigest()
         lines.append(f"{digest}  {path.stat().st_size:>12}  {path.relative_to(root).as_posix()}")
+    if arguments.against:
+        earlier = {}
+        for line in Path(arguments.against).read_text().splitlines():
+            if line.startswith("#") or not line.strip():
+                continue
+            words = line.split()
+            if len(words) != 3:
+                print(f"FAIL manifest: unparsed line of {arguments.against}: {line}")
+                return 1
+            earlier[words[2]] = words[0]
+        digests = {line.split()[2]: line.split()[0] for line in lines if not line.startswith("#")}
+        same = [view for view in arguments.views if earlier.get(view) == digests.get(view)]
+        differ = [view for view in arguments.views if view in earlier and earlier[view] != digests.get(view)]
+        new = [view for view in arguments.views if view not in earlier]
+        lines.append(f"# Views equal to {arguments.against_name}'s: " + (" ".join(same) or "none"))
+        lines.append(f"# Views that differ from {arguments.against_name}'s: " + (" ".join(differ) or "none"))
+        if new:
+            lines.append(f"# Views that {arguments.against_name} lacks: " + " ".join(new))
     output.write_text("\n".join(lines) + "\n")
     print(f"{output}: {len(files)} files")
     return 0
