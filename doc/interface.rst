@@ -121,6 +121,13 @@ From START until the initial cost is known, ``BEST_COST`` reads 0. That value is
 
 ``TARGET_MET`` in ``STATUS`` is set on the edge at which the last result beat moves, together with ``RUN_DONE``, in a run with ``STOP_ON_TARGET`` set whose ``BEST_COST`` is at or below ``TARGET_COST``, whether the target or the count ended the run. With ``STOP_ON_TARGET`` clear a run ends by count alone, and ``TARGET_MET`` stays clear.
 
+From release 1.5, ``FROZEN`` in ``STATUS`` shows that a temperature level of the run completed all ``STEPS`` of its trials without an accepted trial, so that a host can stop the run or start it again hotter.
+
+- Each level counts when its last trial completes, the last level of a run that ends by count too. The last trial of such a level is a reject. Let its decision be in cycle t. ``FROZEN`` is set at the edge that ends cycle t + 1, so a read of ``STATUS`` served by the register bank in cycle t + 1 returns 0 in bit 3, and one served in cycle t + 2 returns 1.
+- A run without trials sets nothing, and neither does a target stop, since it ends a level at the completion of an accepted trial.
+- CLEAR clears the bit at the edge that ends the cycle in which the bank serves it, and a set in that cycle wins. An accepted START clears it at the edge that ends the cycle after the START. A set never meets a START, since START is accepted only in ``LOADED``, and a START served in the cycle of a set is refused.
+- A core reset clears it, and a ring reset keeps it.
+
 Unload stream
 -------------
 
@@ -238,7 +245,7 @@ Top registers (station 4)
      - ``STATUS``
      - RO
      - 0
-     - bits 2 to 0 state, bit 4 ``PERM_ERROR``, bit 5 ``START_REFUSED``, bit 6 ``RUN_DONE``, bit 7 ``TARGET_MET``
+     - bits 2 to 0 state, bit 3 ``FROZEN``, bit 4 ``PERM_ERROR``, bit 5 ``START_REFUSED``, bit 6 ``RUN_DONE``, bit 7 ``TARGET_MET``
    * - 0x03
      - ``T0``
      - RW
@@ -312,11 +319,11 @@ Top registers (station 4)
 
 States in ``STATUS``: 0 ``IDLE``, 1 ``LOADING``, 2 ``LOADED``, 3 ``BUILD``, 4 ``ANNEAL``, 5 ``UNLOAD``.
 
-The bits of a register above its stated width read as zero and are ignored on a write. ``COST``, ``BEST_COST``, ``TRIALS``, ``ACCEPTS``, ``TEMPERATURE`` and ``CYCLES`` are cleared when a run starts. ``RUN_DONE`` is set when the last result beat moves and cleared by START or CLEAR. ``TARGET_MET`` is set with it in a run that met its target (section Run), and START and CLEAR clear it in the same way, so that a CLEAR in the cycle of the last beat leaves both set. ``PERM_ERROR`` is set by a completed load with a repeated location and cleared by the first beat of the next load or by CLEAR. ``START_REFUSED`` is set by a refused START and cleared by CLEAR. Addresses 0x0F, 0x10 and 0x13 to 0xFF are unknown.
+The bits of a register above its stated width read as zero and are ignored on a write. ``COST``, ``BEST_COST``, ``TRIALS``, ``ACCEPTS``, ``TEMPERATURE`` and ``CYCLES`` are cleared when a run starts. ``RUN_DONE`` is set when the last result beat moves and cleared by START or CLEAR. ``TARGET_MET`` is set with it in a run that met its target (section Run), and START and CLEAR clear it in the same way, so that a CLEAR in the cycle of the last beat leaves both set. ``FROZEN`` is set when a temperature level completes without an accepted trial (section Run), and START and CLEAR clear it, START one cycle later than the other bits. ``PERM_ERROR`` is set by a completed load with a repeated location and cleared by the first beat of the next load or by CLEAR. ``START_REFUSED`` is set by a refused START and cleared by CLEAR. Addresses 0x0F, 0x10 and 0x13 to 0xFF are unknown.
 
 ``T0`` to ``SEED_NOISE``, ``TARGET_COST`` and ``OPTIONS`` hold the run's configuration. A write of any of them is refused in ``BUILD``, ``ANNEAL`` and ``UNLOAD``, and a refused write never takes effect later, so a run uses the values held at its START.
 
-``ID`` is the same in every release. A read of ``OPTIONS`` is DONE from release 1.2 on and REFUSED in releases 1.0 and 1.1, so a host arms the stop only where that read is DONE.
+``ID`` is the same in every release. A read of ``OPTIONS`` is DONE from release 1.2 on and REFUSED in releases 1.0 and 1.1, so a host arms the stop only where that read is DONE. Bit 3 of ``STATUS`` reads 0 in every release before 1.5, so a host tells release 1.5 by a probe run that must freeze: ``F`` and ``D`` all zero, ``T0`` = 0, ``STEPS`` = 1 and ``LEVELS`` = 1. Every change of that run is zero, and a zero change is never accepted at T = 0, so its one level has no accept, and ``FROZEN`` reads 1 after the run in release 1.5 and 0 before it.
 
 Partition registers (stations 0 to 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -384,6 +391,14 @@ Requests that meet
      - ``RUN_DONE`` and ``TARGET_MET`` are set
    * - CLEAR while the tile waits in ``UNLOAD``
      - clears only what is already set; ``RUN_DONE`` and ``TARGET_MET`` are set later, at the last beat
+   * - CLEAR served in the cycle in which ``FROZEN`` is set
+     - ``FROZEN`` is set
+   * - START served in the cycle in which ``FROZEN`` is set
+     - REFUSED, as in ``ANNEAL`` and ``UNLOAD``; ``FROZEN`` and ``START_REFUSED`` are set
+   * - ``rst_n`` in a run with a frozen level
+     - ``FROZEN`` takes its reset value, 0
+   * - ``ring_rst_n`` alone after a frozen level
+     - ``FROZEN`` is kept
    * - ``rst_n`` in a run with the stop armed
      - the run is aborted; ``TARGET_COST``, ``OPTIONS`` and ``TARGET_MET`` take their reset values
    * - ``ring_rst_n`` alone in a run with the stop armed

@@ -669,7 +669,7 @@ The RTL then reads:
    frozen_set   = level_quiet & (level_begun | ~anneal_active)
    frozen      <= reset ? 0 : (frozen & ~clear & ~first_trial) | frozen_set
 
-``level_quiet`` is 0 while no run anneals. At a level start it becomes 1, and the first cycle of ``in_exchange`` after an accept clears it. The cycle after a level's last trial completes is either a ``level_begun`` cycle of the next level or the first cycle with ``anneal_active`` low, and ``frozen_set`` there reads the level's ``level_quiet``. At the first level's start ``level_quiet`` is still 0, because ``anneal_active`` was 0 in the cycle before. A target stop completes an accepted trial, whose ``in_exchange`` has cleared ``level_quiet``. The cycles of section Frozen anneal follow: the last decision in cycle t, ``frozen_set`` in t + 1, the bit set at the edge that ends t + 1, and START's clear one cycle late through ``first_trial``. ``level_quiet`` has no reset. A core reset holds ``anneal_active`` at 0, so ``level_quiet`` is 0 from the second reset edge, and ``frozen`` is 0 throughout a reset of the specified 16 cycles.
+Both registers hold their complements, ``level_quiet_n`` and ``frozen_n``, as the spare flip-flops do, so that the proofs can pair each with its spare. ``level_quiet`` is 0 while no run anneals. At a level start it becomes 1, and the first cycle of ``in_exchange`` after an accept clears it. The cycle after a level's last trial completes is either a ``level_begun`` cycle of the next level or the first cycle with ``anneal_active`` low, and ``frozen_set`` there reads the level's ``level_quiet``. At the first level's start ``level_quiet`` is still 0, because ``anneal_active`` was 0 in the cycle before. A target stop completes an accepted trial, whose ``in_exchange`` has cleared ``level_quiet``. The cycles of section Frozen anneal follow: the last decision in cycle t, ``frozen_set`` in t + 1, the bit set at the edge that ends t + 1, and START's clear one cycle late through ``first_trial``. ``level_quiet`` has no reset. A core reset holds ``anneal_active`` at 0, so ``level_quiet`` is 0 from the second reset edge, and ``frozen`` is 0 throughout a reset of the specified 16 cycles.
 
 Gate-level patch
 ~~~~~~~~~~~~~~~~
