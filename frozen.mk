@@ -76,6 +76,7 @@ $(TILE_FROZEN)/6_1_fill.odb: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final
 	  EXTRA_LIBS_FAST="$(FAKERAM_LIB) $(ROUTED_ABSTRACT)/qap_part_fast.lib" \
 	  START=$(TILE_RESULTS)/6_final.odb START_SPEF=$(TILE_RESULTS)/6_final.spef SDC=$(BUILD)/qap_tile/inputs/flow.sdc \
 	  ECO_PATCH=$(CURDIR)/eco/frozen.eco REPORT=$(FROZEN)/stage/frozen.rpt RESULT=$(FROZEN)/stage/frozen.odb \
+	  ROUTED_SPEF=$(FROZEN)/stage/frozen.spef \
 	  $(PNR_RUN) $(CURDIR)/eco/frozen.tcl > $(FROZEN)/stage/frozen.log 2>&1 \
 	  || { tail -20 $(FROZEN)/stage/frozen.log; exit 1; }
 	cp $(TILE_RESULTS)/6_1_fill.sdc $(TILE_FROZEN)/6_1_fill.sdc
@@ -164,3 +165,19 @@ latency-frozen: frozen-source
 # release 1.4 in all four places.
 flat-timing-frozen: frozen-qap_tile
 	$(MAKE) --no-print-directory flat-timing qap_tile_FLAT_VARIANT=frozen FLAT_BUILD=$(BUILD)/flat_frozen
+
+# Load and slack of each tapped net in the base and in the ECO, for the
+# plan's timing table, with the flow's constraints.
+.PHONY: frozen-taps
+frozen-taps: frozen-qap_tile
+	mkdir -p $(FROZEN)/taps
+	for variant in base frozen; do for corner in slow fast; do \
+	  cd $(FROZEN)/taps && CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) EXTRA_LEFS="$(TILE_ROUTED_LEFS)" \
+	    EXTRA_LIBS="$(FAKERAM_LIB) $(ROUTED_ABSTRACT)/qap_part_$$corner.lib" \
+	    DATABASE=$(BUILD)/qap_tile/orfs/results/asap7/qap_tile/$$variant/6_final.odb \
+	    PARASITICS=$(BUILD)/qap_tile/orfs/results/asap7/qap_tile/$$variant/6_final.spef \
+	    SDC=$(BUILD)/qap_tile/inputs/flow.sdc ECO_PATCH=$(CURDIR)/eco/frozen.eco \
+	    $(PNR_RUN) $(CURDIR)/scripts/eco_taps.tcl > $(FROZEN)/taps/$${variant}_$$corner.log 2>&1 \
+	    || { tail -20 $(FROZEN)/taps/$${variant}_$$corner.log; exit 1; }; \
+	  grep "^$$corner " $(FROZEN)/taps/$${variant}_$$corner.log | sed "s/^/$$variant /"; \
+	done; done

@@ -418,3 +418,75 @@ Rows W1 to W5 come from two reviews of the request for release 1.4, made by read
      - low
      - Flat timing with its clock check runs on both rehearsal netlists, with the changed partition in all four places. The tile's rehearsal sign-off keeps the base partition's views, since the partition's rehearsal changes nothing at its ports, and a real partition ECO brings new views, the tile's sign-off and flat timing with it.
      - flat timing of the rehearsal in ``make signoff``
+
+Review of the FROZEN status bit (release 1.5)
+---------------------------------------------
+
+Rows X1 to X5 come from a review of the request for release 1.5 by reading it against release 1.4 as landed (registers and control RTL, the ECO rehearsal and its sign-off configurations, the design description and bench runs, the spare check and hand-off rules, CI). No flow was run for them, and the request was changed before the work began. Rows X6 to X11 come from a review of the ECO plan in the specification (section Frozen status bit), the RTL patch and the pin list, by a reviewer who had no part in them. The reviewer worked the run shapes, CLEAR and START, resets, reads of every register and the gate list cycle by cycle, on a cycle model of the run controller and on the flat netlists and DEFs of the base and the ECO, and timed both layouts at SS and FF. It found the function sound in every case and the faults below in the documents, the stage's report and the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - The new cases added as runs of the patched bench: the tile's bench already has twelve runs, the most that the design check allows, and an extra bench does not count at a release, so a mutant of the new logic that only those cases catch survives the release's draw.
+     - serious
+     - The cases go into the twelve existing runs, which stay under 40 seconds together.
+     - design, bench and mutant checks of ``qap_tile_frozen``
+   * - X2
+     - A registered stand-in tapped for a late term (START carries the load input's 450 ps, the level start comes from the partitions' sweep complete) equals the RTL signal only one cycle later, so an RTL patch written from the function alone fails both of the sign-off's comparisons and the project's own proof.
+     - serious
+     - The RTL patch is written from the plan, term for term, and the specification's set and clear cycles follow from the plan.
+     - the project's equivalence proof of the ECO netlist against the patched RTL, and the sign-off's ``equiv``
+   * - X3
+     - The spare table of the package came from the base DEF, so it listed the clusters that the ECO used as complete. Pointed at the ECO's DEF, the spare check failed every cluster whose input left its tie and wrote no table.
+     - medium
+     - The spare check takes the ECO's pin list as used cells, reports the reach left and the registers beyond 20 um, and writes the package's table of 1.5. The specification lists those registers.
+     - ``spares_frozen`` in ``make signoff``
+   * - X4
+     - CI ran the lock, design, bench, coverage and mutant checks on the unpatched RTL only, so a later landing that broke the ECO's patches would pass CI.
+     - medium
+     - A CI step applies the patches to a copy, runs the model's tests there and runs the ECO's configuration with those checks.
+     - ``function_qap_tile_frozen`` in ``make ci``
+   * - X5
+     - The top ``Makefile``, the synthesis and router command lines and the design descriptions shape the base but were not locked, so a drift would show only after a whole run.
+     - medium
+     - They are locked, new rules go into the included files, and ``make signoff`` first compares the rebuilt base with release 1.4's manifest at that run's thread count.
+     - ``signoff lock``, and ``base_1.4`` in ``make signoff``
+   * - X6
+     - The interface note's probe run (``F`` and ``D`` zero, ``T0`` 0, one step, one level) ends at its initial cost of 0 when a host has left ``STOP_ON_TARGET`` set with ``TARGET_COST`` at 0 or above. No trial runs, ``FROZEN`` reads 0, and the host takes release 1.5 for an earlier one.
+     - medium
+     - The probe also writes ``OPTIONS`` = 0, and the note says why.
+     - the bench's probe run
+   * - X7
+     - The stage's "routed" slacks equalled its estimate without wires, since the timer kept the parasitics that it had read first. A routing fault on the new nets would have gone unseen in the stage.
+     - medium
+     - The stage writes its extraction and reads it again for both corners before it reports, and fails on a negative slack at a new endpoint. The routed figures now equal those of the final extraction (+469.1, +268.5 and +124.8 ps at SS).
+     - the stage's report in run r23
+   * - X8
+     - Six figures of the plan's tapped-net table did not reproduce within 10 ps in the reviewer's timing with the final constraints (``remaining[4]`` 382.2 ps against 423.9 ps at SS, for example), and the table did not say how it was made.
+     - low
+     - The table comes from a committed script, ``make frozen-taps``, with the flow's constraints, and the plan says that other constraints move its figures by a few ps. Every figure stays positive either way.
+     - ``make frozen-taps`` in run r23
+   * - X9
+     - The plan said that the two ``phase`` taps lose most slack, while by its own table ``_14698_`` loses 76.0 ps and ``_13736_`` 57.0 ps, against 39.9 and 27.6 ps.
+     - low
+     - The plan says that ``_14698_`` loses most and that the ``phase`` taps keep the least slack.
+     - text of the plan
+   * - X10
+     - The plan said that both proofs compare the new registers with their spares one to one, while the project's proof runs with registers free, and neither proof covers the value after reset.
+     - low
+     - The plan states the proof as it runs and points to the four-state reset test for ``FROZEN`` after reset.
+     - ``equivalence_frozen`` and ``reset_unknowns_frozen`` in ``make signoff``
+   * - X11
+     - The plan said that the four tie nets lose the pins that leave them, while ``spare_25_high`` gains ``spare_25_ao0`` A2 and loses none.
+     - low
+     - The plan says so.
+     - text of the plan
+
+Also found in the request's review: a level cut short by a target stop always has had an accept, so that case of the rule checks no gate, and it is kept only as a run that ends by a target stop. Also found in the plan's review, and sound: a synchronized core reset of a single cycle in a level-start cycle would set ``FROZEN`` for one cycle before ``first_trial`` clears it; the specified 16 cycles exclude it.

@@ -624,7 +624,7 @@ The rehearsal has its own sign-off configuration at each level with the level's 
 Frozen status bit
 -----------------
 
-Release 1.5 adds ``FROZEN`` (section Frozen anneal) to the routed top of release 1.4 by a metal-only ECO. The change uses the spare cells of two top clusters and nothing else. No cell is added, removed, moved or resized, the clock tree and the scan chains stay as they are, and the partition, its views and its GDS stay those of release 1.4. The RTL patch of the release is written from the gate-level plan below, term for term, so that both equivalence proofs can compare the two register by register.
+Release 1.5 adds ``FROZEN`` (section Frozen anneal) to the routed top of release 1.4 by a metal-only ECO. The change uses the spare cells of two top clusters and nothing else. No cell is added, removed, moved or resized, the clock tree and the scan chains stay as they are, and the partition, its views and its GDS stay those of release 1.4. The RTL patch of the release is written from the gate-level plan below, term for term, so that each new register's next state is the same function in the RTL and in the gates.
 
 Registered stand-ins
 ~~~~~~~~~~~~~~~~~~~~
@@ -659,7 +659,7 @@ The signals that the RTL would use first are late in the cycle or exist in no si
      - nets ``_14586_`` and ``_14698_``
      - ``_14586_`` is the complement of the station's capture (``reg_request`` with neither side in reset), ``_14698_`` the complement of the STATUS address decode
 
-The equalities of the nets were found by evaluating each net's cone over random states of its registers, and the equivalence proofs of the routed ECO netlist check them exactly.
+The equalities of the nets were found by evaluating each net's cone over random states of its registers, and the equivalence proofs of the routed ECO netlist check them.
 
 The RTL then reads:
 
@@ -669,7 +669,7 @@ The RTL then reads:
    frozen_set   = level_quiet & (level_begun | ~anneal_active)
    frozen      <= reset ? 0 : (frozen & ~clear & ~first_trial) | frozen_set
 
-Both registers hold their complements, ``level_quiet_n`` and ``frozen_n``, as the spare flip-flops do, so that the proofs can pair each with its spare. ``level_quiet`` is 0 while no run anneals. At a level start it becomes 1, and the first cycle of ``in_exchange`` after an accept clears it. The cycle after a level's last trial completes is either a ``level_begun`` cycle of the next level or the first cycle with ``anneal_active`` low, and ``frozen_set`` there reads the level's ``level_quiet``. At the first level's start ``level_quiet`` is still 0, because ``anneal_active`` was 0 in the cycle before. A target stop completes an accepted trial, whose ``in_exchange`` has cleared ``level_quiet``. The cycles of section Frozen anneal follow: the last decision in cycle t, ``frozen_set`` in t + 1, the bit set at the edge that ends t + 1, and START's clear one cycle late through ``first_trial``. ``level_quiet`` has no reset. A core reset holds ``anneal_active`` at 0, so ``level_quiet`` is 0 from the second reset edge, and ``frozen`` is 0 throughout a reset of the specified 16 cycles.
+Both registers hold their complements, ``level_quiet_n`` and ``frozen_n``, as the spare flip-flops do. The project's proof gives each spare the name that synthesis gave its register, and proves the routed netlist against the patched RTL with registers free, as for release 1.4. That the new bit is known and 0 after reset rests on the four-state reset test, not on the proof. ``level_quiet`` is 0 while no run anneals. At a level start it becomes 1, and the first cycle of ``in_exchange`` after an accept clears it. The cycle after a level's last trial completes is either a ``level_begun`` cycle of the next level or the first cycle with ``anneal_active`` low, and ``frozen_set`` there reads the level's ``level_quiet``. At the first level's start ``level_quiet`` is still 0, because ``anneal_active`` was 0 in the cycle before. A target stop completes an accepted trial, whose ``in_exchange`` has cleared ``level_quiet``. The cycles of section Frozen anneal follow: the last decision in cycle t, ``frozen_set`` in t + 1, the bit set at the edge that ends t + 1, and START's clear one cycle late through ``first_trial``. ``level_quiet`` has no reset. A core reset holds ``anneal_active`` at 0, so ``level_quiet`` is 0 from the second reset edge, and ``frozen`` is 0 throughout a reset of the specified 16 cycles.
 
 Gate-level patch
 ~~~~~~~~~~~~~~~~
@@ -748,7 +748,7 @@ The estimates were read on the routed 1.4 database with the new pins connected a
      - +126.4 ps, +124.8 ps (base +173.8 ps)
      - +56.3 ps, +58.5 ps
 
-Every tapped net gains one or two spare input pins (about 0.6 fF each) and a branch of wire. The worst setup slack through each tapped net's driver at SS moves as follows in run r23 (base, then ECO). The two ``phase`` taps lose most, since cluster 21 is 26 um from them, and keep over 60 ps.
+Every tapped net gains one or two spare input pins (about 0.6 fF each) and a branch of wire. The table gives each tapped net's load and the worst slack through its driver, base then ECO, from each layout's final extraction and the flow's constraints (``make frozen-taps``, run r23). ``_14698_`` loses most, 76 ps, since its smallest driver gains 2.7 fF, and the two ``phase`` taps keep the least slack, over 60 ps, since cluster 21 is 26 um from them. Other constraints move these figures by a few ps (the sign-off's driving cells gave up to 40 ps less on ``remaining[4]``), and every one stays positive.
 
 .. list-table::
    :header-rows: 1
@@ -799,7 +799,7 @@ No new link misses hold at FF, so no spare is spent on a hold repair. Had one mi
 Wiring
 ~~~~~~
 
-The ECO changes 28 nets: the 12 new ``eco_*`` nets, the nine tapped nets above and ``_14658_``, the two spare flip-flops' QN nets, and the tie nets ``spare_21_low``, ``spare_21_high``, ``spare_25_low`` and ``spare_25_high``, which lose the pins that leave them. Each of them lies on M4 or below in the 1.4 layout, which the stage checks before it edits, so each is drawn again whole, on M2 to M4. The router moves the wires of neighbouring nets to make room, over M5 and M6 where it must, as a first build of the stage did to three nets. The stage therefore holds the wires of every other net near the change as fixed special wires while it routes, and puts them back.
+The ECO changes 28 nets: the 12 new ``eco_*`` nets, the nine tapped nets above and ``_14658_``, the two spare flip-flops' QN nets, and the tie nets ``spare_21_low``, ``spare_21_high``, ``spare_25_low`` and ``spare_25_high``. Three of them lose the pins that leave them, and ``spare_25_high`` gains ``spare_25_ao0`` A2. Each of them lies on M4 or below in the 1.4 layout, which the stage checks before it edits, so each is drawn again whole, on M2 to M4. The router moves the wires of neighbouring nets to make room, over M5 and M6 where it must, as a first build of the stage did to three nets. The stage therefore holds the wires of every other net near the change as fixed special wires while it routes, and puts them back.
 
 What stays
 ~~~~~~~~~~

@@ -245,7 +245,13 @@ detailed_route -verbose 0
 dict for {name item} $held {
   release_net {*}$item
 }
+
+# The timer keeps the parasitics that it read first, so the new extraction
+# is written and read again for both corners.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(ROUTED_SPEF)
+read_spef -corner slow $::env(ROUTED_SPEF)
+read_spef -corner fast $::env(ROUTED_SPEF)
 
 set high {}
 dict for {name net} $changed {
@@ -259,6 +265,12 @@ if {[llength $high] > 0} {
 
 # TIMING OF THE CHANGE
 timing_note routed
+foreach pin $timed_pins {
+  set item [get_pins $pin]
+  if {[get_property $item slack_max] < 0 || [get_property $item slack_min] < 0} {
+    utl::error FLW 986 "$pin misses timing after routing: [slacks $pin]"
+  }
+}
 note "changed nets: [lsort [dict keys $changed]]"
 close $log
 
