@@ -808,6 +808,129 @@ What stays
 - The partition, its views and its GDS are those of release 1.4.
 - Every layer from V4 up, the M1 mask and every base layer are unchanged. The ECO changes V1, M2, V2, M3, V3 and M4 of the top.
 
+Spares left
+~~~~~~~~~~~
+
+The ECO uses 12 cells of cluster 21 and 2 of cluster 25, so both clusters are no longer complete. The other 64 clusters of the top are as release 1.4 placed them, and the spare area is still 2.69% of the top's standard cells. The spare check on the ECO's layout (run r23) measures the reach from each register to the nearest complete cluster that is left: 26.8 um at worst, against 15.6 um in release 1.4, with 225 registers beyond 20 um, all of them near the two used clusters. The 20 um bar holds for the base, which placed the spares. A later ECO near the register bank, the ring station's core side, the cooling unit or the run controller has to reach about 27 um, or take a cluster's cells from two clusters. The partition's spares are all complete.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers beyond 20 um (by name, bits as [*])
+     - Count
+     - Distance to a complete cluster (um)
+   * - ``u_station.core_read_data[*]``
+     - 13
+     - 20.2 to 26.8
+   * - ``u_control.out_of_reset``
+     - 1
+     - 26.7
+   * - ``u_registers.start_temperature[*]``
+     - 25
+     - 20.2 to 26.7
+   * - ``u_registers.target_cost[*]``
+     - 20
+     - 20.1 to 26.7
+   * - ``u_registers.seed_pick[*]``
+     - 18
+     - 20.3 to 26.6
+   * - ``u_cooling.partial[*]``
+     - 28
+     - 20.0 to 26.5
+   * - ``u_station.reply_data[*]``
+     - 11
+     - 20.5 to 26.3
+   * - ``u_cooling.temperature[*]``
+     - 16
+     - 20.2 to 26.2
+   * - ``spare_21_sdf0``
+     - 1
+     - 26.2
+   * - ``u_control.load_ready``
+     - 1
+     - 25.9
+   * - ``u_registers.seed_noise[*]``
+     - 20
+     - 20.5 to 25.2
+   * - ``spare_21_sdf1``
+     - 1
+     - 25.2
+   * - ``u_control.state[*]``
+     - 3
+     - 23.1 to 24.9
+   * - ``u_control.first_trial``
+     - 1
+     - 24.9
+   * - ``u_registers.perm_error``
+     - 1
+     - 24.9
+   * - ``u_load.check_pending``
+     - 1
+     - 24.9
+   * - ``u_load.beat_index[*]``
+     - 4
+     - 21.7 to 24.8
+   * - ``u_registers.levels[*]``
+     - 8
+     - 21.4 to 24.4
+   * - ``u_load.count[*]``
+     - 1
+     - 24.0
+   * - ``u_control.level_trials[*]``
+     - 7
+     - 20.0 to 23.8
+   * - ``u_station.u_core_reset_sync/stage[*]``
+     - 1
+     - 23.6
+   * - ``u_load.beat_valid``
+     - 1
+     - 23.2
+   * - ``u_registers.stop_on_target``
+     - 1
+     - 23.1
+   * - ``u_registers.steps[*]``
+     - 9
+     - 20.0 to 23.0
+   * - ``u_registers.start_refused``
+     - 1
+     - 22.9
+   * - ``u_control.trials[*]``
+     - 5
+     - 20.8 to 22.6
+   * - ``u_cooling.remaining[*]``
+     - 4
+     - 20.9 to 22.4
+   * - ``u_registers.target_met``
+     - 1
+     - 22.3
+   * - ``u_station.reg_write_data[*]``
+     - 1
+     - 22.2
+   * - ``u_control.level_count[*]``
+     - 6
+     - 20.2 to 22.1
+   * - ``u_control.cycles[*]``
+     - 6
+     - 20.0 to 21.8
+   * - ``u_registers.run_done``
+     - 1
+     - 21.6
+   * - ``u_reset_sync/u_sync/stage[*]``
+     - 1
+     - 21.4
+   * - ``u_cooling.multiplier[*]``
+     - 2
+     - 21.0 to 21.3
+   * - ``u_evaluate.facility_1[*]``
+     - 1
+     - 20.6
+   * - ``u_noise.state[*]``
+     - 2
+     - 20.2 to 20.5
+   * - ``u_registers.alpha[*]``
+     - 1
+     - 20.1
+
 ECO stage
 ~~~~~~~~~
 
