@@ -3,7 +3,9 @@ import math
 from pathlib import Path
 
 from qap_model import (
+    ACCEPT_CYCLES,
     NOISE_TABLE,
+    REJECT_CYCLES,
     SIZE,
     Config,
     Result,
@@ -20,8 +22,6 @@ CASE_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
 # Bench cost in clk cycles, used only for the summary
 LOAD_CYCLES = 1032
 BUILD_CYCLES = 8500
-REJECT_CYCLES = 45
-ACCEPT_CYCLES = 180
 
 
 # PROBLEM DATA
@@ -162,11 +162,16 @@ def info_lines(problem, result):
     return [f"{key} {value}" for key, value in values.items()]
 
 
+def level_lines(result):
+    lines = [f"{level.index} {int(level.frozen)} {level.last_completion}" for level in result.levels]
+    return [str(len(lines))] + lines
+
+
 def write_lines(path, lines):
     path.write_text("".join(line + "\n" for line in lines))
 
 
-def write_case(directory, name, beats, config):
+def write_case(directory, name, beats, config, frozen=False):
     problem = parse_load(beats)
     write_lines(directory / f"{name}.load.hex", [f"{beat:016x}" for beat in beats])
     write_lines(directory / f"{name}.config.hex", [f"{value:08x}" for value in config.registers()])
@@ -175,9 +180,11 @@ def write_case(directory, name, beats, config):
 
     result = None
     if not problem.repeated_location():
-        result = run(problem, config)
+        result = run(problem, config, frozen=frozen)
         write_lines(directory / f"{name}.unload.hex", [f"{beat:016x}" for beat in result.unload_beats()])
         write_lines(directory / f"{name}.trace", trace_lines(result))
+        if frozen:
+            write_lines(directory / f"{name}.frozen", level_lines(result))
     write_lines(directory / f"{name}.info", info_lines(problem, result))
     return problem, result
 
@@ -410,6 +417,104 @@ def target_case(directory):
     return problem, result
 
 
+# CASES OF THE FROZEN STATUS BIT
+# Written only with --frozen, together with a levels file for every case.
+
+def frozen_case(directory):
+    source = Source(0x100C)
+    flow = symmetric_matrix(source, 16)
+    distance = symmetric_matrix(source, 16)
+    permutation = descend(flow, distance, source.shuffled(SIZE))
+    beats = load_beats(flow, distance, permutation)
+    problem = parse_load(beats)
+
+    # Search a picker seed for an accepting first level, a frozen level followed by an accepting one, a frozen last
+    # level, and a trial after a frozen level that improves the best cost after rejects in its own level
+    config = None
+    for seed_pick in range(1, 4096):
+        candidate = Config(t0=0x8000, alpha=0xFFFF, steps=3, levels=6, seed_pick=seed_pick, seed_noise=0x1535)
+        result = run(problem, candidate, frozen=True)
+        pattern = [level.frozen for level in result.levels]
+        middle = any(pattern[n] and not pattern[n + 1] for n in range(1, len(pattern) - 1))
+        if pattern[0] or not pattern[-1] or not middle:
+            continue
+        if improving_after_rejects(result, candidate.steps, after_frozen=True) is None:
+            continue
+        config = candidate
+        break
+
+    assert config is not None
+    return write_case(directory, "frozen", beats, config, frozen=True)
+
+
+def improving_after_rejects(result, steps, after_frozen):
+    # A trial that lowers the best cost, is neither the first nor the last of its level, follows only rejects in its
+    # level, and comes after a frozen level or after none
+    previous = result.initial_cost
+    for record in result.records:
+        improved = record.best_cost < previous
+        previous = record.best_cost
+        position = record.trial % steps
+        if not improved or position == 0 or position == steps - 1:
+            continue
+        if any(result.records[trial].winner is not None for trial in range(record.trial - position, record.trial)):
+            continue
+        frozen_before = any(level.frozen for level in result.levels if level.index < record.trial // steps)
+        if frozen_before == after_frozen:
+            return record.trial
+    return None
+
+
+def frozen_target_case(directory):
+    source = Source(0x100D)
+    flow = symmetric_matrix(source, 16)
+    distance = symmetric_matrix(source, 16)
+    permutation = source.shuffled(SIZE)
+    beats = load_beats(flow, distance, permutation)
+    problem = parse_load(beats)
+
+    # At T = 0 every accept lowers the best cost. The stop must come after rejects in its own level and after no
+    # frozen level, so that the bit stays clear.
+    config = None
+    stop_trial = None
+    for seed_pick in range(1, 4096):
+        candidate = Config(t0=0, alpha=0xF000, steps=4, levels=4, seed_pick=seed_pick, seed_noise=0x1647)
+        full = run(problem, candidate, frozen=True)
+        stop_trial = improving_after_rejects(full, candidate.steps, after_frozen=False)
+        if stop_trial is not None:
+            config = candidate
+            config.target_cost = full.records[stop_trial].best_cost
+            config.options = 1
+            break
+
+    assert config is not None
+    problem, result = write_case(directory, "frozen_target", beats, config, frozen=True)
+    assert result.target_met
+    assert result.trials == stop_trial + 1
+    assert not result.frozen
+    assert len(result.levels) == stop_trial // config.steps
+    return problem, result
+
+
+def frozen_probe_case(directory):
+    # Every delta is zero, and a zero change is never accepted at T = 0
+    source = Source(0x100E)
+    zero = [[0] * SIZE for _ in range(SIZE)]
+    config = Config(t0=0, alpha=0xF000, steps=1, levels=1, seed_pick=0x1759, seed_noise=0x186B)
+    problem, result = write_case(directory, "frozen_probe", load_beats(zero, zero, source.shuffled(SIZE)), config,
+                                 frozen=True)
+    assert result.frozen_levels == [0]
+    assert result.accepts == 0
+    return problem, result
+
+
+FROZEN_CASES = [
+    frozen_case,
+    frozen_target_case,
+    frozen_probe_case,
+]
+
+
 CASES = [
     workload_case,
     all_accept_case,
@@ -425,23 +530,43 @@ CASES = [
 ]
 
 
-def write_cases(directory):
+def write_levels(directory, name):
+    # Levels file of a case made without the switch, from the case's own files
+    beats = [int(line, 16) for line in (directory / f"{name}.load.hex").read_text().split()]
+    registers = [int(line, 16) for line in (directory / f"{name}.config.hex").read_text().split()]
+    stop = directory / f"{name}.stop.hex"
+    if stop.exists():
+        registers += [int(line, 16) for line in stop.read_text().split()]
+    result = run(parse_load(beats), Config(*registers), frozen=True)
+    write_lines(directory / f"{name}.frozen", level_lines(result))
+
+
+def write_cases(directory, frozen=False):
     directory.mkdir(parents=True, exist_ok=True)
     write_lines(directory / "noise_table.hex", [f"{value:03x}" for value in NOISE_TABLE])
     results = []
     for make_case in CASES:
         _, result = make_case(directory)
-        results.append((make_case.__name__.removesuffix("_case"), result))
+        name = make_case.__name__.removesuffix("_case")
+        results.append((name, result))
+        if frozen and result is not None:
+            write_levels(directory, name)
+    if frozen:
+        for make_case in FROZEN_CASES:
+            _, result = make_case(directory)
+            results.append((make_case.__name__.removesuffix("_case"), result))
     return results
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--output", type=Path, default=CASE_DIRECTORY)
+    parser.add_argument("--frozen", action="store_true",
+                        help="also write the levels files and the cases of the FROZEN status bit")
     arguments = parser.parse_args()
 
     total_cycles = 0
-    for name, result in write_cases(arguments.output):
+    for name, result in write_cases(arguments.output, frozen=arguments.frozen):
         if result is None:
             print(f"{name:12} perm_error")
             continue

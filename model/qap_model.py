@@ -9,6 +9,10 @@ UNLOAD_BEATS = 19
 MASK32 = 0xFFFFFFFF
 ZERO_SEED = 0x6D2B79F5
 
+# Anneal cycles of a trial, from the cycle table of the specification, section Trial and update timing
+REJECT_CYCLES = 45
+ACCEPT_CYCLES = 180
+
 
 # ARITHMETIC
 
@@ -219,6 +223,18 @@ class TrialRecord:
 
 
 @dataclass
+class Level:
+    index: int
+    frozen: bool
+    last_completion: int                      # anneal cycle in which the level's last trial completes
+
+    @property
+    def set_cycle(self):
+        # FROZEN is set at the edge that ends this anneal cycle
+        return self.last_completion + 1 if self.frozen else None
+
+
+@dataclass
 class Result:
     initial_cost: int
     final_cost: int
@@ -237,6 +253,19 @@ class Result:
     zero_metric_slots: int = 0
     temperature: int | None = None
     target_met: bool = False
+    levels: list | None = None                # with frozen only, one Level a level whose last trial completed
+
+    @property
+    def frozen(self):
+        if self.levels is None:
+            return None
+        return any(level.frozen for level in self.levels)
+
+    @property
+    def frozen_levels(self):
+        if self.levels is None:
+            return None
+        return [level.index for level in self.levels if level.frozen]
 
     def unload_beats(self):
         beats = [
@@ -258,10 +287,12 @@ def slot_uniforms(state):
     return state, uniforms
 
 
-def run(problem, config, noise_table=NOISE_TABLE, stale_column_trials=()):
+def run(problem, config, noise_table=NOISE_TABLE, stale_column_trials=(), frozen=False):
     # Trials named in stale_column_trials read the column of the next
     # facility's location as it was before the previous exchange. This is a
     # fault of the hardware, used only to show that a case can detect it.
+    # With frozen set, the result also lists the levels whose last trial
+    # completed and whether each accepted nothing (release 1.5).
     t0, alpha, steps, levels, seed_pick, seed_noise = config.registers()
     tile = Tile(problem)
     tile.build()
@@ -288,6 +319,12 @@ def run(problem, config, noise_table=NOISE_TABLE, stale_column_trials=()):
     # Stop on a target cost, decided where a trial would start
     target = signed32(config.target_cost)
     target_reached = config.stop_on_target and result.best_cost <= target
+
+    # Frozen levels
+    if frozen:
+        result.levels = []
+    anneal_cycle = 0
+    level_accepts = 0
 
     for trial in range(steps * levels):
         if target_reached:
@@ -345,6 +382,13 @@ def run(problem, config, noise_table=NOISE_TABLE, stale_column_trials=()):
                     result.next_is_a += 1
                 if next_a == b:
                     result.next_is_b += 1
+
+        if frozen:
+            anneal_cycle += ACCEPT_CYCLES if winner is not None else REJECT_CYCLES
+            level_accepts += winner is not None
+            if trial % steps == steps - 1:
+                result.levels.append(Level(trial // steps, level_accepts == 0, anneal_cycle - 1))
+                level_accepts = 0
 
         next_la = tile.permutation[next_a]
         result.records.append(TrialRecord(

@@ -5,9 +5,11 @@ import pytest
 
 import make_cases
 from qap_model import (
+    ACCEPT_CYCLES,
     LOAD_BEATS,
     MASK32,
     NOISE_TABLE,
+    REJECT_CYCLES,
     SIZE,
     UNLOAD_BEATS,
     ZERO_SEED,
@@ -497,16 +499,183 @@ def test_stop_matches_direct_anneal():
     assert result.best_permutation == best_permutation
 
 
+# FROZEN LEVELS
+
+def zero_problem(seed):
+    zero = [[0] * SIZE for _ in range(SIZE)]
+    return Problem(zero, zero, make_cases.Source(seed).shuffled(SIZE))
+
+
+def level_pattern(result):
+    return [level.frozen for level in result.levels]
+
+
+def check_level_cycles(result, config):
+    # Each level ends where its last trial completes, and FROZEN is set in the cycle after
+    completion = -1
+    for record in result.records:
+        completion += ACCEPT_CYCLES if record.winner is not None else REJECT_CYCLES
+        if record.trial % config.steps == config.steps - 1:
+            level = result.levels[record.trial // config.steps]
+            assert level.index == record.trial // config.steps
+            assert level.last_completion == completion
+            assert level.frozen == all(r.winner is None for r in result.records[record.trial - config.steps + 1:
+                                                                                 record.trial + 1])
+            assert level.set_cycle == (completion + 1 if level.frozen else None)
+    assert len(result.levels) == len(result.records) // config.steps
+
+
+def test_frozen_switch_leaves_results_unchanged():
+    problem = random_problem(91)
+    config = Config(t0=0x8000, alpha=0xC000, steps=4, levels=3, seed_pick=35, seed_noise=36)
+    plain = run(problem, config)
+    frozen = run(problem, config, frozen=True)
+    assert plain.levels is None
+    assert plain.frozen is None
+    assert plain.frozen_levels is None
+    assert frozen.unload_beats() == plain.unload_beats()
+    assert frozen.records == plain.records
+    assert make_cases.info_lines(problem, frozen) == make_cases.info_lines(problem, plain)
+
+
+def test_frozen_middle_level():
+    # Zero F and D: any noise above zero wins at T0, and ALPHA = 0 gives T = 0 from the second level
+    problem = zero_problem(92)
+    config = Config(t0=0x100000, alpha=0, steps=3, levels=3, seed_pick=37, seed_noise=38)
+    result = run(problem, config, frozen=True)
+    assert level_pattern(result) == [False, True, True]
+    assert result.frozen_levels == [1, 2]
+    assert result.frozen
+    assert result.levels[1].last_completion == 3 * ACCEPT_CYCLES + 3 * REJECT_CYCLES - 1
+    assert result.levels[1].set_cycle == 3 * ACCEPT_CYCLES + 3 * REJECT_CYCLES
+    check_level_cycles(result, config)
+
+
+@pytest.fixture(scope="module")
+def frozen_cases(tmp_path_factory):
+    # The cases of the FROZEN status bit, which only the switch writes
+    directory = tmp_path_factory.mktemp("frozen_cases")
+    for make_case in make_cases.FROZEN_CASES:
+        make_case(directory)
+    return directory
+
+
+def read_frozen_case(directory, name):
+    problem, config = read_case(name, directory)
+    stop = directory / f"{name}.stop.hex"
+    if stop.exists():
+        target_cost, options = [int(line, 16) for line in stop.read_text().split()]
+        config = Config(*config.registers(), target_cost=target_cost, options=options)
+    return problem, config
+
+
+def test_frozen_case_levels(frozen_cases):
+    problem, config = read_frozen_case(frozen_cases, "frozen")
+    result = run(problem, config, frozen=True)
+    pattern = level_pattern(result)
+    assert not pattern[0]
+    assert pattern[-1]
+    assert any(pattern[n] and not pattern[n + 1] for n in range(1, len(pattern) - 1))
+    check_level_cycles(result, config)
+    lines = (frozen_cases / "frozen.frozen").read_text().splitlines()
+    assert lines == [str(len(result.levels))] + [f"{level.index} {int(level.frozen)} {level.last_completion}"
+                                                  for level in result.levels]
+
+
+def test_frozen_last_level():
+    # T = 0 from the second level on, where no zero change is accepted
+    problem = zero_problem(97)
+    config = Config(t0=0x100000, alpha=0, steps=2, levels=2, seed_pick=41, seed_noise=42)
+    result = run(problem, config, frozen=True)
+    assert level_pattern(result) == [False, True]
+    assert result.levels[1].set_cycle == 2 * ACCEPT_CYCLES + 2 * REJECT_CYCLES
+    check_level_cycles(result, config)
+
+
+def test_frozen_probe():
+    problem = zero_problem(93)
+    result = run(problem, Config(t0=0, alpha=0xF000, steps=1, levels=1), frozen=True)
+    assert result.accepts == 0
+    assert result.frozen_levels == [0]
+    assert result.levels[0].last_completion == REJECT_CYCLES - 1
+    assert result.levels[0].set_cycle == REJECT_CYCLES
+
+
+def test_accepts_in_every_level():
+    problem = random_problem(94)
+    config = Config(t0=0xFFFFFFFF, alpha=0xFFFF, steps=3, levels=3, seed_pick=39, seed_noise=40)
+    result = run(problem, config, frozen=True)
+    assert result.accepts == result.trials
+    assert result.frozen_levels == []
+    assert not result.frozen
+    check_level_cycles(result, config)
+
+
+@pytest.mark.parametrize("steps, levels", [(0, 8), (8, 0), (0, 0)])
+def test_no_trials_sets_nothing(steps, levels):
+    result = run(zero_problem(95), Config(t0=0, steps=steps, levels=levels), frozen=True)
+    assert result.levels == []
+    assert result.frozen is False
+
+
+def test_target_met_by_the_initial_cost_sets_nothing():
+    result = run(zero_problem(96), Config(t0=0, steps=1, levels=1, target_cost=0, options=1), frozen=True)
+    assert result.trials == 0
+    assert result.levels == []
+    assert not result.frozen
+
+
+def test_target_stop_leaves_its_level_unjudged(frozen_cases):
+    # The stop trial follows rejects in its own level and comes after no frozen level
+    problem, config = read_frozen_case(frozen_cases, "frozen_target")
+    result = run(problem, config, frozen=True)
+    assert result.target_met
+    stop_trial = result.trials - 1
+    position = stop_trial % config.steps
+    assert 0 < position < config.steps - 1
+    assert result.records[-1].winner is not None
+    assert all(r.winner is None for r in result.records[stop_trial - position:stop_trial])
+    assert len(result.levels) == stop_trial // config.steps
+    assert not result.frozen
+    check_level_cycles(result, config)
+
+
+def test_target_stop_after_a_frozen_level(frozen_cases):
+    problem, config = read_frozen_case(frozen_cases, "frozen")
+    full = run(problem, config, frozen=True)
+    stop_trial = make_cases.improving_after_rejects(full, config.steps, after_frozen=True)
+    target = full.records[stop_trial].best_cost
+    result = run(problem, Config(*config.registers(), target_cost=target, options=1), frozen=True)
+    assert result.trials == stop_trial + 1
+    assert result.levels == full.levels[:stop_trial // config.steps]
+    assert result.frozen
+    check_level_cycles(result, config)
+
+
+def test_target_stop_at_the_end_of_a_level():
+    # The stop and the count end the level together, and the level counts with its accept
+    problem = random_problem(83)
+    config = Config(t0=0x1000000, alpha=0x8000, steps=4, levels=6, seed_pick=23, seed_noise=24)
+    full = run(problem, config, frozen=True)
+    trial = [t for t in improving_trials(full) if t % config.steps == config.steps - 1 and t + 1 < full.trials][0]
+    result = run(problem, stopped(config, full.records[trial].best_cost), frozen=True)
+    assert result.trials == trial + 1
+    assert result.levels == full.levels[:trial // config.steps + 1]
+    assert not result.levels[-1].frozen
+
+
 # CASE FILES
 
-def read_case(name):
-    beats = [int(line, 16) for line in (CASE_DIRECTORY / f"{name}.load.hex").read_text().split()]
-    registers = [int(line, 16) for line in (CASE_DIRECTORY / f"{name}.config.hex").read_text().split()]
+def read_case(name, directory=CASE_DIRECTORY):
+    beats = [int(line, 16) for line in (directory / f"{name}.load.hex").read_text().split()]
+    registers = [int(line, 16) for line in (directory / f"{name}.config.hex").read_text().split()]
     return parse_load(beats), Config(*registers)
 
 
 def test_cases_are_current(tmp_path):
-    make_cases.write_cases(tmp_path)
+    # A tree that holds levels files was generated with the FROZEN switch
+    frozen = any(CASE_DIRECTORY.glob("*.frozen"))
+    make_cases.write_cases(tmp_path, frozen=frozen)
     generated = sorted(path.name for path in tmp_path.iterdir())
     stems = {name.split(".")[0] for name in generated}
     kept = sorted(path.name for path in CASE_DIRECTORY.iterdir() if path.name.split(".")[0] in stems)
