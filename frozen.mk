@@ -181,3 +181,9 @@ frozen-taps: frozen-qap_tile
 	    || { tail -20 $(FROZEN)/taps/$${variant}_$$corner.log; exit 1; }; \
 	  grep "^$$corner " $(FROZEN)/taps/$${variant}_$$corner.log | sed "s/^/$$variant /"; \
 	done; done
+
+# Picture of the ECO's changes around clusters 21 and 25: the XOR of the
+# base and ECO streams on M2 (blue), M3 (green), M4 (red) and their vias,
+# over the ECO's M1 in grey.
+doc/pictures/qap_tile_frozen_eco.png: $(TILE_FROZEN)/6_final.gds $(TILE_RESULTS)/6_final.gds scripts/eco_picture.py
+	$(PYTHON_EXE) scripts/eco_picture.py $(LAYER_MAP) $(TILE_RESULTS)/6_final.gds $(TILE_FROZEN)/6_final.gds $@ 218 55 258 95 800
