@@ -32,8 +32,9 @@ lef = "build/qap_part/routed_abstract/qap_part.lef"
 gds = "build/qap_part/orfs/results/asap7/qap_part/base/6_final.gds"
 lib = { slow = "build/qap_part/routed_abstract/qap_part_slow.lib", typical = "build/qap_part/routed_abstract/qap_part_typical.lib", fast = "build/qap_part/routed_abstract/qap_part_fast.lib" }
 
-# MEMORY CLOCKS
-# Each memory portstraints/qap_tile_func.sdc"]
+[[mode]]
+name = "func"
+sdc = ["constraints/qap_tile_func.sdc"]
 
 [[mode]]
 name = "shift"
