@@ -1,19 +1,20 @@
 Cassis-QAP integration notes
 ============================
 
-These notes give what chip integration needs to place and connect the tile in release 1.4, which runs ``clk`` at 0.8 ns (1.25 GHz) and carries spare cells in the base layers of both levels. Figures come from run r21, the sign-off run of the base with spares on the commits after 0762e74, whose RTL is that of commit 7b85a68. The release run r22 rebuilds the layouts of r21 exactly, so the release figures are those of r21. Each table or paragraph names its source in r21: the hand-off package with its budget and clock-latency tables, flat timing across both levels, the flow's final reports, or the sign-off reports of each level. Lengths are in um, counted from the lower-left corner of each level's die, and pin positions are pin centers. The ports, registers and protocols themselves are defined in the Cassis-QAP interface note.
+These notes give what chip integration needs to place and connect the tile in release 1.5, which runs ``clk`` at 0.8 ns (1.25 GHz). Release 1.5 is the routed tile of release 1.4 with one new status bit, ``FROZEN``, added to the top by a metal-only ECO on its spare cells. The partition is that of release 1.4, and so is every part of the top but six metal and via masks. Figures of the partition, and of the top where the ECO does not move them, come from run r21, the sign-off run of release 1.4, whose layouts its release run r22 and the base of release 1.5 rebuild exactly. Figures of the ECO's top come from run r23, the ECO's sign-off run, and section Changes from release 1.4 gives each that moved. Each table or paragraph names its source: the hand-off package with its budget and clock-latency tables, flat timing across both levels, the flow's final reports, or the sign-off reports of each level. Lengths are in um, counted from the lower-left corner of each level's die, and pin positions are pin centers. The ports, registers and protocols themselves are defined in the Cassis-QAP interface note.
 
-The integration notes of earlier releases stay at their tags, v1.0 (commit 72cfb85), v1.1 (14a6b62), v1.2 (b9be891) and v1.3 (the tagged commit, whose layouts are those of 7e3b795).
+The integration notes of earlier releases stay at their tags, v1.0 (commit 72cfb85), v1.1 (14a6b62), v1.2 (b9be891), v1.3 (the tagged commit, whose layouts are those of 7e3b795) and v1.4 (the tagged commit, whose layouts are those of 56611ca).
 
-Changes from release 1.3
+Changes from release 1.4
 ------------------------
 
-- Both levels carry spare cells in their base layers, 29 clusters of 17 cells in the partition and 66 at the top, so that a fault found after the base masks are made can be fixed on six metal and via masks (section Spare cells).
-- The spare scan flip-flops are clocked from the ungated ``clk`` and stitched into the ``clk`` chains, which are longer. Each core chain now holds 786 top flip-flops and 2,621 partition flip-flops, and every core chain inverts (section Scan). The ring chain is unchanged.
-- The spares are fixed in place. They move the placement of both levels, so the timing, clock and power figures of these notes are new.
-- The function, constraints, limits, outline, pins, pin order, supply pins, grid and partition places are those of release 1.3. The LEF of both levels in the hand-off package of r21 equals that of r20 byte for byte, and the routed tile's DEF of r21 places the partitions and SRAMs where that of r20 does.
+- ``STATUS`` bit 3, which read 0, is ``FROZEN``: it is set when a temperature level completes all ``STEPS`` of its trials without an accept (interface note, sections Run and Registers). ``ID`` is unchanged, and a host tells release 1.5 from earlier ones by the probe run that the interface note gives.
+- The top changes on V1, M2, V2, M3, V3 and M4 only. Every other layer, the M1 mask, every cell and its place, the clock tree, the scan chains, the pins and the outline are those of release 1.4. The partition does not change at all: its GDS, LEF, Liberty, netlist and extraction in the hand-off package equal release 1.4's, and the manifest lists which views differ.
+- The ECO uses 12 cells of spare cluster 21 and 2 of cluster 25 at the top, so those clusters are no longer complete, and 225 of the top's registers are now more than 20 um from a complete cluster, 26.8 um at most (section Spare cells).
+- The two new registers are spare scan flip-flops that were already on the ``clk`` chains, so the chains and their lengths are those of release 1.4, and a scan pattern now loads and reads the new bits.
+- The top's timing moves little. The new endpoints have +268.5 ps of setup at SS and +46.3 ps of hold at FF at least, the read data register of the ring station loses 49 ps of setup to +124.8 ps, and the worst setup and hold of the top and of flat timing move by under 1 ps (run r23).
 
-The changes from release 1.2 are in the integration notes of release 1.3, at tag v1.3.
+The changes from release 1.3 are in the integration notes of release 1.4, at tag v1.4, and those from release 1.2 in the notes of release 1.3, at tag v1.3.
 
 Outline
 -------
@@ -872,7 +873,8 @@ Both levels carry spare cells in their base layers, so that a fault found after 
      - 1,122 cells, 129.9 um2
 
 - Instances are named ``spare_N_CELL``, where N is the cluster's index in its level and CELL one of ``sdf0``, ``sdf1``, ``ao0``, ``ao1``, ``xor0``, ``oai0``, ``nand0``, ``nand1``, ``nor0``, ``nor1``, ``buf0``, ``inv0`` to ``inv3``, ``tie_low`` and ``tie_high``. The tie nets are ``spare_N_low`` and ``spare_N_high``. In the tile a partition's spares carry the instance's name, such as ``u_part2/spare_7_nand0``.
-- The spares are fixed in place. The hand-off package's spare-cell tables give every cluster's center in each level, and the partition's clusters in each of the four instances in tile coordinates. Every register lies within 20 um of a complete cluster of its level, 16.3 um at most in the partition and 15.6 um at the top (spare check of r21).
+- The spares are fixed in place. The hand-off package's spare-cell tables give every cluster's center in each level, and the partition's clusters in each of the four instances in tile coordinates. In release 1.4 every register lay within 20 um of a complete cluster of its level, 16.3 um at most in the partition and 15.6 um at the top (spare check of r21).
+- Release 1.5 uses cluster 21 (12 cells, near the run controller and the cooling unit) and cluster 25 (2 cells, beside the ring station's read data) at the top. The top's table in the package of 1.5 marks both as used. The other 64 clusters are complete, and the nearest complete cluster is now up to 26.8 um from a register, for 225 registers of the register bank, the ring station's core side, the cooling unit and the run controller (the Cassis-QAP specification, section Spares left). A later ECO there reaches further, or takes its cells from two clusters. Every partition cluster is complete.
 - The four partition instances are one layout and hold the same spares. A partition ECO therefore changes all four alike, and must be correct in each of them, whatever its ``part_id``.
 - An ECO cuts a spare's tie wire and joins the spare to nets within 20 um. A spare flip-flop is clocked from the ungated ``clk`` and sits on a ``clk`` chain. An ECO changes only its D and its functional loads, and its QN keeps feeding the next scan input, so the clock tree and the chains stay as built. A register that the RTL would put behind a clock gate takes a spare flip-flop with the cluster's AO22 as its hold select. There is no ``ring_clk`` spare, so a fix that needs new state in the ring domain waits for a new base.
 - An ECO of either level may change V1, M2, V2, M3, V3 and M4, the same six masks at both levels. Every other layer stays as built. The M1 mask stays too, since each V1 via of a new wire lands inside the M1 shape of its pin. The partition's M5 straps, the top's wiring on M6 and M7 over the partitions and the grid on M8 and M9 are not touched.
