@@ -400,6 +400,16 @@ One row for each run that decided something. Slack is at SS with the 5% derates,
      - 13
      - 0
      - 4,836
+   * - r23
+     - b5d6010
+     - qap_tile_frozen (ECO)
+     - SIGNOFF PASS, 28 nets rerouted
+     - +29.0
+     - 0
+     - +16.9 (FF)
+     -
+     - 0
+     - 4,836
 
 Records
 -------
@@ -425,5 +435,6 @@ Records
 - ``r20_release.rst``: release 1.3, the release run with the release bars on both levels, its figures, coverage and the mutant figures of both draws.
 - ``r21_spares_signoff.rst``: the base with spare cells signed off and recorded, every figure against r20 with the causes of those that moved, the spare check and its bad case, and the metal-only ECO rehearsal on both levels.
 - ``r22_release.rst``: release 1.4, the release run with the release bars on both levels, the figures equal to r21's, flat timing of the rehearsal and the mutant figures.
+- ``r23_frozen_eco.rst``: the ``FROZEN`` status bit as a metal-only ECO on the routed top of 1.4: the base checked against release 1.4's manifest, the stage with its held neighbours, the ECO's sign-off and checks, and every figure beside the base's.
 
-From r04 on, WNS, TNS and hold are the flow's final report with extracted parasitics and the built clock tree (r06, r12, r13, r16, r17, r20, r21 and r22: the sign-off command's own figures), hold at FF, and area includes the tree and the repair buffers. Overflow is the global router's count of tracks over the derated capacity, all on edges that still had free tracks, and DRC is the router's marker count.
+From r04 on, WNS, TNS and hold are the flow's final report with extracted parasitics and the built clock tree (r06, r12, r13, r16, r17 and r20 to r23: the sign-off command's own figures), hold at FF, and area includes the tree and the repair buffers. Overflow is the global router's count of tracks over the derated capacity, all on edges that still had free tracks, and DRC is the router's marker count.
