@@ -419,8 +419,8 @@ Rows W1 to W5 come from two reviews of the request for release 1.4, made by read
      - Flat timing with its clock check runs on both rehearsal netlists, with the changed partition in all four places. The tile's rehearsal sign-off keeps the base partition's views, since the partition's rehearsal changes nothing at its ports, and a real partition ECO brings new views, the tile's sign-off and flat timing with it.
      - flat timing of the rehearsal in ``make signoff``
 
-Review of the FROZEN status bit (release 1.5)
----------------------------------------------
+Review of the ``FROZEN`` status bit (release 1.5)
+-------------------------------------------------
 
 Rows X1 to X5 come from a review of the request for release 1.5 by reading it against release 1.4 as landed (registers and control RTL, the ECO rehearsal and its sign-off configurations, the design description and bench runs, the spare check and hand-off rules, CI). No flow was run for them, and the request was changed before the work began. Rows X6 to X11 come from a review of the ECO plan in the specification (section Frozen status bit), the RTL patch and the pin list, by a reviewer who had no part in them. The reviewer worked the run shapes, CLEAR and START, resets, reads of every register and the gate list cycle by cycle, on a cycle model of the run controller and on the flat netlists and DEFs of the base and the ECO, and timed both layouts at SS and FF. It found the function sound in every case and the faults below in the documents, the stage's report and the figures.
 

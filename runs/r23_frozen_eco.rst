@@ -1,5 +1,5 @@
-r23: the FROZEN status bit by a metal-only ECO on the 1.4 spares
-================================================================
+r23: the ``FROZEN`` status bit by a metal-only ECO on the 1.4 spares
+====================================================================
 
 Release 1.5 adds ``STATUS`` bit 3, ``FROZEN``, to the routed top of release 1.4 by a metal-only ECO on the top's spare cells (specification, sections Frozen anneal and Frozen status bit). This run rebuilds the 1.4 base, builds and signs off the ECO, and records its figures in ``runs/signoff.csv``.
 
