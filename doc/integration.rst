@@ -497,20 +497,20 @@ The lead widens the ``clk`` skew across both levels. Without the SRAMs, the sink
 .. list-table::
    :header-rows: 1
 
-   * - ``clk`` at SS, flat timing of r21
+   * - ``clk`` at SS, flat timing of r23 (ECO top, 1.4 partition)
      - ps
    * - skew across both levels, all sinks
-     - 65.8
+     - 65.9 (65.8 in r21)
    * - skew without the four SRAM clock pins
      - 25.4
    * - taken by the SRAMs' lead
-     - 40.4
+     - 40.5
    * - limit of the specification
      - 100
    * - left to chip integration
-     - 34.2
+     - 34.1
 
-The skew counts from the tile's ``clk`` pin, so the chip's skew between tiles does not enter it. What enters it is anything that moves the arrivals inside the tile unevenly, such as coupling from chip wiring over the tile's clock nets. The chip keeps such effects within the 34.2 ps left. The lead is intended, so a chip timing run keeps the tile's tree as built and does not balance it.
+The skew counts from the tile's ``clk`` pin, so the chip's skew between tiles does not enter it. What enters it is anything that moves the arrivals inside the tile unevenly, such as coupling from chip wiring over the tile's clock nets. The chip keeps such effects within the 34.1 ps left. The lead is intended, so a chip timing run keeps the tile's tree as built and does not balance it.
 
 The clock-latency table of the hand-off gives the top's 6,288 flip-flops and each SRAM clock pin in rows of their own, and the flat clock check prints each SRAM clock pin against the top flip-flops' mean, 45.3 to 56.9 ps ahead at SS and 28.9 to 40.4 ps before the earliest top flip-flop.
 
@@ -526,22 +526,22 @@ Flat timing
      - Worst hold
    * - ``func``
      - SS
-     - +28.1 ps
-     - +34.2 ps
+     - +28.3 ps
+     - +34.4 ps
    * - ``func``
      - FF
-     - +163.0 ps
-     - +9.5 ps
+     - +162.3 ps
+     - +8.7 ps
    * - ``shift``
      - SS
      - +430.5 ps, the ``rst_n`` bound
-     - +36.6 ps
+     - +36.7 ps
    * - ``shift``
      - FF
      - +627.2 ps, the ``rst_n`` bound
      - +12.6 ps
 
-The table comes from the flat timing tables of the hand-off package of r21, with each partition as its routed netlist and the extractions of both levels joined at the partition pins. The worst setup path at SS in ``func`` runs from ``load_valid`` into the enable of the clock gate ``u_top.u_permutation.u_best_gate``, inside the top.
+The table comes from flat timing of the ECO's top with the partition of release 1.4 (run r23, the hand-off package of release 1.5), with each partition as its routed netlist and the extractions of both levels joined at the partition pins. Release 1.4 gave +28.1, +34.2, +163.0 and +9.5 ps in ``func`` and the same in ``shift`` but +36.6 ps of hold at SS (r21). The worst setup path at SS in ``func`` runs from ``load_valid`` into the enable of the clock gate ``u_top.u_permutation.u_best_gate``, inside the top, and the worst hold path at FF from ``load_valid`` into ``u_top.u_cooling.partial[23]``, beside the ECO's cluster 21, whose new wires take it from +9.5 to +8.7 ps.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -896,7 +896,7 @@ What chip integration checks
 
 - The tile is placed in R0, MX, MY or R180 only.
 - ``clk`` and ``ring_clk`` are driven at least as hard as the modelled driver, with transitions no slower than those in section Clocks, and the chip times the tile with its timing views, which carry the clock insertion.
-- Coupling from chip wiring onto the tile's clock nets stays within the 34.2 ps left of the ``clk`` skew limit, and the tile's tree is kept as built.
+- Coupling from chip wiring onto the tile's clock nets stays within the 34.1 ps left of the ``clk`` skew limit, and the tile's tree is kept as built.
 - The stream and scan ports meet 450 ps outside the tile and the ring ports 5.0 ns, counted from the tile's mean register clock, and the chip holds every input steady until that clock at FF.
 - Both resets meet section Resets, and ``scan_en`` and ``test_mode`` are static in each mode, with ``clk`` at 10 ns in shift.
 - The chip's M9 grid continues the tile's straps at the same positions, and the drop of the chip grid adds to the tile's 1.14% within the chip's supply budget.
