@@ -13,9 +13,13 @@ Each release rebuilds from its commit, with the limits that were locked for it, 
      - Tag
      - Commit
      - Clock
+   * - 1.5
+     - ``v1.5``
+     - the tagged commit; its layouts and figures are those of eb7c743
+     - 0.8 ns
    * - 1.4
      - ``v1.4``
-     - the tagged commit; its layouts and figures are those of 56611ca
+     - a1e9524, the tagged commit; its layouts and figures are those of 56611ca
      - 0.8 ns
    * - 1.3
      - ``v1.3``
@@ -36,12 +40,123 @@ Each release rebuilds from its commit, with the limits that were locked for it, 
 
 .. code-block:: none
 
-   git checkout 56611ca    # or v1.4, 7e3b795, v1.3, b9be891, 14a6b62, 72cfb85
+   git checkout eb7c743    # or v1.5, 56611ca, v1.4, 7e3b795, v1.3, b9be891, 14a6b62, 72cfb85
    make signoff SIGNOFF_FLAGS=--record HANDOFF_RUN=NAME THREADS=8 SIGNOFF_JOBS=8 FLAT_THREADS=4
    signoff run signoff/qap_part.toml --release -j 8 --out build/release/qap_part
    signoff run signoff/qap_tile.toml --release -j 8 --out build/release/qap_tile
 
+From release 1.5 the released top is the ECO's configuration, so the last line is ``signoff run signoff/qap_tile_frozen.toml --release -j 8 --out build/release/qap_tile_frozen`` there. Release 1.5 rebuilds only at 8 threads, since its first step compares the rebuilt base with release 1.4's manifest.
+
 ``signoff run`` compares the committed limits with the limits locked now, so at a release older than the locked limits its lock check fails. The other checks judge the release as built. Release 1.2 was an ECO on the routed top of release 1.1, and its own configuration ``signoff/qap_tile_target.toml`` is signed off at its commit as its section below says.
+
+Release 1.5
+-----------
+
+Release 1.5 adds one sticky status bit, ``FROZEN`` in bit 3 of ``STATUS``, to the routed top of release 1.4 by a metal-only ECO on the top's spare cells. The bit is set when a temperature level completes all ``STEPS`` of its trials without an accepted trial, so that a host can stop the run or start it again hotter (specification, section Frozen anneal, and the interface note, section Run). It is tagged ``v1.5``. Its release run r24 was made on commit eb7c743, and the commits after it up to the tag change only documents, the hand-off tables of r24 and its run record.
+
+The base of the release is release 1.4, rebuilt by ``make`` from the locked files of commit a1e9524. The first step of ``make signoff`` compares that base with release 1.4's hand-off manifest at that run's 8 threads, and the ECO is a scripted stage on the base's routed top. The partition, its views and its GDS are those of release 1.4.
+
+What changed from 1.4
+~~~~~~~~~~~~~~~~~~~~~
+
+- ``STATUS`` bit 3 is ``FROZEN``. ``ID`` is unchanged, and a host tells 1.5 from earlier releases by a probe run that must freeze (interface note, section Registers).
+- The RTL change and the bench change are patches, ``eco/frozen_rtl.patch`` and ``eco/frozen_bench.patch``, that ``make`` applies to a copy of the checkout. The locked RTL, bench and cases are those of release 1.4 and still pass on the base. The model gives the new bit behind a switch.
+- The ECO (``eco/frozen.eco``, applied by ``eco/frozen.tcl``) rewires 14 spare cells of clusters 21 and 25 and draws 28 nets again on M2 to M4, while the wires of every neighbouring net are held. No cell is added, removed, moved or resized.
+- Masks that changed: V1, M2, V2, M3, V3 and M4 of the top. Every other mask of the top and every mask of the partition are those of release 1.4.
+- The ECO has its own sign-off configuration, ``signoff/qap_tile_frozen.toml``, with the locked limits of ``qap_tile``, the patched RTL and bench, and a frozen table from the 1.4 routed DEF. It is the released top.
+- ``make signoff`` adds the base check, the ECO's stage, its stream comparison, model tests, sign-off run, equivalence proof, flat timing, scan shift, reset and latency tests and spare check, and builds the hand-off package from the ECO's top and the 1.4 partition. ``make ci`` adds the ECO's function step.
+- The design review has rows X1 to X11.
+
+The release run
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What ran
+     - Threads
+     - Time
+     - Result
+   * - r24
+     - ``make signoff SIGNOFF_FLAGS=--record HANDOFF_RUN=r24`` on eb7c743, fresh clone, empty build folder, lock folder beside it
+     - 8 (``THREADS=8 SIGNOFF_JOBS=8 FLAT_THREADS=4``)
+     - 2 h 6 min with the build, beside CI and, for its last 12 minutes, the release bars
+     - the base equal to release 1.4's manifest; SIGNOFF PASS ``qap_part``, ``qap_tile``, ``qap_part_eco``, ``qap_tile_eco`` and ``qap_tile_frozen``; 27 of 27 steps; ``runs/signoff.csv`` unchanged; package and tables written
+   * - r24
+     - ``signoff run --release`` on ``qap_part`` and ``qap_tile_frozen``, on the build of r24
+     - 4 and 6, side by side
+     - 13 min 47 s and 29 min 45 s
+     - SIGNOFF PASS ``qap_part`` (29 passed) and ``qap_tile_frozen`` (31 passed)
+   * - r24
+     - ``make ci`` through ``.ci/run`` on eb7c743, fresh clone, empty HOME, beside the release run
+     - 4
+     - 31 min 48 s
+     - 14 passed, 0 failed
+
+The release run rebuilt the base of release 1.4 and the ECO of run r23: the base check found its 11 views equal to release 1.4's manifest, and the package's views equal those of r23's build. Its hand-off package holds the ECO's top and the 1.4 partition, and its manifest lists the partition's views and the top's LEF and constraints as equal to release 1.4's, and the top's GDS, netlist, extraction and Liberty views as different.
+
+Figures beside 1.4
+~~~~~~~~~~~~~~~~~~
+
+The partition of 1.5 is that of 1.4, so its figures are 1.4's. The top's figures are those of the ECO's sign-off configuration ``qap_tile_frozen`` against ``qap_tile`` of 1.4 (run records r23 and r24).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4 (r22)
+     - 1.5 (r24)
+   * - setup at SS, partition, tile and flat
+     - +46.0 ps, +29.1 ps, +28.1 ps
+     - +46.0 ps, +29.0 ps, +28.3 ps
+   * - hold at FF, partition, tile and flat
+     - +12.6 ps, +17.0 ps, +9.5 ps
+     - +12.6 ps, +16.9 ps, +8.7 ps
+   * - workload
+     - 48,163 cycles, 38,530.4 ns
+     - the same (goal 39,800 ns)
+   * - power on the workload, partition and tile (estimates)
+     - 29.76 mW, 142.28 mW
+     - the same (goals 35.6 mW and 171 mW)
+   * - static IR drop, partition and tile (estimates)
+     - 0.45%, 1.14%
+     - the same
+   * - clk insertion and skew across both levels, SS
+     - 340.2 ps, 65.8 ps
+     - 340.2 ps, 65.9 ps
+   * - ring_clk insertion and skew across both levels, SS
+     - 399.4 ps, 12.3 ps
+     - the same
+   * - DRC, the kit's deck
+     - 0
+     - 0
+   * - cells of the tile, placed
+     - 100,418 for the function and 3,094 spares
+     - the same cells, 14 of the top's spares now in use
+   * - spare reach at the top
+     - 15.6 um, every cluster complete
+     - 26.8 um to the 64 complete clusters left, 225 registers beyond 20 um
+   * - swap, reject and latency cycles
+     - 180, 45, 9
+     - 180, 45, 9
+   * - mutants at the release bar, partition and tile
+     - 100% and 95%, 96.7% and 95%
+     - the same, with the patched RTL at the top
+   * - ECO
+     - rehearsal only
+     - 28 nets rerouted, no cell changed, masks V1, M2, V2, M3, V3 and M4 of the top, stage 7.4 s
+
+Listed misses and weak items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No target is missed and ``signoff/pending`` has no rows. The README and the integration notes list the weak items of release 1.4 that still stand, and these of the ECO:
+
+- Two top clusters are used, and 225 registers of the register bank, the ring station's core side, the cooling unit and the run controller are now up to 26.8 um from a complete cluster (specification, section Spares left).
+- No mutant of the sign-off's draws fell in the new logic. The bench's own targeted mutants of it were caught, but for three that no port shows (run record r23).
+- The project's equivalence proof of the ECO's netlist runs with registers free, as for 1.4, and the value of ``FROZEN`` after reset rests on the four-state reset test.
+- The latency bench reads RTL signals, so it runs on the patched RTL and not on the ECO's netlist.
+- The analyses of run records r18 and r19 and the coupling comparison were not repeated, and releases 1.0 to 1.4 were not rebuilt for this release.
 
 Release 1.4
 -----------

@@ -410,6 +410,26 @@ One row for each run that decided something. Slack is at SS with the 5% derates,
      -
      - 0
      - 4,836
+   * - r24
+     - eb7c743
+     - qap_part
+     - SIGNOFF PASS, release bars
+     - +46.0
+     - 0
+     - +12.6 (FF)
+     - 27
+     - 0
+     - 3,149
+   * - r24
+     - eb7c743
+     - qap_tile_frozen (ECO)
+     - SIGNOFF PASS, release bars
+     - +29.0
+     - 0
+     - +16.9 (FF)
+     -
+     - 0
+     - 4,836
 
 Records
 -------
@@ -436,5 +456,6 @@ Records
 - ``r21_spares_signoff.rst``: the base with spare cells signed off and recorded, every figure against r20 with the causes of those that moved, the spare check and its bad case, and the metal-only ECO rehearsal on both levels.
 - ``r22_release.rst``: release 1.4, the release run with the release bars on both levels, the figures equal to r21's, flat timing of the rehearsal and the mutant figures.
 - ``r23_frozen_eco.rst``: the ``FROZEN`` status bit as a metal-only ECO on the routed top of 1.4: the base checked against release 1.4's manifest, the stage with its held neighbours, the ECO's sign-off and checks, and every figure beside the base's.
+- ``r24_release.rst``: release 1.5, the release run with the base check, the release bars on ``qap_part`` and the ECO's top, CI, and the layouts equal to r23's.
 
-From r04 on, WNS, TNS and hold are the flow's final report with extracted parasitics and the built clock tree (r06, r12, r13, r16, r17 and r20 to r23: the sign-off command's own figures), hold at FF, and area includes the tree and the repair buffers. Overflow is the global router's count of tracks over the derated capacity, all on edges that still had free tracks, and DRC is the router's marker count.
+From r04 on, WNS, TNS and hold are the flow's final report with extracted parasitics and the built clock tree (r06, r12, r13, r16, r17 and r20 to r24: the sign-off command's own figures), hold at FF, and area includes the tree and the repair buffers. Overflow is the global router's count of tracks over the derated capacity, all on edges that still had free tracks, and DRC is the router's marker count.
