@@ -41,6 +41,15 @@ The stage first reported its routed timing from the parasitics that it had read 
 Sign-off and checks
 -------------------
 
+A first attempt at this run, ``make signoff SIGNOFF_FLAGS=--record HANDOFF_RUN=r23`` on 59df164, failed its ``signoff_qap_tile`` step::
+
+    fail target/clk: 10 ns (at most 0.8), the shortest period of any mode, against the design's target_ns
+    fail unmatched: 2 tighter limits bind nothing ... [[timing.clock]] func matches no mode, [[timing.port]] func matches no mode
+    SIGNOFF FAIL qap_tile (not signed off): 23 passed; failed: crossings, power, ir, sdc, constrained, goals
+
+Moving the design and the extra benches out of the top's common sign-off file had cut the lines of its functional mode, so the base was timed in ``shift`` alone. The run was stopped, the figures that it had written were not kept, and b5d6010 restores the mode. The ECO's sign-off run below followed on that commit, and the release run r24 repeats every step of ``make signoff``.
+
+
 ``signoff run signoff/qap_tile_frozen.toml --record -j 8`` on b5d6010 took 1,350 s and ended::
 
     PASS  frozen       15 of 15 items passed, 90 s
