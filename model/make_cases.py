@@ -171,7 +171,7 @@ def write_lines(path, lines):
     path.write_text("".join(line + "\n" for line in lines))
 
 
-def write_case(directory, name, beats, config, frozen=False):
+def write_case(directory, name, beats, config):
     problem = parse_load(beats)
     write_lines(directory / f"{name}.load.hex", [f"{beat:016x}" for beat in beats])
     write_lines(directory / f"{name}.config.hex", [f"{value:08x}" for value in config.registers()])
@@ -180,11 +180,10 @@ def write_case(directory, name, beats, config, frozen=False):
 
     result = None
     if not problem.repeated_location():
-        result = run(problem, config, frozen=frozen)
+        result = run(problem, config)
         write_lines(directory / f"{name}.unload.hex", [f"{beat:016x}" for beat in result.unload_beats()])
         write_lines(directory / f"{name}.trace", trace_lines(result))
-        if frozen:
-            write_lines(directory / f"{name}.frozen", level_lines(result))
+        write_lines(directory / f"{name}.frozen", level_lines(result))
     write_lines(directory / f"{name}.info", info_lines(problem, result))
     return problem, result
 
@@ -418,7 +417,6 @@ def target_case(directory):
 
 
 # CASES OF THE FROZEN STATUS BIT
-# Written only with --frozen, together with a levels file for every case.
 
 def frozen_case(directory):
     source = Source(0x100C)
@@ -433,7 +431,7 @@ def frozen_case(directory):
     config = None
     for seed_pick in range(1, 4096):
         candidate = Config(t0=0x8000, alpha=0xFFFF, steps=3, levels=6, seed_pick=seed_pick, seed_noise=0x1535)
-        result = run(problem, candidate, frozen=True)
+        result = run(problem, candidate)
         pattern = [level.frozen for level in result.levels]
         middle = any(pattern[n] and not pattern[n + 1] for n in range(1, len(pattern) - 1))
         if pattern[0] or not pattern[-1] or not middle:
@@ -444,7 +442,7 @@ def frozen_case(directory):
         break
 
     assert config is not None
-    return write_case(directory, "frozen", beats, config, frozen=True)
+    return write_case(directory, "frozen", beats, config)
 
 
 def improving_after_rejects(result, steps, after_frozen):
@@ -479,7 +477,7 @@ def frozen_target_case(directory):
     stop_trial = None
     for seed_pick in range(1, 4096):
         candidate = Config(t0=0, alpha=0xF000, steps=4, levels=4, seed_pick=seed_pick, seed_noise=0x1647)
-        full = run(problem, candidate, frozen=True)
+        full = run(problem, candidate)
         stop_trial = improving_after_rejects(full, candidate.steps, after_frozen=False)
         if stop_trial is not None:
             config = candidate
@@ -488,7 +486,7 @@ def frozen_target_case(directory):
             break
 
     assert config is not None
-    problem, result = write_case(directory, "frozen_target", beats, config, frozen=True)
+    problem, result = write_case(directory, "frozen_target", beats, config)
     assert result.target_met
     assert result.trials == stop_trial + 1
     assert not result.frozen
@@ -501,18 +499,10 @@ def frozen_probe_case(directory):
     source = Source(0x100E)
     zero = [[0] * SIZE for _ in range(SIZE)]
     config = Config(t0=0, alpha=0xF000, steps=1, levels=1, seed_pick=0x1759, seed_noise=0x186B)
-    problem, result = write_case(directory, "frozen_probe", load_beats(zero, zero, source.shuffled(SIZE)), config,
-                                 frozen=True)
+    problem, result = write_case(directory, "frozen_probe", load_beats(zero, zero, source.shuffled(SIZE)), config)
     assert result.frozen_levels == [0]
     assert result.accepts == 0
     return problem, result
-
-
-FROZEN_CASES = [
-    frozen_case,
-    frozen_target_case,
-    frozen_probe_case,
-]
 
 
 CASES = [
@@ -527,46 +517,29 @@ CASES = [
     short_case,
     rounding_case,
     target_case,
+    frozen_case,
+    frozen_target_case,
+    frozen_probe_case,
 ]
 
 
-def write_levels(directory, name):
-    # Levels file of a case made without the switch, from the case's own files
-    beats = [int(line, 16) for line in (directory / f"{name}.load.hex").read_text().split()]
-    registers = [int(line, 16) for line in (directory / f"{name}.config.hex").read_text().split()]
-    stop = directory / f"{name}.stop.hex"
-    if stop.exists():
-        registers += [int(line, 16) for line in stop.read_text().split()]
-    result = run(parse_load(beats), Config(*registers), frozen=True)
-    write_lines(directory / f"{name}.frozen", level_lines(result))
-
-
-def write_cases(directory, frozen=False):
+def write_cases(directory):
     directory.mkdir(parents=True, exist_ok=True)
     write_lines(directory / "noise_table.hex", [f"{value:03x}" for value in NOISE_TABLE])
     results = []
     for make_case in CASES:
         _, result = make_case(directory)
-        name = make_case.__name__.removesuffix("_case")
-        results.append((name, result))
-        if frozen and result is not None:
-            write_levels(directory, name)
-    if frozen:
-        for make_case in FROZEN_CASES:
-            _, result = make_case(directory)
-            results.append((make_case.__name__.removesuffix("_case"), result))
+        results.append((make_case.__name__.removesuffix("_case"), result))
     return results
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--output", type=Path, default=CASE_DIRECTORY)
-    parser.add_argument("--frozen", action="store_true",
-                        help="also write the levels files and the cases of the FROZEN status bit")
     arguments = parser.parse_args()
 
     total_cycles = 0
-    for name, result in write_cases(arguments.output, frozen=arguments.frozen):
+    for name, result in write_cases(arguments.output):
         if result is None:
             print(f"{name:12} perm_error")
             continue

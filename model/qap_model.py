@@ -253,18 +253,14 @@ class Result:
     zero_metric_slots: int = 0
     temperature: int | None = None
     target_met: bool = False
-    levels: list | None = None                # with frozen only, one Level a level whose last trial completed
+    levels: list = field(default_factory=list)   # one Level a level whose last trial completed
 
     @property
     def frozen(self):
-        if self.levels is None:
-            return None
         return any(level.frozen for level in self.levels)
 
     @property
     def frozen_levels(self):
-        if self.levels is None:
-            return None
         return [level.index for level in self.levels if level.frozen]
 
     def unload_beats(self):
@@ -287,12 +283,10 @@ def slot_uniforms(state):
     return state, uniforms
 
 
-def run(problem, config, noise_table=NOISE_TABLE, stale_column_trials=(), frozen=False):
+def run(problem, config, noise_table=NOISE_TABLE, stale_column_trials=()):
     # Trials named in stale_column_trials read the column of the next
     # facility's location as it was before the previous exchange. This is a
     # fault of the hardware, used only to show that a case can detect it.
-    # With frozen set, the result also lists the levels whose last trial
-    # completed and whether each accepted nothing (release 1.5).
     t0, alpha, steps, levels, seed_pick, seed_noise = config.registers()
     tile = Tile(problem)
     tile.build()
@@ -321,8 +315,6 @@ def run(problem, config, noise_table=NOISE_TABLE, stale_column_trials=(), frozen
     target_reached = config.stop_on_target and result.best_cost <= target
 
     # Frozen levels
-    if frozen:
-        result.levels = []
     anneal_cycle = 0
     level_accepts = 0
 
@@ -383,12 +375,11 @@ def run(problem, config, noise_table=NOISE_TABLE, stale_column_trials=(), frozen
                 if next_a == b:
                     result.next_is_b += 1
 
-        if frozen:
-            anneal_cycle += ACCEPT_CYCLES if winner is not None else REJECT_CYCLES
-            level_accepts += winner is not None
-            if trial % steps == steps - 1:
-                result.levels.append(Level(trial // steps, level_accepts == 0, anneal_cycle - 1))
-                level_accepts = 0
+        anneal_cycle += ACCEPT_CYCLES if winner is not None else REJECT_CYCLES
+        level_accepts += winner is not None
+        if trial % steps == steps - 1:
+            result.levels.append(Level(trial // steps, level_accepts == 0, anneal_cycle - 1))
+            level_accepts = 0
 
         next_la = tile.permutation[next_a]
         result.records.append(TrialRecord(

@@ -525,24 +525,11 @@ def check_level_cycles(result, config):
     assert len(result.levels) == len(result.records) // config.steps
 
 
-def test_frozen_switch_leaves_results_unchanged():
-    problem = random_problem(91)
-    config = Config(t0=0x8000, alpha=0xC000, steps=4, levels=3, seed_pick=35, seed_noise=36)
-    plain = run(problem, config)
-    frozen = run(problem, config, frozen=True)
-    assert plain.levels is None
-    assert plain.frozen is None
-    assert plain.frozen_levels is None
-    assert frozen.unload_beats() == plain.unload_beats()
-    assert frozen.records == plain.records
-    assert make_cases.info_lines(problem, frozen) == make_cases.info_lines(problem, plain)
-
-
 def test_frozen_middle_level():
     # Zero F and D: any noise above zero wins at T0, and ALPHA = 0 gives T = 0 from the second level
     problem = zero_problem(92)
     config = Config(t0=0x100000, alpha=0, steps=3, levels=3, seed_pick=37, seed_noise=38)
-    result = run(problem, config, frozen=True)
+    result = run(problem, config)
     assert level_pattern(result) == [False, True, True]
     assert result.frozen_levels == [1, 2]
     assert result.frozen
@@ -553,9 +540,8 @@ def test_frozen_middle_level():
 
 @pytest.fixture(scope="module")
 def frozen_cases(tmp_path_factory):
-    # The cases of the FROZEN status bit, which only the switch writes
     directory = tmp_path_factory.mktemp("frozen_cases")
-    for make_case in make_cases.FROZEN_CASES:
+    for make_case in (make_cases.frozen_case, make_cases.frozen_target_case, make_cases.frozen_probe_case):
         make_case(directory)
     return directory
 
@@ -571,7 +557,7 @@ def read_frozen_case(directory, name):
 
 def test_frozen_case_levels(frozen_cases):
     problem, config = read_frozen_case(frozen_cases, "frozen")
-    result = run(problem, config, frozen=True)
+    result = run(problem, config)
     pattern = level_pattern(result)
     assert not pattern[0]
     assert pattern[-1]
@@ -586,7 +572,7 @@ def test_frozen_last_level():
     # T = 0 from the second level on, where no zero change is accepted
     problem = zero_problem(97)
     config = Config(t0=0x100000, alpha=0, steps=2, levels=2, seed_pick=41, seed_noise=42)
-    result = run(problem, config, frozen=True)
+    result = run(problem, config)
     assert level_pattern(result) == [False, True]
     assert result.levels[1].set_cycle == 2 * ACCEPT_CYCLES + 2 * REJECT_CYCLES
     check_level_cycles(result, config)
@@ -594,7 +580,7 @@ def test_frozen_last_level():
 
 def test_frozen_probe():
     problem = zero_problem(93)
-    result = run(problem, Config(t0=0, alpha=0xF000, steps=1, levels=1), frozen=True)
+    result = run(problem, Config(t0=0, alpha=0xF000, steps=1, levels=1))
     assert result.accepts == 0
     assert result.frozen_levels == [0]
     assert result.levels[0].last_completion == REJECT_CYCLES - 1
@@ -604,7 +590,7 @@ def test_frozen_probe():
 def test_accepts_in_every_level():
     problem = random_problem(94)
     config = Config(t0=0xFFFFFFFF, alpha=0xFFFF, steps=3, levels=3, seed_pick=39, seed_noise=40)
-    result = run(problem, config, frozen=True)
+    result = run(problem, config)
     assert result.accepts == result.trials
     assert result.frozen_levels == []
     assert not result.frozen
@@ -613,13 +599,13 @@ def test_accepts_in_every_level():
 
 @pytest.mark.parametrize("steps, levels", [(0, 8), (8, 0), (0, 0)])
 def test_no_trials_sets_nothing(steps, levels):
-    result = run(zero_problem(95), Config(t0=0, steps=steps, levels=levels), frozen=True)
+    result = run(zero_problem(95), Config(t0=0, steps=steps, levels=levels))
     assert result.levels == []
     assert result.frozen is False
 
 
 def test_target_met_by_the_initial_cost_sets_nothing():
-    result = run(zero_problem(96), Config(t0=0, steps=1, levels=1, target_cost=0, options=1), frozen=True)
+    result = run(zero_problem(96), Config(t0=0, steps=1, levels=1, target_cost=0, options=1))
     assert result.trials == 0
     assert result.levels == []
     assert not result.frozen
@@ -628,7 +614,7 @@ def test_target_met_by_the_initial_cost_sets_nothing():
 def test_target_stop_leaves_its_level_unjudged(frozen_cases):
     # The stop trial follows rejects in its own level and comes after no frozen level
     problem, config = read_frozen_case(frozen_cases, "frozen_target")
-    result = run(problem, config, frozen=True)
+    result = run(problem, config)
     assert result.target_met
     stop_trial = result.trials - 1
     position = stop_trial % config.steps
@@ -642,10 +628,10 @@ def test_target_stop_leaves_its_level_unjudged(frozen_cases):
 
 def test_target_stop_after_a_frozen_level(frozen_cases):
     problem, config = read_frozen_case(frozen_cases, "frozen")
-    full = run(problem, config, frozen=True)
+    full = run(problem, config)
     stop_trial = make_cases.improving_after_rejects(full, config.steps, after_frozen=True)
     target = full.records[stop_trial].best_cost
-    result = run(problem, Config(*config.registers(), target_cost=target, options=1), frozen=True)
+    result = run(problem, Config(*config.registers(), target_cost=target, options=1))
     assert result.trials == stop_trial + 1
     assert result.levels == full.levels[:stop_trial // config.steps]
     assert result.frozen
@@ -656,9 +642,9 @@ def test_target_stop_at_the_end_of_a_level():
     # The stop and the count end the level together, and the level counts with its accept
     problem = random_problem(83)
     config = Config(t0=0x1000000, alpha=0x8000, steps=4, levels=6, seed_pick=23, seed_noise=24)
-    full = run(problem, config, frozen=True)
+    full = run(problem, config)
     trial = [t for t in improving_trials(full) if t % config.steps == config.steps - 1 and t + 1 < full.trials][0]
-    result = run(problem, stopped(config, full.records[trial].best_cost), frozen=True)
+    result = run(problem, stopped(config, full.records[trial].best_cost))
     assert result.trials == trial + 1
     assert result.levels == full.levels[:trial // config.steps + 1]
     assert not result.levels[-1].frozen
@@ -673,9 +659,7 @@ def read_case(name, directory=CASE_DIRECTORY):
 
 
 def test_cases_are_current(tmp_path):
-    # A tree that holds levels files was generated with the FROZEN switch
-    frozen = any(CASE_DIRECTORY.glob("*.frozen"))
-    make_cases.write_cases(tmp_path, frozen=frozen)
+    make_cases.write_cases(tmp_path)
     generated = sorted(path.name for path in tmp_path.iterdir())
     stems = {name.split(".")[0] for name in generated}
     kept = sorted(path.name for path in CASE_DIRECTORY.iterdir() if path.name.split(".")[0] in stems)

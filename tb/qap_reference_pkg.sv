@@ -64,6 +64,14 @@ package qap_reference_pkg;
   int unsigned next_is_a;
   int unsigned next_is_b;
 
+  // LEVELS
+  // Anneal cycles count from 0 at the first trial's start. A level is listed once its last trial completes, and is
+  // frozen if none of its trials accepted.
+  longint result_anneal_cycles;
+  longint level_completions [$];              // anneal cycle in which the level's last trial completes
+  bit level_frozen [$];
+  bit result_frozen;
+
   function automatic logic [31:0] xorshift(input logic [31:0] state);
     logic [31:0] next;
     next = state ^ (state << 13);
@@ -178,6 +186,7 @@ package qap_reference_pkg;
     int distance_difference;
     int unsigned steps;
     int unsigned trials;
+    int unsigned level_accepts;
 
     if (!noise_table_built) begin
       build_noise_table();
@@ -221,6 +230,11 @@ package qap_reference_pkg;
     next_is_a = 0;
     next_is_b = 0;
     trial_best.delete();
+    result_anneal_cycles = 0;
+    level_completions.delete();
+    level_frozen.delete();
+    result_frozen = 1'b0;
+    level_accepts = 0;
 
     for (int unsigned t = 0; t < trials; t++) begin
       if (stop_on_target && $signed(best_cost) <= $signed(target_cost)) begin
@@ -289,6 +303,18 @@ package qap_reference_pkg;
         end
       end
       trial_best.push_back(best_cost);
+
+      // LEVEL END
+      result_anneal_cycles += (winner >= 0) ? ACCEPT_CYCLES : REJECT_CYCLES;
+      if (winner >= 0) begin
+        level_accepts++;
+      end
+      if (t % steps == steps - 1) begin
+        level_completions.push_back(result_anneal_cycles - 1);
+        level_frozen.push_back(level_accepts == 0);
+        result_frozen |= level_accepts == 0;
+        level_accepts = 0;
+      end
     end
     result_trials = trial_best.size();
     result_temperature = temperature;

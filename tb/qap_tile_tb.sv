@@ -118,13 +118,19 @@ module qap_tile_tb;
   );
 
   // CLOCKS
+  // clk stands low after edge clk_hold while clk_hold is set, so that a ring access can be served in a chosen cycle.
   real clk_period = 1.0;
+  longint clk_edge = 0;
+  longint clk_hold = -1;
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
     clk = 1'b0;
     forever begin
       #(clk_period / 2.0);
+      if (!clk) begin
+        wait (clk_hold < 0 || clk_edge < clk_hold);
+      end
       clk = ~clk;
     end
   end
@@ -156,9 +162,236 @@ module qap_tile_tb;
   logic [31:0] unload_random = 32'h2468_ACE1;
   logic [31:0] ring_random = 32'h0F1E_2D3C;
 
+  // FROZEN STATUS BIT
+  // Events act at clk edges counted like clk_edge, and a read served in the cycle that ends at edge x sees those up to
+  // x - 1. The Cassis-QAP specification (section Frozen anneal) puts a frozen level's set at the edge after its last
+  // decision, a START's clear at the edge after the START and a CLEAR's at its own edge, and a set wins a tie with a
+  // CLEAR. The reference gives each decision as an anneal cycle. No document gives the edges from START to the first
+  // anneal cycle, so the bench learns them from a read of CYCLES in an anneal and, until then, bounds each set by the
+  // 64 build sweeps and by the first result beat.
+  localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
+  localparam longint MIN_BUILD_CYCLES = 64 * SWEEP_CYCLES;
+  localparam int CLEAR_EVENT = 0;
+  localparam int SET_EVENT = 1;
+  localparam int RESET_EVENT = 2;
+  localparam int MAX_UNSURE = 6;              // events of unknown edge in one prediction
+  localparam int FROZEN_OPEN = 2;             // a prediction that the events leave open
+  localparam int NOT_STATUS = -1;             // an access that is no read of STATUS
+
+  longint anneal_offset = -1;                 // clk edges from the START edge to the first anneal cycle
+  longint access_delay = -1;                  // clk edges from the ring edge at which an access starts to its cycle
+
+  // RUNS
+  longint run_start_edges [$];
+  longint run_abort_edges [$];                // core reset that ended the run early
+  longint run_first_beats [$];                // 0 until the first result beat moves
+  longint run_anneal_cycles [$];
+
+  // SETS
+  int set_runs [$];
+  longint set_completions [$];
+
+  // CLEARS, STARTS AND CORE RESETS
+  longint clear_low [$];
+  longint clear_high [$];
+  bit clear_optional [$];                     // may not have acted at all
+  int clear_kind [$];
+
+  int frozen_reads = 0;                       // reads of STATUS whose bit 3 was checked
+  int frozen_set_reads = 0;                   // those that expected it set
+
+  function automatic void frozen_clear(input longint low, input longint high, input bit optional, input int kind);
+    clear_low.push_back(low);
+    clear_high.push_back(high);
+    clear_optional.push_back(optional);
+    clear_kind.push_back(kind);
+  endfunction
+
+  // The reference of the run must be prepared before its START.
+  function automatic void frozen_run_start(input longint edge_number);
+    run_start_edges.push_back(edge_number);
+    run_abort_edges.push_back(NEVER);
+    run_first_beats.push_back(0);
+    run_anneal_cycles.push_back(result_anneal_cycles);
+    for (int n = 0; n < level_frozen.size(); n++) begin
+      if (level_frozen[n]) begin
+        set_runs.push_back(run_start_edges.size() - 1);
+        set_completions.push_back(level_completions[n]);
+      end
+    end
+    frozen_clear(edge_number + 1, edge_number + 1, 1'b0, CLEAR_EVENT);
+  endfunction
+
+  function automatic void frozen_core_reset(input longint edge_number);
+    int last;
+
+    last = run_start_edges.size() - 1;
+    if (last >= 0 && run_abort_edges[last] == NEVER) begin
+      run_abort_edges[last] = edge_number;
+    end
+    frozen_clear(edge_number, edge_number, 1'b0, RESET_EVENT);
+  endfunction
+
+  function automatic void frozen_first_beat(input longint edge_number);
+    int last;
+
+    last = run_start_edges.size() - 1;
+    if (last >= 0 && run_first_beats[last] == 0) begin
+      run_first_beats[last] = edge_number;
+    end
+  endfunction
+
+  // Edges at which set n may act. A set that a core reset overtook may not act, and one after it never does.
+  function automatic bit set_window(input int n, output longint low, output longint high, output bit optional);
+    int run;
+
+    run = set_runs[n];
+    if (anneal_offset >= 0) begin
+      low = run_start_edges[run] + anneal_offset + set_completions[n] + 1;
+      high = low;
+    end
+    else begin
+      low = run_start_edges[run] + MIN_BUILD_CYCLES + set_completions[n] + 1;
+      high = NEVER;
+      if (run_first_beats[run] != 0) begin
+        high = run_first_beats[run] - (run_anneal_cycles[run] - 1 - set_completions[n]);
+      end
+    end
+    optional = 1'b0;
+    if (low > run_abort_edges[run]) begin
+      return 1'b0;
+    end
+    if (high > run_abort_edges[run]) begin
+      high = run_abort_edges[run];
+      optional = 1'b1;
+    end
+    return 1'b1;
+  endfunction
+
+  // The bit for a read served in the cycle that ends at edge x: 0, 1, or FROZEN_OPEN.
+  function automatic int frozen_at(input longint x);
+    longint low [$];
+    longint high [$];
+    bit optional [$];
+    int kind [$];
+    longint event_low;
+    longint event_high;
+    bit event_optional;
+    longint sure_edge;
+    int sure_kind;
+    int unsure [$];
+    int choices;
+    int combination;
+    int pick;
+    longint edge_number;
+    longint last_edge;
+    int last_kind;
+    int value;
+    int result;
+
+    // Events that may have acted by edge x - 1
+    for (int n = 0; n < clear_low.size(); n++) begin
+      if (clear_low[n] <= x - 1) begin
+        low.push_back(clear_low[n]);
+        high.push_back(clear_high[n]);
+        optional.push_back(clear_optional[n]);
+        kind.push_back(clear_kind[n]);
+      end
+    end
+    for (int n = 0; n < set_runs.size(); n++) begin
+      if (set_window(n, event_low, event_high, event_optional) && event_low <= x - 1) begin
+        low.push_back(event_low);
+        high.push_back(event_high);
+        optional.push_back(event_optional);
+        kind.push_back(SET_EVENT);
+      end
+    end
+
+    // The last event that surely acted decides, unless one of unknown edge may have acted after it
+    sure_edge = -1;
+    sure_kind = CLEAR_EVENT;
+    for (int n = 0; n < low.size(); n++) begin
+      if (low[n] == high[n] && !optional[n]
+          && (low[n] > sure_edge || (low[n] == sure_edge && kind[n] > sure_kind))) begin
+        sure_edge = low[n];
+        sure_kind = kind[n];
+      end
+    end
+    for (int n = 0; n < low.size(); n++) begin
+      if ((low[n] != high[n] || optional[n]) && high[n] >= sure_edge) begin
+        unsure.push_back(n);
+      end
+    end
+    if (unsure.size() > MAX_UNSURE) begin
+      return FROZEN_OPEN;
+    end
+
+    // Each unsure event acts at its first edge, at its last, or not at all if it is optional
+    choices = 1;
+    for (int i = 0; i < unsure.size(); i++) begin
+      choices *= 3;
+    end
+    result = -1;
+    for (combination = 0; combination < choices; combination++) begin
+      last_edge = sure_edge;
+      last_kind = sure_kind;
+      pick = combination;
+      for (int i = 0; i < unsure.size(); i++) begin
+        edge_number = NEVER;
+        case (pick % 3)
+          0: edge_number = low[unsure[i]];
+          1: edge_number = high[unsure[i]];
+          default: edge_number = optional[unsure[i]] ? NEVER : low[unsure[i]];
+        endcase
+        pick /= 3;
+        if (edge_number <= x - 1
+            && (edge_number > last_edge || (edge_number == last_edge && kind[unsure[i]] > last_kind))) begin
+          last_edge = edge_number;
+          last_kind = kind[unsure[i]];
+        end
+      end
+      value = (last_edge >= 0 && last_kind == SET_EVENT) ? 1 : 0;
+      if (result < 0) begin
+        result = value;
+      end
+      else if (result != value) begin
+        return FROZEN_OPEN;
+      end
+    end
+    return result;
+  endfunction
+
+  // The same for a read served in a cycle that ends at an edge from first to last. The bit can change only after
+  // an edge at which an event may act.
+  function automatic int frozen_between(input longint first, input longint last);
+    longint candidates [$];
+    longint event_low;
+    longint event_high;
+    bit event_optional;
+    int value;
+
+    candidates.push_back(last);
+    for (int n = 0; n < clear_low.size(); n++) begin
+      candidates.push_back(clear_low[n] + 1);
+      candidates.push_back(clear_high[n] + 1);
+    end
+    for (int n = 0; n < set_runs.size(); n++) begin
+      if (set_window(n, event_low, event_high, event_optional)) begin
+        candidates.push_back(event_low + 1);
+        candidates.push_back(event_high + 1);
+      end
+    end
+    value = frozen_at(first);
+    foreach (candidates[i]) begin
+      if (candidates[i] > first && candidates[i] <= last && frozen_at(candidates[i]) != value) begin
+        return FROZEN_OPEN;
+      end
+    end
+    return value;
+  endfunction
+
   // CORE-SIDE MONITOR
   // Inputs change at falling edges, so everything is sampled at the rising edge that the tile sees.
-  longint clk_edge = 0;
   int core_low = 0;                           // edges in a row with rst_n low
   int core_high = 0;                          // edges since rst_n was last seen low
   bit load_moved = 1'b0;
@@ -186,6 +419,9 @@ module qap_tile_tb;
     if (!rst_n && !test_mode) begin
       core_low++;
       core_high = 0;
+      if (core_low == 1) begin
+        frozen_core_reset(clk_edge);
+      end
       load_count = 0;
       run_phase = 0;
       unload_count = 0;
@@ -209,6 +445,7 @@ module qap_tile_tb;
         run_phase = 2;
         start_edge = clk_edge - 1;
         unload_count = 0;
+        frozen_run_start(start_edge);
       end
 
       // LOAD_READY AFTER RELEASE AND OUTSIDE RUNS
@@ -239,6 +476,7 @@ module qap_tile_tb;
         else if (unload_ready) begin
           if (unload_count == 0) begin
             first_unload_edge = clk_edge;
+            frozen_first_beat(clk_edge);
           end
           unload_beats[unload_count] = unload_data;
           unload_count++;
@@ -277,11 +515,35 @@ module qap_tile_tb;
   end
 
   // CASES
+  // The case files are those of the tree that holds this bench, wherever the simulator runs.
+  string case_directory;
   string case_name;
+
+  function automatic string case_folder();
+    string path;
+    int cut;
+    int slashes;
+
+    path = `__FILE__;
+    cut = 0;
+    slashes = 0;
+    for (int i = path.len() - 1; i >= 0 && slashes < 2; i--) begin
+      if (path[i] == "/") begin
+        slashes++;
+        cut = i + 1;
+      end
+    end
+    if (slashes < 2) begin
+      cut = 0;
+    end
+    return {path.substr(0, cut - 1), "tests/cases/"};
+  endfunction
   logic [63:0] case_load [LOAD_BEATS];
   logic [31:0] case_settings [SETTINGS];
   logic [63:0] case_unload [UNLOAD_BEATS];
   bit case_has_unload = 1'b0;
+  longint case_level_completions [$];         // from the case's levels file
+  bit case_level_frozen [$];
 
   task automatic read_words(input string path, input int count, output logic [63:0] words [$]);
     int file;
@@ -302,25 +564,58 @@ module qap_tile_tb;
     end
   endtask
 
+  // A levels file gives the number of completed levels, then a line for each: its number, 1 if it was frozen, and the
+  // anneal cycle in which its last trial completed.
+  task automatic read_levels(input string path);
+    int file;
+    int count;
+    int level;
+    int frozen;
+    longint completion;
+
+    case_level_completions.delete();
+    case_level_frozen.delete();
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read %s", path));
+      return;
+    end
+    if ($fscanf(file, "%d", count) != 1) begin
+      count = -1;
+    end
+    while ($fscanf(file, "%d %d %d", level, frozen, completion) == 3) begin
+      if (level != case_level_frozen.size()) begin
+        fail($sformatf("%s lists level %0d as number %0d", path, level, case_level_frozen.size()));
+      end
+      case_level_frozen.push_back(frozen != 0);
+      case_level_completions.push_back(completion);
+    end
+    $fclose(file);
+    if (count != case_level_frozen.size()) begin
+      fail($sformatf("%s announces %0d levels and lists %0d", path, count, case_level_frozen.size()));
+    end
+  endtask
+
   task automatic read_case(input string name, input bit with_unload);
     logic [63:0] words [$];
 
     case_name = name;
-    read_words({"tests/cases/", name, ".load.hex"}, LOAD_BEATS, words);
+    read_words({case_directory, name, ".load.hex"}, LOAD_BEATS, words);
     for (int i = 0; i < LOAD_BEATS; i++) begin
       case_load[i] = (i < words.size()) ? words[i] : 64'd0;
     end
-    read_words({"tests/cases/", name, ".config.hex"}, SETTINGS, words);
+    read_words({case_directory, name, ".config.hex"}, SETTINGS, words);
     for (int i = 0; i < SETTINGS; i++) begin
       case_settings[i] = (i < words.size()) ? words[i][31:0] : 32'd0;
       settings[i] = case_settings[i];
     end
     case_has_unload = with_unload;
     if (with_unload) begin
-      read_words({"tests/cases/", name, ".unload.hex"}, UNLOAD_BEATS, words);
+      read_words({case_directory, name, ".unload.hex"}, UNLOAD_BEATS, words);
       for (int i = 0; i < UNLOAD_BEATS; i++) begin
         case_unload[i] = (i < words.size()) ? words[i] : 64'd0;
       end
+      read_levels({case_directory, name, ".frozen"});
     end
   endtask
 
@@ -439,11 +734,135 @@ module qap_tile_tb;
     return $sformatf("packet %0d (station %0d, %s, address 0x%02h)", id, header[15:13], access, header[7:0]);
   endfunction
 
+  // REGISTER ACCESS ACROSS THE CLOCKS
+  // The Cassis-QAP interface note (section Packets) keeps a station busy from the start of an access until its
+  // header leaves, STATION_DELAY edges after it arrived, and serves packets MIN_STATION_SPACING edges apart, so an
+  // access starts ACCESS_START ring edges after its header arrives. Its request toggle then crosses into clk through
+  // a synchronizer, so the access acts a fixed number of clk edges after the last clk edge before that ring edge,
+  // whatever the ratio of the clocks.
+  localparam longint MIN_STATION_SPACING = 8;
+  localparam longint ACCESS_START = STATION_DELAY - MIN_STATION_SPACING;
+
+  function automatic longint access_ring_edge(input int id);
+    int position;
+
+    position = 0;
+    for (int i = 0; i < 5; i++) begin
+      if (ring_order[i] == int'(ring_requests[id].words[15:13])) begin
+        position = i;
+      end
+    end
+    return ring_requests[id].slot + STATION_DELAY * longint'(position) + ACCESS_START;
+  endfunction
+
+  // FROZEN AT THE RING
+  // An access is served access_delay clk edges after the last clk edge before its start at the ring side, which each
+  // START measures. Before the first START the bench knows only that it was served between entry and return.
+  function automatic void served_edges(input int id, output longint first, output longint last);
+    if (access_delay >= 0) begin
+      first = clk_at_ring[int'(access_ring_edge(id) % 1024)] + access_delay;
+      last = first;
+    end
+    else begin
+      first = clk_at_ring[int'(ring_requests[id].slot % 1024)];
+      last = clk_edge;
+    end
+  endfunction
+
+  function automatic bit is_top_access(input int id, input bit write, input logic [7:0] address);
+    logic [15:0] header;
+
+    header = ring_requests[id].words[15:0];
+    return header[15:13] == 3'(TOP) && header[12] == write && header[7:0] == address;
+  endfunction
+
+  // Latest run started before the edge, or -1
+  function automatic int run_at(input longint edge_number);
+    int run;
+
+    run = -1;
+    for (int r = 0; r < run_start_edges.size(); r++) begin
+      if (run_start_edges[r] < edge_number) begin
+        run = r;
+      end
+    end
+    return run;
+  endfunction
+
+  // A CLEAR that was lost or not taken may have acted at any edge since its header entered.
+  function automatic void frozen_lost(input int id);
+    if (is_top_access(id, 1'b1, REG_CTRL) && ring_requests[id].words[17]) begin
+      frozen_clear(clk_at_ring[int'(ring_requests[id].slot % 1024)], clk_edge, 1'b1, CLEAR_EVENT);
+    end
+  endfunction
+
+  // Returns the value of STATUS bit 3 in a read, or NOT_STATUS
+  function automatic int frozen_judge(input int id, input logic [1:0] status, input logic [31:0] value);
+    longint first;
+    longint last;
+    longint delay;
+    longint offset;
+    int run;
+
+    // START AND CLEAR
+    if (is_top_access(id, 1'b1, REG_CTRL)) begin
+      if (status == DONE && ring_requests[id].words[16] && run_start_edges.size() > 0) begin
+        delay = run_start_edges[run_start_edges.size() - 1] - clk_at_ring[int'(access_ring_edge(id) % 1024)];
+        if (access_delay < 0) begin
+          access_delay = delay;
+        end
+        else if (delay != access_delay) begin
+          fail($sformatf("%s: START acted %0d clk edges after its access started, an earlier START %0d", describe(id),
+                         delay, access_delay));
+        end
+      end
+      if (ring_requests[id].words[17]) begin
+        if (status == DONE || status == REFUSED) begin
+          served_edges(id, first, last);
+          frozen_clear(first, last, 1'b0, CLEAR_EVENT);
+        end
+        else begin
+          frozen_lost(id);
+        end
+      end
+    end
+
+    // CYCLES IN AN ANNEAL
+    if (is_top_access(id, 1'b0, REG_CYCLES) && status == DONE && access_delay >= 0) begin
+      served_edges(id, first, last);
+      run = run_at(first);
+      if (run >= 0 && first <= run_abort_edges[run] && value > 32'd0
+          && longint'(value) < run_anneal_cycles[run]) begin
+        offset = first - longint'(value) - run_start_edges[run];
+        if (anneal_offset < 0) begin
+          anneal_offset = offset;
+          $display("the first anneal cycle ends %0d clk edges after START, from CYCLES read as %0d", offset, value);
+        end
+        else if (offset != anneal_offset) begin
+          fail($sformatf("CYCLES read as %0d puts the first anneal cycle %0d clk edges after START, not %0d", value,
+                         offset, anneal_offset));
+        end
+      end
+    end
+
+    // STATUS
+    if (is_top_access(id, 1'b0, REG_STATUS) && status == DONE) begin
+      served_edges(id, first, last);
+      return frozen_between(first, last);
+    end
+    return NOT_STATUS;
+  endfunction
+
   // Judges a run that came back at the east end against the request that sent it.
   function automatic void ring_judge(input int id, input ring_run_t run);
     logic [79:0] mask;
     logic [15:0] header;
     logic [1:0] status;
+    logic [31:0] value_mask;
+    logic [31:0] expected_value;
+    int frozen;
+    longint first;
+    longint last;
 
     ring_requests[id].done = 1'b1;
     ring_requests[id].status = run.words[11:10];
@@ -468,6 +887,27 @@ module qap_tile_tb;
         fail($sformatf("%s came through a ring reset", describe(id)));
       end
       default: begin
+        // FROZEN
+        value_mask = ring_requests[id].value_mask;
+        expected_value = ring_requests[id].expected_value;
+        frozen = frozen_judge(id, status, run.words[47:16]);
+        if (frozen != NOT_STATUS) begin
+          value_mask &= ~32'h8;
+          expected_value &= ~32'h8;
+          served_edges(id, first, last);
+          frozen_reads++;
+          if (frozen == FROZEN_OPEN) begin
+            fail($sformatf("%s: FROZEN cannot be predicted for a read served in a cycle ending at edge %0d to %0d",
+                           describe(id), first, last));
+          end
+          else if (run.words[19] !== 1'(frozen)) begin
+            fail($sformatf("%s: FROZEN read as %b in the cycle ending at edge %0d, expected %0d", describe(id),
+                           run.words[19], first, frozen));
+          end
+          if (frozen == 1) begin
+            frozen_set_reads++;
+          end
+        end
         if ((run.words[15:0] & 16'hF3FF) !== (header & 16'hF3FF)) begin
           fail($sformatf("%s: header came back as 0x%04h", describe(id), run.words[15:0]));
         end
@@ -482,9 +922,9 @@ module qap_tile_tb;
                          ring_requests[id].expected_status));
         end
         else if (status == DONE && !header[12]
-                 && (run.words[47:16] & ring_requests[id].value_mask) !== ring_requests[id].expected_value) begin
+                 && (run.words[47:16] & value_mask) !== expected_value) begin
           fail($sformatf("%s read 0x%08h, expected 0x%08h under mask 0x%08h", describe(id), run.words[47:16],
-                         ring_requests[id].expected_value, ring_requests[id].value_mask));
+                         expected_value, value_mask));
         end
       end
     endcase
@@ -509,6 +949,7 @@ module qap_tile_tb;
       if (ring_requests[i].sent && !ring_requests[i].done) begin
         fail($sformatf("%s did not come back", describe(i)));
         ring_requests[i].done = 1'b1;
+        frozen_lost(i);
       end
     end
     ring_judge(id, run);
@@ -523,6 +964,7 @@ module qap_tile_tb;
       if (ring_requests[i].sent && !ring_requests[i].done) begin
         ring_requests[i].done = 1'b1;
         ring_requests[i].status = 2'bxx;
+        frozen_lost(i);
         if (ring_requests[i].outcome != EXPECT_LOST) begin
           fail($sformatf("%s was cleared by a ring reset", describe(i)));
         end
@@ -682,6 +1124,7 @@ module qap_tile_tb;
               fail($sformatf("%s did not come back", describe(i)));
             end
             ring_requests[i].done = 1'b1;
+            frozen_lost(i);
           end
         end
       end
@@ -831,6 +1274,21 @@ module qap_tile_tb;
         end
       end
 
+      // FROZEN LEVELS AGAINST THE MODEL
+      if (case_has_unload) begin
+        if (case_level_frozen.size() != level_frozen.size()) begin
+          fail($sformatf("%s: the reference completes %0d levels, the model file %0d", check_label,
+                         level_frozen.size(), case_level_frozen.size()));
+        end
+        for (int n = 0; n < level_frozen.size() && n < case_level_frozen.size(); n++) begin
+          if (level_frozen[n] != case_level_frozen[n] || level_completions[n] != case_level_completions[n]) begin
+            fail($sformatf("%s: level %0d is frozen %0d ending in anneal cycle %0d, the model file gives %0d and %0d",
+                           check_label, n, level_frozen[n], level_completions[n], case_level_frozen[n],
+                           case_level_completions[n]));
+          end
+        end
+      end
+
       // PERMUTATIONS AND COSTS
       unload_places(3, final_places);
       unload_places(11, best_places);
@@ -928,6 +1386,44 @@ module qap_tile_tb;
     while (unload_valid !== 1'b1 && run_phase == 2 && clk_edge - start_edge < run_limit()) begin
       @(negedge clk);
     end
+  endtask
+
+  // FROZEN TIMING
+  task automatic learn_anneal_offset();
+    while (anneal_offset < 0 && run_phase == 2 && unload_count == 0) begin
+      register_expect(TOP, REG_CYCLES, 32'd0, 32'd0);
+      wait_sent(last_request());
+    end
+    ring_finish();
+    if (anneal_offset < 0) begin
+      fail($sformatf("%s: no read of CYCLES landed in the anneal", case_name));
+    end
+  endtask
+
+  // Serves an access of the top in the cycle that ends at edge served. clk stands still from access_delay edges
+  // before it until the access has started at the ring side. The task returns without waiting for the packet, so
+  // that the next timed access can follow within a few cycles.
+  task automatic timed_top_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                                  input logic [1:0] expected_status, input longint served, output int id);
+    longint hold;
+
+    if (last_request() >= 0) begin
+      wait_sent(last_request());
+    end
+    hold = served - access_delay;
+    if (access_delay < 0 || hold <= clk_edge) begin
+      fail($sformatf("%s: an access cannot be served at edge %0d from edge %0d", case_name, served, clk_edge));
+      hold = clk_edge + 1;
+    end
+    clk_hold = hold;
+    wait (clk_edge == hold);
+    ring_post(TOP, write, address, data, expected_status, 32'd0, 32'd0);
+    id = last_request();
+    wait_sent(id);
+    while (ring_edge <= access_ring_edge(id)) begin
+      @(negedge ring_clk);
+    end
+    clk_hold = -1;
   endtask
 
   // The settings are written before each START, since a core reset returns them to their reset values.
@@ -1045,6 +1541,7 @@ module qap_tile_tb;
       read_case("all_reject", 1'b1);
     end
     run_case(case_name);
+    status_expect(RUN_DONE | IDLE);
     if (accept && result_accepts != result_trials) begin
       fail("all_accept: the case rejects some trials");
     end
@@ -1075,6 +1572,9 @@ module qap_tile_tb;
     end
     case_has_unload = 1'b0;
     run_case({case_name, " with fewer trials"});
+    status_expect(RUN_DONE | IDLE);
+    register_write(TOP, REG_CTRL, CTRL_CLEAR, DONE);
+    status_expect(IDLE);
     difference = (first_port - port_cycles) - (first_cycles - longint'(got_cycles));
     $display("%s: %0d fewer trials took %0d fewer cycles at the ports and %0d fewer anneal cycles", case_name,
              first_trials - longint'(got_trials), first_port - port_cycles, first_cycles - longint'(got_cycles));
@@ -1105,6 +1605,7 @@ module qap_tile_tb;
   endtask
 
   task automatic test_checks();
+    logic [31:0] status;
     bit seen;
 
     // START AND CLEAR IN IDLE
@@ -1207,6 +1708,37 @@ module qap_tile_tb;
     status_expect(LOADED);
     read_case("short", 1'b1);
     run_case("short after second");
+
+    // FROZEN PROBE
+    // With F and D zero every delta is zero, which T0 = 0 never accepts, so the probe's one level is frozen. A host
+    // that reads bit 3 clear after it has a release without FROZEN.
+    read_case("frozen_probe", 1'b1);
+    run_case("frozen_probe");
+    register_read(TOP, REG_STATUS, status);
+    if (status[3] !== 1'b1) begin
+      fail($sformatf("frozen_probe: STATUS reads 0x%08h after the probe run, FROZEN clear", status));
+    end
+
+    // RUNS WITHOUT TRIALS
+    // START clears FROZEN, and a run with STEPS or LEVELS zero sets nothing.
+    for (int i = 0; i < 2; i++) begin
+      read_case("frozen_probe", 1'b0);
+      settings[(i == 0) ? SET_STEPS : SET_LEVELS] = 32'd0;
+      prepare_reference();
+      write_settings();
+      load_send(0, LOAD_BEATS);
+      status_expect(RUN_DONE | LOADED);
+      start_run();
+      status_expect(BUILD);
+      wait_run_end();
+      check_results((i == 0) ? "frozen_probe with STEPS zero" : "frozen_probe with LEVELS zero");
+      status_expect(RUN_DONE | IDLE);
+      if (i == 0) begin
+        read_case("frozen_probe", 1'b1);
+        run_case("frozen_probe again");
+        status_expect(RUN_DONE | IDLE);
+      end
+    end
   endtask
 
   // TEST: BACKPRESSURE
@@ -1294,6 +1826,8 @@ module qap_tile_tb;
 
   task automatic test_reset_core();
     logic [31:0] id_value;
+    longint clk_from;
+    longint ring_from;
     longint short_port;
     longint short_cycles;
     longint accept_port;
@@ -1399,6 +1933,38 @@ module qap_tile_tb;
     unload_stop_at = -1;
     run_case_after_reset("short after a reset in mid-unload");
 
+    // FROZEN CLEARED BY A CORE RESET IN MID-RUN
+    // Every level of all_reject is frozen. The reset follows a read that finds FROZEN set, with levels still to run,
+    // and the bit must read 0, and not unknown, once the top serves again.
+    read_case("all_reject", 1'b1);
+    settings[SET_LEVELS] = 32'd16;
+    case_has_unload = 1'b0;
+    prepare_reference();
+    write_settings();
+    load_send(0, LOAD_BEATS);
+    start_run();
+    learn_anneal_offset();
+    wait_clk_edge(start_edge + anneal_offset + level_completions[1] + 2);
+    status_expect(ANNEAL);
+    if (run_phase != 2 || ring_requests[last_request()].answer[3] !== 1'b1) begin
+      fail("all_reject: FROZEN not seen set in mid-run before the core reset");
+    end
+    @(negedge clk);
+    clk_from = clk_edge;
+    ring_from = ring_edge;
+    rst_n = 1'b0;
+    wait_reset_length(clk_from, ring_from, CORE_RESET_RING_EDGES, 1'b0);
+    rst_n = 1'b1;
+    run_phase = 0;
+    register_expect(TOP, REG_STATUS, IDLE, ALL);
+    ring_requests[last_request()].earliest = ring_edge + 5;
+    ring_finish();
+    if (ring_requests[last_request()].answer[3] !== 1'b0) begin
+      fail("all_reject: FROZEN not clear after a core reset in mid-run");
+    end
+    read_case("short", 1'b1);
+    run_case("short after a core reset with FROZEN set");
+
     // READS AROUND A CORE RESET
     // The reset falls at a range of times around the moment each station answers a read of its ID. The read
     // comes back NOT_TAKEN, or DONE with the ID.
@@ -1488,6 +2054,18 @@ module qap_tile_tb;
     wait_run_end();
     check_results("second under ring resets");
     expect_settings();
+
+    // FROZEN KEPT BY A RING RESET
+    read_case("all_reject", 1'b1);
+    run_case("all_reject");
+    status_expect(RUN_DONE | IDLE);
+    ring_reset_pulse(release_edge);
+    register_expect(TOP, REG_STATUS, RUN_DONE | IDLE, ALL);
+    ring_requests[last_request()].earliest = release_edge + 3;
+    ring_finish();
+    if (ring_requests[last_request()].answer[3] !== 1'b1) begin
+      fail("all_reject: FROZEN not kept through a ring reset");
+    end
   endtask
 
   // Asserts the ring reset with the third word of a write to station 0.
@@ -1970,27 +2548,6 @@ module qap_tile_tb;
   // The stop runs expect REJECT_CYCLES anneal cycles for each rejected trial and ACCEPT_CYCLES for each accepted one,
   // from the cycle table in the reference package.
 
-  // REGISTER ACCESS ACROSS THE CLOCKS
-  // The Cassis-QAP interface note (section Packets) keeps a station busy from the start of an access until its
-  // header leaves, STATION_DELAY edges after it arrived, and serves packets MIN_STATION_SPACING edges apart, so an
-  // access starts ACCESS_START ring edges after its header arrives. Its request toggle then crosses into clk through
-  // a synchronizer, so the access acts a fixed number of clk edges after the last clk edge before that ring edge,
-  // whatever the ratio of the clocks.
-  localparam longint MIN_STATION_SPACING = 8;
-  localparam longint ACCESS_START = STATION_DELAY - MIN_STATION_SPACING;
-
-  function automatic longint access_ring_edge(input int id);
-    int position;
-
-    position = 0;
-    for (int i = 0; i < 5; i++) begin
-      if (ring_order[i] == int'(ring_requests[id].words[15:13])) begin
-        position = i;
-      end
-    end
-    return ring_requests[id].slot + STATION_DELAY * longint'(position) + ACCESS_START;
-  endfunction
-
   // BENCH STEPS
   // The simulator copies a task into every caller, so the target tests hand their ring and run steps to one
   // process that holds the only copy.
@@ -2003,7 +2560,9 @@ module qap_tile_tb;
     STEP_START,
     STEP_WAIT_END,
     STEP_WAIT_STATE,
-    STEP_CORE_RESET
+    STEP_CORE_RESET,
+    STEP_LEARN_OFFSET,
+    STEP_TIMED_ACCESS
   } bench_step_t;
 
   bench_step_t step_kind;
@@ -2011,6 +2570,11 @@ module qap_tile_tb;
   bit step_flag;
   logic [31:0] step_state;
   bit step_busy = 1'b0;
+  logic [7:0] step_address;
+  logic [31:0] step_data;
+  logic [1:0] step_status;
+  longint step_served;
+  int step_id;
 
   task automatic bench_step(input bench_step_t kind);
     step_kind = kind;
@@ -2028,7 +2592,7 @@ module qap_tile_tb;
         STEP_FINISH: ring_finish();
         STEP_READ_CASE: read_case(step_name, step_flag);
         STEP_READ_STOP: begin
-          read_words({"tests/cases/", step_name, ".stop.hex"}, 2, words);
+          read_words({case_directory, step_name, ".stop.hex"}, 2, words);
           target_cost = (words.size() > 0) ? words[0][31:0] : 32'd0;
           stop_on_target = (words.size() > 1) ? words[1][0] : 1'b0;
         end
@@ -2043,6 +2607,8 @@ module qap_tile_tb;
           end
         end
         STEP_CORE_RESET: core_reset_with_offer();
+        STEP_LEARN_OFFSET: learn_anneal_offset();
+        STEP_TIMED_ACCESS: timed_top_access(step_flag, step_address, step_data, step_status, step_served, step_id);
         default: begin
         end
       endcase
@@ -2064,6 +2630,18 @@ module qap_tile_tb;
   task automatic wait_for_state(input logic [31:0] state);
     step_state = state;
     bench_step(STEP_WAIT_STATE);
+  endtask
+
+  // Serves an access of the top in the cycle that ends at edge served, and returns its request.
+  task automatic top_access_at(input bit write, input logic [7:0] address, input logic [31:0] data,
+                               input logic [1:0] expected_status, input longint served, output int id);
+    step_flag = write;
+    step_address = address;
+    step_data = data;
+    step_status = expected_status;
+    step_served = served;
+    bench_step(STEP_TIMED_ACCESS);
+    id = step_id;
   endtask
 
   task automatic check_status(input logic [31:0] expected);
@@ -2268,6 +2846,7 @@ module qap_tile_tb;
     logic [31:0] low_targets [3] = '{32'd0, 32'd1, ALL};
     logic [31:0] target;
     int stop_trial;
+    int first_frozen;
 
     // TARGET MET IN MID-RUN, WITH REQUESTS IN BUILD, ANNEAL AND UNLOAD
     // Refused writes would stop the run at once or disarm the stop, had they taken effect.
@@ -2423,6 +3002,36 @@ module qap_tile_tb;
     end
     timing_differences.sort();
     $display("FIGURE target_stop_extra_cycles %0d", timing_differences[timing_differences.size() - 1]);
+
+    // FROZEN AND THE TARGET STOP
+    // The stop of frozen_target follows rejects in its own level and no frozen level, so FROZEN stays clear. A stop
+    // after a frozen level of frozen leaves it set.
+    load_case("frozen_target", 1'b1);
+    read_stop("frozen_target");
+    run_stop_case("frozen_target", target_cost, STOP_ON_TARGET);
+    if (!result_target_met || result_frozen || got_trials % settings[SET_STEPS] == 0) begin
+      fail("frozen_target: the reference does not stop the case in mid-level with FROZEN clear");
+    end
+    load_case("frozen", 1'b1);
+    run_stop_case("frozen", 32'd0, 32'd0);
+    first_frozen = -1;
+    for (int n = level_frozen.size() - 1; n >= 0; n--) begin
+      if (level_frozen[n]) begin
+        first_frozen = n;
+      end
+    end
+    stop_trial = improving_trial((first_frozen + 1) * int'(settings[SET_STEPS][15:0]), 1'b0);
+    case_has_unload = 1'b0;
+    if (first_frozen < 0 || stop_trial < 0) begin
+      fail("frozen: no trial after a frozen level improves the best cost");
+    end
+    else begin
+      run_stop_case($sformatf("frozen stopping after trial %0d, past frozen level %0d", stop_trial, first_frozen),
+                    trial_best[stop_trial], STOP_ON_TARGET);
+      if (!result_frozen || got_trials != 32'(stop_trial + 1)) begin
+        fail("frozen: the reference does not stop the case after a frozen level");
+      end
+    end
   endtask
 
   // TEST: TARGET_STATUS
@@ -2461,6 +3070,10 @@ module qap_tile_tb;
   task automatic test_target_status();
     logic [7:0] unknown [3] = '{8'h0F, 8'h10, 8'h13};
     longint build_port;
+    longint set_edges [2];
+    longint gap;
+    string label;
+    int id;
 
     // STOP REGISTERS IN IDLE
     load_case("target", 1'b1);
@@ -2560,7 +3173,118 @@ module qap_tile_tb;
     bench_step(STEP_WAIT_END);
     check_stop_run("target under ring resets");
     bench_step(STEP_EXPECT_SETTINGS);
+
+    // FROZEN THROUGH AN ANNEAL
+    // Reads of CYCLES place the first anneal cycle. CLEARs and reads of STATUS then alternate through the anneal of
+    // frozen, whose later levels set FROZEN again.
+    load_case("frozen", 1'b1);
+    target_cost = 32'd0;
+    stop_on_target = 1'b0;
+    prepare_reference();
+    load_send(0, LOAD_BEATS);
+    bench_step(STEP_WRITE_SETTINGS);
+    write_stop(32'd0, 32'd0);
+    bench_step(STEP_START);
+    bench_step(STEP_LEARN_OFFSET);
+    while (run_phase == 2 && unload_count == 0) begin
+      register_write(TOP, REG_CTRL, CTRL_CLEAR, DONE);
+      register_expect(TOP, REG_STATUS, 32'd0, 32'd0);
+      wait_sent(last_request());
+    end
+    bench_step(STEP_WAIT_END);
+    bench_step(STEP_FINISH);
+    check_results("frozen with CLEARs through its anneal");
+    register_write(TOP, REG_CTRL, CTRL_CLEAR, DONE);
+    check_status(IDLE);
+
+    // FROZEN AROUND ITS SET
+    // frozen_probe with two levels of two trials, both frozen, the first in mid-run and the second at the run's end.
+    // Let t be the decision of a level's last trial. Accesses are served in chosen cycles: reads in the set cycle
+    // t + 1 and in t + 2, a CLEAR in t + 1, which the set wins, and a START in t + 1, which is refused.
+    for (int variant = 0; variant < 4; variant++) begin
+      load_case("frozen_probe", 1'b0);
+      settings[SET_STEPS] = 32'd2;
+      settings[SET_LEVELS] = 32'd2;
+      target_cost = 32'd0;
+      stop_on_target = 1'b0;
+      prepare_reference();
+      load_send(0, LOAD_BEATS);
+      bench_step(STEP_WRITE_SETTINGS);
+      write_stop(32'd0, 32'd0);
+      bench_step(STEP_START);
+      for (int n = 0; n < 2; n++) begin
+        set_edges[n] = start_edge + anneal_offset + level_completions[n] + 1;
+      end
+      gap = access_delay + 3;
+      case (variant)
+        0: begin
+          label = "reads in the set cycles";
+          frozen_read_at(set_edges[0], 1'b0);
+          top_access_at(1'b1, REG_CTRL, CTRL_CLEAR, DONE, set_edges[0] + gap, id);
+          frozen_read_at(set_edges[1], 1'b0);
+        end
+        1: begin
+          label = "reads in the cycles after the sets";
+          frozen_read_at(set_edges[0] + 1, 1'b1);
+          top_access_at(1'b1, REG_CTRL, CTRL_CLEAR, DONE, set_edges[0] + 1 + gap, id);
+          frozen_read_at(set_edges[1] + 1, 1'b1);
+        end
+        2: begin
+          label = "CLEARs in the set cycles";
+          top_access_at(1'b1, REG_CTRL, CTRL_CLEAR, DONE, set_edges[0], id);
+          frozen_read_at(set_edges[0] + gap, 1'b1);
+          top_access_at(1'b1, REG_CTRL, CTRL_CLEAR, DONE, set_edges[0] + 2 * gap, id);
+          frozen_read_at(set_edges[0] + 3 * gap, 1'b0);
+          top_access_at(1'b1, REG_CTRL, CTRL_CLEAR, DONE, set_edges[1], id);
+        end
+        default: begin
+          label = "STARTs in the set cycles";
+          top_access_at(1'b1, REG_CTRL, CTRL_START, REFUSED, set_edges[0], id);
+          frozen_read_at(set_edges[0] + gap, 1'b1);
+          top_access_at(1'b1, REG_CTRL, CTRL_START, REFUSED, set_edges[1], id);
+        end
+      endcase
+      bench_step(STEP_FINISH);
+      check_timed_reads({"frozen_probe with two levels, ", label});
+      bench_step(STEP_WAIT_END);
+      check_results({"frozen_probe with two levels, ", label});
+      check_status(RUN_DONE | ((variant == 3) ? START_REFUSED : 32'd0) | IDLE);
+      if (ring_requests[last_request()].answer[3] !== 1'b1) begin
+        fail($sformatf("frozen_probe with two levels, %s: FROZEN clear after the run", label));
+      end
+      register_write(TOP, REG_CTRL, CTRL_CLEAR, DONE);
+      check_status(IDLE);
+      $display("frozen_probe with two levels, %s: levels decided at edges %0d and %0d, accesses %0d edges apart",
+               label, set_edges[0] - 1, set_edges[1] - 1, gap);
+    end
   endtask
+
+  // Reads STATUS in the cycle that ends at edge served. check_timed_reads compares FROZEN with the value given once
+  // the reads are back.
+  int timed_reads [$];
+  logic timed_expected [$];
+
+  task automatic frozen_read_at(input longint served, input logic expected);
+    int id;
+
+    top_access_at(1'b0, REG_STATUS, 32'd0, DONE, served, id);
+    timed_reads.push_back(id);
+    timed_expected.push_back(expected);
+  endtask
+
+  function automatic void check_timed_reads(input string label);
+    int id;
+
+    foreach (timed_reads[i]) begin
+      id = timed_reads[i];
+      if (ring_requests[id].status !== DONE || ring_requests[id].answer[3] !== timed_expected[i]) begin
+        fail($sformatf("%s: %s came back with status %0d and 0x%08h, FROZEN %b expected", label, describe(id),
+                       ring_requests[id].status, ring_requests[id].answer, timed_expected[i]));
+      end
+    end
+    timed_reads.delete();
+    timed_expected.delete();
+  endfunction
 
   // TARGET TEST PROCESSES
   // Each of these tests runs in a process of its own, so that the main process does not grow by their copies.
@@ -2599,6 +3323,7 @@ module qap_tile_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    case_directory = case_folder();
     $display("test %s, clk period %0.3f ns", test_name, clk_period);
 
     // POWER-UP RESET
@@ -2631,6 +3356,8 @@ module qap_tile_tb;
     endcase
 
     repeat (20) @(negedge clk);
+    $display("FROZEN checked in %0d reads of STATUS, %0d of them with the bit expected set", frozen_reads,
+             frozen_set_reads);
     if (errors == 0) begin
       $display("BENCH PASS");
     end
