@@ -105,6 +105,8 @@ module qap_top
   logic [31:0] target_cost;
   logic        stop_on_target;
   logic        target_reached;
+  logic        frozen_set;
+  logic        first_trial;
 
   qap_top_registers u_registers (
     .clk(clk),
@@ -121,6 +123,8 @@ module qap_top
     .perm_error_set(load_done && load_perm_error),
     .perm_error_clear(load_first_beat),
     .run_done_set(unload_done),
+    .frozen_set(frozen_set),
+    .first_trial(first_trial),
     .start(start),
     .cost(cost),
     .best_cost(best_cost),
@@ -256,6 +260,8 @@ module qap_top
     .winner_facility(winner_facility),
     .first_level(first_level),
     .next_level(next_level),
+    .frozen_set(frozen_set),
+    .first_trial(first_trial),
     .unload_start(unload_start),
     .unload_done(unload_done),
     .trials(trials),

@@ -56,6 +56,9 @@ module qap_top_control
   // cooling
   output logic        first_level,
   output logic        next_level,
+  // frozen level
+  output logic        frozen_set,
+  output logic        first_trial,        // from an accepted START to the first trial
   // unload
   output logic        unload_start,
   input  logic        unload_done,
@@ -78,7 +81,6 @@ module qap_top_control
   phase_t     phase;
   logic [1:0] wait_count;
   logic       build_final;         // the read of row 63 is issued
-  logic       first_trial;
   logic [15:0] level_count;        // temperatures begun
   logic [15:0] level_trials;       // trials begun at this temperature
   logic       anneal_active;       // from the first trial's start to the last one's end
@@ -262,6 +264,25 @@ module qap_top_control
       end
     end
   end
+
+  // LEVEL WITHOUT AN ACCEPT
+  // A level is judged in the cycle after its last trial completes, which is
+  // the cycle after the next level's first trial issues, or the first cycle
+  // after anneal_active falls at the end of the run.
+  logic level_started;             // the cycle after a level's first trial issues
+  logic level_quiet;               // no accept since this level's first trial
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      level_started <= 1'b0;
+      level_quiet <= 1'b0;
+    end else begin
+      level_started <= first_level || next_level;
+      level_quiet <= anneal_active && (level_started || (level_quiet && !accepted));
+    end
+  end
+
+  assign frozen_set = level_quiet && (level_started || !anneal_active);
 
   // TRIAL REGISTERS
   always_ff @(posedge clk) begin

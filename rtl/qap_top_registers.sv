@@ -20,6 +20,8 @@ module qap_top_registers
   input  logic        perm_error_set,
   input  logic        perm_error_clear,
   input  logic        run_done_set,
+  input  logic        frozen_set,
+  input  logic        first_trial,        // from an accepted START to the first trial
   output logic        start,              // accepted START
   // status values
   input  logic [31:0] cost,
@@ -65,6 +67,7 @@ module qap_top_registers
   logic start_refused;
   logic run_done;
   logic target_met;
+  logic frozen;
 
   // ACCESS DECODE
   logic known_address;
@@ -147,17 +150,20 @@ module qap_top_registers
   // STICKY STATUS BITS
   // CLEAR acts before the events of its own cycle. A load that completes with
   // an error as the next load's first beat moves leaves the flag clear.
+  // FROZEN is cleared through first_trial, one cycle after the START.
   always_ff @(posedge clk) begin
     if (reset) begin
       perm_error <= 1'b0;
       start_refused <= 1'b0;
       run_done <= 1'b0;
       target_met <= 1'b0;
+      frozen <= 1'b0;
     end else begin
       perm_error <= ((perm_error && !clear) || perm_error_set) && !perm_error_clear;
       start_refused <= (start_refused && !clear) || start_refusal;
       run_done <= (run_done && !clear && !start) || run_done_set;
       target_met <= (target_met && !clear && !start) || (run_done_set && target_reached);
+      frozen <= (frozen && !clear && !first_trial) || frozen_set;
     end
   end
 
@@ -165,7 +171,7 @@ module qap_top_registers
   always_comb begin
     case (reg_address)
       ADDRESS_ID: reg_read_data = IDENTITY;
-      ADDRESS_STATUS: reg_read_data = {24'd0, target_met, run_done, start_refused, perm_error, 1'b0, state};
+      ADDRESS_STATUS: reg_read_data = {24'd0, target_met, run_done, start_refused, perm_error, frozen, state};
       ADDRESS_T0: reg_read_data = start_temperature;
       ADDRESS_ALPHA: reg_read_data = {16'd0, alpha};
       ADDRESS_STEPS: reg_read_data = {16'd0, steps};

@@ -55,12 +55,20 @@ for level in $levels; do
       echo "$here/${level}_tb.sv"
     } > "$folder/files.f" || { echo "xcheck $level $view: FAIL, no file list"; status=1; continue; }
 
-    # The FROZEN bit of release 1.5 is read from the view's own register.
+    # STATUS bit 3 from the view's own register. The netlist keeps the
+    # register's name, and synthesis stores the bit uninverted, so the
+    # flip-flop's QN holds its complement.
     probe=()
-    if [ "$level" = tile ] && [ "$view" = rtl ] && [ -n "${FROZEN_RTL:-}" ]; then
-      probe=(-DFROZEN_BIT="$FROZEN_RTL")
-    elif [ "$level" = tile ] && [ "$view" = netlist ] && [ -n "${FROZEN_NETLIST:-}" ]; then
-      probe=(-DFROZEN_BIT="$FROZEN_NETLIST")
+    if [ "$level" = tile ] && [ "$view" = rtl ]; then
+      probe=(-DFROZEN_BIT="${FROZEN_RTL:-dut.u_top.u_registers.frozen}")
+    elif [ "$level" = tile ]; then
+      register=$(grep -o 'u_top\.u_registers\.frozen\$[A-Za-z0-9_]*' "$folder/qap_tile.v" | head -1)
+      if [ -z "$register" ]; then
+        echo "xcheck $level $view: FAIL, no FROZEN register in $tile_netlist"
+        status=1
+        continue
+      fi
+      probe=(-DFROZEN_BIT="${FROZEN_NETLIST:-(~dut.\\$register .QN)}")
     fi
 
     start=$(date +%s)
