@@ -13,12 +13,6 @@ ci_model = python3 -m pytest -q model
 
 ci_function = signoff run signoff/$(1).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/signoff_$(1)
 
-# The FROZEN ECO's function: its patches applied to a copy, the model's tests
-# there, and the ECO's configuration with the patched RTL and bench.
-ci_frozen = $(MAKE) --no-print-directory frozen-model \
-  && signoff run signoff/qap_tile_frozen.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
-  --out $(CI_BUILD)/signoff_qap_tile_frozen
-
 # The ring and reset runs again at the 1.0 ns clock of release 1.2, for its
 # ratio of 10 clk cycles to a ring cycle.
 ci_bench_1ns = PERIOD_NS=1.0 BENCH_BUILD=$(CI_BUILD)/bench_1ns bash tests/bench/run.sh \
@@ -61,7 +55,6 @@ ci:
 	@$(call ci_step,model,$(ci_model))
 	@$(call ci_step,function_qap_part,$(call ci_function,qap_part))
 	@$(call ci_step,function_qap_tile,$(call ci_function,qap_tile))
-	@$(call ci_step,function_qap_tile_frozen,$(ci_frozen))
 	@$(call ci_step,bench_1ns,$(ci_bench_1ns))
 	@$(call ci_step,part_tb,$(ci_part_tb))
 	@$(call ci_step,flow,$(ci_flow))

@@ -62,8 +62,10 @@ LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
 eco-wiring: eco
 	python3 scripts/compare_wiring.py $(PART_RESULTS)/6_final.def $(PART_ECO)/6_final.def
 	python3 scripts/compare_wiring.py $(TILE_RESULTS)/6_final.def $(TILE_ECO)/6_final.def
-	$(PYTHON_EXE) scripts/compare_masks.py $(LAYER_MAP) $(PART_RESULTS)/6_final.gds $(PART_ECO)/6_final.gds
-	$(PYTHON_EXE) scripts/compare_masks.py $(LAYER_MAP) $(TILE_RESULTS)/6_final.gds $(TILE_ECO)/6_final.gds
+	$(PYTHON_EXE) scripts/compare_masks.py $(LAYER_MAP) $(PART_RESULTS)/6_final.gds $(PART_ECO)/6_final.gds \
+	  --allowed V1 M2 V2 M3 V3 M4
+	$(PYTHON_EXE) scripts/compare_masks.py $(LAYER_MAP) $(TILE_RESULTS)/6_final.gds $(TILE_ECO)/6_final.gds \
+	  --allowed V1 M2 V2 M3 V3 M4
 
 # The scan shift test on the rehearsal's netlists.
 .PHONY: scan-eco
@@ -76,6 +78,3 @@ scan-eco: eco
 .PHONY: flat-timing-eco
 flat-timing-eco: eco
 	$(MAKE) --no-print-directory flat-timing FLAT_VARIANT=eco FLAT_BUILD=$(BUILD)/flat_eco
-
-include frozen.mk
-include spares_eco.mk

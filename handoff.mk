@@ -2,9 +2,7 @@
 # What chip integration takes: each level's GDS, netlist, parasitics and
 # constraints, the partition's abstract with a timing view per corner, the
 # budget, clock-latency and spare-cell tables, the flat timing reports and a
-# manifest. From release 1.5 the top is the FROZEN ECO's layout, with the
-# partition of release 1.4, and the manifest marks the views that differ
-# from release 1.4's.
+# manifest.
 # The kit's extraction rules hold one corner, so each level has one SPEF,
 # which every timing corner reads.
 HANDOFF := $(BUILD)/handoff
@@ -21,7 +19,7 @@ HANDOFF_TABLES := tables/budget.rst tables/budget.txt tables/clock_latency.rst t
   tables/spares_qap_part.rst tables/spares_qap_tile.rst
 
 .PHONY: handoff handoff-views handoff-bad
-handoff-views: frozen-qap_tile abstract-qap_part-routed
+handoff-views: final-qap_tile abstract-qap_part-routed
 	rm -rf $(HANDOFF)/qap_part $(HANDOFF)/qap_tile
 	mkdir -p $(HANDOFF)/qap_part $(HANDOFF)/qap_tile
 	python3 scripts/gds_epoch.py $(PART_RESULTS)/6_final.gds $(HANDOFF)/qap_part/qap_part.gds
@@ -32,16 +30,16 @@ handoff-views: frozen-qap_tile abstract-qap_part-routed
 	  cp $(ROUTED_ABSTRACT)/qap_part_$$corner.lib $(HANDOFF)/qap_part/qap_part_$$corner.lib; \
 	done
 	cp $(SDC_DIR)/qap_part.sdc $(SDC_DIR)/qap_part_func.sdc $(SDC_DIR)/qap_part_shift.sdc $(HANDOFF)/qap_part/
-	python3 scripts/gds_epoch.py $(TILE_FROZEN)/6_final.gds $(HANDOFF)/qap_tile/qap_tile.gds
-	cp $(TILE_FROZEN)/6_final.v $(HANDOFF)/qap_tile/qap_tile.v
-	cp $(TILE_FROZEN)/6_final.spef $(HANDOFF)/qap_tile/qap_tile.spef
+	python3 scripts/gds_epoch.py $(TILE_RESULTS)/6_final.gds $(HANDOFF)/qap_tile/qap_tile.gds
+	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/qap_tile/qap_tile.v
+	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/qap_tile/qap_tile.spef
 	cp $(SDC_DIR)/qap_tile.sdc $(SDC_DIR)/qap_tile_func.sdc $(SDC_DIR)/qap_tile_shift.sdc $(HANDOFF)/qap_tile/
 	mkdir -p $(HANDOFF)_abstract
 	grep -v set_driving_cell $(SDC_DIR)/qap_tile.sdc > $(HANDOFF)_abstract/qap_tile.sdc
 	cp $(SDC_DIR)/qap_tile_func.sdc $(HANDOFF)_abstract/
 	for corner in slow typical fast; do \
-	  cd $(HANDOFF)/qap_tile && CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(TILE_FROZEN)/6_final.odb \
-	    PARASITICS=$(TILE_FROZEN)/6_final.spef SDC=$(HANDOFF)_abstract/qap_tile_func.sdc \
+	  cd $(HANDOFF)/qap_tile && CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(TILE_RESULTS)/6_final.odb \
+	    PARASITICS=$(TILE_RESULTS)/6_final.spef SDC=$(HANDOFF)_abstract/qap_tile_func.sdc \
 	    EXTRA_LEFS="$(TILE_ROUTED_LEFS)" \
 	    EXTRA_LIBS="$(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(ROUTED_ABSTRACT)/qap_part_$$corner.lib" \
 	    $(PNR_RUN) $(CURDIR)/flow/qap_tile/abstract.tcl > $(HANDOFF)_abstract/$$corner.log 2>&1 \
@@ -49,18 +47,9 @@ handoff-views: frozen-qap_tile abstract-qap_part-routed
 	done
 
 # The tables and reports name the run and the commit that they come from.
-# Each is made from the ECO's top in a make call of its own.
-HANDOFF_FLAT := $(BUILD)/flat_frozen
-handoff_flat = qap_tile_FLAT_VARIANT=frozen FLAT_BUILD=$(HANDOFF_FLAT)
-
-handoff: handoff-views
-	$(MAKE) --no-print-directory budget-table TILE_RESULTS=$(TILE_FROZEN)
-	$(MAKE) --no-print-directory clock-table flat-reports $(handoff_flat)
-	$(MAKE) --no-print-directory spare-table-part spare-table-frozen SPARE_TABLE_FROZEN=$(TABLES)/spares_qap_tile.rst
+handoff: handoff-views budget-table clock-table flat-reports spare-table
 	python3 scripts/manifest.py $(HANDOFF) --run $(HANDOFF_RUN) --commit $(HANDOFF_COMMIT) \
-	  --expect $(HANDOFF_VIEWS) $(HANDOFF_TABLES) flat_timing/index.txt \
-	  --against eco/release_1.4.manifest --against-name "release 1.4" --views $(HANDOFF_VIEWS) \
-	  --output $(HANDOFF)/MANIFEST.txt
+	  --expect $(HANDOFF_VIEWS) $(HANDOFF_TABLES) flat_timing/index.txt --output $(HANDOFF)/MANIFEST.txt
 	cat $(HANDOFF)/MANIFEST.txt
 
 # A release keeps in the documents the manifest of the package that it
@@ -71,7 +60,7 @@ handoff: handoff-views
 handoff-doc:
 	mkdir -p doc/handoff
 	cp $(HANDOFF)/MANIFEST.txt doc/handoff_manifest.txt
-	cp $(HANDOFF)/tables/budget.rst $(HANDOFF)/tables/clock_latency.rst $(HANDOFF_FLAT)/flat_timing_excerpt.txt doc/handoff/
+	cp $(HANDOFF)/tables/budget.rst $(HANDOFF)/tables/clock_latency.rst $(FLAT_EXCERPT) doc/handoff/
 	cp $(HANDOFF)/tables/spares_qap_part.rst $(HANDOFF)/tables/spares_qap_tile.rst doc/handoff/
 
 # Each check must fail on a bad input: a GDS stream cut short, and a

@@ -1,11 +1,9 @@
 # SIGN-OFF
-# Every level from a clean checkout to GDS, then the check that the rebuilt
-# base equals release 1.4's, the sign-off command on each level, the
-# partition first since the tile's run reads its verdict, and the project's
-# own checks of what the command does not measure. The ECO rehearsal follows
-# on copies of the routed levels, then the FROZEN ECO on the routed top with
-# its own sign-off run and checks, and the hand-off package of release 1.5,
-# whose top is the ECO's.
+# Every level from a clean checkout to GDS, then the sign-off command on
+# each level, the partition first since the tile's run reads its verdict,
+# and the project's own checks of what the command does not measure. The ECO
+# rehearsal follows on copies of the routed levels, with its own sign-off
+# runs and checks, and last the hand-off package.
 SIGNOFF_BUILD := $(BUILD)/signoff_checks
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
@@ -37,7 +35,6 @@ spare_bad = python3 scripts/drop_spare_cluster.py $(1) $(2)/part_without_cluster
 signoff: final-qap_tile abstract-qap_part-routed
 	@rm -rf $(SIGNOFF_BUILD)
 	@mkdir -p $(SIGNOFF_BUILD)
-	@$(call signoff_step,base_1.4,$(MAKE) --no-print-directory base-check base-check-bad)
 	@$(call signoff_step,signoff_qap_part,signoff run signoff/qap_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 	@$(call signoff_step,signoff_qap_tile,signoff run signoff/qap_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 	@$(call signoff_step,equivalence,$(MAKE) --no-print-directory equivalence-qap_part-final equivalence-qap_tile-final)
@@ -54,16 +51,6 @@ signoff: final-qap_tile abstract-qap_part-routed
 	@$(call signoff_step,signoff_qap_tile_eco,signoff run signoff/qap_tile_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 	@$(call signoff_step,scan_shift_eco,$(MAKE) --no-print-directory scan-eco)
 	@$(call signoff_step,flat_timing_eco,$(MAKE) --no-print-directory flat-timing-eco)
-	@$(call signoff_step,frozen,$(MAKE) --no-print-directory frozen-qap_tile frozen-wiring)
-	@$(call signoff_step,model_frozen,$(MAKE) --no-print-directory frozen-model)
-	@$(call signoff_step,signoff_qap_tile_frozen,$(MAKE) --no-print-directory synth-frozen \
-	  && signoff run signoff/qap_tile_frozen.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
-	@$(call signoff_step,equivalence_frozen,$(MAKE) --no-print-directory equivalence-frozen)
-	@$(call signoff_step,flat_timing_frozen,$(MAKE) --no-print-directory flat-timing-frozen)
-	@$(call signoff_step,scan_shift_frozen,$(MAKE) --no-print-directory scan-frozen)
-	@$(call signoff_step,reset_unknowns_frozen,$(MAKE) --no-print-directory reset-frozen)
-	@$(call signoff_step,latency_frozen,$(MAKE) --no-print-directory latency-frozen)
-	@$(call signoff_step,spares_frozen,$(MAKE) --no-print-directory spares-frozen spares-frozen-bad)
 	@$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
 	@passed=$$(grep -c '^PASS' $(SIGNOFF_BUILD)/results); \
 	  failed=$$(grep -c '^FAIL' $(SIGNOFF_BUILD)/results); \

@@ -43,12 +43,7 @@ budget-table-bad:
 # Each level's spare clusters from its routed layout, and the partition's
 # clusters at each of its instances in the tile. A level that fails the spare
 # check gets no table, so the package cannot carry one from a failing layout.
-.PHONY: spare-table spare-table-part
-spare-table-part:
-	mkdir -p $(TABLES)
-	$(call spare_check,qap_part,$(PART_RESULTS)/6_final.def,$(qap_part_LEFS)) \
-	  --sites-rst $(TABLES)/spares_qap_part.rst --run "$(HANDOFF_RUN)" --commit $(HANDOFF_COMMIT)
-
+.PHONY: spare-table
 spare-table:
 	mkdir -p $(TABLES)
 	$(call spare_check,qap_part,$(PART_RESULTS)/6_final.def,$(qap_part_LEFS)) \
