@@ -41,39 +41,8 @@ def with_partition_scan_from_ports(text):
     return text
 
 
-def kept_register_cells(stages):
-    """Maps each register that synthesis kept to the instance name of its flip-flop."""
-    cells = {}
-    with open(os.path.join(stages, "ladder.txt")) as source:
-        for line in source:
-            fields = line.rstrip("\n").split("\t")
-            if len(fields) >= 3 and fields[1] == "kept":
-                cells[fields[0]] = fields[2]
-    return cells
-
-
-def with_registers_renamed(text, register_map, stages):
-    """Gives spare flip-flops that an ECO uses the names that synthesis gave their RTL registers."""
-    cells = kept_register_cells(stages)
-    with open(register_map) as source:
-        for line in source:
-            line = line.split("#")[0].split()
-            if not line:
-                continue
-            instance, register = line
-            if register not in cells:
-                raise ValueError("%s: no flip-flop in the synthesis stages" % register)
-            name = cells[register]
-            text, count = re.subn(r"(\n\s*\w+\s+)%s(\s*\()" % re.escape(instance),
-                                  lambda match: "%s\\%s %s" % (match.group(1), name, match.group(2)), text)
-            if count != 1:
-                raise ValueError("%s: found %d times" % (instance, count))
-    return text
-
-
 def main():
     level, file_list, netlist, stages, work_dir, threads = sys.argv[1:7]
-    register_map = sys.argv[7] if len(sys.argv) > 7 else None
     platform = os.environ["PLATFORM_DIR"]
     work_dir = os.path.realpath(work_dir)
     inputs = os.path.join(work_dir, "in")
@@ -104,14 +73,6 @@ def main():
     # the partition proof shows that they are read in scan mode alone.
     if level == "qap_tile":
         text = with_partition_scan_from_ports(text)
-    # A metal-only ECO builds new registers from spare flip-flops, which keep
-    # their spare names in the layout. The checker follows the synthesis
-    # stages into the netlist by instance name, so a spare takes the name of
-    # the flip-flop that synthesis made for its register. Under the bare RTL
-    # name the stages stop short of the netlist and no register relation is
-    # found.
-    if register_map:
-        text = with_registers_renamed(text, register_map, stages)
     with open(os.path.join(inputs, "net.v"), "w") as target:
         target.write(text)
 
