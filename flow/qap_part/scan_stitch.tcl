@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] spares.tcl]
 # SPARE CELLS
 # Created before the chains, so that their flip-flops are stitched and
 # clocked like any other.
-qap_insert_spares
+set spare_sites [qap_insert_spares]
+qap_insert_ring_spares $spare_sites
 
 # DOMAINS
 set domains [qap_scan_flops_by_clock]
