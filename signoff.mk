@@ -21,13 +21,29 @@ spare_check = python3 scripts/check_spares.py --level $(1) --def $(2) --table fl
 signoff_spares = $(call spare_check,qap_part,$(PART_RESULTS)/6_final.def,$(qap_part_LEFS)); status=$$?; \
   $(call spare_check,qap_tile,$(TILE_RESULTS)/6_final.def,$(TILE_ROUTED_LEFS)) && test $$status -eq 0
 
-# The partition without the cluster nearest to the most registers must fail
-# the check for its reach.
-spare_bad = python3 scripts/drop_spare_cluster.py $(1) $(2)/part_without_cluster.def \
-  --table flow/common/spares.tcl $(SPARE_LEFS) \
-  && { $(call spare_check,qap_part,$(2)/part_without_cluster.def,$(qap_part_LEFS)) > $(2)/spares_bad.out; \
-  status=$$?; cat $(2)/spares_bad.out; test $$status -eq 1 \
-  && grep -q "^FAIL qap_part spares: .*reach" $(2)/spares_bad.out; }
+# Each domain's bar must fail once on a bad layout: the partition without
+# the clk cluster nearest to the most registers, without ring clusters until
+# a ring register is beyond 20 um, and with a ring spare flip-flop clocked
+# from clk. A table without the ring clusters must stop the check.
+spare_drop = python3 scripts/drop_spare_cluster.py $(1) $(2) --table flow/common/spares.tcl $(SPARE_LEFS) \
+  $(addprefix --lef ,$(qap_part_LEFS))
+
+spare_must_fail = { $(call spare_check,qap_part,$(1),$(qap_part_LEFS)) $(3) > $(2); status=$$?; cat $(2); test $$status -eq 1; }
+
+spare_bad = $(call spare_drop,$(1),$(2)/part_without_cluster.def) \
+  && $(call spare_must_fail,$(2)/part_without_cluster.def,$(2)/spares_bad.out) \
+  && grep -Eq "^FAIL qap_part spares: (.*; )?clk reach [0-9.]+ um" $(2)/spares_bad.out \
+  && $(call spare_drop,$(1),$(2)/part_without_ring_cluster.def) --domain ring_clk --beyond 20 \
+  && $(call spare_must_fail,$(2)/part_without_ring_cluster.def,$(2)/spares_bad_ring.out) \
+  && grep -Eq "^FAIL qap_part spares: (.*; )?ring_clk reach [0-9.]+ um" $(2)/spares_bad_ring.out \
+  && python3 tests/cases/spares/ring_flop_on_clk.py $(1) $(2)/part_ring_flop_on_clk.def \
+  && $(call spare_must_fail,$(2)/part_ring_flop_on_clk.def,$(2)/spares_bad_clock.out) \
+  && grep -q "^qap_part: incomplete spare_ring_0: .*spare_ring_0_sdf0 CLK reaches clk, wanted ring_clk" $(2)/spares_bad_clock.out \
+  && sed '/set ::qap_ring_spare_cells/,/^}/d' flow/common/spares.tcl > $(2)/spares_without_ring.tcl \
+  && { python3 scripts/check_spares.py --level qap_part --def $(1) --table $(2)/spares_without_ring.tcl \
+  $(SPARE_LEFS) $(addprefix --lef ,$(qap_part_LEFS)) > $(2)/spares_bad_table.out; status=$$?; \
+  cat $(2)/spares_bad_table.out; test $$status -eq 1; } \
+  && grep -q "^FAIL qap_part spares: cannot check, no ::qap_ring_spare_cells table" $(2)/spares_bad_table.out
 
 # The layouts are built first. The hand-off package is a step of its own,
 # so that a failing flat check in it leaves the other steps to run.

@@ -2,16 +2,22 @@
 import argparse
 import re
 import sys
-from collections import Counter, defaultdict
+from collections import Counter
 from pathlib import Path
 
-SPARE_NAME = re.compile(r"spare_(\d+)_(\w+)")
-TIE_NET = re.compile(r"spare_\d+_(low|high)")
+DOMAINS = ("clk", "ring_clk")
+TABLE_NAMES = {"clk": "::qap_spare_cells", "ring_clk": "::qap_ring_spare_cells"}
+PREFIXES = {"clk": "spare_", "ring_clk": "spare_ring_"}
+SPARE_NAME = re.compile(r"spare_(ring_)?(\d+)_(\w+)")
+TIE_NET = re.compile(r"spare_(ring_)?\d+_(low|high)")
 TIES = {"tie_low": "low", "tie_high": "high"}
 TIE_CLASSES = {"low": "CORE TIELOW", "high": "CORE TIEHIGH"}
 UNTIED_PINS = {"CLK", "SE", "SI"}
 PHYSICAL_ONLY = ("FILLER", "DECAP", "TAPCELL")
 REGISTER_PREFIXES = ("SDF", "DFF")
+CLOCK_BUFFERS = re.compile(r"(BUF|HB\d|INV|CKINV)")
+CLOCK_GATES = ("ICG",)
+LISTED_STRAYS = 20
 EXPECTED_UNITS = {1000, 2000, 4000}
 SWAPPED = {"E", "W", "FE", "FW"}
 ORIENTATIONS = {"N": (1, 1), "R0": (1, 1), "FN": (-1, 1), "MY": (-1, 1),
@@ -24,74 +30,31 @@ class Unreadable(Exception):
     pass
 
 
-# SPARE TABLE
+# SPARE TABLES
 
-def read_table(path):
-    with open(path) as tcl:
-        text = tcl.read()
-    match = re.search(r"^\s*set\s+::qap_spare_cells\s+\{([^{}]*)\}", text, re.M)
+def read_table(text, table_name, path):
+    match = re.search(r"^\s*set\s+" + re.escape(table_name) + r"\s+\{([^{}]*)\}", text, re.M)
     if not match:
-        raise Unreadable(f"no ::qap_spare_cells table in {path}")
+        raise Unreadable(f"no {table_name} table in {path}")
     rows = {}
     for line in match.group(1).splitlines():
         words = line.split()
         if not words:
             continue
         if len(words) != 3 or words[2] not in ("low", "high") or not re.fullmatch(r"[a-z]\w*", words[0]):
-            raise Unreadable(f"unparsed row of ::qap_spare_cells: {line.strip()}")
+            raise Unreadable(f"unparsed row of {table_name}: {line.strip()}")
         if words[0] in rows or words[0] in TIES:
-            raise Unreadable(f"cell {words[0]} twice in ::qap_spare_cells")
+            raise Unreadable(f"cell {words[0]} twice in {table_name}")
         rows[words[0]] = (words[1], words[2])
     if not rows:
-        raise Unreadable(f"empty ::qap_spare_cells table in {path}")
+        raise Unreadable(f"empty {table_name} table in {path}")
     return rows
 
 
-# ECO PIN LIST
-
-def read_used(path):
-    pins = []
-    with open(path) as source:
-        for number, line in enumerate(source, 1):
-            line = line.strip()
-            if not line or line.startswith("#"):
-                continue
-            words = line.split()
-            if len(words) != 3:
-                raise Unreadable(f"unparsed line {number} of {path}: {line}")
-            pins.append((number, clean(words[0]), words[1], clean(words[2])))
-    if not pins:
-        raise Unreadable(f"no pin in {path}")
-    return pins
-
-
-def resolve_used(design, table, pins):
-    """Spare cells that the pin list uses, the netlist pins that it moves, and its errors."""
-    indices = {match.group(1) for match in map(SPARE_NAME.fullmatch, design.components) if match}
-    used = set()
-    rewired = []
-    errors = []
-    for number, cell, pin, net in pins:
-        match = SPARE_NAME.fullmatch(cell)
-        if match:
-            if match.group(1) not in indices:
-                errors.append(f"used cell {cell} (line {number}) in no cluster of the layout")
-                continue
-            if cell not in design.components or not (match.group(2) in table or match.group(2) in TIES):
-                errors.append(f"used cell {cell} (line {number}) is not a spare of spare_{match.group(1)}")
-                continue
-            used.add(cell)
-        elif cell not in design.components:
-            errors.append(f"used cell {cell} (line {number}) is not a spare and not in the layout")
-            continue
-        elif (cell, pin) not in rewired:
-            rewired.append((cell, pin))
-
-        # The layout must carry the listed connection, or the list would excuse a cell that was never joined.
-        found = design.connections.get((cell, pin))
-        if found != net:
-            errors.append(f"{cell} {pin} on {found or 'no net'} in the layout, {net} in the pin list (line {number})")
-    return used, rewired, errors
+def read_tables(path):
+    with open(path) as tcl:
+        text = tcl.read()
+    return {domain: read_table(text, TABLE_NAMES[domain], path) for domain in DOMAINS}
 
 
 # LEF
@@ -169,7 +132,9 @@ class Design:
         self.units = None
         self.die_words = None
         self.components = {}          # name: (master, x, y, orientation), x and y in um or None
-        self.connections = {}         # (spare instance, pin): net
+        self.ports = {}               # name: direction
+        self.connections = {}         # (instance or PIN, pin): net
+        self.nets = {}                # name: [(instance or PIN, pin)]
         self.counts = {}
         self.read = Counter()
 
@@ -178,7 +143,7 @@ def clean(name):
     return name.replace("\\", "")
 
 
-def read_def(path, keep=lambda instance: instance.startswith("spare_")):
+def read_def(path):
     design = Design()
     section = None
     words = []
@@ -198,7 +163,7 @@ def read_def(path, keep=lambda instance: instance.startswith("spare_")):
                     if design.units not in EXPECTED_UNITS:
                         raise Unreadable(f"DEF unit {tokens[3]} per micron, expected one of "
                                          f"{', '.join(str(unit) for unit in sorted(EXPECTED_UNITS))}")
-                elif tokens[0] in ("COMPONENTS", "NETS") and len(tokens) == 3 and tokens[2] == ";":
+                elif tokens[0] in ("COMPONENTS", "PINS", "NETS") and len(tokens) == 3 and tokens[2] == ";":
                     if design.units is None:
                         raise Unreadable(f"{tokens[0]} before UNITS DISTANCE MICRONS")
                     section = tokens[0]
@@ -224,16 +189,16 @@ def read_def(path, keep=lambda instance: instance.startswith("spare_")):
                         words = []
                     continue
                 if token == ";":
-                    finish(design, section, words, keep)
+                    finish(design, section, words)
                     words = []
                 elif token == "+" and section == "NETS":
-                    finish(design, section, words, keep)
+                    finish(design, section, words)
                     skipping = True
                 else:
                     words.append(token)
     if section is not None or words or skipping:
         raise Unreadable(f"the DEF ends inside {section or 'a statement'}")
-    for section in ("COMPONENTS", "NETS"):
+    for section in ("COMPONENTS", "PINS", "NETS"):
         if section not in design.counts:
             raise Unreadable(f"no {section} section")
         if design.read[section] != design.counts[section]:
@@ -242,14 +207,16 @@ def read_def(path, keep=lambda instance: instance.startswith("spare_")):
     return design
 
 
-def finish(design, section, words, keep):
+def finish(design, section, words):
     if len(words) < 2 or words[0] != "-":
         raise Unreadable(f"unparsed {section} statement: {' '.join(words[:8])}")
     design.read[section] += 1
     if section == "COMPONENTS":
         read_component(design, words)
+    elif section == "PINS":
+        read_pin(design, words)
     else:
-        read_net(design, words, keep)
+        read_net(design, words)
 
 
 def read_component(design, words):
@@ -268,15 +235,27 @@ def read_component(design, words):
     design.components[name] = (words[2], x, y, orientation)
 
 
-def read_net(design, words, keep):
+def read_pin(design, words):
     name = clean(words[1])
+    direction = None
+    for index, word in enumerate(words[:-1]):
+        if word == "DIRECTION" and words[index - 1] == "+":
+            direction = words[index + 1]
+    if direction is None:
+        raise Unreadable(f"pin {name} without a direction")
+    design.ports[name] = direction
+
+
+def read_net(design, words):
+    name = clean(words[1])
+    connections = design.nets.setdefault(name, [])
     index = 2
     while index < len(words):
         if words[index] != "(" or index + 3 >= len(words) or words[index + 3] != ")":
             raise Unreadable(f"unparsed connection of net {name}: {' '.join(words[index:index + 4])}")
-        instance = clean(words[index + 1])
-        if keep(instance):
-            design.connections[(instance, words[index + 2])] = name
+        connection = (clean(words[index + 1]), clean(words[index + 2]))
+        design.connections[connection] = name
+        connections.append(connection)
         index += 4
 
 
@@ -291,20 +270,98 @@ def center(design, masters, name):
     return (x + width / 2, y + height / 2)
 
 
+def cell_size(design, masters, name):
+    master = masters[design.components[name][0]]
+    return master.width * master.height
+
+
 def family(master_name):
     match = re.match(r"(.+?)x\d", master_name)
     return match.group(1) if match else master_name
 
 
+# CLOCK DOMAINS
+
+class ClockTracer:
+    """Follows clock nets back to a port through buffers, inverters and clock gates."""
+
+    def __init__(self, design, masters):
+        self.design = design
+        self.masters = masters
+        self.results = {}             # net: (port, nearest clock gate upstream, problem)
+
+    def drivers(self, net):
+        found = []
+        for instance, pin in self.design.nets.get(net, ()):
+            if instance == "PIN":
+                if self.design.ports.get(pin) == "INPUT":
+                    found.append((instance, pin))
+                continue
+            if instance not in self.design.components:
+                raise Unreadable(f"net {net} joins {instance}, which is no component")
+            master_name = self.design.components[instance][0]
+            if master_name not in self.masters:
+                raise Unreadable(f"no LEF for {master_name} of {instance} on clock net {net}")
+            if pin in self.masters[master_name].outputs:
+                found.append((instance, pin))
+        return found
+
+    def trace(self, net):
+        if net is None:
+            return None, None, "on no net"
+        path = []
+        seen = set()
+        while net not in self.results:
+            if net in seen:
+                result = (None, None, f"loops back to net {net}")
+                break
+            seen.add(net)
+            drivers = self.drivers(net)
+            if len(drivers) != 1:
+                result = (None, None, f"stops at net {net}, {len(drivers) or 'no'} drivers")
+                break
+            instance, pin = drivers[0]
+            if instance == "PIN":
+                result = (pin, None, None) if pin in DOMAINS else (None, None, f"reaches port {pin}")
+                break
+            master_name = self.design.components[instance][0]
+            master = self.masters[master_name]
+            if master_name.startswith(CLOCK_GATES) and "CLK" in master.inputs:
+                source, gate = "CLK", instance
+            elif CLOCK_BUFFERS.match(master_name) and len(master.inputs) == 1:
+                source, gate = master.inputs[0], None
+            else:
+                result = (None, None, f"stops at {instance} ({master_name}) on net {net}")
+                break
+            path.append((net, gate))
+            net = self.design.connections.get((instance, source))
+            if net is None:
+                result = (None, None, f"stops at {instance} {source}, on no net")
+                break
+        else:
+            result = self.results[net]
+        if net is not None and net not in self.results:
+            self.results[net] = result
+        port, gate, problem = result
+        for walked, walked_gate in reversed(path):
+            gate = walked_gate or gate
+            self.results[walked] = (port, gate, problem)
+        return port, gate, problem
+
+    def domain(self, instance):
+        return self.trace(self.design.connections.get((instance, "CLK")))
+
+
 # CLUSTERS
 
 class Cluster:
-    def __init__(self, index):
+    def __init__(self, domain, index):
+        self.domain = domain
         self.index = index
+        self.name = f"{PREFIXES[domain]}{index}"
         self.cells = {}               # table name or tie: instance
         self.reasons = []
         self.notes = []
-        self.used = []                # table names of the cells that an ECO joined
         self.corners = None           # extremes of x + y and x - y over the cell centers
 
     def distance(self, x, y):
@@ -312,26 +369,27 @@ class Cluster:
         return max(high_sum - (x + y), (x + y) - low_sum, high_difference - (x - y), (x - y) - low_difference)
 
 
-def find_clusters(design, table):
+def find_clusters(design, tables):
     clusters = {}
     spares = []
     for name in design.components:
         match = SPARE_NAME.fullmatch(name)
         if not match:
             continue
-        index = int(match.group(1))
-        cluster = clusters.setdefault(index, Cluster(index))
-        cell = match.group(2)
-        if cell in table or cell in TIES:
+        domain = "ring_clk" if match.group(1) else "clk"
+        index = int(match.group(2))
+        cluster = clusters.setdefault((DOMAINS.index(domain), index), Cluster(domain, index))
+        cell = match.group(3)
+        if cell in tables[domain] or cell in TIES:
             cluster.cells[cell] = name
             spares.append(name)
         else:
-            cluster.reasons.append(f"{name} is no cell of the table")
-    return [clusters[index] for index in sorted(clusters)], spares
+            cluster.reasons.append(f"{name} is no cell of the {domain} table")
+    return [clusters[key] for key in sorted(clusters)], spares
 
 
-def judge_cluster(cluster, design, masters, table, used=()):
-    prefix = f"spare_{cluster.index}"
+def judge_cluster(cluster, design, masters, table, tracer):
+    prefix = cluster.name
     for cell in list(table) + list(TIES):
         if cell not in cluster.cells:
             cluster.reasons.append(f"no {prefix}_{cell}")
@@ -340,8 +398,6 @@ def judge_cluster(cluster, design, masters, table, used=()):
         master = masters[master_name]
         if x is None:
             cluster.reasons.append(f"{name} unplaced")
-        if name in used:
-            cluster.used.append(cell)
 
         # Tie cells
         if cell in TIES:
@@ -349,8 +405,6 @@ def judge_cluster(cluster, design, masters, table, used=()):
             output = master.outputs[0] if len(master.outputs) == 1 else None
             if master.kind != TIE_CLASSES[level] or output is None:
                 cluster.reasons.append(f"{name} is {master_name}, not a tie-{level} cell")
-            elif name in used:
-                pass
             elif design.connections.get((name, output)) != f"{prefix}_{level}":
                 cluster.reasons.append(f"{name} {output} not on {prefix}_{level}")
             continue
@@ -364,39 +418,61 @@ def judge_cluster(cluster, design, masters, table, used=()):
             else:
                 cluster.reasons.append(f"{name} is {master_name}, wanted {wanted}")
                 continue
-        if name in used:
-            continue
         for pin in master.inputs:
             net = design.connections.get((name, pin))
             if register and pin in UNTIED_PINS:
                 if net and TIE_NET.fullmatch(net):
                     cluster.reasons.append(f"{name} {pin} tied to {net}")
+                elif pin == "CLK":
+                    judge_clock(cluster, name, tracer.trace(net))
             elif net != f"{prefix}_{level}":
                 cluster.reasons.append(f"{name} {pin} on {net or 'no net'}, wanted {prefix}_{level}")
 
-    if not cluster.reasons and not cluster.used:
+    if not cluster.reasons:
         centers = [center(design, masters, name) for name in cluster.cells.values()]
         sums = [x + y for x, y in centers]
         differences = [x - y for x, y in centers]
         cluster.corners = (min(sums), max(sums), min(differences), max(differences))
 
 
-def analyse(design, masters, table, used=()):
-    for cell, (master_name, _) in table.items():
-        if master_name not in masters:
-            raise Unreadable(f"no LEF for {master_name} of table row {cell}")
-    clusters, spares = find_clusters(design, table)
+def judge_clock(cluster, name, traced):
+    port, gate, problem = traced
+    if problem:
+        cluster.reasons.append(f"{name} CLK {problem}")
+    elif port != cluster.domain:
+        cluster.reasons.append(f"{name} CLK reaches {port}, wanted {cluster.domain}")
+
+    # A spare flip-flop behind a clock gate cannot hold new state on the free clock.
+    elif gate:
+        cluster.reasons.append(f"{name} CLK gated by {gate}")
+
+
+def analyse(design, masters, tables):
+    for domain, table in tables.items():
+        for cell, (master_name, _) in table.items():
+            if master_name not in masters:
+                raise Unreadable(f"no LEF for {master_name} of {domain} table row {cell}")
+    clusters, spares = find_clusters(design, tables)
     for name in spares:
         if design.components[name][0] not in masters:
             raise Unreadable(f"no LEF for {design.components[name][0]} of {name}")
+    tracer = ClockTracer(design, masters)
     for cluster in clusters:
-        judge_cluster(cluster, design, masters, table, used)
+        judge_cluster(cluster, design, masters, tables[cluster.domain], tracer)
 
-    # A used spare flip-flop is a register of the design, so it needs a cluster in reach too.
-    spare_set = set(spares) - set(used)
-    registers = [name for name, (master, *_) in design.components.items()
-                 if master.startswith(REGISTER_PREFIXES) and name not in spare_set]
-    return clusters, spares, registers
+    # Registers by clock domain
+    spare_set = set(spares)
+    registers = {domain: [] for domain in DOMAINS}
+    strays = {}
+    for name, (master_name, *_) in design.components.items():
+        if not master_name.startswith(REGISTER_PREFIXES) or name in spare_set:
+            continue
+        port, _, problem = tracer.domain(name)
+        if problem:
+            strays[name] = problem
+        else:
+            registers[port].append(name)
+    return clusters, spares, registers, strays
 
 
 def nearest(design, masters, clusters, registers):
@@ -417,14 +493,9 @@ def nearest(design, masters, clusters, registers):
 
 def check(arguments):
     level = arguments.level
-    table = read_table(arguments.table)
+    tables = read_tables(arguments.table)
     masters = read_lef(arguments.lef)
-    pins = read_used(arguments.used) if arguments.used else None
-    if pins:
-        listed = {cell for _, cell, *_ in pins}
-        design = read_def(arguments.def_path, lambda instance: instance.startswith("spare_") or instance in listed)
-    else:
-        design = read_def(arguments.def_path)
+    design = read_def(arguments.def_path)
     if design.name != level:
         raise Unreadable(f"the DEF is of design {design.name}, not {level}")
     unknown = Counter(master for master, *_ in design.components.values() if master not in masters)
@@ -434,11 +505,10 @@ def check(arguments):
     if unplaced:
         raise Unreadable(f"{len(unplaced)} components unplaced, such as {unplaced[0]}")
 
-    used, rewired, errors = resolve_used(design, table, pins) if pins else (set(), [], [])
-    clusters, spares, registers = analyse(design, masters, table, used)
+    clusters, spares, registers, strays = analyse(design, masters, tables)
     if not clusters:
         raise Unreadable("no spare cluster in the DEF")
-    if not registers:
+    if not any(registers.values()) and not strays:
         raise Unreadable("no register in the DEF")
     reasons = []
 
@@ -452,39 +522,7 @@ def check(arguments):
         spare_area += area
         print(f"{master_name:<24} {count:>6} {area:>10.2f}")
 
-    # Clusters
-    complete = [cluster for cluster in clusters if cluster.corners is not None]
-    if pins is None:
-        print(f"{level}: {len(clusters)} clusters, {len(complete)} complete, {len(spares)} cells, {spare_area:,.1f} um2")
-    else:
-        used_clusters = [cluster for cluster in clusters if cluster.used]
-        print(f"{level}: {len(clusters)} clusters, {len(complete)} complete, {len(used_clusters)} used, "
-              f"{len(spares)} cells, {spare_area:,.1f} um2")
-    for cluster in clusters:
-        for note in cluster.notes:
-            print(f"{level}: note spare_{cluster.index}: {note}")
-        if cluster.reasons:
-            print(f"{level}: incomplete spare_{cluster.index}: {'; '.join(cluster.reasons)}")
-    failed = [cluster for cluster in clusters if cluster.reasons]
-    if pins is None and len(complete) < len(clusters):
-        reasons.append(f"{len(clusters) - len(complete)} incomplete clusters")
-    elif pins is not None and failed:
-        reasons.append(f"{len(failed)} incomplete {'cluster' if len(failed) == 1 else 'clusters'} besides those used")
-
-    # Cells used by the ECO
-    if pins is not None:
-        cell_count = sum(len(cluster.used) for cluster in used_clusters)
-        groups = "; ".join(f"spare_{cluster.index} {' '.join(sorted(cluster.used))}" for cluster in used_clusters)
-        print(f"{level}: used {cell_count} cells of {len(used_clusters)} "
-              f"{'cluster' if len(used_clusters) == 1 else 'clusters'}: {groups or 'none'}")
-        if rewired:
-            print(f"{level}: netlist pins joined by the pin list: {', '.join(f'{cell} {pin}' for cell, pin in rewired)}")
-        for error in errors:
-            print(f"{level}: pin list: {error}")
-        if errors:
-            reasons.append(f"{len(errors)} {'error' if len(errors) == 1 else 'errors'} in the pin list {arguments.used}")
-
-    # Spare area
+    # Standard-cell area
     cell_area = 0.0
     for master_name, *_ in design.components.values():
         master = masters[master_name]
@@ -492,6 +530,26 @@ def check(arguments):
             cell_area += master.width * master.height
     if cell_area <= 0:
         raise Unreadable("no standard-cell area")
+
+    # Clusters
+    complete = [cluster for cluster in clusters if cluster.corners is not None]
+    print(f"{level}: {len(clusters)} clusters, {len(complete)} complete, {len(spares)} cells, {spare_area:,.1f} um2")
+    for domain in DOMAINS:
+        kind = [cluster for cluster in clusters if cluster.domain == domain]
+        cells = [name for cluster in kind for name in cluster.cells.values()]
+        area = sum(cell_size(design, masters, name) for name in cells)
+        print(f"{level}: {domain} clusters {sum(1 for cluster in kind if cluster.corners is not None)} complete "
+              f"of {len(kind)}, {len(cells)} cells, {area:,.1f} um2, {100 * area / cell_area:.2f}%")
+    for cluster in clusters:
+        for note in cluster.notes:
+            print(f"{level}: note {cluster.name}: {note}")
+        if cluster.reasons:
+            print(f"{level}: incomplete {cluster.name}: {'; '.join(cluster.reasons)}")
+    incomplete = len(clusters) - len(complete)
+    if incomplete:
+        reasons.append(f"{incomplete} incomplete {'cluster' if incomplete == 1 else 'clusters'}")
+
+    # Spare area
     share = 100 * spare_area / cell_area
     print(f"{level}: spare area {share:.2f}% of {cell_area:,.1f} um2 of standard cells "
           f"({arguments.min_area_pct:g} to {arguments.max_area_pct:g})")
@@ -500,32 +558,36 @@ def check(arguments):
     if share > arguments.max_area_pct:
         reasons.append(f"spare area {share:.2f}% over {arguments.max_area_pct:g}%")
 
-    # Reach
-    if not complete:
-        reasons.append("reach unknown, no complete cluster")
-    else:
-        reaches = nearest(design, masters, clusters, registers)
-        print(f"{level}: {len(registers)} registers")
+    # Registers of no domain
+    for name in sorted(strays)[:LISTED_STRAYS]:
+        print(f"{level}: register {name} of no clock domain, CLK {strays[name]}")
+    if len(strays) > LISTED_STRAYS:
+        print(f"{level}: {len(strays) - LISTED_STRAYS} more registers of no clock domain")
+    if strays:
+        first = min(strays)
+        reasons.append(f"{len(strays)} {'register' if len(strays) == 1 else 'registers'} of no clock domain, "
+                       f"such as {first} (CLK {strays[first]})")
+
+    # Reach in each domain
+    for domain in DOMAINS:
+        print(f"{level}: {domain} {len(registers[domain])} registers")
+        if not registers[domain]:
+            continue
+        kind = [cluster for cluster in complete if cluster.domain == domain]
+        if not kind:
+            print(f"{level}: {domain} reach unknown, no complete {domain} cluster")
+            reasons.append(f"{domain} reach unknown, no complete {domain} cluster "
+                           f"for {len(registers[domain])} registers")
+            continue
+        reaches = nearest(design, masters, kind, registers[domain])
         worst = max(reaches, key=lambda name: (reaches[name][0], name))
         reach = reaches[worst][0]
-        # After an ECO, the reach that is left is reported, since the bar
-        # holds for the base that placed the spares.
-        bar = "reported after the ECO" if pins is not None else f"at most {arguments.max_reach_um:g}"
-        print(f"{level}: reach {reach:.1f} um at {worst} ({bar})")
+        print(f"{level}: {domain} reach {reach:.1f} um at {worst} (at most {arguments.max_reach_um:g})")
         if reach > arguments.max_reach_um:
             far = sum(1 for distance, _ in reaches.values() if distance > arguments.max_reach_um)
-            if pins is not None:
-                beyond = sorted((name for name in reaches if reaches[name][0] > arguments.max_reach_um),
-                                key=lambda name: (-reaches[name][0], name))
-                for name in beyond:
-                    print(f"{level}: beyond {arguments.max_reach_um:g} um: {name} {reaches[name][0]:.2f} um "
-                          f"from spare_{reaches[name][1]}")
-            if pins is None:
-                reasons.append(f"reach {reach:.1f} um at {worst} over {arguments.max_reach_um:g} um, "
-                               f"{far} registers beyond")
-            else:
-                print(f"{level}: {far} registers beyond {arguments.max_reach_um:g} um of a complete cluster")
-    return reasons, design, masters, table, clusters
+            reasons.append(f"{domain} reach {reach:.1f} um at {worst} over {arguments.max_reach_um:g} um, "
+                           f"{far} registers beyond")
+    return reasons, design, masters, tables, clusters
 
 
 # SITE TABLE
@@ -535,7 +597,7 @@ def cluster_sites(design, masters, clusters):
     for cluster in clusters:
         names = sorted(cluster.cells.values())
         if not names:
-            raise Unreadable(f"spare_{cluster.index} has no cell of the table")
+            raise Unreadable(f"{cluster.name} has no cell of the {cluster.domain} table")
         for name in names:
             master_name, x, *_ = design.components[name]
             if x is None:
@@ -546,7 +608,7 @@ def cluster_sites(design, masters, clusters):
         x = sum(cell_x for cell_x, _ in centers) / len(centers)
         y = sum(cell_y for _, cell_y in centers) / len(centers)
         spread = max(abs(cell_x - x) + abs(cell_y - y) for cell_x, cell_y in centers)
-        sites.append((cluster.index, x, y, spread))
+        sites.append((cluster, x, y, spread))
     return sites
 
 
@@ -587,40 +649,38 @@ def list_table(title, header, rows):
     return lines + [""]
 
 
-def write_sites(arguments, design, masters, table, clusters):
+def cluster_rows(design, masters, clusters):
+    return [[f"``{cluster.name}``", f"``{cluster.domain}``", f"{x:.3f}", f"{y:.3f}", f"{spread:.2f}"]
+            for cluster, x, y, spread in cluster_sites(design, masters, clusters)]
+
+
+def holdings(tables, clusters):
+    parts = []
+    for domain in DOMAINS:
+        count = sum(1 for cluster in clusters if cluster.domain == domain)
+        size = len(tables[domain]) + len(TIES)
+        parts.append(f"{count} {'cluster' if count == 1 else 'clusters'} of {size} cells on ``{domain}``")
+    return " and ".join(parts)
+
+
+def write_sites(arguments, design, masters, tables, clusters):
     level = arguments.level
-    cell_count = len(table) + len(TIES)
     title = f"Spare clusters of {level}"
     lines = [title, "=" * len(title), "",
              f"This table was generated by ``scripts/check_spares.py`` from the layout of run "
              f"{arguments.run} at commit {arguments.commit}.", "",
-             f"The level holds {len(clusters)} clusters of {cell_count} cells each, and cluster N holds the "
-             f"instances ``spare_N_CELL``. Coordinates are in um in the level's own frame, as in its DEF. "
+             f"The level holds {holdings(tables, clusters)}. Cluster N of the ``clk`` domain holds the instances "
+             f"``spare_N_CELL``, and cluster N of the ``ring_clk`` domain the instances ``spare_ring_N_CELL``. "
+             f"Coordinates are in um in the level's own frame, as in its DEF. "
              f"A cluster's center is the mean of the centers of its cells, ties included, and its spread is the "
              f"largest Manhattan distance from that center to the center of one of its cells.", ""]
-    if not arguments.used:
-        rows = [[str(index), f"{x:.3f}", f"{y:.3f}", f"{spread:.2f}"]
-                for index, x, y, spread in cluster_sites(design, masters, clusters)]
-        lines += list_table(f"Clusters of {level}", ["Cluster", "x (um)", "y (um)", "Spread (um)"], rows)
-    else:
-        used = {cluster.index: sorted(cluster.used) for cluster in clusters if cluster.used}
-        complete = sum(1 for cluster in clusters if cluster.corners is not None)
-        names = [str(index) for index in sorted(used)] or ["none"]
-        names = names[0] if len(names) == 1 else ", ".join(names[:-1]) + " and " + names[-1]
-        lines += [f"The layout carries a metal-only ECO whose pin list joins spare cells of "
-                  f"{'cluster' if len(used) == 1 else 'clusters'} {names}. A cluster with a used cell is marked "
-                  f"used and no longer counts as complete, so {complete} of the {len(clusters)} clusters are "
-                  f"complete. The unused cells of a used cluster stay tied and can still serve a later ECO.", ""]
-        rows = []
-        for index, x, y, spread in cluster_sites(design, masters, clusters):
-            state = f"used by the ECO ({', '.join(used[index])})" if index in used else "complete"
-            rows.append([str(index), f"{x:.3f}", f"{y:.3f}", f"{spread:.2f}", state])
-        lines += list_table(f"Clusters of {level}", ["Cluster", "x (um)", "y (um)", "Spread (um)", "State"], rows)
+    lines += list_table(f"Clusters of {level}", ["Cluster", "Clock", "x (um)", "y (um)", "Spread (um)"],
+                        cluster_rows(design, masters, clusters))
 
     # Partition clusters in each instance
     if arguments.partition_sites:
         partition = read_def(arguments.partition_sites)
-        partition_clusters, _ = find_clusters(partition, table)
+        partition_clusters, _ = find_clusters(partition, tables)
         if not partition_clusters:
             raise Unreadable(f"no spare cluster in {arguments.partition_sites}")
         places = partition_places(design, partition, masters)
@@ -628,16 +688,15 @@ def write_sites(arguments, design, masters, table, clusters):
         left, bottom = die_origin(partition, master)
         subtitle = f"Clusters of {partition.name} in {level}"
         lines += [subtitle, "-" * len(subtitle), "",
-                  f"Each of the {len(partition_clusters)} clusters of {partition.name}, read from the layout of "
-                  f"{partition.name}, has its center in {level} coordinates for each instance. "
-                  f"The instances stand as follows.", ""]
+                  f"The layout of {partition.name} holds {holdings(tables, partition_clusters)}. Each cluster has "
+                  f"its center in {level} coordinates for each instance, and the instances stand as follows.", ""]
         for name, x, y, orientation in places:
             lines.append(f"- ``{name}`` is placed at ({x:.3f}, {y:.3f}) um in orientation {orientation}, "
                          f"{ORIENTATION_TEXT[ORIENTATIONS[orientation]]}.")
         lines.append("")
         rows = []
-        for index, x, y, _ in cluster_sites(partition, masters, partition_clusters):
-            row = [str(index)]
+        for cluster, x, y, _ in cluster_sites(partition, masters, partition_clusters):
+            row = [f"``{cluster.name}``", f"``{cluster.domain}``"]
             for _, place_x, place_y, orientation in places:
                 sign_x, sign_y = ORIENTATIONS[orientation]
                 inner_x, inner_y = x - left, y - bottom
@@ -647,7 +706,7 @@ def write_sites(arguments, design, masters, table, clusters):
                     inner_y = master.height - inner_y
                 row.append(f"{place_x + inner_x:.3f}, {place_y + inner_y:.3f}")
             rows.append(row)
-        header = ["Cluster"] + [f"``{name}`` x, y (um)" for name, *_ in places]
+        header = ["Cluster", "Clock"] + [f"``{name}`` x, y (um)" for name, *_ in places]
         lines += list_table(f"Clusters of {partition.name} in {level}", header, rows)
 
     Path(arguments.sites_rst).write_text("\n".join(lines))
@@ -666,7 +725,6 @@ def main():
     parser.add_argument("--partition-sites")
     parser.add_argument("--run")
     parser.add_argument("--commit")
-    parser.add_argument("--used")
     arguments = parser.parse_args()
     if arguments.sites_rst and not ((arguments.run or "").strip() and (arguments.commit or "").strip()):
         parser.error("--sites-rst needs --run and --commit")
@@ -678,7 +736,7 @@ def main():
         Path(arguments.sites_rst).unlink(missing_ok=True)
 
     try:
-        reasons, design, masters, table, clusters = check(arguments)
+        reasons, design, masters, tables, clusters = check(arguments)
     except (Unreadable, OSError, ValueError, IndexError) as error:
         reasons = [f"cannot check, {error}"]
     if reasons:
@@ -688,7 +746,7 @@ def main():
 
     if arguments.sites_rst:
         try:
-            write_sites(arguments, design, masters, table, clusters)
+            write_sites(arguments, design, masters, tables, clusters)
         except (Unreadable, OSError, ValueError, IndexError, KeyError) as error:
             print(f"FAIL {arguments.level} spare table: {error}")
             sys.exit(1)
