@@ -490,3 +490,70 @@ Rows X1 to X5 come from a review of the request for release 1.5 by reading it ag
      - text of the plan
 
 Also found in the request's review: a level cut short by a target stop always has had an accept, so that case of the rule checks no gate, and it is kept only as a run that ends by a target stop. Also found in the plan's review, and sound: a synchronized core reset of a single cycle in a level-start cycle would set ``FROZEN`` for one cycle before ``first_trial`` clears it; the specified 16 cycles exclude it.
+
+Review of release 1.5 and of the request for release 2.0
+--------------------------------------------------------
+
+Rows Y1 to Y5 come from a review of release 1.5 as landed, made by reading it without running a flow. Only row Y5 was tried, by starting ``make signoff`` from a clean clone of 8dfed98 on a machine without pytest. Rows Y6 to Y10 come from a review of the request for release 2.0, made by reading it against release 1.5 as landed before the work began. The request was changed to hold each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - The README had grown to 17 kB, with a list of seventeen weak items and a paragraph of make targets. It no longer opened as a short page with the design, one picture and the table of targets.
+     - medium
+     - The README takes the form that the requirements give it. The open items move into the release notes, and the make targets into a document of their own.
+     - the README of the release commit
+   * - Y2
+     - ``make ci`` took 31 min 48 s on 4 threads, beside the release run. CI aims at 20 minutes, and no run timed it alone.
+     - medium
+     - CI is timed alone before the record run and again in the release run. If it takes longer than 20 minutes, its independent steps run side by side.
+     - ``make ci`` before the record run and in the release run
+   * - Y3
+     - The release table gave 1.3 and 1.5 as "the tagged commit" with no hash, while a copy of the repository may lack the tags, as the table itself said.
+     - low
+     - Every release's commit is given as a hash, the tagged commits 240d264 and 8dfed98 included.
+     - the release notes
+   * - Y4
+     - Run record r23 called the ECO's moves run-to-run noise, while runs repeat exactly at a fixed thread count. The moves come from the coupling of the 28 new nets.
+     - low
+     - The record says so.
+     - run record r23
+   * - Y5
+     - ``make signoff`` runs the model's tests with pytest, which the README did not list among what the project needs and which only ``.ci/run`` installed. Started as a new user would, from a clean clone of 8dfed98 on a machine without pytest, step ``model_frozen`` failed with "No module named pytest".
+     - medium
+     - The README lists every package that ``make signoff`` and ``make ci`` need, pytest among them, and how each is installed.
+     - ``make signoff`` from a clean clone on a machine set up from the README
+   * - Y6
+     - The first landing folds the bench and RTL changes into the checkout, while CI's step on the patched copy still applied ``eco/frozen_rtl.patch`` and ``eco/frozen_bench.patch``. Their context no longer matches the folded files, so ``patch`` fails and CI fails with it.
+     - serious
+     - The first landing also removes that CI step and the make rules that apply the patches.
+     - ``make ci`` on the first landing
+   * - Y7
+     - The request let the release go on after any miss listed in ``signoff/pending``, after a single attempt. The requirements allow that only for a fault of the sign-off command or for a target that three different, well-founded attempts have missed.
+     - serious
+     - A miss is fixed at its cause. Only those two kinds may stay listed at the release, and the run records give each attempt.
+     - the release run
+   * - Y8
+     - CI was to be timed only in the release run. A CI over 20 minutes would then need a change to ``ci.mk`` after the release commit, so the record and release runs would have to be made again.
+     - medium
+     - CI is timed alone before the record run, and sped up there if it must be.
+     - ``make ci`` before the record run and in the release run
+   * - Y9
+     - The 3% spare bar at the top, with the 66 ``clk`` clusters of release 1.4 at 2.69%, leaves about 15 um2 for ring spares, less than eight clusters of the ``clk`` content. A ring cluster of the same content near the station's 295 ring flip-flops can fail the bar.
+     - medium
+     - The specification sizes a ring cluster for the fixes of the ring stations and derives the count of both kinds within the bar.
+     - the spare check of both domains in ``make signoff``
+   * - Y10
+     - The tags are not in a copy of the repository, so the hashes of the tagged commits of 1.3 and 1.5 could only be guessed from the checkout.
+     - low
+     - The request gives them, 240d264 and 8dfed98.
+     - the release notes
+
+Also found in the request's review, and stated in the request: the lock now also holds the case files that the bench patch of release 1.5 added, no port shows whether START clears ``FROZEN`` at its own edge, and the chain table of the integration notes changes with the ring spares.

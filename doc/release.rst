@@ -4,62 +4,94 @@ Cassis-QAP releases
 Rebuilding a release
 --------------------
 
-Each release rebuilds from its commit, with the limits that were locked for it, which are committed there. A copy of the repository may lack the tags, so the commits are given too:
+Each release rebuilds from its commit, with the limits that were locked for it, which are committed there. A copy of the repository may lack the tags, so every release is given by the hash of its commit, with the tag beside it. Where the release run was made on an earlier commit, the commits between change nothing that the build reads, as the section of each release says.
 
 .. list-table::
    :header-rows: 1
 
    * - Release
-     - Tag
      - Commit
+     - Tag
+     - Release run
      - Clock
    * - 1.5
+     - 8dfed98
      - ``v1.5``
-     - the tagged commit; its layouts and figures are those of eb7c743
+     - r24 on eb7c743
      - 0.8 ns
    * - 1.4
+     - a1e9524
      - ``v1.4``
-     - a1e9524, the tagged commit; its layouts and figures are those of 56611ca
+     - r22 on 56611ca
      - 0.8 ns
    * - 1.3
+     - 240d264
      - ``v1.3``
-     - the tagged commit; its layouts and figures are those of 7e3b795
+     - r20 on 7e3b795
      - 0.8 ns
    * - 1.2
-     - ``v1.2``
      - b9be891
+     - ``v1.2``
+     - r13 on b9be891
      - 1.0 ns
    * - 1.1
-     - ``v1.1``
      - 14a6b62
+     - ``v1.1``
+     - r12 on 14a6b62
      - 1.0 ns
    * - 1.0
-     - ``v1.0``
      - 72cfb85
+     - ``v1.0``
+     - r11 on 72cfb85
      - 1.0 ns
+
+We rebuild a release in a fresh clone checked out at its hash, with the lock folder of that release beside the clone and an empty build folder, and run ``make signoff`` at the thread count of the release's own run, which was 8 for every release so far:
 
 .. code-block:: none
 
-   git checkout eb7c743    # or v1.5, 56611ca, v1.4, 7e3b795, v1.3, b9be891, 14a6b62, 72cfb85
+   git checkout 8dfed98    # or a1e9524, 240d264, b9be891, 14a6b62, 72cfb85
    make signoff SIGNOFF_FLAGS=--record HANDOFF_RUN=NAME THREADS=8 SIGNOFF_JOBS=8 FLAT_THREADS=4
    signoff run signoff/qap_part.toml --release -j 8 --out build/release/qap_part
    signoff run signoff/qap_tile.toml --release -j 8 --out build/release/qap_tile
 
-From release 1.5 the released top is the ECO's configuration, so the last line is ``signoff run signoff/qap_tile_frozen.toml --release -j 8 --out build/release/qap_tile_frozen`` there. Release 1.5 rebuilds only at 8 threads, since its first step compares the rebuilt base with release 1.4's manifest.
+In release 1.5 the released top is the ECO's configuration, so the last line is ``signoff run signoff/qap_tile_frozen.toml --release -j 8 --out build/release/qap_tile_frozen`` there. Release 1.5 rebuilds only at 8 threads, since its first step compares the rebuilt base with release 1.4's manifest.
 
-``signoff run`` compares the committed limits with the limits locked now, so at a release older than the locked limits its lock check fails. The other checks judge the release as built. Release 1.2 was an ECO on the routed top of release 1.1, and its own configuration ``signoff/qap_tile_target.toml`` is signed off at its commit as its section below says.
+The lock check of ``signoff run`` compares the checkout's limits and locked files with the lock beside the clone. Run against a later lock, an earlier release fails that check wherever the locked files have changed since, while the other checks judge the release as built. The lock of release 2.0 holds the bench and its cases. A checkout of release 1.5 therefore fails it on the two bench files and on the case files that its bench patch adds, since release 1.5 kept those changes in a patch. A checkout of release 1.4 fails it on those files and more. Release 1.2 was an ECO on the routed top of release 1.1, and its own configuration ``signoff/qap_tile_target.toml`` is signed off at its commit as its section below says.
+
+Open items
+----------
+
+Nothing is pending in release 1.5 and no target of the base is missed. These items are weak or not analysed:
+
+- After the ECO, 225 of the top's registers are more than 20 um from a complete spare cluster, 26.8 um at most (the specification at 8dfed98, section Spares left). The 20 um bar holds for the base, which placed the spares, and a later ECO near the register bank, the ring station's core side, the cooling unit or the run controller reaches further.
+- No mutant of the sign-off's draws fell in the ECO's new logic. The bench's own targeted mutants of it were caught, but for three that no port shows (run record r23).
+- The ECO's equivalence proof runs with registers free, as for release 1.4, so the value of ``FROZEN`` after reset rests on the four-state reset test. The latency bench reads RTL signals and runs on the patched RTL, not on the ECO's netlist.
+- The reach of the base has 3.7 um of margin in the partition and 4.4 um at the top against the 20 um bar. The spares are fixed in place once legalized, but no build since has placed the design again after the tree, so a re-placement that moves registers far would show only in the spare check, which fails then (design review, row W8).
+- There is no ``ring_clk`` spare, so a fix that needs new state in the ring domain waits for a new base.
+- The top's spares in the channels join chains whose other flip-flops stand in the logic band. The 196 scan links that touch a spare carry 150 buffers and inverters (design review, row W14).
+- The tile's rehearsal sign-off takes the base partition's views, since the partition's rehearsal changes nothing at its ports. Flat timing runs on both rehearsal netlists with the changed partition in all four places. A real partition ECO brings new partition views and a new tile sign-off with it.
+- A net that an ECO draws again must lie on M4 or below in the base. 6.4% of the partition's register D nets and 15.8% of the top's reach M5 or above, and a fix on such a net keeps its old wire or adds masks.
+- The sign-off times an output budget from a reference register near the mean clock arrival, at that register's late arrival for setup and its early one for hold, which gave each partition output 18.1 ps more than counting from the mean in release 1.3 (run record r18). That analysis was not repeated on the layouts of 1.4 or 1.5.
+- Placed at SS before setup repair, the top failed 16 endpoints of the broadcast's DATA beat in release 1.3, which the flow's repair closed (run record r19). The trace was not repeated on 1.4 or 1.5.
+- Clocking the SRAMs ahead of their inputs widens the clk skew across both levels to 65.9 ps of the 100 ps limit, leaving 34.1 ps to chip integration (integration notes, section SRAM clocks).
+- At a release only the design's own bench counts. Partition mutant 96 (``finalize_site`` set in reset) survives there and is caught by the extra bench ``part_ports_tb``. The tile's survivors 21 and 98 are argued from the RTL in the mutant note. The second draws are settled there as for release 1.3.
+- The partition unit bench ``part_tb`` sends a SITES right after a TRIAL only when the first anneal's last trial is rejected, which one of its three seeds shows. It still reads signals inside the partition.
+- Macro paths, power and IR drop rest on typical-only views and the stated macro power, so those figures are estimates.
+- The router's buffering against crosstalk is off. No limit asks for it and the sign-off does not judge crosstalk. Glitch noise is not analysed.
+- One extraction of the assembled tile moved no verdict on the layouts of r16, with setup at SS 2.5 ps lower than flat timing's joined extractions. It was not repeated on 1.4 or 1.5. There are no capture-mode constraints, and M8/M9 chip wiring over the tile is not analysed.
+- The sign-off's own RTL comparison leaves 88 product bits in the partition and 14 in the top resting on random cycles. The equivalence proofs of both routed netlists in ``make signoff`` cover them.
 
 Release 1.5
 -----------
 
-Release 1.5 adds one sticky status bit, ``FROZEN`` in bit 3 of ``STATUS``, to the routed top of release 1.4 by a metal-only ECO on the top's spare cells. The bit is set when a temperature level completes all ``STEPS`` of its trials without an accepted trial, so that a host can stop the run or start it again hotter (specification, section Frozen anneal, and the interface note, section Run). It is tagged ``v1.5``. Its release run r24 was made on commit eb7c743, and the commits after it up to the tag change only documents, the hand-off tables of r24 and its run record.
+Release 1.5 adds one sticky status bit, ``FROZEN`` in bit 3 of ``STATUS``, to the routed top of release 1.4 by a metal-only ECO on the top's spare cells. The bit is set when a temperature level completes all ``STEPS`` of its trials without an accepted trial, so that a host can stop the run or start it again hotter (specification, section Frozen anneal, and the interface note, section Run). It is commit 8dfed98, tagged ``v1.5``. Its release run r24 was made on commit eb7c743, and the commits after it up to the tag change only documents, the hand-off tables of r24 and its run record.
 
 The base of the release is release 1.4, rebuilt by ``make`` from the locked files of commit a1e9524. The first step of ``make signoff`` compares that base with release 1.4's hand-off manifest at that run's 8 threads, and the ECO is a scripted stage on the base's routed top. The partition, its views and its GDS are those of release 1.4.
 
 What changed from 1.4
 ~~~~~~~~~~~~~~~~~~~~~
 
-- ``STATUS`` bit 3 is ``FROZEN``. ``ID`` is unchanged, and a host tells 1.5 from earlier releases by a probe run that must freeze (interface note, section Registers).
+- ``STATUS`` bit 3 is ``FROZEN``. ``ID`` is unchanged, and a host tells 1.5 from earlier releases by a probe run that must freeze (interface note, section Top registers (station 4)).
 - The RTL change and the bench change are patches, ``eco/frozen_rtl.patch`` and ``eco/frozen_bench.patch``, that ``make`` applies to a copy of the checkout. The locked RTL, bench and cases are those of release 1.4 and still pass on the base. The model gives the new bit behind a switch.
 - The ECO (``eco/frozen.eco``, applied by ``eco/frozen.tcl``) rewires 14 spare cells of clusters 21 and 25 and draws 28 nets again on M2 to M4, while the wires of every neighbouring net are held. No cell is added, removed, moved or resized.
 - Masks that changed: V1, M2, V2, M3, V3 and M4 of the top. Every other mask of the top and every mask of the partition are those of release 1.4.
@@ -150,9 +182,9 @@ The partition of 1.5 is that of 1.4, so its figures are 1.4's. The top's figures
 Listed misses and weak items
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No target is missed and ``signoff/pending`` has no rows. The README and the integration notes list the weak items of release 1.4 that still stand, and these of the ECO:
+No target is missed and ``signoff/pending`` has no rows. Section Open items lists every weak item of the release, with those of release 1.4 that still stand. These are the ECO's own:
 
-- Two top clusters are used, and 225 registers of the register bank, the ring station's core side, the cooling unit and the run controller are now up to 26.8 um from a complete cluster (specification, section Spares left).
+- Two top clusters are used, and 225 registers of the register bank, the ring station's core side, the cooling unit and the run controller are now up to 26.8 um from a complete cluster (the specification at 8dfed98, section Spares left).
 - No mutant of the sign-off's draws fell in the new logic. The bench's own targeted mutants of it were caught, but for three that no port shows (run record r23).
 - The project's equivalence proof of the ECO's netlist runs with registers free, as for 1.4, and the value of ``FROZEN`` after reset rests on the four-state reset test.
 - The latency bench reads RTL signals, so it runs on the patched RTL and not on the ECO's netlist.
@@ -161,7 +193,7 @@ No target is missed and ``signoff/pending`` has no rows. The README and the inte
 Release 1.4
 -----------
 
-Release 1.4 is release 1.3 with spare cells in the base layers of both levels, so that a fault found after the base masks are made can be fixed on six metal and via masks. It is tagged ``v1.4``. Its release run r22 was made on commit 56611ca, and the commits after it up to the tag change only documents, the hand-off tables of r22 and its run record, so that nothing that the build reads changes. The RTL, the constraints, the bench, the limits, the outline, the pins and the partition places are those of release 1.3, and so are the function and every cycle count.
+Release 1.4 is release 1.3 with spare cells in the base layers of both levels, so that a fault found after the base masks are made can be fixed on six metal and via masks. It is commit a1e9524, tagged ``v1.4``. Its release run r22 was made on commit 56611ca, and the commits after it up to the tag change only documents, the hand-off tables of r22 and its run record, so that nothing that the build reads changes. The RTL, the constraints, the bench, the limits, the outline, the pins and the partition places are those of release 1.3, and so are the function and every cycle count.
 
 What changed from 1.3
 ~~~~~~~~~~~~~~~~~~~~~
@@ -274,7 +306,7 @@ No target is missed. The README and the integration notes list the weak items of
 Release 1.3
 -----------
 
-Release 1.3 is the 1.25 GHz grade: the function of release 1.2 with ``clk`` at 0.8 ns in place of 1.0 ns. It is tagged ``v1.3``. Its release run was made on commit 7e3b795, and the commits after it up to the tag change only documents, run records with the analysis script of record r19, and the committed hand-off tables (``git diff 7e3b795 v1.3`` shows no other file), so that nothing that the build reads changes. The workload takes 48,163 cycles, 38,530.4 ns, against 47,770 ns in release 1.2, so the tile does the same work 1.24 times as fast. Ports, pins, outline, the partition places, the register map and the cycle counts of a trial are those of release 1.2.
+Release 1.3 is the 1.25 GHz grade: the function of release 1.2 with ``clk`` at 0.8 ns in place of 1.0 ns. It is commit 240d264, tagged ``v1.3``. Its release run was made on commit 7e3b795, and the commits after it up to the tag change only documents, run records with the analysis script of record r19, and the committed hand-off tables (``git diff 7e3b795 v1.3`` shows no other file), so that nothing that the build reads changes. The workload takes 48,163 cycles, 38,530.4 ns, against 47,770 ns in release 1.2, so the tile does the same work 1.24 times as fast. Ports, pins, outline, the partition places, the register map and the cycle counts of a trial are those of release 1.2.
 
 What changed from 1.2
 ~~~~~~~~~~~~~~~~~~~~~
@@ -605,7 +637,7 @@ Figures
 
 The figures of release 1.0 are those of runs r10 and r11, whose records are in ``runs/``.
 
-Open items
-~~~~~~~~~~
+Open items of 1.0
+~~~~~~~~~~~~~~~~~
 
-The open items and their reasons are listed in the README's status and in the integration notes, section Open items.
+The open items of release 1.0 and their reasons are listed in the README and in the integration notes (section Open items) of its commit.

@@ -1,7 +1,7 @@
 Cassis-QAP specification
 ========================
 
-Cassis-QAP is the annealing tile of a digital annealing accelerator. One tile solves one quadratic assignment problem of 64 facilities and 64 locations by simulated annealing on ASAP7. Release 1.2 runs the core clock at 1.0 GHz. The speed grade of release 1.3 runs it at 1.25 GHz (0.8 ns), with the function of release 1.2 and every other target unchanged. Release 1.4 keeps release 1.3 and adds spare cells to the base layers of both levels (section Spare cells). Release 1.5 adds the status bit ``FROZEN`` to the top of release 1.4 by a metal-only ECO on those spares (section Frozen status bit). The accelerator carries 32 tiles. The tile is hardened as two levels: the annealing partition ``qap_part``, placed four times, and the top ``qap_tile`` with the shared logic and four SRAMs. The ports and registers are given in the Cassis-QAP interface note.
+Cassis-QAP is the annealing tile of a digital annealing accelerator. One tile solves one quadratic assignment problem of 64 facilities and 64 locations by simulated annealing on ASAP7. Release 1.2 runs the core clock at 1.0 GHz. The speed grade of release 1.3 runs it at 1.25 GHz (0.8 ns), with the function of release 1.2 and every other target unchanged. Release 1.4 keeps release 1.3 and adds spare cells to the base layers of both levels (section Spare cells). Release 1.5 adds the status bit ``FROZEN`` to the top of release 1.4 by a metal-only ECO on those spares (section Frozen status bit). Release 2.0 writes ``FROZEN`` in the RTL and builds a new base with spares in both clock domains (section Spare cells). The accelerator carries 32 tiles. The tile is hardened as two levels: the annealing partition ``qap_part``, placed four times, and the top ``qap_tile`` with the shared logic and four SRAMs. The ports and registers are given in the Cassis-QAP interface note.
 
 Function
 --------
@@ -91,11 +91,11 @@ A temperature level is frozen when all ``STEPS`` of its trials complete without 
 
 - A level counts when its last trial completes, whether a next level follows or the run ends by count. The last trial of a frozen level is always a reject.
 - A run without trials (``STEPS`` or ``LEVELS`` zero, or a target met by the initial cost) sets nothing. A target stop sets nothing either, since it ends the level at the completion of the accepted trial that met the target.
-- Let cycle t be the cycle of the decision that rejects a frozen level's last trial. ``FROZEN`` is set at the clock edge that ends cycle t + 1, so that a read of ``STATUS`` whose access is served in cycle t + 1 returns 0 in bit 3 and one served in cycle t + 2 returns 1. The one-cycle lag follows from the registered stand-ins of the ECO (section Frozen status bit).
+- Let cycle t be the cycle of the decision that rejects a frozen level's last trial. ``FROZEN`` is set at the clock edge that ends cycle t + 1, so that a read of ``STATUS`` whose access is served in cycle t + 1 returns 0 in bit 3 and one served in cycle t + 2 returns 1. The level is judged in cycle t + 1, which gives the lag.
 - An accepted START clears the bit at the edge that ends the cycle after the START, and CLEAR at the edge that ends its own cycle. A set in the cycle of a CLEAR wins, as for ``RUN_DONE``. A set never meets a START, since a START is accepted only in ``LOADED`` and a set happens only in ``ANNEAL`` or ``UNLOAD``.
 - A core reset clears the bit, and a ring reset keeps it.
 
-Release 1.5 adds the bit by a metal-only ECO on the routed top of release 1.4, from its spare cells alone, and leaves the partition as it was. Section Frozen status bit gives the plan.
+Section Frozen status bit gives the registers that set and clear the bit.
 
 Next facility's location
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -534,14 +534,47 @@ Spare flip-flops
 
 A spare flip-flop is the design's own scan flip-flop, SDFHx1. Its clock pin is on the level's ungated ``clk`` net, its scan enable on ``scan_en`` and its D on the cluster's tie-low. The flip-flops are created before the scan chains are stitched, so that the stitching puts them on the ``clk`` chains by location, the tree builder gives them leaves of the ungated tree, and every scan and placement check takes them as ordinary flip-flops. They are not dont_touch, because the tree builder cannot connect a dont_touch flip-flop, so repair may size them.
 
-An ECO changes only a spare flip-flop's D and its functional loads. Its QN keeps feeding the next scan input, so the new bit is scanned like every other, and the clock tree and the chains stay as they are. A register that the RTL would put behind a clock gate is built from a spare on the free clock with the AO22 hold select. There is no ``ring_clk`` spare. A fix that needs new state in the ring domain therefore waits for a new base. A ``clk`` spare cannot stand in for it, since its output would cross into the ring domain outside the crossings that the sign-off allows.
+An ECO changes only a spare flip-flop's D and its functional loads. Its QN keeps feeding the next scan input, so the new bit is scanned like every other, and the clock tree and the chains stay as they are. A register that the RTL would put behind a clock gate is built from a spare on the free clock with the AO22 hold select. A ``clk`` spare cannot hold new state of the ring domain, since its output would cross into that domain outside the crossings that the sign-off allows, so the ring domain has spares of its own from release 2.0 (section Ring clock spares).
 
 Each spare flip-flop toggles its clock pin in every cycle. From the library at TT, a clock pin costs about 0.5 fF and 0.8 fJ of internal energy a cycle, about 1.3 uW at 1.25 GHz. The 58 spare flip-flops of a partition then cost about 0.08 mW against its 29.6 mW, and the tile's 364 (132 at the top and 58 in each partition) about 0.47 mW against its 141 mW, before the share of the leaf buffers that drive them. The sign-off's power figures of the release run give the measured cost.
+
+Ring clock spares
+~~~~~~~~~~~~~~~~~
+
+Release 2.0 adds ``ring_clk`` clusters beside the ``clk`` clusters, so that a fault in a ring station can be fixed in metal with new state in its own clock domain. The ``clk`` clusters keep their content, names, lattice and bars. A ring cluster is sized for the fixes that a station would need, and kept small because the top has little spare area left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind of fix in a ring station
+     - Example
+     - Cells of a ring cluster
+   * - decode term
+     - one more term of the packet decode or of the access decode
+     - 1 NAND2x1 (inputs on the tie-high cell), 1 NOR2x1
+   * - new state bit
+     - a sticky flag of the station, or a pipeline stage of the ring valid, with its hold select
+     - 2 SDFHx1, 1 AO22x1
+   * - polarity or hold fix
+     - an inverted select, or a hold fix on a short ring path
+     - 2 INVx1
+   * - constants
+     - the ties of the cluster's own inputs
+     - 1 TIELOx1, 1 TIEHIx1
+
+The ring path carries 16 data bits through a pass-through register stage, so a datapath fix there is a select, which the AO22 makes when no new state bit needs it. A ring cluster holds 9 RVT cells and 1.210 um2. Its flip-flops are clocked from the level's ungated ``ring_clk`` net, with the scan enable on ``scan_en`` and D on the cluster's tie-low, and they are created in the same hook as the ``clk`` clusters, before the chains are stitched. The stitching therefore puts them on the ring chain (``scan_ring_in`` to ``scan_ring_out``) by location. Gates, ties and tie nets are dont_touch and the flip-flops are not, as in a ``clk`` cluster. Instances are named ``spare_ring_N_CELL`` and the tie nets ``spare_ring_N_low`` and ``spare_ring_N_high``, with N counted from 0 at each level. An ECO that uses a ring spare takes its inputs from the ring domain alone, and a ring spare flip-flop's tied D crosses nothing, so the crossings stay those that the sign-off allows.
+
+The ring registers stand in the stations and not over the whole level, so the ring clusters cover the registers themselves rather than the area. Their centers after global placement are covered by sites within the same design reach of 13 um, each taken greedily as the candidate that covers the most registers still uncovered. The candidates are the ``clk`` clusters' candidate sites kept 3 um from every ``clk`` site, so that the two kinds legalize apart. The cover is made over all candidates and again over those that cover the westmost uncovered register, and the cover with fewer sites is kept, since along the top's long station the second needs fewer.
+
+- In the partition the 295 ring registers span 29 um by 15 um at the north-east corner, whose diagonal extents of 34 um and 42 um two 13 um diamonds cannot cover. Three clusters are placed, which is the least, for 3.6 um2.
+- At the top the 295 ring registers (the station and the ring reset synchronizer) spread 186 um along the logic band and 24 um across it. Eight clusters are placed, for 9.7 um2, where at least seven are needed, since seven of the registers lie more than 26 um from each other.
+
+The 3% bar covers both kinds. At the top the 66 ``clk`` clusters take 130.0 um2. Against release 1.4's routed top of 4,835.7 um2 (run r21), 3% leaves 15.1 um2, room for twelve ring clusters, and the eight take the share to 2.88%. A ring cluster of the ``clk`` content (1.969 um2) would allow seven, one short of the cover. In the partition both kinds take about 1.9%.
 
 Amount and reach
 ~~~~~~~~~~~~~~~~
 
-Every register of a level must lie within 20 um of a complete cluster of the same level, Manhattan, from the register's center to the center of each cell of the cluster. Spare area must be between 1% and 3% of the level's standard-cell area, which is the area of every placed standard cell, spares included, less fill, decap and tap cells.
+Every ``clk`` register of a level must lie within 20 um of a complete ``clk`` cluster of the same level, and every ``ring_clk`` register within 20 um of a complete ring cluster, Manhattan, from the register's center to the center of each cell of the cluster. The spare area of both kinds together is held to the area bar. Spare area must be between 1% and 3% of the level's standard-cell area, which is the area of every placed standard cell, spares included, less fill, decap and tap cells.
 
 - We place clusters for a design reach of 13 um. Sampling the area every 1 um leaves points up to 14.4 um from a site, and a legalized cluster's cells stand up to 3.5 um from its site, so about 2 um are left for the moves of registers by repair after the spares are placed. The top cannot buy more margin with a shorter reach: 12 um would take 75 clusters, 3.04% of its area. The spare check on the routed levels measures the reach that is met (section Effects on other checks).
 - Manhattan diamonds of radius r tile the plane with their centers on a centered square lattice of pitch 2r, so the clusters sit on such a lattice of 26 um pitch. A point then has a cluster within 13 um, wherever it lies. The lattice is tried at 16 offsets within one reach, and the offset that needs the fewest clusters is kept.
@@ -593,7 +626,7 @@ No check of the project is taught to skip a spare.
    * - equivalence, the sign-off's and the project's proofs of the routed netlists
      - Spare gates drive nothing, so they lie in no compared cone. A spare flip-flop holds its tied D and is read only by the next scan input, which the functional mode's ``scan_en`` of 0 does not select, so no output and no register of the RTL depends on it.
    * - scan shift test
-     - The spares are on the ``clk`` chains and shift like every other flip-flop. Each chain is longer by the spares that the stitching put on it.
+     - The ``clk`` spares are on the ``clk`` chains and the ring spares on the ring chain, and they shift like every other flip-flop. Each chain is longer by the spares that the stitching put on it.
    * - floorplan and placed-design checks
      - Spares are standard cells in the rows outside the macro keep-outs. The spare flip-flops are on chains and on clocked nets.
    * - tree builder
@@ -607,7 +640,7 @@ No check of the project is taught to skip a spare.
    * - cell counts
      - Placed cell counts include the spares. The README's table reports the spares apart from the function's cells.
 
-The spare check (``scripts/check_spares.py``) counts each level's spares by type, gives their area share and their reach (the largest distance from a register to its nearest complete cluster), and fails outside the bars above. ``make signoff`` runs it on both routed levels and once on a layout with one cluster removed, where it must fail.
+The spare check (``scripts/check_spares.py``) counts each level's spares by type, gives their area share and the reach in each clock domain (the largest distance from a register to its nearest complete cluster of its domain), and fails outside the bars above. It traces each register's clock pin through the tree and the clock gates to ``clk`` or ``ring_clk``, and a register that reaches neither fails the check. ``make signoff`` runs it on both routed levels, and on four bad layouts of the partition, where it must fail: one ``clk`` cluster removed, ring clusters removed until a ring register is beyond 20 um, a ring spare flip-flop clocked from ``clk``, and a cluster table without the ring clusters. CI runs the same on the placed partition.
 
 ECO rehearsal
 ~~~~~~~~~~~~~
@@ -624,314 +657,52 @@ The rehearsal has its own sign-off configuration at each level with the level's 
 Frozen status bit
 -----------------
 
-Release 1.5 adds ``FROZEN`` (section Frozen anneal) to the routed top of release 1.4 by a metal-only ECO. The change uses the spare cells of two top clusters and nothing else. No cell is added, removed, moved or resized, the clock tree and the scan chains stay as they are, and the partition, its views and its GDS stay those of release 1.4. The RTL patch of the release is written from the gate-level plan below, term for term, so that each new register's next state is the same function in the RTL and in the gates.
+Release 1.5 added ``FROZEN`` (section Frozen anneal) to the routed top of release 1.4 by a metal-only ECO on the 1.4 spares. Two spare flip-flops and twelve spare gates of two top clusters formed the bit from registered stand-ins of the RTL's terms, and the RTL and bench changes were kept as patches. The ECO's plan, gate table and timing are in the specification at release 1.5's commit, 8dfed98. Release 2.0 writes the bit in the RTL, and its new base is built from that RTL.
 
-Registered stand-ins
-~~~~~~~~~~~~~~~~~~~~
-
-The signals that the RTL would use first are late in the cycle or exist in no single net of the 1.4 netlist. START carries the load input's 450 ps through ``load_moving``, and a level start is formed from the trial completion, which comes from the partitions' sweep complete. The plan therefore taps registers that follow them by one cycle.
+The run controller judges each level with two registers, and the register bank holds the bit:
 
 .. list-table::
    :header-rows: 1
 
-   * - Term
-     - Tapped register or net
-     - Equal to
-   * - ``level_begun``
-     - ``u_cooling.remaining[4]``
-     - 1 only in the cycle after a level start, since the cooling unit loads its count with 16 at each level start and counts down
-   * - ``in_exchange``
-     - ``u_control.phase[2]`` and ``phase[1]``
-     - phase ``EXCHANGE`` (6), the only reachable phase with both bits set, held from the cycle after an accept to its sweep's completion
-   * - ``anneal_active``
-     - ``u_control.anneal_active``
-     - 1 from the cycle after the first trial's start to the cycle of ``unload_start``
-   * - ``first_trial``
-     - ``u_control.first_trial``
-     - 1 from the cycle after an accepted START to the first trial's start, and after a core reset
-   * - ``clear``
-     - net ``_13736_``, complemented
-     - ``_13736_`` is NAND of the decoded CTRL write and write data bit 1, the complement of CLEAR that the other sticky bits use
-   * - not in reset
-     - net ``_08249_``
-     - the complement of the top's synchronized core reset, the input of the reset's buffer tree
-   * - STATUS read served
-     - nets ``_14586_`` and ``_14698_``
-     - ``_14586_`` is the complement of the station's capture (``reg_request`` with neither side in reset), ``_14698_`` the complement of the STATUS address decode
+   * - Register
+     - Unit
+     - Next value
+     - Meaning
+   * - ``level_started``
+     - run controller
+     - ``first_level | next_level``
+     - 1 in the cycle after a level's first trial issues
+   * - ``level_quiet``
+     - run controller
+     - ``anneal_active & (level_started | (level_quiet & ~accepted))``
+     - no accept since the level's first trial
+   * - ``frozen``
+     - register bank
+     - ``(frozen & ~clear & ~first_trial) | frozen_set``
+     - ``STATUS`` bit 3
 
-The equalities of the nets were found by evaluating each net's cone over random states of its registers, and the equivalence proofs of the routed ECO netlist check them.
-
-The RTL then reads:
+A core reset clears all three, and a ring reset does not reach them. The set term is formed in the run controller:
 
 .. code-block:: none
 
-   level_quiet <= anneal_active & (level_begun | (level_quiet & ~in_exchange))     no reset
-   frozen_set   = level_quiet & (level_begun | ~anneal_active)
-   frozen      <= reset ? 0 : (frozen & ~clear & ~first_trial) | frozen_set
+   frozen_set = level_quiet & (level_started | ~anneal_active)
 
-Both registers hold their complements, ``level_quiet_n`` and ``frozen_n``, as the spare flip-flops do. The project's proof gives each spare the name that synthesis gave its register, and proves the routed netlist against the patched RTL with registers free, as for release 1.4. That the new bit is known and 0 after reset rests on the four-state reset test, not on the proof. ``level_quiet`` is 0 while no run anneals. At a level start it becomes 1, and the first cycle of ``in_exchange`` after an accept clears it. The cycle after a level's last trial completes is either a ``level_begun`` cycle of the next level or the first cycle with ``anneal_active`` low, and ``frozen_set`` there reads the level's ``level_quiet``. At the first level's start ``level_quiet`` is still 0, because ``anneal_active`` was 0 in the cycle before. A target stop completes an accepted trial, whose ``in_exchange`` has cleared ``level_quiet``. The cycles of section Frozen anneal follow: the last decision in cycle t, ``frozen_set`` in t + 1, the bit set at the edge that ends t + 1, and START's clear one cycle late through ``first_trial``. ``level_quiet`` has no reset. A core reset holds ``anneal_active`` at 0, so ``level_quiet`` is 0 from the second reset edge, and ``frozen`` is 0 throughout a reset of the specified 16 cycles.
-
-Gate-level patch
-~~~~~~~~~~~~~~~~
-
-Each spare flip-flop stores the complement of its next state, so that its QN gives the bit itself. Cluster 21 lies 5 to 26 um from the tapped registers, and cluster 25 beside the station's read data register.
+The cycle after a level's last trial completes is either the next level's ``level_started`` cycle, since the next level's first trial issues in the completion cycle, or the first cycle after ``anneal_active`` falls at the end of the run. In that cycle ``level_quiet`` still holds the finished level's value, and ``frozen_set`` passes it on. In the first level's ``level_started`` cycle ``level_quiet`` is 0, because ``anneal_active`` was 0 in the cycle before, so the start of a run sets nothing. An accept clears ``level_quiet`` at the end of its decision cycle, and a target stop ends a level only at the completion of an accepted trial, so it sets nothing either. ``first_trial`` is high from the cycle after an accepted START to the first trial's issue, which is why START clears the bit one cycle later than CLEAR.
 
 .. list-table::
    :header-rows: 1
 
-   * - Spare
-     - Inputs
-     - Output net and function
-   * - ``spare_21_inv0``
-     - ``anneal_active`` QN
-     - ``eco_anneal_active`` = ``anneal_active``
-   * - ``spare_21_inv1``
-     - ``remaining[4]`` QN
-     - ``eco_level_begun`` = ``level_begun``
-   * - ``spare_21_ao0``
-     - ``level_quiet``, ``phase[2]`` QN, ``level_quiet``, ``phase[1]`` QN
-     - ``eco_quiet_held`` = ``level_quiet & ~in_exchange``
-   * - ``spare_21_oai0``
-     - ``eco_level_begun``, ``eco_quiet_held``, ``eco_anneal_active``
-     - ``eco_quiet_next_n``, the complement of the next ``level_quiet``
-   * - ``spare_21_sdf0``
-     - D ``eco_quiet_next_n``
-     - QN ``scan_spare_21_sdf0_QN`` = ``level_quiet``
-   * - ``spare_21_nand0``
-     - ``remaining[4]`` QN, ``eco_anneal_active``
-     - ``eco_set_window`` = ``level_begun | ~anneal_active``
-   * - ``spare_21_inv2``
-     - ``_13736_``
-     - ``eco_clear`` = CLEAR
-   * - ``spare_21_inv3``
-     - ``first_trial`` QN
-     - ``eco_first_trial`` = ``first_trial``
-   * - ``spare_21_nor0``
-     - ``eco_clear``, ``eco_first_trial``
-     - ``eco_frozen_keep`` = ``~clear & ~first_trial``
-   * - ``spare_21_ao1``
-     - ``frozen``, ``eco_frozen_keep``, ``level_quiet``, ``eco_set_window``
-     - ``eco_frozen_next`` = ``(frozen & ~clear & ~first_trial) | frozen_set``
-   * - ``spare_21_nand1``
-     - ``_08249_``, ``eco_frozen_next``
-     - ``eco_frozen_next_n``, the complement of the next ``frozen``, which is 0 in reset
-   * - ``spare_21_sdf1``
-     - D ``eco_frozen_next_n``
-     - QN ``scan_spare_21_sdf1_QN`` = ``frozen``
-   * - ``spare_25_nor0``
-     - ``_14586_``, ``_14698_``
-     - ``eco_status_capture``, a STATUS read served in this cycle
-   * - ``spare_25_ao0``
-     - ``_14658_``, ``spare_25_high``, ``eco_status_capture``, ``frozen``
-     - ``eco_read_data_3``, the new D of ``u_station.core_read_data[3]``
+   * - Event
+     - ``FROZEN``
+   * - last trial of a level without an accept, decided in cycle t
+     - set at the edge that ends t + 1, where ``frozen_set`` is high
+   * - CLEAR served in cycle c
+     - cleared at the edge that ends c, unless a set falls in c, which wins
+   * - START accepted in cycle s
+     - cleared at the edge that ends s + 1, where ``first_trial`` is high
+   * - core reset
+     - cleared
+   * - ring reset
+     - kept
 
-The synchronous reset enters through ``spare_21_nand1`` from the reset's complement, so the reset is active high at the tap's source and forces the stored complement to 1. ``_14658_`` was the D net of ``core_read_data[3]``. Its function is the capture's mux with bit 3 of the read data, which is 0 for STATUS, so the AO22 adds ``frozen`` only to reads of STATUS. The two spare flip-flops keep their scan inputs, scan enables and clock leaves, and their QN still feeds the next scan input, so both new bits shift with the ``clk`` chains. The pin list is ``eco/frozen.eco``, and a readable script applies it (section ECO stage).
-
-Timing
-~~~~~~
-
-The estimates were read on the routed 1.4 database with the new pins connected and no wire on the new nets, the figures after routing from the ECO's final extraction (run r23). The new flip-flops' inputs start at registers and take three to four gates, so they have setup slack to spare. Hold is the short side, since the taps are registers on nearby ungated leaves.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Endpoint
-     - Setup at SS, estimate and routed
-     - Hold at FF, estimate and routed
-   * - ``spare_21_sdf0/D`` (``level_quiet``)
-     - +494.0 ps, +469.1 ps
-     - +41.9 ps, +46.3 ps
-   * - ``spare_21_sdf1/D`` (``frozen``)
-     - +276.5 ps, +268.5 ps
-     - +47.7 ps, +49.3 ps
-   * - ``u_station.core_read_data[3]/D``
-     - +126.4 ps, +124.8 ps (base +173.8 ps)
-     - +56.3 ps, +58.5 ps
-
-Every tapped net gains one or two spare input pins (about 0.6 fF each) and a branch of wire. The table gives each tapped net's load and the worst slack through its driver, base then ECO, from each layout's final extraction and the flow's constraints (``make frozen-taps``, run r23). ``_14698_`` loses most, 76 ps, since its smallest driver gains 2.7 fF, and the two ``phase`` taps keep the least slack, over 60 ps, since cluster 21 is 26 um from them. Other constraints move these figures by a few ps (the sign-off's driving cells gave up to 40 ps less on ``remaining[4]``), and every one stays positive.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Tapped net
-     - Load (fF)
-     - Setup at SS (ps)
-     - Hold at FF (ps)
-   * - ``remaining[4]`` QN
-     - 4.7 to 7.5
-     - +423.9 to +399.2
-     - +21.3 to +30.2
-   * - ``phase[1]`` QN
-     - 4.9 to 10.0
-     - +99.8 to +72.2
-     - +32.6 to +46.7
-   * - ``phase[2]`` QN
-     - 1.3 to 7.0
-     - +101.6 to +61.7
-     - +24.9 to +45.4
-   * - ``first_trial`` QN
-     - 2.4 to 3.8
-     - +285.2 to +268.3
-     - +27.6 to +32.9
-   * - ``anneal_active`` QN
-     - 4.6 to 9.6
-     - +194.0 to +154.6
-     - +29.2 to +45.2
-   * - ``_08249_``
-     - 1.3 to 4.9
-     - +164.9 to +124.4
-     - +81.2 to +49.3
-   * - ``_13736_``
-     - 5.4 to 8.4
-     - +325.5 to +268.5
-     - +84.8 to +93.2
-   * - ``_14586_``
-     - 15.8 to 18.1
-     - +171.9 to +165.5
-     - +60.6 to +65.0
-   * - ``_14698_``
-     - 1.5 to 4.1
-     - +212.3 to +136.3
-     - +152.7 to +139.5
-
-No new link misses hold at FF, so no spare is spent on a hold repair. Had one missed, the unused buffer, NOR2 and XOR2 of cluster 21 would have given the delay.
-
-Wiring
-~~~~~~
-
-The ECO changes 28 nets: the 12 new ``eco_*`` nets, the nine tapped nets above and ``_14658_``, the two spare flip-flops' QN nets, and the tie nets ``spare_21_low``, ``spare_21_high``, ``spare_25_low`` and ``spare_25_high``. Three of them lose the pins that leave them, and ``spare_25_high`` gains ``spare_25_ao0`` A2. Each of them lies on M4 or below in the 1.4 layout, which the stage checks before it edits, so each is drawn again whole, on M2 to M4. The router moves the wires of neighbouring nets to make room, over M5 and M6 where it must, as a first build of the stage did to three nets. The stage therefore holds the wires of every other net near the change as fixed special wires while it routes, and puts them back.
-
-What stays
-~~~~~~~~~~
-
-- No cell is added, removed, moved or resized. The clock tree and the chains stay as they are.
-- The partition, its views and its GDS are those of release 1.4.
-- Every layer from V4 up, the M1 mask and every base layer are unchanged. The ECO changes V1, M2, V2, M3, V3 and M4 of the top.
-
-Spares left
-~~~~~~~~~~~
-
-The ECO uses 12 cells of cluster 21 and 2 of cluster 25, so both clusters are no longer complete. The other 64 clusters of the top are as release 1.4 placed them, and the spare area is still 2.69% of the top's standard cells. The spare check on the ECO's layout (run r23) measures the reach from each register to the nearest complete cluster that is left: 26.8 um at worst, against 15.6 um in release 1.4, with 225 registers beyond 20 um, all of them near the two used clusters. The 20 um bar holds for the base, which placed the spares. A later ECO near the register bank, the ring station's core side, the cooling unit or the run controller has to reach about 27 um, or take a cluster's cells from two clusters. The partition's spares are all complete.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Registers beyond 20 um (by name, bits as [*])
-     - Count
-     - Distance to a complete cluster (um)
-   * - ``u_station.core_read_data[*]``
-     - 13
-     - 20.2 to 26.8
-   * - ``u_control.out_of_reset``
-     - 1
-     - 26.7
-   * - ``u_registers.start_temperature[*]``
-     - 25
-     - 20.2 to 26.7
-   * - ``u_registers.target_cost[*]``
-     - 20
-     - 20.1 to 26.7
-   * - ``u_registers.seed_pick[*]``
-     - 18
-     - 20.3 to 26.6
-   * - ``u_cooling.partial[*]``
-     - 28
-     - 20.0 to 26.5
-   * - ``u_station.reply_data[*]``
-     - 11
-     - 20.5 to 26.3
-   * - ``u_cooling.temperature[*]``
-     - 16
-     - 20.2 to 26.2
-   * - ``spare_21_sdf0``
-     - 1
-     - 26.2
-   * - ``u_control.load_ready``
-     - 1
-     - 25.9
-   * - ``u_registers.seed_noise[*]``
-     - 20
-     - 20.5 to 25.2
-   * - ``spare_21_sdf1``
-     - 1
-     - 25.2
-   * - ``u_control.state[*]``
-     - 3
-     - 23.1 to 24.9
-   * - ``u_control.first_trial``
-     - 1
-     - 24.9
-   * - ``u_registers.perm_error``
-     - 1
-     - 24.9
-   * - ``u_load.check_pending``
-     - 1
-     - 24.9
-   * - ``u_load.beat_index[*]``
-     - 4
-     - 21.7 to 24.8
-   * - ``u_registers.levels[*]``
-     - 8
-     - 21.4 to 24.4
-   * - ``u_load.count[*]``
-     - 1
-     - 24.0
-   * - ``u_control.level_trials[*]``
-     - 7
-     - 20.0 to 23.8
-   * - ``u_station.u_core_reset_sync/stage[*]``
-     - 1
-     - 23.6
-   * - ``u_load.beat_valid``
-     - 1
-     - 23.2
-   * - ``u_registers.stop_on_target``
-     - 1
-     - 23.1
-   * - ``u_registers.steps[*]``
-     - 9
-     - 20.0 to 23.0
-   * - ``u_registers.start_refused``
-     - 1
-     - 22.9
-   * - ``u_control.trials[*]``
-     - 5
-     - 20.8 to 22.6
-   * - ``u_cooling.remaining[*]``
-     - 4
-     - 20.9 to 22.4
-   * - ``u_registers.target_met``
-     - 1
-     - 22.3
-   * - ``u_station.reg_write_data[*]``
-     - 1
-     - 22.2
-   * - ``u_control.level_count[*]``
-     - 6
-     - 20.2 to 22.1
-   * - ``u_control.cycles[*]``
-     - 6
-     - 20.0 to 21.8
-   * - ``u_registers.run_done``
-     - 1
-     - 21.6
-   * - ``u_reset_sync/u_sync/stage[*]``
-     - 1
-     - 21.4
-   * - ``u_cooling.multiplier[*]``
-     - 2
-     - 21.0 to 21.3
-   * - ``u_evaluate.facility_1[*]``
-     - 1
-     - 20.6
-   * - ``u_noise.state[*]``
-     - 2
-     - 20.2 to 20.5
-   * - ``u_registers.alpha[*]``
-     - 1
-     - 20.1
-
-ECO stage
-~~~~~~~~~
-
-The stage starts from the top's routed database of release 1.4, which ``make`` rebuilds from the locked scripts. Its first step compares the rebuilt base with release 1.4's hand-off manifest, at that run's thread count. The script ``eco/frozen.tcl`` checks that every cell, pin and old net of the pin list exists and that every changed net lies on M4 or below, applies the list, routes only the changed nets, checks their layers again and reports the timing above. The flow's final report and GDS merge finish the layout as the variant ``frozen``.
+These are the cycles of release 1.5, so a host sees the bit as it did there (section Frozen anneal, and the interface note, section Run).

@@ -120,7 +120,7 @@ Sign-off figures are the sign-off command's (``qap_tile`` of run r21, whose layo
      -
      - 7.4 s, and 17 s for the final report and GDS merge
 
-Each move is within run-to-run noise, since the layouts of the two are the same but for 28 nets: the tile's setup and hold move by 0.1 ps, flat timing by under 1 ps, and the power by under 0.01 mW. The new nets add coupling to their neighbours in the flat extraction. The worst hold path at FF is the same in both, from ``load_valid`` into ``u_top.u_cooling.partial[23]`` beside cluster 21, and loses 0.8 ps. The power is the same to 0.01 mW, since the spare flip-flops' clock pins toggled in 1.4 too and the new gates switch at most a few times a trial.
+The layouts of the two are the same but for 28 nets, and the tile's setup and hold move by 0.1 ps, flat timing by under 1 ps and the power by under 0.01 mW. These moves are not run-to-run noise, since a run at a fixed thread count repeats exactly. They come from the coupling that the 28 new nets add to their neighbours in the extraction. The worst hold path at FF is the same in both, from ``load_valid`` into ``u_top.u_cooling.partial[23]`` beside cluster 21, and loses 0.8 ps. The power is the same to 0.01 mW, since the spare flip-flops' clock pins toggled in 1.4 too and the new gates switch at most a few times a trial.
 
 Not run
 -------
