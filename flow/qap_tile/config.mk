@@ -41,7 +41,8 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_BUILD)/inputs/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(LEVEL_BUILD)/inputs/spares_fixed.tcl
-QAP_HOOK_SOURCES = $(LEVEL_BUILD)/inputs/port_nets.tcl $(LEVEL_BUILD)/inputs/sram_clock.tcl
+QAP_HOOK_SOURCES = $(LEVEL_BUILD)/inputs/port_nets.tcl $(LEVEL_BUILD)/inputs/late_leaves.tcl \
+  $(LEVEL_BUILD)/inputs/sram_clock.tcl
 export HOLD_SLACK_MARGIN = 20
 
 # Setup repair works to 40 ps for the same reason as in the partition.

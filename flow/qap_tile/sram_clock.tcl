@@ -4,31 +4,16 @@
 # behind those flip-flops'. Each SRAM's clock gate therefore takes its clock
 # one tree level higher at a time, until the macro is clocked LEAD ps ahead
 # of the top's mean register arrival at SS. That also brings its read data
-# earlier. Only buffers are climbed, so the clock's sense is kept.
-source [file join [file dirname [info script]] built_constraints.tcl]
+# earlier. Only buffers are climbed, so the clock's sense is kept. A climb
+# can overshoot by a whole tree level (41 ps in run r25), so the gate then
+# takes a buffer of its own ahead of it while the lead stays met. The procs
+# come from late_leaves.tcl, which runs first.
 
 set lead 40.0
 set most_levels 4
+set pad_master BUFx4_ASAP7_75t_L
+set pad_excess 15.0
 set block [ord::get_db_block]
-
-proc qap_pin_arrival {pin} {
-  sta::redirect_string_begin
-  report_arrival -scene slow -digits 3 [get_pins $pin]
-  set text [sta::redirect_string_end]
-  if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
-    error "No clk arrival at $pin."
-  }
-  return [expr {($early + $late) / 2}]
-}
-
-proc qap_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
 
 set flop_mean [mean_clock_arrival clk slow]
 set moved {}
@@ -58,7 +43,32 @@ foreach inst [$block getInsts] {
     estimate_parasitics -placement
     incr levels
   }
-  lappend moved [format "%s %d levels, %.1f to %.1f ps" [$inst getName] $levels $before [qap_pin_arrival $macro_pin]]
+
+  # Pad
+  set pads 0
+  while {$levels > 0 && $pads < 2 && $flop_mean - [qap_pin_arrival $macro_pin] > $lead + $pad_excess} {
+    set gate_name [[$gate_clock getInst] getName]
+    set box [[$gate_clock getInst] getBBox]
+    set location [list [expr {double([$box xMin]) / [$block getDbUnitsPerMicron]}] \
+      [expr {double([$box yMin]) / [$block getDbUnitsPerMicron]}]]
+    set buffer [insert_buffer -buffer_cell $pad_master -load_pins [get_pins $gate_name/CLK] -location $location \
+      -buffer_name ${gate_name}_pad -net_name ${gate_name}_pad]
+    estimate_parasitics -placement
+    if {$flop_mean - [qap_pin_arrival $macro_pin] < $lead} {
+      set pad [$block findInst [get_full_name $buffer]]
+      set pad_input [[$pad findITerm A] getNet]
+      set pad_output [[$pad findITerm Y] getNet]
+      $gate_clock disconnect
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $pad_output
+      $gate_clock connect $pad_input
+      estimate_parasitics -placement
+      break
+    }
+    incr pads
+  }
+  lappend moved [format "%s %d levels, %d pads, %.1f to %.1f ps" [$inst getName] $levels $pads $before \
+    [qap_pin_arrival $macro_pin]]
 }
 utl::info FLW 940 [format "SRAM clocks against the top's mean register arrival of %.1f ps at SS: %s" \
   $flop_mean [join $moved "; "]]
