@@ -15,3 +15,26 @@ start = "build/qap_part/orfs/results/asap7/qap_part/base/6_final.def"
 keep = ["base_layers", "placement", "clock_tree", "pins", "outline"]
 layers = ["V4", "M5"]
 reason = "the ECO rehearsal rewires spare cells and may change only V1 to V3 and M2 to M4"
+
+# ECO TARGETS
+# No cell changes, and only the 8 nets of the plan are drawn again: the
+# inverter pair's four, and the source and the tie net of each link.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 8

@@ -17,6 +17,29 @@ keep = ["base_layers", "placement", "clock_tree", "pins", "outline"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "the ECO rehearsal rewires spare cells and may change only V1 to V3 and M2 to M4"
 
+# ECO TARGETS
+# No cell changes, and only the 8 nets of the plan are drawn again: the
+# inverter pair's four, and the source and the tie net of each link.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 8
+
 # MEMORY CLOCKS
 # Each memory port must be clocked in the cycles that enable it and in no
 # other. A gate held open changes only power, so this bench binds a check to
