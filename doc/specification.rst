@@ -536,7 +536,7 @@ A spare flip-flop is the design's own scan flip-flop, SDFHx1. Its clock pin is o
 
 An ECO changes only a spare flip-flop's D and its functional loads. Its QN keeps feeding the next scan input, so the new bit is scanned like every other, and the clock tree and the chains stay as they are. A register that the RTL would put behind a clock gate is built from a spare on the free clock with the AO22 hold select. A ``clk`` spare cannot hold new state of the ring domain, since its output would cross into that domain outside the crossings that the sign-off allows, so the ring domain has spares of its own from release 2.0 (section Ring clock spares).
 
-Each spare flip-flop toggles its clock pin in every cycle. From the library at TT, a clock pin costs about 0.5 fF and 0.8 fJ of internal energy a cycle, about 1.3 uW at 1.25 GHz. The 58 spare flip-flops of a partition then cost about 0.08 mW against its 29.6 mW, and the tile's 364 (132 at the top and 58 in each partition) about 0.47 mW against its 141 mW, before the share of the leaf buffers that drive them. The sign-off's power figures of the release run give the measured cost.
+Each spare flip-flop toggles its clock pin in every cycle. From the library at TT, a clock pin costs about 0.5 fF and 0.8 fJ of internal energy a cycle, about 1.3 uW at 1.25 GHz. The 58 spare flip-flops of a partition then cost about 0.08 mW against its 29.6 mW, and the tile's 364 (132 at the top and 58 in each partition) about 0.47 mW against its 141 mW, before the share of the leaf buffers that drive them. The ring spares' 6 flip-flops in a partition and 16 at the top toggle at the ring clock's 100 MHz, about 0.08 uW each. The sign-off's power figures of the release run give the measured cost.
 
 Ring clock spares
 ~~~~~~~~~~~~~~~~~
@@ -645,14 +645,17 @@ The spare check (``scripts/check_spares.py``) counts each level's spares by type
 ECO rehearsal
 ~~~~~~~~~~~~~
 
-The ECO scripts are written and tried while the base is still open. The rehearsal makes two changes at each level from spares only, on a copy of the routed database of release 1.4, and changes no function.
+The ECO scripts are written and tried while the base is still open. The rehearsal makes three changes at each level from spares only, on a copy of the routed database of the base, and changes no function.
 
 - A spare inverter pair is inserted in the D input net of a register that has setup slack to spare.
-- A spare flip-flop takes its D from a register's output, as a dry run of a new state bit. Its QN still feeds only the next scan input. The spare sits on its own leaf of the ungated tree while the launching register may sit under a gate or on another branch, so the launching register is chosen from the routed clock arrivals so that the link meets hold at FF. Where no register within reach does, the link is repaired with spare cells.
+- A spare ``clk`` flip-flop takes its D from a register's output, as a dry run of a new state bit. Its QN still feeds only the next scan input. The spare sits on its own leaf of the ungated tree while the launching register may sit under a gate or on another branch, so the launching register is chosen from the routed clock arrivals: of the registers within 15 um whose output meets setup with 100 ps or more, the one whose clock arrives latest against the spare's at FF.
+- A ring spare flip-flop takes its D from the QN of a ``ring_clk`` register in the same way, as a dry run of a new bit in a ring station. Registers are traced to ``ring_clk`` through the tree and its gates, and synchronizers are passed over, as for the ``clk`` link.
+- A link that still misses hold at FF is repaired with its own cluster's inverters ``inv0`` and ``inv1``. Each link takes the first cluster whose tie net lies on M4 or below and whose flip-flop has such a register within reach, since a cluster in a channel or at the core's edge can stand more than 15 um from every register.
+- Every net that changes must lie on M4 or below in the base, and only the changed nets are routed, on M2 to M4. While they are routed, every other net with wires within 10 um of their pins is held as fixed special wires and put back afterwards, so that the router redraws no neighbouring net. The routed extraction is then read back for both corners, so that the links' hold is judged on routed wires.
 
-- Every net that changes must lie on M4 or below in the base, and only the changed nets are routed, on M2 to M4.
+The plan changes 8 nets at each level: the inverter pair's four nets, and for each link the register's QN net and the spare's tie net. A link that needs a repair adds two more. Without the held nets, the router also moved an access point of the partition's spare scan-enable net, a ninth net.
 
-The rehearsal has its own sign-off configuration at each level with the level's locked limits and a frozen table that holds the base layers, the placement, the clock tree, the pins and the outline to the 1.4 routed layout, and the layers from V4 up. M1 is left out of that table, since the table compares via records and a redrawn V1 counts there although the M1 mask stays the same. The streams of the base and the rehearsal are compared layer by layer for that. The scan shift test and flat timing with its clock check also run on the rehearsal's netlists, with the changed partition in all four places. The tile's rehearsal sign-off keeps the base partition's views, since the partition's rehearsal changes nothing at its ports. A real partition ECO brings new views of the partition, and the tile's sign-off and flat timing follow it.
+The rehearsal has its own sign-off configuration at each level with the level's locked limits, goals that allow no cell to be added, removed, moved or resized and at most the plan's 8 rerouted nets, and a frozen table that holds the base layers, the placement, the clock tree, the pins and the outline to the routed layout of the base, and the layers from V4 up. M1 is left out of that table, since the table compares via records and a redrawn V1 counts there although the M1 mask stays the same. The streams of the base and the rehearsal are compared layer by layer for that. The scan shift test and flat timing with its clock check also run on the rehearsal's netlists, with the changed partition in all four places. The tile's rehearsal sign-off keeps the base partition's views, since the partition's rehearsal changes nothing at its ports. A real partition ECO brings new views of the partition, and the tile's sign-off and flat timing follow it.
 
 Frozen status bit
 -----------------
