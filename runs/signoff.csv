@@ -73,23 +73,3 @@ qap_tile_eco,synth_cells,23403
 qap_tile_eco,timed_endpoints,29246
 qap_tile_eco,wire_length_um,317146
 qap_tile_eco,workload_time_ns,38530.4
-qap_tile_frozen,bench_cycles,48163
-qap_tile_frozen,bench_lanes,8
-qap_tile_frozen,bench_reject_cycles,45
-qap_tile_frozen,bench_swap_cycles,180
-qap_tile_frozen,bench_target_stop_extra_cycles,0
-qap_tile_frozen,cell_area_um2,4835.73
-qap_tile_frozen,core_area_um2,33215.3
-qap_tile_frozen,die_area_um2,49362
-qap_tile_frozen,excepted_endpoints,348
-qap_tile_frozen,exceptions,9
-qap_tile_frozen,hold_slack_ns,0.016929
-qap_tile_frozen,max_delays_ns,6.8
-qap_tile_frozen,period_ns,0.8
-qap_tile_frozen,power_mw,142.277
-qap_tile_frozen,setup_slack_ns,0.029027
-qap_tile_frozen,swap_cycle_margin,4
-qap_tile_frozen,synth_cells,23147
-qap_tile_frozen,timed_endpoints,29248
-qap_tile_frozen,wire_length_um,317298
-qap_tile_frozen,workload_time_ns,38530.4
