@@ -30,11 +30,14 @@ BLOCK_TYPES = ("BLOCK", "PAD", "RING", "COVER")
 PLACEMENT_REPAIR_STAGES = ("3_3_place_gp",)
 
 RULES = [
+    ("spare cells, clk clusters", lambda kind, master, name, stage: re.fullmatch(r"spare_\d+_\w+", name)),
+    ("spare cells, ring_clk clusters", lambda kind, master, name, stage: re.fullmatch(r"spare_ring_\d+_\w+", name)),
     ("tie cells", lambda kind, master, name, stage: kind in ("CORE_TIEHIGH", "CORE_TIELOW")),
     ("antenna diodes", lambda kind, master, name, stage: kind == "CORE_ANTENNACELL"),
     ("clock tree buffers", lambda kind, master, name, stage: re.match(r"clk(buf|load|inv)_", name)),
     ("clock gates", lambda kind, master, name, stage: master.startswith("ICG")),
     ("clock root delay buffers", lambda kind, master, name, stage: re.fullmatch(r"\w+_root\d*", name)),
+    ("SRAM clock pad buffers, project hook", lambda kind, master, name, stage: re.fullmatch(r"[\w.]+_pad\d*", name)),
     ("port buffers, project hook", lambda kind, master, name, stage: re.fullmatch(r"port_buffer\d*", name)),
     ("port buffers, placement", lambda kind, master, name, stage: re.fullmatch(r"(input|output)\d+", name)),
     ("hold buffers", lambda kind, master, name, stage: re.fullmatch(r"hold\d+", name)),
