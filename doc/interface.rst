@@ -323,7 +323,7 @@ The bits of a register above its stated width read as zero and are ignored on a 
 
 ``T0`` to ``SEED_NOISE``, ``TARGET_COST`` and ``OPTIONS`` hold the run's configuration. A write of any of them is refused in ``BUILD``, ``ANNEAL`` and ``UNLOAD``, and a refused write never takes effect later, so a run uses the values held at its START.
 
-``ID`` is the same in every release. A read of ``OPTIONS`` is DONE from release 1.2 on and REFUSED in releases 1.0 and 1.1, so a host arms the stop only where that read is DONE. Bit 3 of ``STATUS`` reads 0 in every release before 1.5, so a host tells release 1.5 by a probe run that must freeze: ``F`` and ``D`` all zero, ``T0`` = 0, ``STEPS`` = 1, ``LEVELS`` = 1 and ``OPTIONS`` = 0, since a stop armed from an earlier run would end the probe at its initial cost of 0 before any trial. Every change of that run is zero, and a zero change is never accepted at T = 0, so its one level has no accept, and ``FROZEN`` reads 1 after the run in release 1.5 and 0 before it.
+``ID`` is the same in every release. A read of ``OPTIONS`` is DONE from release 1.2 on and REFUSED in releases 1.0 and 1.1, so a host arms the stop only where that read is DONE. Bit 3 of ``STATUS`` reads 0 in every release before 1.5, so a host tells release 1.5 by a probe run that must freeze: ``F`` and ``D`` all zero, ``T0`` = 0, ``STEPS`` = 1, ``LEVELS`` = 1 and ``OPTIONS`` = 0, since a stop armed from an earlier run would end the probe at its initial cost of 0 before any trial. Every change of that run is zero, and a zero change is never accepted at T = 0, so its one level has no accept, and ``FROZEN`` reads 1 after the run from release 1.5 on and 0 before it. Release 2.0 has the bit with the same cycles.
 
 Partition registers (stations 0 to 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -61,25 +61,107 @@ The lock check of ``signoff run`` compares the checkout's limits and locked file
 Open items
 ----------
 
-Nothing is pending in release 1.5 and no target of the base is missed. These items are weak or not analysed:
+Nothing is pending in release 2.0 and no target is missed. These items are weak or not analysed:
 
-- After the ECO, 225 of the top's registers are more than 20 um from a complete spare cluster, 26.8 um at most (the specification at 8dfed98, section Spares left). The 20 um bar holds for the base, which placed the spares, and a later ECO near the register bank, the ring station's core side, the cooling unit or the run controller reaches further.
-- No mutant of the sign-off's draws fell in the ECO's new logic. The bench's own targeted mutants of it were caught, but for three that no port shows (run record r23).
-- The ECO's equivalence proof runs with registers free, as for release 1.4, so the value of ``FROZEN`` after reset rests on the four-state reset test. The latency bench reads RTL signals and runs on the patched RTL, not on the ECO's netlist.
-- The reach of the base has 3.7 um of margin in the partition and 4.4 um at the top against the 20 um bar. The spares are fixed in place once legalized, but no build since has placed the design again after the tree, so a re-placement that moves registers far would show only in the spare check, which fails then (design review, row W8).
-- There is no ``ring_clk`` spare, so a fix that needs new state in the ring domain waits for a new base.
-- The top's spares in the channels join chains whose other flip-flops stand in the logic band. The 196 scan links that touch a spare carry 150 buffers and inverters (design review, row W14).
-- The tile's rehearsal sign-off takes the base partition's views, since the partition's rehearsal changes nothing at its ports. Flat timing runs on both rehearsal netlists with the changed partition in all four places. A real partition ECO brings new partition views and a new tile sign-off with it.
-- A net that an ECO draws again must lie on M4 or below in the base. 6.4% of the partition's register D nets and 15.8% of the top's reach M5 or above, and a fix on such a net keeps its old wire or adds masks.
-- The sign-off times an output budget from a reference register near the mean clock arrival, at that register's late arrival for setup and its early one for hold, which gave each partition output 18.1 ps more than counting from the mean in release 1.3 (run record r18). That analysis was not repeated on the layouts of 1.4 or 1.5.
-- Placed at SS before setup repair, the top failed 16 endpoints of the broadcast's DATA beat in release 1.3, which the flow's repair closed (run record r19). The trace was not repeated on 1.4 or 1.5.
-- Clocking the SRAMs ahead of their inputs widens the clk skew across both levels to 65.9 ps of the 100 ps limit, leaving 34.1 ps to chip integration (integration notes, section SRAM clocks).
-- At a release only the design's own bench counts. Partition mutant 96 (``finalize_site`` set in reset) survives there and is caught by the extra bench ``part_ports_tb``. The tile's survivors 21 and 98 are argued from the RTL in the mutant note. The second draws are settled there as for release 1.3.
+- The clk skew across both levels is 81.8 ps of the 100 ps limit, which leaves 18.2 ps to chip integration. The SRAMs are clocked ahead of their inputs by design, and ``u_top.u_flow0.u_macro`` stands 61 ps ahead of the top's mean register arrival where the intended lead is 40 ps, since a pad would have taken it under 40 ps (run record r25; integration notes, section SRAM clocks).
+- The top's spare area is 2.90% of its standard cells, 0.10 points under the 3% bar (run record r25).
+- The spare reach has 3.8 um of margin to the 20 um bar for the partition's ``clk`` registers and 4.1 um at the top, and 5.4 um and 4.4 um for the ``ring_clk`` registers. The spares are fixed once legalized, so a later re-placement that moves registers far shows only in the spare check, which fails then (design review, row W8).
+- No mutant of the sign-off's draws falls in the logic of ``FROZEN``. The bench's targeted mutants of that logic were caught in release 1.5, except three that no port shows (run record r23). The project's equivalence proofs run with registers free, so the value of ``FROZEN`` after reset rests on the four-state reset test, which reads it from the RTL and from the routed netlist.
+- At a release only the design's own bench counts. Partition mutant 96 (``finalize_site`` set in reset) survives there and is caught by the extra bench ``part_ports_tb``. The tile's survivors 21 and 98 are argued from the RTL in the mutant note.
+- The tile's rehearsal sign-off takes the base partition's views, since the partition's rehearsal changes nothing at its ports. A real partition ECO brings new partition views and a new tile sign-off with it.
+- A net that an ECO draws again must lie on M4 or below in the base. In release 1.4, 6.4% of the partition's register D nets and 15.8% of the top's reached M5 or above. This share and the scan links that touch the channels' spares (196 links with 150 buffers and inverters in release 1.4, design review row W14) were not measured again on 2.0.
+- The sign-off times an output budget from a reference register near the mean clock arrival, which gives each partition output 18.4 ps more than counting from the mean at SS and 9.4 ps at FF. Counted from the mean, every output still meets its budget, with 27.6 ps of setup and 31.3 ps of hold left (run record r26).
+- Placed at SS before setup repair, 4 endpoints of the broadcast's DATA beat fail, by 35.2 ps at worst and none beyond the 5% of the period, and the flow's repair closes them (run record r26).
+- One extraction of the assembled tile reads setup at SS 4.7 ps lower than flat timing's joined extractions, and moves no verdict (run record r26). It is not part of ``make signoff``. There are no capture-mode constraints, and M8/M9 chip wiring over the tile is not analysed.
 - The partition unit bench ``part_tb`` sends a SITES right after a TRIAL only when the first anneal's last trial is rejected, which one of its three seeds shows. It still reads signals inside the partition.
 - Macro paths, power and IR drop rest on typical-only views and the stated macro power, so those figures are estimates.
 - The router's buffering against crosstalk is off. No limit asks for it and the sign-off does not judge crosstalk. Glitch noise is not analysed.
-- One extraction of the assembled tile moved no verdict on the layouts of r16, with setup at SS 2.5 ps lower than flat timing's joined extractions. It was not repeated on 1.4 or 1.5. There are no capture-mode constraints, and M8/M9 chip wiring over the tile is not analysed.
-- The sign-off's own RTL comparison leaves 88 product bits in the partition and 14 in the top resting on random cycles. The equivalence proofs of both routed netlists in ``make signoff`` cover them.
+- The sign-off's own RTL comparison leaves product bits in the partition and the top resting on random cycles. The equivalence proofs of both routed netlists in ``make signoff`` cover them.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base on every mask. ``FROZEN`` moves from the metal-only ECO of release 1.5 into the RTL, with the function and the cycles that the interface note gives for release 1.5, and both levels are built again from that RTL at 0.8 ns in the outline, pins and partition places of release 1.5. The spares are placed again, and each level now also has spares in the ``ring_clk`` domain. The limits do not change.
+
+What changed from 1.5
+~~~~~~~~~~~~~~~~~~~~~
+
+- ``FROZEN`` is written in the RTL as two registers of the run controller and one of the register bank (specification, section Frozen status bit). The bench and the cases of release 1.5 are folded in and locked, and the model gives the bit on every run. ``ID`` is unchanged, and the probe run of the interface note tells a release with the bit from one without it.
+- The FROZEN ECO, its patches, its stage and its sign-off configuration leave the main line. Release 1.5 rebuilds from its commit.
+- Each level gets ``ring_clk`` spare clusters of two scan flip-flops, an AO22, a NAND2, a NOR2, two inverters and their own ties: 3 in the partition and 8 at the top (specification, section Ring clock spares). The ``clk`` clusters keep the content, names and lattice of release 1.4. The spare check measures each clock domain against its own reach bar, and fails on four bad layouts.
+- The ECO rehearsal adds a ring link at each level, routes only its 8 changed nets while every neighbouring net is held, and its sign-off configurations allow no cell change and at most 8 rerouted nets.
+- After the top's clock tree, a late leaf climbs a level and an SRAM gate that overshoots its lead takes a pad buffer, which took the first build's clk skew across both levels from 111.4 ps to 81.8 ps (run record r25).
+- Every mask of both levels is new. The chains are stitched again, and the ring chain holds the ring spares.
+- ``make signoff`` no longer compares a base with an earlier manifest and has no FROZEN steps. ``make ci`` has no step on a patched copy.
+- The design review has rows Y1 to Y10.
+
+Figures beside 1.5
+~~~~~~~~~~~~~~~~~~
+
+The figures of 2.0 come from the record run r27 and from flat timing of the same layouts (run record r25). The analyses of run record r26 were made on the same layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.5 (r23, r24)
+     - 2.0 (r25 to r27)
+   * - setup at SS, partition, tile and flat
+     - +46.0 ps, +29.0 ps, +28.3 ps
+     - +46.0 ps, +22.6 ps, +21.6 ps
+   * - hold at FF, partition, tile and flat
+     - +12.6 ps, +16.9 ps, +8.7 ps
+     - +11.5 ps, +17.7 ps, +11.5 ps
+   * - workload
+     - 48,163 cycles, 38,530.4 ns
+     - the same (goal 39,800 ns)
+   * - power on the workload, partition and tile (estimates)
+     - 29.76 mW, 142.28 mW
+     - 29.83 mW, 142.45 mW (goals 35.6 mW and 171 mW)
+   * - static IR drop, partition and tile (estimates)
+     - 0.45%, 1.14%
+     - 0.47%, 1.14%
+   * - clk insertion and skew across both levels, SS
+     - 340.2 ps, 65.9 ps
+     - 344.1 ps, 81.8 ps
+   * - ring_clk insertion and skew across both levels, SS
+     - 399.4 ps, 12.3 ps
+     - 412.4 ps, 13.2 ps
+   * - partition clk and ring_clk insertion, own sign-off run, mean at SS
+     - 195.9 ps, 166.2 ps
+     - 198.1 ps, 164.0 ps
+   * - hold buffers, partition and top
+     - 1.9%, 4.5%
+     - 2.0%, 4.0%
+   * - SLVT share, partition and top
+     - 7.4%, 10.3%
+     - 9.1%, 9.3%
+   * - cells of the tile, placed
+     - 100,418 for the function and 3,094 spares
+     - 100,850 for the function and 3,274 spares
+   * - synthesized cells, partition and top
+     - 15,303, 23,147 (patched RTL)
+     - 15,303, 23,213
+   * - spare area, partition and top
+     - 1.81%, 2.69%
+     - 1.92%, 2.90%
+   * - spare reach, clk and ring_clk
+     - partition 16.3 um, top 26.8 um after the ECO, no ring spares
+     - partition 16.2 and 14.6 um, top 15.9 and 15.6 um
+   * - DRC, the kit's deck
+     - 0
+     - 0
+   * - swap, reject and latency cycles
+     - 180, 45, 9
+     - 180, 45, 9
+   * - mutants at the release bar, partition and tile
+     - 100% and 95%, 96.7% and 95%
+     - 100% and 95%, 96.7% and 95%
+   * - ECO
+     - 28 nets rerouted on the top
+     - rehearsal only, 8 nets at each level
+
+The top's setup at SS is 6.4 ps lower than in 1.5. Its worst paths are those of the flow's repair at the same 40 ps margin, on a placement that the new cells and the ring clusters changed. The skew is wider mainly because the SRAM ``u_top.u_flow0.u_macro`` stands 61 ps ahead of the top's mean, where a climb of one tree level overshot the 40 ps lead and a pad would have taken it under (run record r25).
 
 Release 1.5
 -----------
@@ -182,13 +264,26 @@ The partition of 1.5 is that of 1.4, so its figures are 1.4's. The top's figures
 Listed misses and weak items
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No target is missed and ``signoff/pending`` has no rows. Section Open items lists every weak item of the release, with those of release 1.4 that still stand. These are the ECO's own:
+No target is missed and ``signoff/pending`` has no rows. These were the release's weak items, the ECO's own and those of release 1.4 that still stood then:
 
-- Two top clusters are used, and 225 registers of the register bank, the ring station's core side, the cooling unit and the run controller are now up to 26.8 um from a complete cluster (the specification at 8dfed98, section Spares left).
-- No mutant of the sign-off's draws fell in the new logic. The bench's own targeted mutants of it were caught, but for three that no port shows (run record r23).
-- The project's equivalence proof of the ECO's netlist runs with registers free, as for 1.4, and the value of ``FROZEN`` after reset rests on the four-state reset test.
-- The latency bench reads RTL signals, so it runs on the patched RTL and not on the ECO's netlist.
-- The analyses of run records r18 and r19 and the coupling comparison were not repeated, and releases 1.0 to 1.4 were not rebuilt for this release.
+- After the ECO, 225 of the top's registers are more than 20 um from a complete spare cluster, 26.8 um at most (the specification at 8dfed98, section Spares left). The 20 um bar holds for the base, which placed the spares, and a later ECO near the register bank, the ring station's core side, the cooling unit or the run controller reaches further.
+- No mutant of the sign-off's draws fell in the ECO's new logic. The bench's own targeted mutants of it were caught, but for three that no port shows (run record r23).
+- The ECO's equivalence proof runs with registers free, as for release 1.4, so the value of ``FROZEN`` after reset rests on the four-state reset test. The latency bench reads RTL signals and runs on the patched RTL, not on the ECO's netlist.
+- The reach of the base has 3.7 um of margin in the partition and 4.4 um at the top against the 20 um bar. The spares are fixed in place once legalized, but no build since has placed the design again after the tree, so a re-placement that moves registers far would show only in the spare check, which fails then (design review, row W8).
+- There is no ``ring_clk`` spare, so a fix that needs new state in the ring domain waits for a new base.
+- The top's spares in the channels join chains whose other flip-flops stand in the logic band. The 196 scan links that touch a spare carry 150 buffers and inverters (design review, row W14).
+- The tile's rehearsal sign-off takes the base partition's views, since the partition's rehearsal changes nothing at its ports. Flat timing runs on both rehearsal netlists with the changed partition in all four places. A real partition ECO brings new partition views and a new tile sign-off with it.
+- A net that an ECO draws again must lie on M4 or below in the base. 6.4% of the partition's register D nets and 15.8% of the top's reach M5 or above, and a fix on such a net keeps its old wire or adds masks.
+- The sign-off times an output budget from a reference register near the mean clock arrival, at that register's late arrival for setup and its early one for hold, which gave each partition output 18.1 ps more than counting from the mean in release 1.3 (run record r18). That analysis was not repeated on the layouts of 1.4 or 1.5.
+- Placed at SS before setup repair, the top failed 16 endpoints of the broadcast's DATA beat in release 1.3, which the flow's repair closed (run record r19). The trace was not repeated on 1.4 or 1.5.
+- Clocking the SRAMs ahead of their inputs widens the clk skew across both levels to 65.9 ps of the 100 ps limit, leaving 34.1 ps to chip integration (integration notes, section SRAM clocks).
+- At a release only the design's own bench counts. Partition mutant 96 (``finalize_site`` set in reset) survives there and is caught by the extra bench ``part_ports_tb``. The tile's survivors 21 and 98 are argued from the RTL in the mutant note. The second draws are settled there as for release 1.3.
+- The partition unit bench ``part_tb`` sends a SITES right after a TRIAL only when the first anneal's last trial is rejected, which one of its three seeds shows. It still reads signals inside the partition.
+- Macro paths, power and IR drop rest on typical-only views and the stated macro power, so those figures are estimates.
+- The router's buffering against crosstalk is off. No limit asks for it and the sign-off does not judge crosstalk. Glitch noise is not analysed.
+- One extraction of the assembled tile moved no verdict on the layouts of r16, with setup at SS 2.5 ps lower than flat timing's joined extractions. It was not repeated on 1.4 or 1.5. There are no capture-mode constraints, and M8/M9 chip wiring over the tile is not analysed.
+- The sign-off's own RTL comparison leaves 88 product bits in the partition and 14 in the top resting on random cycles. The equivalence proofs of both routed netlists in ``make signoff`` cover them.
+- Releases 1.0 to 1.4 were not rebuilt for this release.
 
 Release 1.4
 -----------

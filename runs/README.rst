@@ -430,6 +430,36 @@ One row for each run that decided something. Slack is at SS with the 5% derates,
      -
      - 0
      - 4,836
+   * - r25
+     - 0deed18
+     - qap_part
+     - routed, flow report
+     - +18.7
+     - 0
+     - +12.7 (FF)
+     - 35
+     - 0
+     - 3,166
+   * - r25
+     - 0deed18
+     - qap_tile
+     - routed, flat clock check failed (skew 111.4 ps)
+     - +11.1
+     - 0
+     - +6.7 (FF)
+     - 36
+     - 0
+     - 4,825
+   * - r25
+     - 01487d8
+     - qap_tile
+     - routed, flow report, flat timing passed
+     - +21.1
+     - 0
+     - +18.4 (FF)
+     - 29
+     - 0
+     - 4,820
 
 Records
 -------
@@ -457,5 +487,7 @@ Records
 - ``r22_release.rst``: release 1.4, the release run with the release bars on both levels, the figures equal to r21's, flat timing of the rehearsal and the mutant figures.
 - ``r23_frozen_eco.rst``: the ``FROZEN`` status bit as a metal-only ECO on the routed top of 1.4: the base checked against release 1.4's manifest, the stage with its held neighbours, the ECO's sign-off and checks, and every figure beside the base's.
 - ``r24_release.rst``: release 1.5, the release run with the base check, the release bars on ``qap_part`` and the ECO's top, CI, and the layouts equal to r23's.
+- ``r25_base_2_0.rst``: the first build of the 2.0 base, with ``FROZEN`` in the RTL and spares in both clock domains, its clk skew of 111.4 ps across both levels and the two clock steps that brought it to 81.8 ps.
+- ``r26_analyses_2_0.rst``: the analyses of r18 and r19 and the assembled extraction repeated on the 2.0 layouts.
 
 From r04 on, WNS, TNS and hold are the flow's final report with extracted parasitics and the built clock tree (r06, r12, r13, r16, r17 and r20 to r24: the sign-off command's own figures), hold at FF, and area includes the tree and the repair buffers. Overflow is the global router's count of tracks over the derated capacity, all on edges that still had free tracks, and DRC is the router's marker count.
