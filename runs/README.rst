@@ -460,6 +460,26 @@ One row for each run that decided something. Slack is at SS with the 5% derates,
      - 29
      - 0
      - 4,820
+   * - r27
+     - 82e9334
+     - qap_part
+     - SIGNOFF PASS, recorded
+     - +46.0
+     - 0
+     - +11.5 (FF)
+     - 35
+     - 0
+     - 3,166
+   * - r27
+     - 82e9334
+     - qap_tile
+     - SIGNOFF PASS, recorded
+     - +22.6
+     - 0
+     - +17.7 (FF)
+     - 29
+     - 0
+     - 4,820
 
 Records
 -------
@@ -489,5 +509,6 @@ Records
 - ``r24_release.rst``: release 1.5, the release run with the base check, the release bars on ``qap_part`` and the ECO's top, CI, and the layouts equal to r23's.
 - ``r25_base_2_0.rst``: the first build of the 2.0 base, with ``FROZEN`` in the RTL and spares in both clock domains, its clk skew of 111.4 ps across both levels and the two clock steps that brought it to 81.8 ps.
 - ``r26_analyses_2_0.rst``: the analyses of r18 and r19 and the assembled extraction repeated on the 2.0 layouts.
+- ``r27_record_2_0.rst``: the sign-off record of the 2.0 base, CI timed alone before it, every figure beside release 1.5's with the causes of those that moved, and the cells by class.
 
-From r04 on, WNS, TNS and hold are the flow's final report with extracted parasitics and the built clock tree (r06, r12, r13, r16, r17 and r20 to r24: the sign-off command's own figures), hold at FF, and area includes the tree and the repair buffers. Overflow is the global router's count of tracks over the derated capacity, all on edges that still had free tracks, and DRC is the router's marker count.
+From r04 on, WNS, TNS and hold are the flow's final report with extracted parasitics and the built clock tree (r06, r12, r13, r16, r17, r20 to r24 and r27: the sign-off command's own figures), hold at FF, and area includes the tree and the repair buffers. Overflow is the global router's count of tracks over the derated capacity, all on edges that still had free tracks, and DRC is the router's marker count.
