@@ -12,10 +12,10 @@ Every target runs from the top of the checkout and writes into ``build/``. ``THR
      - Typical time
    * - ``make ci``
      - The test command, which CI runs through ``.ci/run``: the model's tests, the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the bench's ring and reset runs at the 1.0 ns clock of release 1.2, the partition unit benches, the partition's flow through global placement with its equivalence proof, the early sign-off of both levels, and the floorplan and spare checks with their bad cases
-     - 31 min 48 s on 4 threads in release 1.5 (run r24), with a step since removed
+     - 14 min 14 s on 8 threads, alone on the machine (run r27)
    * - ``make signoff``
-     - Both levels from a clean checkout to GDS, the sign-off command on each level with the partition first, the project's own checks (equivalence, flat timing, scan shift, reset, latency, cell mix and spares, with their bad cases), the ECO rehearsal with its two sign-off runs, scan shift test and flat timing, and the hand-off package last
-     - 2 h 6 min on 8 threads in release 1.5 (run r24), with steps since removed
+     - Both levels from a clean checkout to GDS, the sign-off command on each level with the partition first, the project's own checks (equivalence, flat timing, scan shift, reset, latency, cell mix and spares, with their bad cases), the ECO rehearsal with its two sign-off runs and its stream comparison, scan shift test and flat timing, and the hand-off package last
+     - 72 min 41 s on 8 threads with the layouts built (run r27); about 5 min more to build both levels from a clean checkout
    * - ``make final-qap_part``, ``make final-qap_tile``
      - one level to GDS, with the levels it needs
      -
