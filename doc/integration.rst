@@ -1,20 +1,22 @@
 Cassis-QAP integration notes
 ============================
 
-These notes give what chip integration needs to place and connect the tile in release 1.5, which runs ``clk`` at 0.8 ns (1.25 GHz). Release 1.5 is the routed tile of release 1.4 with one new status bit, ``FROZEN``, added to the top by a metal-only ECO on its spare cells. The partition is that of release 1.4, and so is every part of the top but six metal and via masks. Figures of the partition, and of the top where the ECO does not move them, come from run r21, the sign-off run of release 1.4, whose layouts its release run r22 and the base of release 1.5 rebuild exactly. Figures of the ECO's top come from run r23, the ECO's sign-off run, and section Changes from release 1.4 gives each that moved. Each table or paragraph names its source: the hand-off package with its budget and clock-latency tables, flat timing across both levels, the flow's final reports, or the sign-off reports of each level. Lengths are in um, counted from the lower-left corner of each level's die, and pin positions are pin centers. The ports, registers and protocols themselves are defined in the Cassis-QAP interface note.
+These notes give what chip integration needs to place and connect the tile in release 2.0, which runs ``clk`` at 0.8 ns (1.25 GHz). Release 2.0 is a new base of both levels on every mask. It is built from RTL that holds the ``FROZEN`` status bit of release 1.5, in the outline, pins and partition places of release 1.5, and each level now carries spare cells in both clock domains. The layouts are those of run r25 (commit 01487d8 and later), and run r27, the sign-off run of release 2.0, signs off the same layouts and writes the hand-off package from them. Flat timing across both levels and the clock arrivals come from run r25, whose figures the flat timing of r27 repeats exactly, and counts read from the routed layouts come from the same layouts. The sign-off figures of each level, the spare check and the chain lengths come from r27, and the budget, clock-latency and spare-cell tables from r27's package. Each table or paragraph names its source, and section Changes from release 1.5 gives each figure that moved. Lengths are in um, counted from the lower-left corner of each level's die, and pin positions are pin centers. The ports, registers and protocols themselves are defined in the Cassis-QAP interface note.
 
-The integration notes of earlier releases stay at their tags, v1.0 (commit 72cfb85), v1.1 (14a6b62), v1.2 (b9be891), v1.3 (the tagged commit, whose layouts are those of 7e3b795) and v1.4 (the tagged commit, whose layouts are those of 56611ca).
+The integration notes of earlier releases stay at their commits: release 1.0 at 72cfb85 (tag v1.0), 1.1 at 14a6b62 (v1.1), 1.2 at b9be891 (v1.2), 1.3 at 240d264 (v1.3), 1.4 at a1e9524 (v1.4) and 1.5 at 8dfed98 (v1.5).
 
-Changes from release 1.4
+Changes from release 1.5
 ------------------------
 
-- ``STATUS`` bit 3, which read 0, is ``FROZEN``: it is set when a temperature level completes all ``STEPS`` of its trials without an accept (interface note, sections Run and Registers). ``ID`` is unchanged, and a host tells release 1.5 from earlier ones by the probe run that the interface note gives.
-- The top changes on V1, M2, V2, M3, V3 and M4 only. Every other layer, the M1 mask, every cell and its place, the clock tree, the scan chains, the pins and the outline are those of release 1.4. The partition does not change at all: its GDS, LEF, Liberty, netlist and extraction in the hand-off package equal release 1.4's, and the manifest lists which views differ.
-- The ECO uses 12 cells of spare cluster 21 and 2 of cluster 25 at the top, so those clusters are no longer complete, and 225 of the top's registers are now more than 20 um from a complete cluster, 26.8 um at most (section Spare cells).
-- The two new registers are spare scan flip-flops that were already on the ``clk`` chains, so the chains and their lengths are those of release 1.4, and a scan pattern now loads and reads the new bits.
-- The top's timing moves little. The new endpoints have +268.5 ps of setup at SS and +46.3 ps of hold at FF at least, the read data register of the ring station loses 49 ps of setup to +124.8 ps, and the worst setup and hold of the top and of flat timing move by under 1 ps (run r23).
+- Every mask of both levels is new. Both levels were synthesized, placed and routed again, so every view in the hand-off package differs from release 1.5's. The outline, the pins, the partition and macro places and the supply grid are those of release 1.5, and the tile takes the same place in the chip.
+- The functional interface is unchanged. ``STATUS`` bit 3 is ``FROZEN``, set and cleared in the cycles of release 1.5 (interface note, section Run), and it is now written in the RTL in place of the metal-only ECO. The top has 6,291 ``clk`` flip-flops against 6,288.
+- The scan chains are stitched again, so the chain table changes (section Scan). Chains 0, 2 and 4 hold 3,408 flip-flops and no longer invert. The ring chain holds 1,515 against 1,475, since it now takes the ring spare flip-flops, 16 at the top and 6 in each partition.
+- Both levels have ``ring_clk`` spare clusters beside the ``clk`` clusters: 3 in the partition and 8 at the top, so 20 in the tile. The spare check measures each clock domain against its own reach bar of 20 um, and the package's spare-cell tables list the clusters of both domains. The ECO of release 1.5 is not in this base, so every cluster is complete and every register lies within 20 um of a complete cluster of its own domain (section Spare cells).
+- The ``clk`` skew across both levels is 81.8 ps in flat timing at SS against 65.9 ps, which leaves 18.2 ps to chip integration in place of 34.1 ps. The top's clock tree has two steps after the tree is built. A leaf whose registers arrive more than 15 ps after the top's mean is driven from one tree level higher, and an SRAM clock gate that climbed more than 15 ps past its 40 ps lead takes a pad buffer. The first 2.0 build had failed at 111.4 ps, and these steps brought it to 81.8 ps, with ``u_top.u_flow0.u_macro`` now the earliest sink, 61.3 ps ahead of the top's mean (run record r25). The ``ring_clk`` skew is 13.2 ps against 12.3 ps, over 40 more sinks.
+- Flat timing moves by a few ps. Setup at SS is +21.6 ps against +28.3 ps and hold at FF +11.5 ps against +8.7 ps, and the ``rst_n`` bound is met with 543.5 ps against 430.5 ps (section Flat timing). The SRAMs climb three tree levels in place of two, and 653 cells stand behind their write-data pins against 676 (section SRAM clocks).
+- The port budgets' results move by up to 24 ps, except the top side of the partitions' ``rst_n``, which gains 128.9 ps, and every port still meets its budget (budget table of r27). The least setup at a tile port is now +21.2 ps at ``unload_ready``, against +28.3 ps at ``load_valid`` and ``load_data``. The earliest ``bcast`` arrival at a partition pin is 68.5 ps after the partition's mean register clock at FF, against 47.6 ps. Static IR drop in the partition is 0.47% against 0.45%, and the tile draws 142.4 mW against 142.3 mW. The tile's IR drop of 1.14% and the partition's 29.8 mW are unchanged.
 
-The changes from release 1.3 are in the integration notes of release 1.4, at tag v1.4, and those from release 1.2 in the notes of release 1.3, at tag v1.3.
+The changes from release 1.4 are in the integration notes of release 1.5, at commit 8dfed98 (tag v1.5), and those from release 1.3 in the notes of release 1.4, at commit a1e9524 (tag v1.4).
 
 Outline
 -------
@@ -369,17 +371,17 @@ Tile grid
 
 A partition takes its supply only through the tile's M6 straps, which cross its M5 strap pins with a via array at every crossing, 576 for each partition. The top's straps above M5 were set to this pitch to keep the partitions' drop within budget, so a parent that places the partition elsewhere needs M6 straps at this pitch or closer over its M5 pins.
 
-Static IR drop in r21 is 0.45% in the partition and 1.14% in the tile, partitions included, against 1.0% and 2.0% (sign-off reports of both levels). The tile's worst point is on ``VSS`` inside ``u_part3``, and its worst ``VDD`` drop is 0.97%. Each analysis takes ideal supplies at the level's own supply pins. The specification holds the drop within 3% per rail across both levels (section Power and IR drop), so the drop of the chip grid above the M9 pins comes on top of it. The tile draws 142.3 mW and one partition 29.8 mW on the workload at TT with ``clk`` at 0.8 ns (sign-off reports of r21, four partitions included in the tile), with each memory port clocked only in the cycles that use it. Power and IR drop are estimates, since the macros have typical views only and a stated power.
+Static IR drop in r27 is 0.47% in the partition and 1.14% in the tile, partitions included, against 1.0% and 2.0% (sign-off reports of both levels). The tile's worst point is on ``VSS`` inside ``u_part3``, and its worst ``VDD`` drop is 0.97%. Each analysis takes ideal supplies at the level's own supply pins. The specification holds the drop within 3% per rail across both levels (section Power and IR drop), so the drop of the chip grid above the M9 pins comes on top of it. The tile draws 142.4 mW and one partition 29.8 mW on the workload at TT with ``clk`` at 0.8 ns (sign-off reports of r27, four partitions included in the tile), with each memory port clocked only in the cycles that use it. Power and IR drop are estimates, since the macros have typical views only and a stated power.
 
 Routing over the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The top may route over a partition on M6 and M7. In the routed tile of r21, 438 of the top's nets run over a partition, all on M6 and 53 of them also on M7, as read from its DEF.
+- The top may route over a partition on M6 and M7. In the routed tile of r25, 430 of the top's nets run over a partition, all on M6 and 60 of them also on M7, as read from its DEF.
 - The top must not route over a partition on M1 to M5. The routed abstract blocks M1 to M5 over the whole outline, since the partition routes on M2 to M5. The top's M4 wires reach the partition's pins at the pin edge only, and enter the outline by no more than 0.03 um.
 - The top must not cut or narrow the M6 straps over a partition, which carry all of its supply, and places no cell inside the 1.08 um halo.
 - M8 and M9 carry the grid only. The tile routes its signals up to M7, and the tile's sign-off finds no signal net above M7.
 
-On the layouts of release 1.3, one extraction of the assembled tile moved no timing verdict against the joined extractions of the two levels (run record r17, section Coupling across the levels). Setup at SS came out at +25.6 ps against +28.1 ps, and hold at FF at +12.4 ps against +12.6 ps. Nets across the partitions' edges gain 11.8% of capacitance in the assembled extraction. This comparison was not run again on the layouts of r21.
+On the layouts of r25, one extraction of the assembled tile moved no timing verdict against the joined extractions of the two levels (run record r26, section One extraction of the assembled tile). Setup at SS came out at +16.9 ps against +21.6 ps, 4.7 ps lower, hold at FF at +11.5 ps in both, and setup in ``shift`` at SS at +539.0 ps against +543.5 ps. Nets across the partitions' edges gain 11.6% of capacitance in the assembled extraction, and nets inside a partition 2.4%. The same comparison on the layouts of release 1.3 gave 2.5 ps lower setup at SS (run record r17, section Coupling across the levels).
 
 Clocks
 ------
@@ -396,16 +398,16 @@ Clocks
      - 0.8 ns in the functional mode, 10 ns in scan shift
      - ``BUFx2_ASAP7_75t_R``
      - 1.1 to 1.6 fF
-     - 13.9 to 15.9 ps and 7.2 to 8.0 ps
+     - 14.0 to 15.9 ps and 7.2 to 8.0 ps
    * - ``ring_clk``
      - 10 ns, asynchronous to ``clk``
      - ``BUFx2_ASAP7_75t_R``
      - 7.7 to 7.9 fF
      - 63.0 to 64.1 ps and 27.6 to 28.1 ps
 
-The constraints put a ``BUFx2_ASAP7_75t_R`` driver on every input, the clocks included, and 5 fF on every output. They set no input transition and no source latency, so the transitions above are what that driver gives into the built pin loads (path reports of flat timing, r21). The chip drives each clock pin at least as hard. The ``ring_clk`` edge is slower because its wire runs over ``u_part0`` on M6 to the first buffer of its tree, which stands in the channel at x = 73.8. Clock uncertainty is 30 ps for setup and 10 ps for hold. Cells and nets are derated by 5% early and late, and the macros, which have typical views only, by 10%.
+The constraints put a ``BUFx2_ASAP7_75t_R`` driver on every input, the clocks included, and 5 fF on every output. They set no input transition and no source latency, so the transitions above are what that driver gives into the built pin loads (path reports of flat timing, r25). The chip drives each clock pin at least as hard. The ``ring_clk`` edge is slower because its wire runs over ``u_part0`` on M6 to the first buffer of its tree, which stands in the channel at x = 73.8. Clock uncertainty is 30 ps for setup and 10 ps for hold. Cells and nets are derated by 5% early and late, and the macros, which have typical views only, by 10%.
 
-The table gives the insertion delays as built, counted from the input of the modelled driver (clock-latency table of r21, from flat timing). The specification holds insertion to 600 ps and skew to 100 ps across both levels (section Clock budgets).
+The table gives the insertion delays as built, counted from the input of the modelled driver (clock-latency table of r27, from flat timing). The specification holds insertion to 600 ps and skew to 100 ps across both levels (section Clock budgets).
 
 .. list-table::
    :header-rows: 1
@@ -415,22 +417,22 @@ The table gives the insertion delays as built, counted from the input of the mod
      - SS, flat timing
      - FF, flat timing
    * - ``clk``
-     - 27,292 pins, the 364 spare flip-flops and the 36 clock pins of all 20 memories among them
-     - 274.4 to 340.2 ps, mean 328.5 ps, skew 65.8 ps
-     - 167.4 to 210.7 ps, skew 43.3 ps
+     - 27,295 pins, the 364 ``clk`` spare flip-flops and the 36 clock pins of all 20 memories among them
+     - 262.3 to 344.1 ps, mean 326.2 ps, skew 81.8 ps
+     - 155.1 to 207.1 ps, skew 52.0 ps
    * - ``ring_clk``
-     - 1,475 pins
-     - 387.0 to 399.4 ps, mean 394.6 ps, skew 12.3 ps
-     - 227.6 to 236.8 ps, skew 9.2 ps
+     - 1,515 pins, the 40 ring spare flip-flops among them
+     - 399.2 to 412.4 ps, mean 405.7 ps, skew 13.2 ps
+     - 235.0 to 244.9 ps, skew 9.9 ps
 
-The top drives each partition's clock pins early by the partition's own insertion. At SS the partitions' ``clk`` pins see the edge at 135.2 to 139.7 ps and their own trees add 180.6 to 200.2 ps, with means of 190.4 to 191.3 ps, against a budget of 200 ps within 25 ps. Their ``ring_clk`` pins see it at 225.9 to 234.5 ps and their trees add 161.1 to 164.9 ps, against 150 ps within 25 ps. The partition's own sign-off run puts its mean insertion at 195.9 ps for ``clk`` and 166.2 ps for ``ring_clk`` at SS. The eight register file clock pins of each partition arrive +3.6 to +7.3 ps from the mean of its flip-flops at SS, within the spread of those flip-flops, and the latest sink across both levels is a flip-flop of the top.
+The top drives each partition's clock pins early by the partition's own insertion. At SS the partitions' ``clk`` pins see the edge at 129.8 to 137.2 ps and their own trees add 183.3 to 207.3 ps, with means of 192.3 to 193.5 ps, against a budget of 200 ps within 25 ps. Their ``ring_clk`` pins see it at 240.0 to 249.6 ps and their trees add 159.1 to 162.8 ps, against 150 ps within 25 ps. The partition's own sign-off in r27 puts its mean insertion at 198.1 ps for ``clk`` and 164.0 ps for ``ring_clk`` at SS. The eight register file clock pins of each partition arrive +0.2 to +13.8 ps from the mean of its flip-flops at SS. The read clocks of banks 1 and 3 arrive after the partition's latest flip-flop, by 0.6 and 5.0 ps, so the latest sink across both levels is the read clock of bank 3 in ``u_part1``, at 344.1 ps (flat clock check of r25).
 
 SRAM clocks
 ~~~~~~~~~~~
 
-The SRAMs hold their inputs 50 ps after their clock edge, longer than the load unit's write-word flip-flops take to change at FF. Clocked with the top's flip-flops, they needed 676 hold buffers behind their 1,024 write-data pins in the tile routed at 0.8 ns in run r14 (the Cassis-QAP specification, section Floorplan at 0.8 ns, and the design review, section Review of the 1.25 GHz grade, row T10, and section Review of the grade's sign-off, row V6). After the tile's tree is built, the flow therefore moves each SRAM's clock gate up the register tree one buffer level at a time, until the placement estimate puts the macro's clock pin 40 ps or more ahead of the top's mean register arrival at SS. In r21 all four SRAMs climbed two levels (the flow's clock tree log). The hold buffers are nearly all gone, so that 676 cells stand behind the write-data pins in place of 1,310, one of them a hold buffer (the routed tile of r21, counted as in run record r16, section Items of the floorplan). The read data leave the SRAMs earlier by the same lead.
+The SRAMs hold their inputs 50 ps after their clock edge, longer than the load unit's write-word flip-flops take to change at FF. Clocked with the top's flip-flops, they needed 676 hold buffers behind their 1,024 write-data pins in the tile routed at 0.8 ns in run r14 (the Cassis-QAP specification, section Floorplan at 0.8 ns, and the design review, section Review of the 1.25 GHz grade, row T10, and section Review of the grade's sign-off, row V6). After the tile's tree is built, the flow therefore moves each SRAM's clock gate up the register tree one buffer level at a time, until the placement estimate puts the macro's clock pin 40 ps or more ahead of the top's mean register arrival at SS. A gate that the last level took more than 15 ps past that lead then gets a BUFx4 pad buffer ahead of it, provided the lead stays met. In r25 all four SRAMs climbed three levels, and the two distance SRAMs took a pad, while a pad would have taken either flow SRAM under 40 ps (the flow's clock tree log, and run record r25, section Fix). No hold buffer is left behind the write-data pins, and 653 cells stand there in place of 1,310, 415 of them repair buffers and 238 from synthesis (the routed tile of r25, counted as in run record r16, section Items of the floorplan). The read data leave the SRAMs earlier by the same lead.
 
-The table gives each SRAM's clock pin against the top's 6,288 flip-flops, the 132 spare flip-flops among them, which arrive at 314.8 to 340.2 ps with a mean of 331.3 ps at SS, and at 196.4 to 210.7 ps with a mean of 202.6 ps at FF. The arrivals come from flat timing of r21, whose clock-latency table gives each SRAM in a row of its own.
+The table gives each SRAM's clock pin against the top's 6,291 flip-flops, the 132 ``clk`` spare flip-flops among them, which arrive at 310.9 to 336.4 ps with a mean of 323.6 ps at SS, and at 188.3 to 207.1 ps with a mean of 193.6 ps at FF. The arrivals come from flat timing of r25, and the clock-latency table gives each SRAM in a row of its own. The lead is set on the placement estimate, so the routed leads differ from 40 ps both ways.
 
 .. list-table::
    :header-rows: 1
@@ -442,31 +444,31 @@ The table gives each SRAM's clock pin against the top's 6,288 flip-flops, the 13
      - Clock pin, FF
      - Ahead of the top's mean, FF
    * - ``u_top.u_flow0.u_macro``
-     - 285.9 ps
-     - 45.3 ps
-     - 28.9 ps
-     - 174.6 ps
-     - 28.1 ps
+     - 262.3 ps
+     - 61.3 ps
+     - 48.6 ps
+     - 155.1 ps
+     - 38.5 ps
    * - ``u_top.u_flow1.u_macro``
-     - 282.1 ps
-     - 49.2 ps
-     - 32.7 ps
-     - 170.5 ps
-     - 32.2 ps
+     - 270.3 ps
+     - 53.3 ps
+     - 40.6 ps
+     - 159.0 ps
+     - 34.6 ps
    * - ``u_top.u_dist0.u_macro``
-     - 285.3 ps
-     - 46.0 ps
-     - 29.5 ps
-     - 174.1 ps
-     - 28.6 ps
+     - 285.9 ps
+     - 37.7 ps
+     - 25.0 ps
+     - 172.5 ps
+     - 21.1 ps
    * - ``u_top.u_dist1.u_macro``
-     - 274.4 ps
-     - 56.9 ps
-     - 40.4 ps
-     - 167.4 ps
-     - 35.3 ps
+     - 280.1 ps
+     - 43.5 ps
+     - 30.8 ps
+     - 167.6 ps
+     - 26.0 ps
 
-Flat timing of r21 gives the SRAMs' own paths as follows.
+Flat timing of r25 gives the SRAMs' own paths as follows.
 
 .. list-table::
    :header-rows: 1
@@ -476,43 +478,43 @@ Flat timing of r21 gives the SRAMs' own paths as follows.
      - Worst hold into its pins, FF
      - Worst setup from its read data, SS
    * - ``u_top.u_flow0.u_macro``
-     - +220.0 ps
-     - +22.5 ps, ``wd_in[122]``
-     - +146.7 ps, into ``bcast_data[54]``
+     - +172.5 ps
+     - +41.6 ps, ``wd_in[178]``
+     - +122.2 ps, into ``bcast_data[45]``
    * - ``u_top.u_flow1.u_macro``
-     - +203.0 ps
-     - +28.9 ps, ``wd_in[48]``
-     - +111.1 ps, into ``bcast_data[63]``
+     - +155.8 ps
+     - +45.5 ps, ``wd_in[152]``
+     - +88.2 ps, into ``bcast_data[72]``
    * - ``u_top.u_dist0.u_macro``
-     - +167.9 ps
-     - +52.9 ps, ``addr_in[3]``
-     - +461.5 ps
+     - +147.3 ps
+     - +33.1 ps, ``addr_in[3]``
+     - +453.0 ps
    * - ``u_top.u_dist1.u_macro``
-     - +142.2 ps
-     - +53.2 ps, ``addr_in[3]``
-     - +478.2 ps
+     - +132.5 ps
+     - +36.7 ps, ``addr_in[3]``
+     - +474.3 ps
 
-The lead widens the ``clk`` skew across both levels. Without the SRAMs, the sinks of both levels span 314.8 to 340.2 ps at SS, and the earliest and the latest of them are flip-flops of the top.
+The lead widens the ``clk`` skew across both levels. Without the SRAMs, the sinks of both levels span 310.9 to 344.1 ps at SS, from a flip-flop of the top to the read clock of a register file in ``u_part1``.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``clk`` at SS, flat timing of r23 (ECO top, 1.4 partition)
+   * - ``clk`` at SS, flat timing of r25
      - ps
    * - skew across both levels, all sinks
-     - 65.9 (65.8 in r21)
+     - 81.8 (65.9 in release 1.5, run r23)
    * - skew without the four SRAM clock pins
-     - 25.4
+     - 33.2
    * - taken by the SRAMs' lead
-     - 40.5
+     - 48.6
    * - limit of the specification
      - 100
    * - left to chip integration
-     - 34.1
+     - 18.2
 
-The skew counts from the tile's ``clk`` pin, so the chip's skew between tiles does not enter it. What enters it is anything that moves the arrivals inside the tile unevenly, such as coupling from chip wiring over the tile's clock nets. The chip keeps such effects within the 34.1 ps left. The lead is intended, so a chip timing run keeps the tile's tree as built and does not balance it.
+The skew counts from the tile's ``clk`` pin, so the chip's skew between tiles does not enter it. What enters it is anything that moves the arrivals inside the tile unevenly, such as coupling from chip wiring over the tile's clock nets. The chip keeps such effects within the 18.2 ps left. The lead is intended, so a chip timing run keeps the tile's tree as built and does not balance it.
 
-The clock-latency table of the hand-off gives the top's 6,288 flip-flops and each SRAM clock pin in rows of their own, and the flat clock check prints each SRAM clock pin against the top flip-flops' mean, 45.3 to 56.9 ps ahead at SS and 28.9 to 40.4 ps before the earliest top flip-flop.
+The clock-latency table of the hand-off gives the top's 6,291 flip-flops and each SRAM clock pin in rows of their own, and the flat clock check prints each SRAM clock pin against the top flip-flops' mean, 37.7 to 61.3 ps ahead at SS and 25.0 to 48.6 ps before the earliest top flip-flop.
 
 Flat timing
 ~~~~~~~~~~~
@@ -526,29 +528,29 @@ Flat timing
      - Worst hold
    * - ``func``
      - SS
-     - +28.3 ps
-     - +34.4 ps
+     - +21.6 ps
+     - +37.3 ps
    * - ``func``
      - FF
-     - +162.3 ps
-     - +8.7 ps
+     - +149.2 ps
+     - +11.5 ps
    * - ``shift``
      - SS
-     - +430.5 ps, the ``rst_n`` bound
-     - +36.7 ps
+     - +543.5 ps, the ``rst_n`` bound
+     - +33.2 ps
    * - ``shift``
      - FF
-     - +627.2 ps, the ``rst_n`` bound
-     - +12.6 ps
+     - +668.2 ps, the ``rst_n`` bound
+     - +11.5 ps
 
-The table comes from flat timing of the ECO's top with the partition of release 1.4 (run r23, the hand-off package of release 1.5), with each partition as its routed netlist and the extractions of both levels joined at the partition pins. Release 1.4 gave +28.1, +34.2, +163.0 and +9.5 ps in ``func`` and the same in ``shift`` but +36.6 ps of hold at SS (r21). The worst setup path at SS in ``func`` runs from ``load_valid`` into the enable of the clock gate ``u_top.u_permutation.u_best_gate``, inside the top, and the worst hold path at FF from ``load_valid`` into ``u_top.u_cooling.partial[23]``, beside the ECO's cluster 21, whose new wires take it from +9.5 to +8.7 ps.
+The table comes from flat timing of r25's layouts, with each partition as its routed netlist and the extractions of both levels joined at the partition pins. Release 1.5 gave +28.3, +34.4, +162.3 and +8.7 ps in ``func`` (run r23). The worst setup path at SS in ``func`` runs from ``unload_ready`` into ``u_top.u_unload.unload_data[28]``, inside the top. The worst hold path at FF is a scan path inside each partition, from ``u_lanes.g_lane[6].old[6]`` into the scan input of ``u_lanes.g_lane[6].old[8]``, and the partition's own sign-off finds the same path at +11.5 ps.
 
 Port budgets
 ~~~~~~~~~~~~
 
-Tile port delays count from the mean clock arrival at the top's registers, 331.3 ps after the ``clk`` pin at SS and 202.6 ps at FF, and 396.7 ps and 233.1 ps for ``ring_clk`` (sign-off report of the tile, r21). A chip that times the ports from the clock pin adds this arrival. The arrival moves with the tree, so the chip's view of the budgets follows the tile's timing views rather than a fixed figure.
+Tile port delays count from the mean clock arrival at the top's registers, 323.6 ps after the ``clk`` pin at SS and 193.6 ps at FF, and 408.0 ps and 241.7 ps for ``ring_clk`` (sign-off report of the tile, r27). A chip that times the ports from the clock pin adds this arrival. The arrival moves with the tree, so the chip's view of the budgets follows the tile's timing views rather than a fixed figure.
 
-The last column comes from the package's budget table of r21, section Tile ports, in the functional mode.
+The last column comes from the package's budget table of r27, section Tile ports, in the functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -560,19 +562,19 @@ The last column comes from the package's budget table of r21, section Tile ports
    * - ``load_valid``, ``load_data``
      - clk
      - 450 ps
-     - +28.3 ps, +17.6 ps
+     - +28.9 ps, +18.1 ps
    * - ``load_ready``
      - clk
      - 450 ps
-     - +116.7 ps, +73.2 ps
+     - +102.5 ps, +80.7 ps
    * - ``unload_ready``
      - clk
      - 450 ps
-     - +35.0 ps, +24.7 ps
+     - +21.2 ps, +17.8 ps
    * - ``unload_valid``, ``unload_data``
      - clk
      - 450 ps
-     - +115.0 ps, +57.9 ps
+     - +117.5 ps, +57.5 ps
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - clk
      - 450 ps
@@ -580,11 +582,11 @@ The last column comes from the package's budget table of r21, section Tile ports
    * - ``ring_in_*``
      - ring_clk
      - 5.0 ns
-     - +4,616.8 ps, +41.5 ps
+     - +4,625.4 ps, +42.3 ps
    * - ``ring_out_*``
      - ring_clk
      - 5.0 ns
-     - +4,714.0 ps, +83.6 ps
+     - +4,735.2 ps, +77.4 ps
    * - ``scan_ring_in``, ``scan_ring_out``
      - ring_clk
      - 5.0 ns
@@ -598,12 +600,12 @@ The last column comes from the package's budget table of r21, section Tile ports
      - static in each mode
      -
 
-At 0.8 ns a stream port keeps 320 ps inside the tile, so a stream input drives only an enable or a select and every stream output comes straight from a register (the Cassis-QAP specification, section Port budgets). The budget table does not list the tile's scan ports. The tile's sign-off times each of them against its budget in both modes, and flat timing of r21 reaches the tile's ``scan_out`` pins with 73.3 ps or more of setup at SS.
+At 0.8 ns a stream port keeps 320 ps inside the tile, so a stream input drives only an enable or a select and every stream output comes straight from a register (the Cassis-QAP specification, section Port budgets). The budget table does not list the tile's scan ports. The tile's sign-off times each of them against its budget in both modes, and flat timing of r25 reaches the tile's ``scan_out`` pins with 89.1 ps or more of setup at SS.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every ``bcast`` and ``ret`` bit is registered on both sides of the partition boundary, and the parent's boundary flip-flops share the partition's clock arrival. One cycle of 800 ps less 30 ps of uncertainty holds both halves, which the partition's constraints split as below (the Cassis-QAP specification, section Port budgets). Delays count from the partition's mean register clock. The results come from the package's budget table of r21, section Partition ports, in the functional mode. The partition side is the routed partition alone, and the top side is the routed tile with the partition as its abstract, worst over the four instances. Each figure is the worst over the ports of its row.
+Every ``bcast`` and ``ret`` bit is registered on both sides of the partition boundary, and the parent's boundary flip-flops share the partition's clock arrival. One cycle of 800 ps less 30 ps of uncertainty holds both halves, which the partition's constraints split as below (the Cassis-QAP specification, section Port budgets). Delays count from the partition's mean register clock. The results come from the package's budget table of r27, section Partition ports, in the functional mode. The partition side is the routed partition alone, and the top side is the routed tile with the partition as its abstract, worst over the four instances. Each figure is the worst over the ports of its row.
 
 .. list-table::
    :header-rows: 1
@@ -620,70 +622,70 @@ Every ``bcast`` and ``ret`` bit is registered on both sides of the partition bou
      - 490 ps in
      - 40 ps
      - 280 ps
-     - +144.7 ps, +16.3 ps
-     - +227.6 ps, +65.8 ps
+     - +138.9 ps, +15.5 ps
+     - +208.1 ps, +67.0 ps
    * - ``scan_in``
      - clk
      - 490 ps in
      - 0 ps
      - 280 ps
-     - +88.2 ps, +12.9 ps
-     - +256.1 ps, +85.7 ps
+     - +92.4 ps, +15.5 ps
+     - +234.3 ps, +106.3 ps
    * - ``ret_valid``, ``ret_data``
      - clk
      - 490 ps out
      - 0 ps
      - 280 ps
-     - +124.5 ps, +41.0 ps
-     - +414.5 ps, +51.4 ps
+     - +141.9 ps, +40.6 ps
+     - +390.9 ps, +36.7 ps
    * - ``scan_out``
      - clk
      - 600 ps out
      - 0 ps
      - 170 ps
-     - +45.5 ps, +41.4 ps
-     - +68.3 ps, +79.3 ps
+     - +46.5 ps, +42.4 ps
+     - +85.2 ps, +69.0 ps
    * - ``ring_in_*``, ``scan_ring_in``
      - ring_clk
      - 6,000 ps in
      - 0 ps
      - 3,970 ps
-     - +3,797.3 ps, +14.9 ps
-     - +4,616.8 ps, +41.5 ps
+     - +3,801.1 ps, +16.2 ps
+     - +4,625.4 ps, +42.3 ps
    * - ``ring_out_*``, ``scan_ring_out``
      - ring_clk
      - 6,000 ps out
      - 0 ps
      - 3,970 ps
-     - +3,800.2 ps, +47.2 ps
-     - +4,714.0 ps, +46.2 ps
+     - +3,797.0 ps, +47.3 ps
+     - +4,735.2 ps, +42.7 ps
    * - ``rst_n``
      - none
      - 400 ps of the tile's 800 ps
      -
      - 400 ps to the synchronizer
-     - +342.4 ps
-     - +596.7 ps
+     - +342.7 ps
+     - +725.6 ps
    * - ``ring_rst_n``
      - none
      - 3,000 ps of the tile's 5,000 ps
      -
      - 2,000 ps to the synchronizer
-     - +1,941.3 ps
-     - +4,620.0 ps
+     - +1,940.9 ps
+     - +4,623.4 ps
    * - ``part_id``
      - none
      - tied in the parent
      -
      - 1,000 ps
-     - +448.2 ps
+     - +467.1 ps
      -
 
 ``bcast_data[91:84]`` reach no register in the partition and ``ret_data[63]`` is read by nothing at the top, so those pins are not timed. For a parent that places the partition, the split means the following.
 
 - The parent drives each partition's ``clk`` pin early by the partition's insertion, which is budgeted at 200 ps within 25 ps at SS and which the partition's timing views carry as built. Its ``ring_clk`` budget is 150 ps.
 - The parent has 490 ps from the partition's mean register clock to bring a ``bcast`` or ``scan_in`` bit to the pin, and 490 ps from then on to take a ``ret`` bit from the pin into its register. A ``scan_out`` bit leaves the partition's last scan flip-flop, stitched beside its pin, with 600 ps for the parent, which in the tile holds 150 ps of top wire and the tile's own 450 ps.
-- The partition's hold on ``bcast`` is closed only for bits that arrive 40 ps or more after its mean register clock at FF. In the tile of r21 the earliest arrival is 47.6 ps, at ``u_part1/bcast_data[86]`` (the tile's final report at FF), a pin that reaches no register, so the bits that the partition reads arrive no sooner. A parent that brings a ``bcast`` bit in earlier sees its hold check against the partition's view fail and repairs it on its own side.
+- The partition's hold on ``bcast`` is closed only for bits that arrive 40 ps or more after its mean register clock at FF. In the tile of r25 the earliest arrival is 68.5 ps, at ``u_part2/bcast_data[63]`` (the flow's final report of the tile at FF). A parent that brings a ``bcast`` bit in earlier sees its hold check against the partition's view fail and repairs it on its own side.
 - ``scan_in``, ``ret`` and the ring ports assume 0 ps on the early side.
 - A ring word moves from one station to the next in one 10 ns cycle. Each partition keeps 3,970 ps on each side, which leaves 2,000 ps of wire between neighbours.
 - The parent's wire from its reset pins to the partition's has 400 ps for ``rst_n`` and 3,000 ps for ``ring_rst_n``. ``part_id`` is tied to the instance's number.
@@ -709,7 +711,7 @@ Both resets are active low and may be asserted and released at any time. Each le
      - ring words in flight and accesses in progress cleared, register contents kept
      - 5,000 ps, no hold check
 
-The ``rst_n`` bound keeps the release at the top and at the four partitions within one ``clk`` edge of each other. In flat timing of r21, ``rst_n`` reaches the five synchronizer inputs of both levels 63.8 to 338.8 ps after the pin at SS, and the bound is met with 430.5 ps to spare. The ``ring_rst_n`` bound is met with 4,620.0 ps to spare (budget table of r21).
+The ``rst_n`` bound keeps the release at the top and at the four partitions within one ``clk`` edge of each other. In flat timing of r25, ``rst_n`` reaches the five synchronizer inputs of both levels 71.9 to 225.7 ps after the pin at SS, and the bound is met with 543.5 ps to spare. The ``ring_rst_n`` bound is met with 4,623.4 ps to spare (budget table of r27).
 
 The chip guarantees the following for both resets.
 
@@ -729,20 +731,32 @@ Scan
      - Path
      - Flip-flops
      - Data at the output
-   * - 0 to 7
+   * - 0, 2, 4
      - ``scan_in[n]`` to ``scan_out[n]``
      - clk
-     - 786 in the top, then chain n mod 2 of the partition n/2 with 2,621
+     - 787 in the top, then chain 0 of the partition n/2 with 2,621
+     - 3,408
+     - not inverted
+   * - 1, 3, 5, 7
+     - ``scan_in[n]`` to ``scan_out[n]``
+     - clk
+     - 786 in the top, then chain 1 of the partition (n - 1)/2 with 2,621
+     - 3,407
+     - inverted
+   * - 6
+     - ``scan_in[6]`` to ``scan_out[6]``
+     - clk
+     - 786 in the top, then chain 0 of ``u_part3`` with 2,621
      - 3,407
      - inverted
    * - ring
      - ``scan_ring_in`` to ``scan_ring_out``
      - ring_clk
-     - 295 in the top, then ``u_part0`` to ``u_part3`` with 295 each
-     - 1,475
+     - 311 in the top, then ``u_part0`` to ``u_part3`` with 301 each
+     - 1,515
      - inverted
 
-All 28,731 scan flip-flops of the tile are on these nine chains, the 364 spare flip-flops among them. The lengths and inversions were measured by shifting through every chain of the routed netlists in r21, with no mismatch. ASAP7's scan flip-flops have only an inverted output, so a chain inverts when it holds an odd number of them.
+All 28,774 scan flip-flops of the tile are on these nine chains, the 364 ``clk`` spare flip-flops and the 40 ring spare flip-flops among them. The lengths and inversions were measured by shifting through every chain of the routed netlists in r27, with no mismatch. ASAP7's scan flip-flops have only an inverted output, so a chain inverts when it holds an odd number of them. The top's 6,291 ``clk`` flip-flops no longer divide evenly over the eight chains, so chains 0, 2 and 4 are one flip-flop longer than in release 1.5 and do not invert.
 
 We set up the shift mode as follows.
 
@@ -818,65 +832,79 @@ The router loads a problem and takes the results over two 64-bit valid/ready str
 Spare cells
 -----------
 
-Both levels carry spare cells in their base layers, so that a fault found after the base masks are made can be fixed by changing metal and via masks alone (the Cassis-QAP specification, section Spare cells). A spare gate's inputs are tied and its output drives nothing, and a spare flip-flop holds its tied D, until an ECO joins the spare to the design. Spares come in clusters of 17 RVT cells, each with its own tie cells. The partition holds 29 clusters and the top 66, so the tile holds 182 with its four partitions. The table gives the counts of the spare check on the routed levels of r21, where the top's column leaves out the partitions.
+Both levels carry spare cells in their base layers, so that a fault found after the base masks are made can be fixed by changing metal and via masks alone (the Cassis-QAP specification, sections Spare cells and Ring clock spares). A spare gate's inputs are tied and its output drives nothing, and a spare flip-flop holds its tied D, until an ECO joins the spare to the design. Spares come in clusters of two kinds, each cluster with its own tie cells. A ``clk`` cluster holds 17 RVT cells for fixes in the core. A ``ring_clk`` cluster holds 9 RVT cells for fixes in a ring station, whose new state must be clocked by ``ring_clk``. The partition holds 29 ``clk`` clusters and 3 ring clusters and the top 66 and 8, so the tile holds 182 and 20 with its four partitions. The table gives the counts of the spare check on the routed levels of r27, where the top's column leaves out the partitions.
 
 .. list-table::
    :header-rows: 1
 
    * - Cell
-     - In a cluster
+     - In a ``clk`` cluster
+     - In a ring cluster
      - ``qap_part``
      - ``qap_tile``, top
    * - ``NAND2x1_ASAP7_75t_R``
      - 2
-     - 58
-     - 132
+     - 1
+     - 61
+     - 140
    * - ``NOR2x1_ASAP7_75t_R``
      - 2
-     - 58
-     - 132
+     - 1
+     - 61
+     - 140
    * - ``OAI21x1_ASAP7_75t_R``
      - 1
+     - 0
      - 29
      - 66
    * - ``XOR2x1_ASAP7_75t_R``
      - 1
+     - 0
      - 29
      - 66
    * - ``AO22x1_ASAP7_75t_R``
      - 2
-     - 58
-     - 132
+     - 1
+     - 61
+     - 140
    * - ``INVx1_ASAP7_75t_R``
      - 4
-     - 116
-     - 264
+     - 2
+     - 122
+     - 280
    * - ``BUFx2_ASAP7_75t_R``
      - 1
+     - 0
      - 29
      - 66
    * - ``SDFHx1_ASAP7_75t_R``, scan flip-flop
      - 2
-     - 58
-     - 132
+     - 2
+     - 64
+     - 148
    * - ``TIELOx1_ASAP7_75t_R``
      - 1
-     - 29
-     - 66
+     - 1
+     - 32
+     - 74
    * - ``TIEHIx1_ASAP7_75t_R``
      - 1
-     - 29
-     - 66
+     - 1
+     - 32
+     - 74
    * - all
-     - 17
-     - 493 cells, 57.1 um2
-     - 1,122 cells, 129.9 um2
+     - 17 cells, 1.969 um2
+     - 9 cells, 1.210 um2
+     - 520 cells, 60.7 um2
+     - 1,194 cells, 139.6 um2
 
-- Instances are named ``spare_N_CELL``, where N is the cluster's index in its level and CELL one of ``sdf0``, ``sdf1``, ``ao0``, ``ao1``, ``xor0``, ``oai0``, ``nand0``, ``nand1``, ``nor0``, ``nor1``, ``buf0``, ``inv0`` to ``inv3``, ``tie_low`` and ``tie_high``. The tie nets are ``spare_N_low`` and ``spare_N_high``. In the tile a partition's spares carry the instance's name, such as ``u_part2/spare_7_nand0``.
-- The spares are fixed in place. The hand-off package's spare-cell tables give every cluster's center in each level, and the partition's clusters in each of the four instances in tile coordinates. In release 1.4 every register lay within 20 um of a complete cluster of its level, 16.3 um at most in the partition and 15.6 um at the top (spare check of r21).
-- Release 1.5 uses cluster 21 (12 cells, near the run controller and the cooling unit) and cluster 25 (2 cells, beside the ring station's read data) at the top. The top's table in the package of 1.5 marks both as used. The other 64 clusters are complete, and the nearest complete cluster is now up to 26.8 um from a register, for 225 registers of the register bank, the ring station's core side, the cooling unit and the run controller (the Cassis-QAP specification, section Spares left). A later ECO there reaches further, or takes its cells from two clusters. Every partition cluster is complete.
+In the partition the spares take 1.92% of its 3,165.9 um2 of standard cells, 1.80% in ``clk`` clusters and 0.11% in ring clusters. At the top they take 2.90% of 4,820.3 um2, 2.70% and 0.20%. The specification holds both kinds together between 1% and 3% (section Amount and reach).
+
+- Instances of a ``clk`` cluster are named ``spare_N_CELL``, where N is the cluster's index in its level and CELL one of ``sdf0``, ``sdf1``, ``ao0``, ``ao1``, ``xor0``, ``oai0``, ``nand0``, ``nand1``, ``nor0``, ``nor1``, ``buf0``, ``inv0`` to ``inv3``, ``tie_low`` and ``tie_high``. Instances of a ring cluster are named ``spare_ring_N_CELL``, with CELL one of ``sdf0``, ``sdf1``, ``ao0``, ``nand0``, ``nor0``, ``inv0``, ``inv1``, ``tie_low`` and ``tie_high``. N counts from 0 in each kind. The tie nets are ``spare_N_low`` and ``spare_N_high``, or ``spare_ring_N_low`` and ``spare_ring_N_high``. In the tile a partition's spares carry the instance's name, such as ``u_part2/spare_7_nand0`` or ``u_part2/spare_ring_1_sdf0``.
+- The spares are fixed in place. The hand-off package's spare-cell tables give every cluster's center and clock in each level, and the partition's clusters in each of the four instances in tile coordinates. Every cluster of both levels is complete. Each register lies within 20 um of a complete cluster of its own clock domain, at most 16.2 um for ``clk`` and 14.6 um for ``ring_clk`` in the partition, and 15.9 um and 15.6 um at the top (spare check of r27).
 - The four partition instances are one layout and hold the same spares. A partition ECO therefore changes all four alike, and must be correct in each of them, whatever its ``part_id``.
-- An ECO cuts a spare's tie wire and joins the spare to nets within 20 um. A spare flip-flop is clocked from the ungated ``clk`` and sits on a ``clk`` chain. An ECO changes only its D and its functional loads, and its QN keeps feeding the next scan input, so the clock tree and the chains stay as built. A register that the RTL would put behind a clock gate takes a spare flip-flop with the cluster's AO22 as its hold select. There is no ``ring_clk`` spare, so a fix that needs new state in the ring domain waits for a new base.
+- An ECO cuts a spare's tie wire and joins the spare to nets within 20 um. A ``clk`` spare flip-flop is clocked from the ungated ``clk`` and sits on a ``clk`` chain. A ring spare flip-flop is clocked from the ungated ``ring_clk`` and sits on the ring chain. An ECO changes only a spare flip-flop's D and its functional loads, and its QN keeps feeding the next scan input, so the clock trees and the chains stay as built. A register that the RTL would put behind a clock gate takes a spare flip-flop with its cluster's AO22 as its hold select.
+- An ECO that uses a ring spare takes its inputs from the ring domain alone, so the clock crossings stay those that the sign-off allows. A ``clk`` spare cannot take new state of the ring domain, since its output would cross into that domain outside those crossings.
 - An ECO of either level may change V1, M2, V2, M3, V3 and M4, the same six masks at both levels. Every other layer stays as built. The M1 mask stays too, since each V1 via of a new wire lands inside the M1 shape of its pin. The partition's M5 straps, the top's wiring on M6 and M7 over the partitions and the grid on M8 and M9 are not touched.
 - A net that an ECO draws again must lie on M4 or below, since removing its old wire would otherwise change M5 or a layer above. A fix on a net that reaches M5 keeps the net's old wire and draws only the new branch on M2 to M4, or adds that net's upper layers to the masks that it changes.
 - A partition ECO brings new views of the partition. Chip integration takes them together with a new sign-off of the tile and new flat timing, both with the changed partition in all four places.
@@ -885,10 +913,10 @@ What stays unanalysed
 ---------------------
 
 - Crosstalk delay and glitch noise. The router's buffering against crosstalk is off at both levels, since no limit asks for it and the sign-off does not judge crosstalk. The extraction of the assembled tile covers coupling capacitance in timing, but no noise analysis was run.
-- The capture mode. Only the functional and shift modes are timed, and a capture mode (``test_mode`` 1, ``scan_en`` 0) has no constraints. No fault figure was taken, since the sign-off's fault check does not apply to either level in r21.
+- The capture mode. Only the functional and shift modes are timed, and a capture mode (``test_mode`` 1, ``scan_en`` 0) has no constraints. No fault figure was taken, since the sign-off's fault check does not apply to either level in r27.
 - Chip wires over the tile on M8 and M9 between the grid straps, since both levels were built and timed with nothing above the tile's own grid.
 - The macros' corners. The register files and SRAMs have typical views only, so their timing rests on those views with a 10% derate, and power and IR drop rest on the stated macro power. These figures are estimates.
-- Flat timing in sign-off joins the two levels' extractions at the partition pins. The extraction of the assembled tile is a separate run and not part of the sign-off.
+- Flat timing in sign-off joins the two levels' extractions at the partition pins. The extraction of the assembled tile is a separate run and not part of the sign-off. It was repeated on the 2.0 layouts, where it read setup at SS 4.7 ps lower and moved no verdict (run record r26).
 - The memories' contents after scan shift, which are not defined, since their gates clock them on the enables that the chains shift through.
 
 What chip integration checks
@@ -896,7 +924,7 @@ What chip integration checks
 
 - The tile is placed in R0, MX, MY or R180 only.
 - ``clk`` and ``ring_clk`` are driven at least as hard as the modelled driver, with transitions no slower than those in section Clocks, and the chip times the tile with its timing views, which carry the clock insertion.
-- Coupling from chip wiring onto the tile's clock nets stays within the 34.1 ps left of the ``clk`` skew limit, and the tile's tree is kept as built.
+- Coupling from chip wiring onto the tile's clock nets stays within the 18.2 ps left of the ``clk`` skew limit, and the tile's tree is kept as built.
 - The stream and scan ports meet 450 ps outside the tile and the ring ports 5.0 ns, counted from the tile's mean register clock, and the chip holds every input steady until that clock at FF.
 - Both resets meet section Resets, and ``scan_en`` and ``test_mode`` are static in each mode, with ``clk`` at 10 ns in shift.
 - The chip's M9 grid continues the tile's straps at the same positions, and the drop of the chip grid adds to the tile's 1.14% within the chip's supply budget.
