@@ -23,10 +23,10 @@ qap_part_BLACKBOXES :=
 qap_tile_BLACKBOXES := qap_part
 qap_part_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 qap_part_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
-qap_tile_LEFS := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(BUILD)/qap_part/abstract/qap_part.lef
+qap_tile_LEFS := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(BUILD)/qap_part/routed_abstract/qap_part.lef
 qap_part_LAYERS := M2-M5
 qap_tile_LAYERS := M2-M7
-qap_tile_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(BUILD)/qap_part/abstract/qap_part_slow.lib
+qap_tile_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(BUILD)/qap_part/routed_abstract/qap_part_slow.lib
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
 # DFFHQx4 has no scan twin.
@@ -138,7 +138,12 @@ abstract-qap_part: place-qap_part
 	$(MAKE) --no-print-directory $(PART_ABSTRACT)/qap_part.lef
 
 # The tile is sized around the partition's abstract and places it as a macro.
-inputs-qap_tile: abstract-qap_part
+# Every stage of the tile reads the routed partition's views, which must
+# exist before it starts. The flow's rules date each stage against the views
+# that it reads, so a tile first built with the placed partition's views was
+# built again from synthesis once the routed views were newer, while a tile
+# rebuilt from placement alone kept the placed views (runs r27 and r28).
+inputs-qap_tile: abstract-qap_part abstract-qap_part-routed
 
 # PARTITION CLOCK TREE, ROUTE AND FINISH
 # Each stage is followed by its report at the slow and the fast corner, in a

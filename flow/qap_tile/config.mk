@@ -7,10 +7,9 @@ export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth/qap_tile.v
 export SDC_FILE = $(LEVEL_BUILD)/inputs/flow.sdc
 
 # LIBRARIES
-# The partitions come as the abstract of the placed partition up to
-# placement, and from the clock tree on as that of the routed partition
-# (PARTITION_VIEWS = routed_abstract), whose timing holds its built tree.
-PARTITION_VIEWS = abstract
+# The partitions come as the abstract of the routed partition, whose timing
+# holds its built tree, at every stage.
+PARTITION_VIEWS = routed_abstract
 PARTITION = $(LEVEL_BUILD)/../qap_part/$(PARTITION_VIEWS)
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
