@@ -38,38 +38,38 @@ qap_tile,bench_lanes,8
 qap_tile,bench_reject_cycles,45
 qap_tile,bench_swap_cycles,180
 qap_tile,bench_target_stop_extra_cycles,0
-qap_tile,cell_area_um2,4820.28
+qap_tile,cell_area_um2,4856.12
 qap_tile,core_area_um2,33215.3
 qap_tile,die_area_um2,49362
 qap_tile,excepted_endpoints,348
 qap_tile,exceptions,9
-qap_tile,hold_slack_ns,0.01765
+qap_tile,hold_slack_ns,0.014007
 qap_tile,max_delays_ns,6.8
 qap_tile,period_ns,0.8
-qap_tile,power_mw,142.449
-qap_tile,setup_slack_ns,0.022587
+qap_tile,power_mw,142.517
+qap_tile,setup_slack_ns,0.023207
 qap_tile,swap_cycle_margin,4
 qap_tile,synth_cells,23213
 qap_tile,timed_endpoints,29288
-qap_tile,wire_length_um,317176
+qap_tile,wire_length_um,322520
 qap_tile,workload_time_ns,38530.4
 qap_tile_eco,bench_cycles,48163
 qap_tile_eco,bench_lanes,8
 qap_tile_eco,bench_reject_cycles,45
 qap_tile_eco,bench_swap_cycles,180
 qap_tile_eco,bench_target_stop_extra_cycles,0
-qap_tile_eco,cell_area_um2,4820.28
+qap_tile_eco,cell_area_um2,4856.12
 qap_tile_eco,core_area_um2,33215.3
 qap_tile_eco,die_area_um2,49362
 qap_tile_eco,excepted_endpoints,348
 qap_tile_eco,exceptions,9
-qap_tile_eco,hold_slack_ns,0.01765
+qap_tile_eco,hold_slack_ns,0.014007
 qap_tile_eco,max_delays_ns,6.8
 qap_tile_eco,period_ns,0.8
-qap_tile_eco,power_mw,142.449
-qap_tile_eco,setup_slack_ns,0.022587
+qap_tile_eco,power_mw,142.517
+qap_tile_eco,setup_slack_ns,0.023207
 qap_tile_eco,swap_cycle_margin,4
 qap_tile_eco,synth_cells,23213
 qap_tile_eco,timed_endpoints,29292
-qap_tile_eco,wire_length_um,317200
+qap_tile_eco,wire_length_um,322562
 qap_tile_eco,workload_time_ns,38530.4
