@@ -98,3 +98,9 @@ The spare check on the routed levels of 01487d8 passed both domains (``make sign
    qap_tile: ring_clk reach 15.6 um at u_top.u_station.line_data[26]$_DFF_P_ (at most 20)
 
 The top's spare area is 0.10 points under its 3% bar.
+
+Note added after run r28
+------------------------
+
+The rebuilds of this record started again from the top's placement, which then read the placed partition's views, while a build from an empty folder builds the top again from synthesis with the routed partition's views (run record r28). The figures of commit 01487d8 above are those of the first kind. The clean build of the same steps, run r28, gave 85.0 ps of clk skew across both levels, flat setup +34.0 ps at SS and hold +10.4 ps at FF, with no late leaf found at the tree and one pad on a flow SRAM.
+

@@ -127,3 +127,9 @@ Causes of the moves
 - The top's setup at SS fell by 6.4 ps. The worst paths are those that the flow's repair leaves at its 40 ps margin, on a new placement: the RTL synthesized to 190 fewer cells, the ring clusters took 9.7 um2 of the logic band, and the clock steps after the tree moved the SRAM clocks.
 - The partition's hold at FF fell by 1.1 ps and its clock tree has 87 more buffers. Its placement changed everywhere once the three ring clusters were added before legalization (14,479 of its 17,854 other cells moved in the trial build), and the tree builder clustered the new placement differently.
 - Every other move is that of a changed placement, since the function, the constraints, the outline and the flow's settings are those of release 1.5.
+
+Note added after run r28
+------------------------
+
+The clean build of run r28 reproduced the partition of this run but not its top, whose placement here had read the placed partition's views (run record r28). The top's rows of ``runs/signoff.csv`` were therefore recorded again from r28, and the top's figures of 2.0 are r28's.
+
