@@ -61,18 +61,18 @@ The lock check of ``signoff run`` compares the checkout's limits and locked file
 Open items
 ----------
 
-Nothing is pending in release 2.0 and no target is missed. These items are weak or not analysed:
+Release 2.0 is not released yet. Nothing is pending and no target is missed in its clean build r28. These items are weak or not analysed:
 
-- The clk skew across both levels is 81.8 ps of the 100 ps limit, which leaves 18.2 ps to chip integration. The SRAMs are clocked ahead of their inputs by design, and ``u_top.u_flow0.u_macro`` stands 61 ps ahead of the top's mean register arrival where the intended lead is 40 ps, since a pad would have taken it under 40 ps (run record r25; integration notes, section SRAM clocks).
-- The top's spare area is 2.90% of its standard cells, 0.10 points under the 3% bar (run record r25).
-- The spare reach has 3.8 um of margin to the 20 um bar for the partition's ``clk`` registers and 4.1 um at the top, and 5.4 um and 4.4 um for the ``ring_clk`` registers. The spares are fixed once legalized, so a later re-placement that moves registers far shows only in the spare check, which fails then (design review, row W8).
+- The clk skew across both levels is 85.0 ps of the 100 ps limit, which leaves 15.0 ps to chip integration. The SRAMs are clocked 49 to 54 ps ahead of the top's mean register arrival where the intended lead is 40 ps, and the top's registers in the east channel arrive up to 31 ps after it (run records r25 and r28; integration notes, section SRAM clocks).
+- The top's spare area is 2.87% of its standard cells, 0.13 points under the 3% bar (run record r28).
+- The spare reach has 3.8 um of margin to the 20 um bar for the partition's ``clk`` registers and 4.3 um at the top, and 5.4 um and 4.7 um for the ``ring_clk`` registers. The spares are fixed once legalized, so a later re-placement that moves registers far shows only in the spare check, which fails then (design review, row W8).
 - No mutant of the sign-off's draws falls in the logic of ``FROZEN``. The bench's targeted mutants of that logic were caught in release 1.5, except three that no port shows (run record r23). The project's equivalence proofs run with registers free, so the value of ``FROZEN`` after reset rests on the four-state reset test, which reads it from the RTL and from the routed netlist.
 - At a release only the design's own bench counts. Partition mutant 96 (``finalize_site`` set in reset) survives there and is caught by the extra bench ``part_ports_tb``. The tile's survivors 21 and 98 are argued from the RTL in the mutant note.
 - The tile's rehearsal sign-off takes the base partition's views, since the partition's rehearsal changes nothing at its ports. A real partition ECO brings new partition views and a new tile sign-off with it.
 - A net that an ECO draws again must lie on M4 or below in the base. In release 1.4, 6.4% of the partition's register D nets and 15.8% of the top's reached M5 or above. This share and the scan links that touch the channels' spares (196 links with 150 buffers and inverters in release 1.4, design review row W14) were not measured again on 2.0.
 - The sign-off times an output budget from a reference register near the mean clock arrival, which gives each partition output 18.4 ps more than counting from the mean at SS and 9.4 ps at FF. Counted from the mean, every output still meets its budget, with 27.6 ps of setup and 31.3 ps of hold left (run record r26).
-- Placed at SS before setup repair, 4 endpoints of the broadcast's DATA beat fail, by 35.2 ps at worst and none beyond the 5% of the period, and the flow's repair closes them (run record r26).
-- One extraction of the assembled tile reads setup at SS 4.7 ps lower than flat timing's joined extractions, and moves no verdict (run record r26). It is not part of ``make signoff``. There are no capture-mode constraints, and M8/M9 chip wiring over the tile is not analysed.
+- Placed at SS before setup repair, 4 endpoints of the broadcast's DATA beat failed on the layouts of r25, by 35.2 ps at worst and none beyond the 5% of the period, and the flow's repair closed them (run record r26). The analyses of r26 were made on a top placed with the placed partition's views, and were not repeated on the clean build r28.
+- One extraction of the assembled tile read setup at SS 4.7 ps lower than flat timing's joined extractions on the layouts of r25, and moved no verdict (run record r26). It is not part of ``make signoff``. There are no capture-mode constraints, and M8/M9 chip wiring over the tile is not analysed.
 - The partition unit bench ``part_tb`` sends a SITES right after a TRIAL only when the first anneal's last trial is rejected, which one of its three seeds shows. It still reads signals inside the partition.
 - Macro paths, power and IR drop rest on typical-only views and the stated macro power, so those figures are estimates.
 - The router's buffering against crosstalk is off. No limit asks for it and the sign-off does not judge crosstalk. Glitch noise is not analysed.
@@ -90,7 +90,8 @@ What changed from 1.5
 - The FROZEN ECO, its patches, its stage and its sign-off configuration leave the main line. Release 1.5 rebuilds from its commit.
 - Each level gets ``ring_clk`` spare clusters of two scan flip-flops, an AO22, a NAND2, a NOR2, two inverters and their own ties: 3 in the partition and 8 at the top (specification, section Ring clock spares). The ``clk`` clusters keep the content, names and lattice of release 1.4. The spare check measures each clock domain against its own reach bar, and fails on four bad layouts.
 - The ECO rehearsal adds a ring link at each level, routes only its 8 changed nets while every neighbouring net is held, and its sign-off configurations allow no cell change and at most 8 rerouted nets.
-- After the top's clock tree, a late leaf climbs a level and an SRAM gate that overshoots its lead takes a pad buffer, which took the first build's clk skew across both levels from 111.4 ps to 81.8 ps (run record r25).
+- After the top's clock tree, a late leaf climbs a level and an SRAM gate that overshoots its lead takes a pad buffer, which took the first build's clk skew across both levels from 111.4 ps to 85.0 ps in the clean build (run records r25 and r28).
+- Every stage of the top reads the routed partition's views, so that the top is built one way from any starting state (run record r28).
 - Every mask of both levels is new. The chains are stitched again, and the ring chain holds the ring spares.
 - ``make signoff`` no longer compares a base with an earlier manifest and has no FROZEN steps. ``make ci`` has no step on a patched copy.
 - The design review has rows Y1 to Y10.
@@ -98,56 +99,56 @@ What changed from 1.5
 Figures beside 1.5
 ~~~~~~~~~~~~~~~~~~
 
-The figures of 2.0 come from the record run r27 and from flat timing of the same layouts (run record r25). The analyses of run record r26 were made on the same layouts.
+The figures of 2.0 come from the clean build r28, which a fresh build of commit 58ad914 reproduces exactly. The partition is the same in every 2.0 build. The analyses of run record r26 were made on the layouts of r25 to r27, whose top was placed with the placed partition's views (run record r28).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - 1.5 (r23, r24)
-     - 2.0 (r25 to r27)
+     - 2.0 (r28)
    * - setup at SS, partition, tile and flat
      - +46.0 ps, +29.0 ps, +28.3 ps
-     - +46.0 ps, +22.6 ps, +21.6 ps
+     - +46.0 ps, +23.2 ps, +34.0 ps
    * - hold at FF, partition, tile and flat
      - +12.6 ps, +16.9 ps, +8.7 ps
-     - +11.5 ps, +17.7 ps, +11.5 ps
+     - +11.5 ps, +14.0 ps, +10.4 ps
    * - workload
      - 48,163 cycles, 38,530.4 ns
      - the same (goal 39,800 ns)
    * - power on the workload, partition and tile (estimates)
      - 29.76 mW, 142.28 mW
-     - 29.83 mW, 142.45 mW (goals 35.6 mW and 171 mW)
+     - 29.83 mW, 142.52 mW (goals 35.6 mW and 171 mW)
    * - static IR drop, partition and tile (estimates)
      - 0.45%, 1.14%
      - 0.47%, 1.14%
    * - clk insertion and skew across both levels, SS
      - 340.2 ps, 65.9 ps
-     - 344.1 ps, 81.8 ps
+     - 364.0 ps, 85.0 ps
    * - ring_clk insertion and skew across both levels, SS
      - 399.4 ps, 12.3 ps
-     - 412.4 ps, 13.2 ps
+     - 408.8 ps, 21.3 ps
    * - partition clk and ring_clk insertion, own sign-off run, mean at SS
      - 195.9 ps, 166.2 ps
      - 198.1 ps, 164.0 ps
    * - hold buffers, partition and top
      - 1.9%, 4.5%
-     - 2.0%, 4.0%
+     - 2.0%, 4.7%
    * - SLVT share, partition and top
      - 7.4%, 10.3%
-     - 9.1%, 9.3%
+     - 9.1%, 8.8%
    * - cells of the tile, placed
      - 100,418 for the function and 3,094 spares
-     - 100,850 for the function and 3,274 spares
+     - 101,247 for the function and 3,274 spares
    * - synthesized cells, partition and top
      - 15,303, 23,147 (patched RTL)
      - 15,303, 23,213
    * - spare area, partition and top
      - 1.81%, 2.69%
-     - 1.92%, 2.90%
+     - 1.92%, 2.87%
    * - spare reach, clk and ring_clk
      - partition 16.3 um, top 26.8 um after the ECO, no ring spares
-     - partition 16.2 and 14.6 um, top 15.9 and 15.6 um
+     - partition 16.2 and 14.6 um, top 15.7 and 15.3 um
    * - DRC, the kit's deck
      - 0
      - 0
@@ -161,7 +162,7 @@ The figures of 2.0 come from the record run r27 and from flat timing of the same
      - 28 nets rerouted on the top
      - rehearsal only, 8 nets at each level
 
-The top's setup at SS is 6.4 ps lower than in 1.5. Its worst paths are those of the flow's repair at the same 40 ps margin, on a placement that the new cells and the ring clusters changed. The skew is wider mainly because the SRAM ``u_top.u_flow0.u_macro`` stands 61 ps ahead of the top's mean, where a climb of one tree level overshot the 40 ps lead and a pad would have taken it under (run record r25).
+The top's setup at SS is 5.8 ps lower than in 1.5. Its worst paths are those of the flow's repair at the same 40 ps margin, on a placement that the new cells and the ring clusters changed. The skew is wider because the top's registers spread over 50.8 ps, against 27.2 ps, with the latest in the east channel, and the four SRAMs stand 49 to 54 ps ahead of the top's mean, where the intended lead is 40 ps (run records r25 and r28).
 
 Release 1.5
 -----------

@@ -569,7 +569,7 @@ The ring registers stand in the stations and not over the whole level, so the ri
 - In the partition the 295 ring registers span 29 um by 15 um at the north-east corner, whose diagonal extents of 34 um and 42 um two 13 um diamonds cannot cover. Three clusters are placed, which is the least, for 3.6 um2.
 - At the top the 295 ring registers (the station and the ring reset synchronizer) spread 186 um along the logic band and 24 um across it. Eight clusters are placed, for 9.7 um2, where at least seven are needed, since seven of the registers lie more than 26 um from each other.
 
-The 3% bar covers both kinds. At the top the 66 ``clk`` clusters take 130.0 um2. Against release 1.4's routed top of 4,835.7 um2 (run r21), 3% leaves 15.1 um2, room for twelve ring clusters, and the eight take the share to 2.88%. A ring cluster of the ``clk`` content (1.969 um2) would allow seven, one short of the cover. On the routed 2.0 layouts both kinds take 2.90% of the top's 4,820.3 um2 and 1.92% of the partition's 3,165.9 um2, and the worst reach is 15.6 um for the top's ring registers and 14.6 um for the partition's (run r27).
+The 3% bar covers both kinds. At the top the 66 ``clk`` clusters take 130.0 um2. Against release 1.4's routed top of 4,835.7 um2 (run r21), 3% leaves 15.1 um2, room for twelve ring clusters, and the eight take the share to 2.88%. A ring cluster of the ``clk`` content (1.969 um2) would allow seven, one short of the cover. On the routed 2.0 layouts both kinds take 2.87% of the top's 4,856.1 um2 and 1.92% of the partition's 3,165.9 um2, and the worst reach is 15.3 um for the top's ring registers and 14.6 um for the partition's (run r28).
 
 Amount and reach
 ~~~~~~~~~~~~~~~~
@@ -582,7 +582,7 @@ Every ``clk`` register of a level must lie within 20 um of a complete ``clk`` cl
 - The standard-cell area to cover reaches to the core's edge and to the halos. It is sampled every 1 um, and the samples that no site covers get clusters of their own: from the south-west, the uncovered sample gets the site within reach that covers the most uncovered samples. Where the standard-cell area of the sample's row is narrower than a reach, the site must cover that row from one side to the other, so that a channel gets one column of clusters.
 - The top's standard-cell area is the logic band between the SRAM columns and the four channels, where its boundary registers and repeaters stand.
 
-This gives 29 clusters in the partition and 66 at the top, where each of the four channels takes a column of five or six. The greedy pass places three pairs of sites 1 um apart at the channels' north ends, which costs three clusters of area but no reach. With 1.969 um2 a cluster, the partition's spares are 57.1 um2, 1.81% of its 3,148.9 um2 of standard cells, and the top's 129.9 um2, 2.69% of 4,835.7 um2 (run r21). The 2.0 base places the same counts again, with 1.80% and 2.70% for the ``clk`` clusters (run r27). Each instance of the partition holds the same spares, since the four are one layout. A partition ECO therefore changes all four instances alike, and must be correct in each, whatever its ``part_id``.
+This gives 29 clusters in the partition and 66 at the top, where each of the four channels takes a column of five or six. The greedy pass places three pairs of sites 1 um apart at the channels' north ends, which costs three clusters of area but no reach. With 1.969 um2 a cluster, the partition's spares are 57.1 um2, 1.81% of its 3,148.9 um2 of standard cells, and the top's 129.9 um2, 2.69% of 4,835.7 um2 (run r21). The 2.0 base places the same counts again, with 1.80% and 2.68% for the ``clk`` clusters (run r28). Each instance of the partition holds the same spares, since the four are one layout. A partition ECO therefore changes all four instances alike, and must be correct in each, whatever its ``part_id``.
 
 Placement and names
 ~~~~~~~~~~~~~~~~~~~

@@ -4,37 +4,37 @@ Cassis-QAP is the quadratic-assignment annealing tile of a digital annealing acc
 
 ![qap_tile after routing at 0.8 ns](doc/pictures/qap_tile_routed.png)
 
-The tile routed at 0.8 ns (release 2.0, run r25): `u_part0` to `u_part3` in a row, with the SRAMs at the center.
+The tile routed at 0.8 ns (release 2.0, run r28): `u_part0` to `u_part3` in a row, with the SRAMs at the center.
 
 ## Status
 
-**Released: release 1.5** (commit `8dfed98`, tag `v1.5`). Main holds release 2.0, a new base on every mask with `FROZEN` in the RTL and spare cells in both clock domains. Its record run r27 on commit `82e9334` gave SIGNOFF PASS on `qap_part` and `qap_tile` and on the ECO rehearsal of each level. Its release run in a fresh clone is to follow on a later commit. The figures below come from r27 and from flat timing of the same layouts (run r25).
+**Released: release 1.5** (commit `8dfed98`, tag `v1.5`). Main holds release 2.0, a new base on every mask with `FROZEN` in the RTL and spare cells in both clock domains, which is not released yet. Its clean build, run r28 in a fresh clone of `d15e38b`, passed every step of `make signoff`, with SIGNOFF PASS on `qap_part` and `qap_tile` and on the ECO rehearsal of each level, and `signoff run --release` gave SIGNOFF PASS on both levels on its build. The run changed the sign-off record that run r27 had written, since r27's top had been placed with other views of the partition. Commit `58ad914` makes the flow build the top one way only, a fresh build of it reproduces r28's layouts exactly, and `6913e05` records r28's figures. The release run is to be made again on a later commit. The figures below come from r28.
 
-| Target | Limit | Release 2.0 (r25, r27) |
+| Target | Limit | Release 2.0 (r28) |
 |---|---|---|
-| Setup, every mode, SS, extracted | 0 | partition +46.0 ps, tile +22.6 ps, flat +21.6 ps |
-| Hold, every mode, SS and FF, extracted | 0 | partition +11.5 ps, tile +17.7 ps, flat +11.5 ps at FF |
+| Setup, every mode, SS, extracted | 0 | partition +46.0 ps, tile +23.2 ps, flat +34.0 ps |
+| Hold, every mode, SS and FF, extracted | 0 | partition +11.5 ps, tile +14.0 ps, flat +10.4 ps at FF |
 | Workload time at the core clock | at most 39,800 ns | 48,163 cycles, 38,530.4 ns |
 | Die area | partition 6,625 to 6,700 um2, tile 48,870 to 49,400 um2 | 6,692.3 um2, 49,362 um2 |
-| Power on the workload (estimates) | partition 35.6 mW, tile 171 mW | 29.83 mW, 142.45 mW |
+| Power on the workload (estimates) | partition 35.6 mW, tile 171 mW | 29.83 mW, 142.52 mW |
 | Trial that accepts nothing | at most 56 cycles | 45 |
 | Accepted swap, start to last rewritten entry | at most 184 cycles at L = 8 | 180 |
 | Accept decision to first rewritten entry, `u_part0` and `u_part3` | at most 11 cycles | 9 |
-| Partition clk insertion budget | 200 ps within 25 ps | 198.1 ps (own run), 183.3 to 207.3 ps (flat) |
-| Partition ring_clk insertion budget | 150 ps within 25 ps | 164.0 ps (own run), 159.1 to 162.8 ps (flat) |
-| clk insertion and skew across both levels, SS | at most 600 ps and 100 ps | 344.1 ps, 81.8 ps |
-| ring_clk insertion and skew across both levels, SS | at most 600 ps and 100 ps | 412.4 ps, 13.2 ps |
-| Hold buffers | under 10% of cell area | 2.0%, 4.0% |
-| SLVT share | at most 25% of cells | 9.1%, 9.3% |
+| Partition clk insertion budget | 200 ps within 25 ps | 198.1 ps (own run), 183.4 to 207.7 ps (flat) |
+| Partition ring_clk insertion budget | 150 ps within 25 ps | 164.0 ps (own run), 159.0 to 163.2 ps (flat) |
+| clk insertion and skew across both levels, SS | at most 600 ps and 100 ps | 364.0 ps, 85.0 ps |
+| ring_clk insertion and skew across both levels, SS | at most 600 ps and 100 ps | 408.8 ps, 21.3 ps |
+| Hold buffers | under 10% of cell area | 2.0%, 4.7% |
+| SLVT share | at most 25% of cells | 9.1%, 8.8% |
 | Static IR drop | 1.0% partition, 2.0% top | 0.47%, 1.14% (estimates) |
-| Spare area, both clock domains | 1% to 3% of each level's standard cells | partition 1.92% (29 clk and 3 ring clusters), top 2.90% (66 and 8) |
-| Register to the nearest complete spare cluster of its domain | at most 20 um | partition 16.2 um (clk), 14.6 um (ring_clk); top 15.9 um, 15.6 um |
+| Spare area, both clock domains | 1% to 3% of each level's standard cells | partition 1.92% (29 clk and 3 ring clusters), top 2.87% (66 and 8) |
+| Register to the nearest complete spare cluster of its domain | at most 20 um | partition 16.2 um (clk), 14.6 um (ring_clk); top 15.7 um, 15.3 um |
 | Mutants caught by the design's own bench (release bar) | at least 85% of all, 70% of control | partition 100%, 95%; tile 96.7%, 95% |
 | Partition starting utilization | 54% | 53.6% |
 | Outline | 5:1, channels at most 12 um | 496.8 x 99.36 um (partition 70.416 x 95.04 um), 10 um channels |
-| Placed cells | about 100,000 | 100,850 for the function and 3,274 spares |
+| Placed cells | about 100,000 | 101,247 for the function and 3,274 spares |
 | Partition cells (L = 8) | about 21,000 | 15,303, 17,826 placed and 520 spares |
-| Top logic cells | about 16,000 | 23,213, 29,546 placed and 1,194 spares |
+| Top logic cells | about 16,000 | 23,213, 29,943 placed and 1,194 spares |
 
 The weak and unanalysed items of release 2.0 are listed in the release notes, section Open items.
 
