@@ -25,7 +25,7 @@ In the build of r25 to r27 the top's placement was made again when the clock ste
 Fix
 ---
 
-Commit 58ad914 builds every stage of the top with the routed partition's views, and the top's inputs wait for them, so that the top is built once and the same way from any starting state. A fresh build of 58ad914 at 8 threads (6 min 39 s) gave netlists and extractions of both levels with the same SHA-256 sums as r28's, so the layouts of 2.0 are r28's. Commit 6913e05 takes r28's record of the top into ``runs/signoff.csv``. The release run must now be made again on a later commit, and must leave that file unchanged. ``make ci`` runs again on 6913e05 in a fresh clone.
+Commit 58ad914 builds every stage of the top with the routed partition's views, and the top's inputs wait for them, so that the top is built once and the same way from any starting state. A fresh build of 58ad914 at 8 threads (6 min 39 s) gave netlists and extractions of both levels with the same SHA-256 sums as r28's, so the layouts of 2.0 are r28's. Commit 6913e05 takes r28's record of the top into ``runs/signoff.csv``. The release run must now be made again on a later commit, and must leave that file unchanged. ``make ci`` passed again on 6913e05 in a fresh clone with an empty HOME, 13 of 13 steps in 19 min 58 s, its first minutes beside the release bar of the top.
 
 Figures
 -------
