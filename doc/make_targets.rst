@@ -15,7 +15,7 @@ Every target runs from the top of the checkout and writes into ``build/``. ``THR
      - 14 min 14 s on 8 threads, alone on the machine (run r27)
    * - ``make signoff``
      - Both levels from a clean checkout to GDS, the sign-off command on each level with the partition first, the project's own checks (equivalence, flat timing, scan shift, reset, latency, cell mix and spares, with their bad cases), the ECO rehearsal with its two sign-off runs and its stream comparison, scan shift test and flat timing, and the hand-off package last
-     - 72 min 41 s on 8 threads with the layouts built (run r27); about 5 min more to build both levels from a clean checkout
+     - 96 min 17 s on 8 threads from a clean checkout (run r28), 72 min 41 s with the layouts built (run r27)
    * - ``make final-qap_part``, ``make final-qap_tile``
      - one level to GDS, with the levels it needs
      -
