@@ -381,7 +381,7 @@ Routing over the partitions
 - The top must not cut or narrow the M6 straps over a partition, which carry all of its supply, and places no cell inside the 1.08 um halo.
 - M8 and M9 carry the grid only. The tile routes its signals up to M7, and the tile's sign-off finds no signal net above M7.
 
-On the layouts of r25, whose top was placed with the placed partition's views and is not the top of release 2.0, one extraction of the assembled tile moved no timing verdict against the joined extractions of the two levels (run record r26, section One extraction of the assembled tile). Setup at SS came out at +16.9 ps against +21.6 ps, 4.7 ps lower, hold at FF at +11.5 ps in both, and setup in ``shift`` at SS at +539.0 ps against +543.5 ps. Nets across the partitions' edges gain 11.6% of capacitance in the assembled extraction, and nets inside a partition 2.4%. The same comparison on the layouts of release 1.3 gave 2.5 ps lower setup at SS (run record r17, section Coupling across the levels). It was not run again on the layouts of r28.
+One extraction of the assembled tile of r28 moved no timing verdict against the joined extractions of the two levels (run record r26, section On the clean build r28). Setup at SS came out at +31.6 ps against +34.0 ps, 2.5 ps lower, hold at FF at +10.3 ps against +10.4 ps, and setup in ``shift`` at SS at +478.2 ps against +485.3 ps. Nets across the partitions' edges gain 12.1% of capacitance in the assembled extraction, and nets inside a partition 2.5%. The same comparison on the layouts of release 1.3 gave 2.5 ps lower setup at SS (run record r17, section Coupling across the levels).
 
 Clocks
 ------
@@ -916,7 +916,7 @@ What stays unanalysed
 - The capture mode. Only the functional and shift modes are timed, and a capture mode (``test_mode`` 1, ``scan_en`` 0) has no constraints. No fault figure was taken, since the sign-off's fault check does not apply to either level in r28.
 - Chip wires over the tile on M8 and M9 between the grid straps, since both levels were built and timed with nothing above the tile's own grid.
 - The macros' corners. The register files and SRAMs have typical views only, so their timing rests on those views with a 10% derate, and power and IR drop rest on the stated macro power. These figures are estimates.
-- Flat timing in sign-off joins the two levels' extractions at the partition pins. The extraction of the assembled tile is a separate run and not part of the sign-off. It was repeated on the earlier 2.0 layouts of r25, where it read setup at SS 4.7 ps lower and moved no verdict (run record r26), and was not run on the release layouts of r28.
+- Flat timing in sign-off joins the two levels' extractions at the partition pins. The extraction of the assembled tile is a separate run and not part of the sign-off. On the layouts of r28 it read setup at SS 2.5 ps lower and moved no verdict (run record r26).
 - The memories' contents after scan shift, which are not defined, since their gates clock them on the enables that the chains shift through.
 
 What chip integration checks

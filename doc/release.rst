@@ -71,8 +71,8 @@ Release 2.0 is not released yet. Nothing is pending and no target is missed in i
 - The tile's rehearsal sign-off takes the base partition's views, since the partition's rehearsal changes nothing at its ports. A real partition ECO brings new partition views and a new tile sign-off with it.
 - A net that an ECO draws again must lie on M4 or below in the base. In release 1.4, 6.4% of the partition's register D nets and 15.8% of the top's reached M5 or above. This share and the scan links that touch the channels' spares (196 links with 150 buffers and inverters in release 1.4, design review row W14) were not measured again on 2.0.
 - The sign-off times an output budget from a reference register near the mean clock arrival, which gives each partition output 18.4 ps more than counting from the mean at SS and 9.4 ps at FF. Counted from the mean, every output still meets its budget, with 27.6 ps of setup and 31.3 ps of hold left (run record r26).
-- Placed at SS before setup repair, 4 endpoints of the broadcast's DATA beat failed on the layouts of r25, by 35.2 ps at worst and none beyond the 5% of the period, and the flow's repair closed them (run record r26). The analyses of r26 were made on a top placed with the placed partition's views, and were not repeated on the clean build r28.
-- One extraction of the assembled tile read setup at SS 4.7 ps lower than flat timing's joined extractions on the layouts of r25, and moved no verdict (run record r26). It is not part of ``make signoff``. There are no capture-mode constraints, and M8/M9 chip wiring over the tile is not analysed.
+- Placed at SS before setup repair, 2 endpoints of the broadcast's DATA beat fail in the clean build r28, by 1.6 ps at worst, and the flow's repair closes them (run record r26).
+- One extraction of the assembled tile reads setup at SS 2.5 ps lower than flat timing's joined extractions in r28, and moves no verdict (run record r26). It is not part of ``make signoff``. There are no capture-mode constraints, and M8/M9 chip wiring over the tile is not analysed.
 - The partition unit bench ``part_tb`` sends a SITES right after a TRIAL only when the first anneal's last trial is rejected, which one of its three seeds shows. It still reads signals inside the partition.
 - Macro paths, power and IR drop rest on typical-only views and the stated macro power, so those figures are estimates.
 - The router's buffering against crosstalk is off. No limit asks for it and the sign-off does not judge crosstalk. Glitch noise is not analysed.

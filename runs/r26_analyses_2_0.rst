@@ -105,3 +105,43 @@ What was not run
 ----------------
 
 The router's own timer sessions of r18, the modes other than ``func`` there, and flat timing of the DATA beat class were not run. The coupling comparison is not part of ``make signoff``.
+
+On the clean build r28
+----------------------
+
+The top of r25 to r27 was placed with the placed partition's views, and the released layouts are those of the clean build r28 (run record r28). The partition is the same in both, so the output budgets above stand. The DATA beat trace and the assembled extraction were made again on r28's top, the same way, on 4 threads, with its checksums equal before and after. r28 reads the routed partition's views at every stage, the placement included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - layouts of r25
+     - r28
+   * - DATA beat endpoints, failing at placement, worst
+     - 84, 16, -57.6 ps
+     - 86, 4, -35.2 ps
+     - 85, 2, -1.6 ps (``bcast_data[79]``)
+   * - DATA beat worst routed, extracted
+     - +44.5 ps
+     - +58.5 ps
+     - +53.0 ps
+   * - mean gain of the failing paths, netlist, clock tree
+     - +101.0 ps: +8.3, -2.4 ps
+     - +98.9 ps: +76.4, -30.3 ps
+     - +71.3 ps: +62.6, +4.8 ps
+   * - setup func SS, joined and assembled
+     - 2.5 ps lower assembled
+     - +21.6, +16.9 ps
+     - +34.0, +31.6 ps
+   * - hold func FF, joined and assembled
+     - +12.6, +12.4 ps
+     - +11.5, +11.5 ps
+     - +10.4, +10.3 ps
+   * - verdicts moved by the assembled extraction
+     - none
+     - none
+     - none
+
+On r28 two paths from ``beat[6]`` fail at placement, each by under 2 ps, so the split says little about the repair. The assembled extraction loses 7.0 ps of setup in shift mode at SS, with 478 ps left, and up to 28.6 ps on the ring scan input, with 4.6 ns left. Nets across a partition's edge gain 12.1% of capacitance.
+
