@@ -1,7 +1,7 @@
 Cassis-QAP integration notes
 ============================
 
-These notes give what chip integration needs to place and connect the tile in release 2.0, which runs ``clk`` at 0.8 ns (1.25 GHz). Release 2.0 is a new base of both levels on every mask. It is built from RTL that holds the ``FROZEN`` status bit of release 1.5, in the outline, pins and partition places of release 1.5, and each level now carries spare cells in both clock domains. The layouts of release 2.0 are those of the clean build of run r28, which built both levels from an empty build folder on commit d15e38b and signed them off, and commit 58ad914 reproduces its netlists and extractions exactly. Run r27 had recorded a top placed with the placed partition's views, which a clean build does not make (runs r27 and r28), so the top's figures here are r28's, except one comparison that was made only on the earlier layouts of r25 and names them. The partition is the same in both runs. Flat timing across both levels, the clock arrivals, the sign-off figures of each level, the spare check and the chain lengths come from r28, the budget, clock-latency and spare-cell tables from r28's package, and counts read from the routed layouts from r28's layouts. Each table or paragraph names its source, and section Changes from release 1.5 gives each figure that moved. Lengths are in um, counted from the lower-left corner of each level's die, and pin positions are pin centers. The ports, registers and protocols themselves are defined in the Cassis-QAP interface note.
+These notes give what chip integration needs to place and connect the tile in release 2.0, which runs ``clk`` at 0.8 ns (1.25 GHz). Release 2.0 is a new base of both levels on every mask. It is built from RTL that holds the ``FROZEN`` status bit of release 1.5, in the outline, pins and partition places of release 1.5, and each level now carries spare cells in both clock domains. The layouts of release 2.0 are those of the clean build of run r28, which built both levels from an empty build folder on commit d15e38b and signed them off, and commit 58ad914 reproduces its netlists and extractions exactly. The release run r29 on commit 7618e4d rebuilt the same layouts, and its hand-off package, whose GDS, LEF, Liberty, netlists, extractions and constraints equal r28's, is the package of release 2.0. Run r27 had recorded a top placed with the placed partition's views, which a clean build does not make (runs r27 and r28), so the top's figures here are r28's, except one comparison that was made only on the earlier layouts of r25 and names them. The partition is the same in both runs. Flat timing across both levels, the clock arrivals, the sign-off figures of each level, the spare check and the chain lengths come from r28, the budget, clock-latency and spare-cell tables from r28's package, which r29's equals in every figure, and counts read from the routed layouts from r28's layouts. Each table or paragraph names its source, and section Changes from release 1.5 gives each figure that moved. Lengths are in um, counted from the lower-left corner of each level's die, and pin positions are pin centers. The ports, registers and protocols themselves are defined in the Cassis-QAP interface note.
 
 The integration notes of earlier releases stay at their commits: release 1.0 at 72cfb85 (tag v1.0), 1.1 at 14a6b62 (v1.1), 1.2 at b9be891 (v1.2), 1.3 at 240d264 (v1.3), 1.4 at a1e9524 (v1.4) and 1.5 at 8dfed98 (v1.5).
 

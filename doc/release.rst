@@ -14,6 +14,11 @@ Each release rebuilds from its commit, with the limits that were locked for it, 
      - Tag
      - Release run
      - Clock
+   * - 2.0
+     - 7618e4d
+     - ``v2.0``
+     - r29 on 7618e4d
+     - 0.8 ns
    * - 1.5
      - 8dfed98
      - ``v1.5``
@@ -49,7 +54,7 @@ We rebuild a release in a fresh clone checked out at its hash, with the lock fol
 
 .. code-block:: none
 
-   git checkout 8dfed98    # or a1e9524, 240d264, b9be891, 14a6b62, 72cfb85
+   git checkout 7618e4d    # or 8dfed98, a1e9524, 240d264, b9be891, 14a6b62, 72cfb85
    make signoff SIGNOFF_FLAGS=--record HANDOFF_RUN=NAME THREADS=8 SIGNOFF_JOBS=8 FLAT_THREADS=4
    signoff run signoff/qap_part.toml --release -j 8 --out build/release/qap_part
    signoff run signoff/qap_tile.toml --release -j 8 --out build/release/qap_tile
@@ -61,7 +66,7 @@ The lock check of ``signoff run`` compares the checkout's limits and locked file
 Open items
 ----------
 
-Release 2.0 is not released yet. Nothing is pending and no target is missed in its clean build r28. These items are weak or not analysed:
+Nothing is pending in release 2.0, and its release run r29 missed no target. These items are weak or not analysed:
 
 - The clk skew across both levels is 85.0 ps of the 100 ps limit, which leaves 15.0 ps to chip integration. The SRAMs are clocked 49 to 54 ps ahead of the top's mean register arrival where the intended lead is 40 ps, and the top's registers in the east channel arrive up to 31 ps after it (run records r25 and r28; integration notes, section SRAM clocks).
 - The top's spare area is 2.87% of its standard cells, 0.13 points under the 3% bar (run record r28).
@@ -69,7 +74,7 @@ Release 2.0 is not released yet. Nothing is pending and no target is missed in i
 - No mutant of the sign-off's draws falls in the logic of ``FROZEN``. The bench's targeted mutants of that logic were caught in release 1.5, except three that no port shows (run record r23). The project's equivalence proofs run with registers free, so the value of ``FROZEN`` after reset rests on the four-state reset test, which reads it from the RTL and from the routed netlist.
 - At a release only the design's own bench counts. Partition mutant 96 (``finalize_site`` set in reset) survives there and is caught by the extra bench ``part_ports_tb``. The tile's survivors 21 and 98 are argued from the RTL in the mutant note.
 - The tile's rehearsal sign-off takes the base partition's views, since the partition's rehearsal changes nothing at its ports. A real partition ECO brings new partition views and a new tile sign-off with it.
-- A net that an ECO draws again must lie on M4 or below in the base. In release 1.4, 6.4% of the partition's register D nets and 15.8% of the top's reached M5 or above. This share and the scan links that touch the channels' spares (196 links with 150 buffers and inverters in release 1.4, design review row W14) were not measured again on 2.0.
+- A net that an ECO draws again must lie on M4 or below in the base. In release 2.0, 7.2% of the partition's register D nets and 17.1% of the top's reach M5 or above, against 6.4% and 15.8% in release 1.4. A fix on such a net keeps its old wire or adds masks. The top's 195 scan links that touch a ``clk`` spare carry 154 buffers and inverters, and its 24 links that touch a ring spare 24 more (run record r29, section Nets that an ECO can draw again; design review, row W14).
 - The sign-off times an output budget from a reference register near the mean clock arrival, which gives each partition output 18.4 ps more than counting from the mean at SS and 9.4 ps at FF. Counted from the mean, every output still meets its budget, with 27.6 ps of setup and 31.3 ps of hold left (run record r26).
 - Placed at SS before setup repair, 2 endpoints of the broadcast's DATA beat fail in the clean build r28, by 1.6 ps at worst, and the flow's repair closes them (run record r26).
 - One extraction of the assembled tile reads setup at SS 2.5 ps lower than flat timing's joined extractions in r28, and moves no verdict (run record r26). It is not part of ``make signoff``. There are no capture-mode constraints, and M8/M9 chip wiring over the tile is not analysed.
@@ -82,6 +87,8 @@ Release 2.0
 -----------
 
 Release 2.0 is a new base on every mask. ``FROZEN`` moves from the metal-only ECO of release 1.5 into the RTL, with the function and the cycles that the interface note gives for release 1.5, and both levels are built again from that RTL at 0.8 ns in the outline, pins and partition places of release 1.5. The spares are placed again, and each level now also has spares in the ``ring_clk`` domain. The limits do not change.
+
+Its release run r29 was made on commit 7618e4d. The tag ``v2.0`` stands on a later commit that adds the run's record and its hand-off tables. The commits after 7618e4d change only documents, run records and an analysis script that the build does not read.
 
 What changed from 1.5
 ~~~~~~~~~~~~~~~~~~~~~
@@ -96,10 +103,39 @@ What changed from 1.5
 - ``make signoff`` no longer compares a base with an earlier manifest and has no FROZEN steps. ``make ci`` has no step on a patched copy.
 - The design review has rows Y1 to Y10.
 
+The release run
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What ran
+     - Threads
+     - Time
+     - Result
+   * - r29
+     - ``make signoff SIGNOFF_FLAGS=--record HANDOFF_RUN=r29`` on 7618e4d, fresh clone, empty build folder, lock folder beside it
+     - 8 (``THREADS=8 SIGNOFF_JOBS=8 FLAT_THREADS=4``)
+     - 108 min 32 s with the build, alone on the machine
+     - SIGNOFF PASS ``qap_part``, ``qap_tile``, ``qap_part_eco`` and ``qap_tile_eco``; 17 of 17 steps; ``runs/signoff.csv`` unchanged; package and tables written
+   * - r29
+     - ``signoff run --release`` on both levels, on the build of r29
+     - 7 each, side by side
+     - 9 min 18 s and 26 min 17 s
+     - SIGNOFF PASS ``qap_part`` (29 passed) and ``qap_tile`` (30 passed)
+   * - r29
+     - ``make ci`` through ``.ci/run`` on 7618e4d, fresh clone, empty HOME, alone on the machine
+     - 8
+     - 17 min 19 s
+     - 13 passed, 0 failed
+
+The release run rebuilt the layouts of the clean build r28: the routed netlists, extractions and DEFs of both levels and the package's GDS, LEF, Liberty, netlists, extractions and constraints have the same SHA-256 sums (run record r29).
+
 Figures beside 1.5
 ~~~~~~~~~~~~~~~~~~
 
-The figures of 2.0 come from the clean build r28, which a fresh build of commit 58ad914 reproduces exactly. The partition is the same in every 2.0 build. The analyses of run record r26 were made on the layouts of r25 to r27, whose top was placed with the placed partition's views (run record r28).
+The figures of 2.0 come from the clean build r28, which a fresh build of commit 58ad914 and the release run r29 reproduced exactly. The partition is the same in every 2.0 build. The analyses of run record r26 were made on the layouts of r25 to r27, whose top was placed with the placed partition's views (run record r28).
 
 .. list-table::
    :header-rows: 1

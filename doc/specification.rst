@@ -611,7 +611,7 @@ Cell pins are on M1 inside the cells, and the router reaches them from M2 throug
 
 A metal-only ECO of either level is therefore six masks, the same six at both levels. A rerouted net draws new V1 vias and so new M1 landings, but these fall inside the pins, so the M1 mask stays as it was. The rehearsal shows it: the base and the rehearsal's GDS differ on V1, M2, V2, M3, V3 and M4 alone at both levels (run r21, XOR of every layer).
 
-A net that an ECO draws again must lie on M4 or below before the ECO too, or removing its old wire changes M5. In run r21, 6.4% of the partition's register D nets and 8.0% of its register output nets reach M5, and at the top 15.8% and 15.4% reach M5 to M7. A fix on such a net keeps the net's old wire and draws only the new branch to the spare's pin on M2 to M4, or adds that net's upper layers and vias to the masks that it changes. The partition's signal pins are on M4, so a fix at a partition port is drawn on the same six masks.
+A net that an ECO draws again must lie on M4 or below before the ECO too, or removing its old wire changes M5. In the routed layouts of release 2.0 (run r29, ``scripts/eco_net_layers.py`` on each level's routed DEF), 7.2% of the partition's register D nets and 9.2% of its register output nets reach M5, and at the top 17.1% and 16.2% reach M5 to M7, against 6.4%, 8.0%, 15.8% and 15.4% in run r21. Every spare tie net lies on M4 or below. A fix on such a net keeps the net's old wire and draws only the new branch to the spare's pin on M2 to M4, or adds that net's upper layers and vias to the masks that it changes. The partition's signal pins are on M4, so a fix at a partition port is drawn on the same six masks.
 
 Effects on other checks
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -8,9 +8,9 @@ The tile routed at 0.8 ns (release 2.0, run r28): `u_part0` to `u_part3` in a ro
 
 ## Status
 
-**Released: release 1.5** (commit `8dfed98`, tag `v1.5`). Main holds release 2.0, a new base on every mask with `FROZEN` in the RTL and spare cells in both clock domains, which is not released yet. Its clean build, run r28 in a fresh clone of `d15e38b`, passed every step of `make signoff`, with SIGNOFF PASS on `qap_part` and `qap_tile` and on the ECO rehearsal of each level, and `signoff run --release` gave SIGNOFF PASS on both levels on its build. The run changed the sign-off record that run r27 had written, since r27's top had been placed with other views of the partition. Commit `58ad914` makes the flow build the top one way only, a fresh build of it reproduces r28's layouts exactly, and `6913e05` records r28's figures. The release run is to be made again on a later commit. The figures below come from r28.
+**Released: release 2.0**, signed off. Its release run r29 on commit `7618e4d`, in a fresh clone with an empty build folder, passed every step of `make signoff` with SIGNOFF PASS on `qap_part` and `qap_tile` and on the ECO rehearsal of each level, left the sign-off record unchanged, and gave SIGNOFF PASS on both levels at the release bars. `make ci` passed on the same commit. The tag `v2.0` stands on a later commit that adds the run's record and changes only documents and an analysis script. Release 2.0 is a new base on every mask, with `FROZEN` in the RTL and spare cells in both clock domains. The figures below come from r29, whose layouts are those of the clean build r28.
 
-| Target | Limit | Release 2.0 (r28) |
+| Target | Limit | Release 2.0 (r29) |
 |---|---|---|
 | Setup, every mode, SS, extracted | 0 | partition +46.0 ps, tile +23.2 ps, flat +34.0 ps |
 | Hold, every mode, SS and FF, extracted | 0 | partition +11.5 ps, tile +14.0 ps, flat +10.4 ps at FF |
