@@ -15,7 +15,7 @@ Each release rebuilds from its commit, with the limits that were locked for it, 
      - Release run
      - Clock
    * - 2.0
-     - 7618e4d
+     - 4f761cd
      - ``v2.0``
      - r29 on 7618e4d
      - 0.8 ns
@@ -54,7 +54,7 @@ We rebuild a release in a fresh clone checked out at its hash, with the lock fol
 
 .. code-block:: none
 
-   git checkout 7618e4d    # or 8dfed98, a1e9524, 240d264, b9be891, 14a6b62, 72cfb85
+   git checkout 4f761cd    # or 8dfed98, a1e9524, 240d264, b9be891, 14a6b62, 72cfb85
    make signoff SIGNOFF_FLAGS=--record HANDOFF_RUN=NAME THREADS=8 SIGNOFF_JOBS=8 FLAT_THREADS=4
    signoff run signoff/qap_part.toml --release -j 8 --out build/release/qap_part
    signoff run signoff/qap_tile.toml --release -j 8 --out build/release/qap_tile
@@ -88,7 +88,7 @@ Release 2.0
 
 Release 2.0 is a new base on every mask. ``FROZEN`` moves from the metal-only ECO of release 1.5 into the RTL, with the function and the cycles that the interface note gives for release 1.5, and both levels are built again from that RTL at 0.8 ns in the outline, pins and partition places of release 1.5. The spares are placed again, and each level now also has spares in the ``ring_clk`` domain. The limits do not change.
 
-Its release run r29 was made on commit 7618e4d. The tag ``v2.0`` stands on a later commit that adds the run's record and its hand-off tables. The commits after 7618e4d change only documents, run records and an analysis script that the build does not read.
+Its release run r29 was made on commit 7618e4d. It is commit 4f761cd, tagged ``v2.0``, which adds the run's record and its hand-off tables. The commits after 7618e4d change only documents, run records and an analysis script that the build does not read.
 
 What changed from 1.5
 ~~~~~~~~~~~~~~~~~~~~~

@@ -8,7 +8,7 @@ The tile routed at 0.8 ns (release 2.0, run r28): `u_part0` to `u_part3` in a ro
 
 ## Status
 
-**Released: release 2.0**, signed off. Its release run r29 on commit `7618e4d`, in a fresh clone with an empty build folder, passed every step of `make signoff` with SIGNOFF PASS on `qap_part` and `qap_tile` and on the ECO rehearsal of each level, left the sign-off record unchanged, and gave SIGNOFF PASS on both levels at the release bars. `make ci` passed on the same commit. The tag `v2.0` stands on a later commit that adds the run's record and changes only documents and an analysis script. Release 2.0 is a new base on every mask, with `FROZEN` in the RTL and spare cells in both clock domains. The figures below come from r29, whose layouts are those of the clean build r28.
+**Released: release 2.0**, signed off. Its release run r29 on commit `7618e4d`, in a fresh clone with an empty build folder, passed every step of `make signoff` with SIGNOFF PASS on `qap_part` and `qap_tile` and on the ECO rehearsal of each level, left the sign-off record unchanged, and gave SIGNOFF PASS on both levels at the release bars. `make ci` passed on the same commit. Release 2.0 is commit `4f761cd`, tag `v2.0`, which adds the run's record and changes only documents and an analysis script. Release 2.0 is a new base on every mask, with `FROZEN` in the RTL and spare cells in both clock domains. The figures below come from r29, whose layouts are those of the clean build r28.
 
 | Target | Limit | Release 2.0 (r29) |
 |---|---|---|
