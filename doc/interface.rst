@@ -101,27 +101,27 @@ A load is exactly 1,032 beats. The first beat after a completed load, or the fir
 
 Entries are unsigned 8-bit values. The tile writes zero on the diagonal of F and D whatever the stream carries. F and D should be symmetric. The tile does not check this, and with an asymmetric load it still follows the arithmetic of the specification exactly, so the results are then not the cost of the assignment.
 
-When the last beat has moved, the load is complete. If p gives two facilities the same location, the load completes with ``PERM_ERROR`` set in ``STATUS``, and the tile stays in ``IDLE``. Otherwise the tile enters ``LOADED``.
+A load completes at the second rising ``clk`` edge after its last beat moves, and the tile is in ``LOADING`` until then. A beat that moves at the first or the second edge after the last beat begins a new load, and the load before it is void. If p gives two facilities the same location, the load completes with ``PERM_ERROR`` set in ``STATUS``, and the tile enters ``IDLE``. Otherwise the tile enters ``LOADED``.
 
 ``load_ready`` is high in ``IDLE``, ``LOADING`` and ``LOADED``, and low from the edge that accepts START until the last result beat has moved. It is also low while the core is in reset.
 
 Run
 ---
 
-A run starts with an accepted START in ``LOADED`` and uses the configuration registers as they are at that edge. The tile builds H in ``BUILD``, runs trials in ``ANNEAL``, sends the results in ``UNLOAD`` and returns to ``IDLE``. The function of each step is given in the Cassis-QAP specification, section Function.
+A run starts with an accepted START in ``LOADED`` and uses the configuration registers as they are at that edge. The tile builds H in ``BUILD``, runs trials in ``ANNEAL``, sends the results in ``UNLOAD`` and returns to ``IDLE``. Every run passes through ``ANNEAL``, a run without trials for four cycles. The function of each step is given in the Cassis-QAP specification, section Function.
 
-A run ends only where a trial would start, which is in the cycle in which the first trial would start and in the completion cycle of each trial. It ends there in one of two ways.
+A run ends only where a trial would start, which is in the cycle before the first trial would start and in the completion cycle of each trial. It ends there in one of two ways.
 
 - By count, when ``LEVELS`` x ``STEPS`` trials are done, or at once when ``STEPS`` or ``LEVELS`` is zero.
-- By target, when ``STOP_ON_TARGET`` is set in ``OPTIONS`` and ``BEST_COST`` is at or below ``TARGET_COST``, compared as signed numbers. Where the first trial would start, ``BEST_COST`` is the initial cost, and in a trial's completion cycle it is the best cost as that trial leaves it.
+- By target, when ``STOP_ON_TARGET`` is set in ``OPTIONS`` and ``BEST_COST`` is at or below ``TARGET_COST``, compared as signed numbers. In the cycle before the first trial would start, ``BEST_COST`` is the initial cost, and in a trial's completion cycle it is the best cost as that trial leaves it.
 
 When a run ends by target, no trial starts and the run ends in that same cycle, exactly as a run ends after its last trial by count. The 19 result beats follow with the counts of the trials done, and the stop adds no cycle. The first result beat, ``CYCLES`` and beat 2 come exactly as in a run whose last trial by count completes in that cycle. A run whose initial cost meets the target therefore runs no trial, and its anneal cycle count is zero. The stop applies no cooling, so ``TEMPERATURE`` holds the temperature of the last trial done, and 0 after a run without trials, as after a run that ends by count.
 
-From START until the initial cost is known, ``BEST_COST`` reads 0. That value is never compared, so no target ends a run in ``BUILD``, and a target at or above the initial cost ends the run where its first trial would start.
+From START until the initial cost is known, ``BEST_COST`` reads 0. That value is never compared, so no target ends a run in ``BUILD``, and a target at or above the initial cost ends the run in the cycle before its first trial would start.
 
 ``TARGET_MET`` in ``STATUS`` is set on the edge at which the last result beat moves, together with ``RUN_DONE``, in a run with ``STOP_ON_TARGET`` set whose ``BEST_COST`` is at or below ``TARGET_COST``, whether the target or the count ended the run. With ``STOP_ON_TARGET`` clear a run ends by count alone, and ``TARGET_MET`` stays clear.
 
-From release 1.5, ``FROZEN`` in ``STATUS`` shows that a temperature level of the run completed all ``STEPS`` of its trials without an accepted trial, so that a host can stop the run or start it again hotter.
+From release 1.5, ``FROZEN`` in ``STATUS`` shows that a temperature level of the run completed all ``STEPS`` of its trials without an accepted trial, so that a host can start the next run hotter. No command ends a run early, and ``rst_n`` aborts it.
 
 - Each level counts when its last trial completes, the last level of a run that ends by count too. The last trial of such a level is a reject. Let its decision be in cycle t. ``FROZEN`` is set at the edge that ends cycle t + 1, so a read of ``STATUS`` served by the register bank in cycle t + 1 returns 0 in bit 3, and one served in cycle t + 2 returns 1.
 - A run without trials sets nothing, and neither does a target stop, since it ends a level at the completion of an accepted trial.
@@ -131,7 +131,7 @@ From release 1.5, ``FROZEN`` in ``STATUS`` shows that a temperature level of the
 Unload stream
 -------------
 
-At the end of a run the tile sends 19 result beats and then returns to ``IDLE``. The problem must be loaded again before the next START.
+At the end of a run the tile sends 19 result beats and then returns to ``IDLE``. In every run the tile raises ``unload_valid`` at the edge that ends the cycle in which the run ends, which is 8,356 ``clk`` cycles plus the anneal cycle count after the edge that accepts START. The problem must be loaded again before the next START.
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +216,7 @@ A packet is exactly three consecutive valid words followed by at least one cycle
 
 The host sends a packet with status REQUEST and reads it back at the east end. A station serves a well-formed packet that names it and still has status REQUEST. Every other word passes unchanged. A run of valid words that is not three long is not served by any station and passes unchanged.
 
-Header bits 9 and 8 are ignored. Every station delays every word by exactly 12 ``ring_clk`` cycles, so the tile's ring latency is 60 cycles from ``ring_in`` to ``ring_out``, and the valid pattern is kept.
+Header bits 9 and 8 are ignored and pass unchanged, and so do words 1 and 2 of a write and of a packet answered NOT_TAKEN. Every station delays every word by exactly 12 ``ring_clk`` cycles, so the tile's ring latency is 60 cycles from ``ring_in`` to ``ring_out``, and the valid pattern is kept.
 
 A station answers NOT_TAKEN, and has no effect, when a previous access of that station is still in flight or its core side is in reset. It also answers NOT_TAKEN when an access has not completed by the time the header leaves. This cannot happen with ``clk`` at its functional rate. If ``clk`` is slow or stopped, the station stays busy until the access completes, and a write can then still take effect. A station is busy from the start of an access until its header leaves, so two packets for the same station must be at least 8 ``ring_clk`` cycles apart from header to header. A closer one gets NOT_TAKEN, and the host sends it again. A refused read carries in words 1 and 2 whatever the register bank answered, and the host ignores it.
 
@@ -319,7 +319,7 @@ Top registers (station 4)
 
 States in ``STATUS``: 0 ``IDLE``, 1 ``LOADING``, 2 ``LOADED``, 3 ``BUILD``, 4 ``ANNEAL``, 5 ``UNLOAD``.
 
-The bits of a register above its stated width read as zero and are ignored on a write. ``COST``, ``BEST_COST``, ``TRIALS``, ``ACCEPTS``, ``TEMPERATURE`` and ``CYCLES`` are cleared when a run starts. ``RUN_DONE`` is set when the last result beat moves and cleared by START or CLEAR. ``TARGET_MET`` is set with it in a run that met its target (section Run), and START and CLEAR clear it in the same way, so that a CLEAR in the cycle of the last beat leaves both set. ``FROZEN`` is set when a temperature level completes without an accepted trial (section Run), and START and CLEAR clear it, START one cycle later than the other bits. ``PERM_ERROR`` is set by a completed load with a repeated location and cleared by the first beat of the next load or by CLEAR. ``START_REFUSED`` is set by a refused START and cleared by CLEAR. Addresses 0x0F, 0x10 and 0x13 to 0xFF are unknown.
+The bits of a register above its stated width read as zero and are ignored on a write. ``COST``, ``BEST_COST``, ``TRIALS``, ``ACCEPTS``, ``TEMPERATURE`` and ``CYCLES`` are cleared when a run starts. ``RUN_DONE`` is set when the last result beat moves and cleared by START or CLEAR. ``TARGET_MET`` is set with it in a run that met its target (section Run), and START and CLEAR clear it in the same way, so that a CLEAR in the cycle of the last beat leaves both set. ``FROZEN`` is set when a temperature level completes without an accepted trial (section Run), and START and CLEAR clear it, START one cycle later than the other bits. ``PERM_ERROR`` is set by a completed load with a repeated location and cleared by the first beat of the next load or by CLEAR. A set of ``PERM_ERROR`` in the cycle of a CLEAR wins. ``START_REFUSED`` is set by a refused START and cleared by CLEAR. Addresses 0x0F, 0x10 and 0x13 to 0xFF are unknown.
 
 ``T0`` to ``SEED_NOISE``, ``TARGET_COST`` and ``OPTIONS`` hold the run's configuration. A write of any of them is refused in ``BUILD``, ``ANNEAL`` and ``UNLOAD``, and a refused write never takes effect later, so a run uses the values held at its START.
 
@@ -428,7 +428,7 @@ After release:
 
 - ``load_ready`` is high from the fourth rising ``clk`` edge after ``rst_n`` rises, unless a state holds it low. A beat offered earlier waits.
 - ``unload_valid`` is low until a run ends.
-- A station forwards the word sampled at the second rising ``ring_clk`` edge after ``ring_rst_n`` rises, or at the third if its reset synchronizer resolves late, and every word after it. It serves no packet until it has seen ``ring_in_valid`` low for one cycle, so a reset released in the middle of a packet cannot make a data word look like a header. The first packet served is the first well-formed one whose header follows that cycle. Only the first station can see a packet that the reset cut, since every station's words in flight are cleared together. A whole packet that the first station passes unserved, because its header came before any idle cycle, may still be served by a later station, which sees the idle cycles of the first station's cleared line before it.
+- A station forwards the word sampled at the third rising ``ring_clk`` edge after ``ring_rst_n`` rises, or at the fourth if its reset synchronizer resolves late, and every word after it. It serves no packet until it has seen ``ring_in_valid`` low for one cycle, so a reset released in the middle of a packet cannot make a data word look like a header. The first packet served is the first well-formed one whose header follows that cycle. Only the first station can see a packet that the reset cut, since every station's words in flight are cleared together. A whole packet that the first station passes unserved, because its header came before any idle cycle, may still be served by a later station, which sees the idle cycles of the first station's cleared line before it.
 - A packet for a station whose core side has just left reset is served once the core's release has crossed to the ring side, within 3 ``ring_clk`` cycles.
 
 Scan

@@ -76,9 +76,9 @@ on 32 bits. At START, the picker is loaded from ``SEED_PICK`` and the noise gene
 Cooling and the run
 ~~~~~~~~~~~~~~~~~~~
 
-A run is ``LEVELS`` x ``STEPS`` trials. Trial t uses the temperature T(t / ``STEPS``), where T(0) = ``T0`` and T(n+1) = (T(n) * ``ALPHA``) >> 16 on 32 bits. When the last trial completes, the tile sends the results on the unload stream. The counts of trials and accepted trials and the anneal cycle count go out with them.
+A run is ``LEVELS`` x ``STEPS`` trials. Trial t uses the temperature T(t / ``STEPS``), where T(0) = ``T0`` and T(n+1) = (T(n) * ``ALPHA``) >> 16, taken from the whole 48-bit product. When the last trial completes, the tile sends the results on the unload stream. The counts of trials and accepted trials and the anneal cycle count go out with them.
 
-A run may also stop on a target cost. With ``STOP_ON_TARGET`` set in ``OPTIONS``, the run controller compares ``BEST_COST`` with ``TARGET_COST`` (signed) wherever a trial would start: in the cycle in which the first trial would start, against the initial cost, and in each trial's completion cycle. When the best cost is at or below the target there, no trial starts and the run ends in that cycle, as after its last trial by count. Release 1.2 added the stop by an ECO on the routed top of release 1.1. From release 1.3 on it is part of the RTL, and both levels are built with it.
+A run may also stop on a target cost. With ``STOP_ON_TARGET`` set in ``OPTIONS``, the run controller compares ``BEST_COST`` with ``TARGET_COST`` (signed) wherever a trial would start: in the cycle before the first trial would start, against the initial cost, and in each trial's completion cycle. When the best cost is at or below the target there, no trial starts and the run ends in that cycle, as after its last trial by count. Release 1.2 added the stop by an ECO on the routed top of release 1.1. From release 1.3 on it is part of the RTL, and both levels are built with it.
 
 The change adds 35 flip-flops to the top: ``TARGET_COST`` (32) and ``STOP_ON_TARGET`` on the configuration bank's gated clock, ``TARGET_MET`` beside ``RUN_DONE``, and the registered comparison of ``BEST_COST`` with ``TARGET_COST`` in the run controller. The comparison is registered so that it adds no logic to the paths that start a trial. ``BEST_COST`` settles two cycles after an accept and the configuration changes only outside a run, so the registered result is current wherever the stop is judged, which an assertion in the run controller states. Every new flip-flop is a scan flip-flop in the chain of its own clock leaf.
 
@@ -87,7 +87,7 @@ We estimate the change at about 230 cells from the patched RTL's synthesis. The 
 Frozen anneal
 ~~~~~~~~~~~~~
 
-A temperature level is frozen when all ``STEPS`` of its trials complete without an accept. Release 1.5 shows this in bit 3 of ``STATUS``, ``FROZEN``, so that a host can stop the run or start it again hotter. The bit read 0 in every earlier release. It is sticky like ``RUN_DONE``.
+A temperature level is frozen when all ``STEPS`` of its trials complete without an accept. Release 1.5 shows this in bit 3 of ``STATUS``, ``FROZEN``, so that a host can start the next run hotter. No command ends a run early, and ``rst_n`` aborts it. The bit read 0 in every earlier release. It is sticky like ``RUN_DONE``.
 
 - A level counts when its last trial completes, whether a next level follows or the run ends by count. The last trial of a frozen level is always a reject.
 - A run without trials (``STEPS`` or ``LEVELS`` zero, or a target met by the initial cost) sets nothing. A target stop sets nothing either, since it ends the level at the completion of the accepted trial that met the target.
