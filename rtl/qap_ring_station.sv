@@ -155,9 +155,6 @@ module qap_ring_station #(
       request_toggle <= 1'b0;
       acknowledge_last <= 1'b0;
       exit_count <= '0;
-      held_write <= 1'b0;
-      held_address <= '0;
-      held_write_data <= '0;
       reply_data <= '0;
       reply_refused <= 1'b0;
     end
@@ -167,9 +164,6 @@ module qap_ring_station #(
       // Start and exit count
       if (access_start) begin
         request_toggle <= ~request_toggle;
-        held_write <= header_write;
-        held_address <= header_address;
-        held_write_data <= {line_data[HEADER_STAGE - 2], line_data[HEADER_STAGE - 1]};
         exit_count <= EXIT_START;
       end
       else if (exit_count != '0) begin
@@ -181,6 +175,17 @@ module qap_ring_station #(
         reply_data <= core_read_data;
         reply_refused <= core_refused;
       end
+    end
+  end
+
+  // Fields for the core half
+  // No reset reaches them, because the core half can still take them for an
+  // access in flight until this reset has crossed to it.
+  always_ff @(posedge ring_clk) begin
+    if (access_start) begin
+      held_write <= header_write;
+      held_address <= header_address;
+      held_write_data <= {line_data[HEADER_STAGE - 2], line_data[HEADER_STAGE - 1]};
     end
   end
 
@@ -217,8 +222,6 @@ module qap_ring_station #(
       reg_address <= '0;
       reg_write_data <= '0;
       acknowledge_toggle <= 1'b0;
-      core_read_data <= '0;
-      core_refused <= 1'b0;
     end
     else begin
       reg_request <= request_arrived;
@@ -232,9 +235,17 @@ module qap_ring_station #(
 
       if (reg_request) begin
         acknowledge_toggle <= ~acknowledge_toggle;
-        core_read_data <= reg_read_data;
-        core_refused <= reg_refused;
       end
+    end
+  end
+
+  // Answer for the ring half
+  // No reset reaches it either, because the ring half takes it on an
+  // acknowledge that can arrive after the core reset.
+  always_ff @(posedge clk) begin
+    if (reg_request && !core_side_reset) begin
+      core_read_data <= reg_read_data;
+      core_refused <= reg_refused;
     end
   end
 

@@ -182,6 +182,7 @@ module qap_top_control
   // after rst_n rises.
   logic out_of_reset;
   logic ready_next;
+  logic ready_register;
 
   assign ready_next = out_of_reset && ((state_next == STATE_IDLE) || (state_next == STATE_LOADING) || (state_next == STATE_LOADED));
 
@@ -189,13 +190,17 @@ module qap_top_control
     if (reset) begin
       state <= STATE_IDLE;
       out_of_reset <= 1'b0;
-      load_ready <= 1'b0;
+      ready_register <= 1'b0;
     end else begin
       state <= state_next;
       out_of_reset <= 1'b1;
-      load_ready <= ready_next;
+      ready_register <= ready_next;
     end
   end
+
+  // The port falls with the synchronized reset, a cycle ahead of the edge at
+  // which the load logic takes it, so that no beat moves at that edge.
+  assign load_ready = ready_register && !reset;
 
   // SEQUENCE
   always_ff @(posedge clk) begin

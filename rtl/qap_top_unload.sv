@@ -21,8 +21,12 @@ module qap_top_unload (
   localparam int LAST_BEAT = 18;
 
   logic [4:0] index;
+  logic       valid_register;
   logic       moving;
 
+  // The port falls with the synchronized reset, a cycle ahead of the edge at
+  // which this controller takes it, so that no beat moves at that edge.
+  assign unload_valid = valid_register && !reset;
   assign moving = unload_valid && unload_ready;
   assign unload_done = moving && (index == 5'(LAST_BEAT));
 
@@ -60,15 +64,15 @@ module qap_top_unload (
   // OUTPUT REGISTER
   always_ff @(posedge clk) begin
     if (reset) begin
-      unload_valid <= 1'b0;
+      valid_register <= 1'b0;
       unload_data <= '0;
       index <= '0;
     end else if (unload_start || (moving && !unload_done)) begin
-      unload_valid <= 1'b1;
+      valid_register <= 1'b1;
       unload_data <= next_beat;
       index <= next_index;
     end else if (unload_done) begin
-      unload_valid <= 1'b0;
+      valid_register <= 1'b0;
     end
   end
 

@@ -170,7 +170,7 @@ reason = "each domain's synchronized reset, sampled by the ring station in the o
 [[crossing]]
 scheme = "qualified"
 from = ["u_station*held_*", "u_station*core_read_data*", "u_station*core_refused*"]
-reason = "address, data and answer held stable while the toggle that enables their capture crosses"
+reason = "address, data and answer held stable, and cleared by no reset, while the toggle that enables their capture crosses"
 
 [[crossing]]
 scheme = "static"
