@@ -28,8 +28,8 @@ First review
    * - R3
      - A ring reset alone after a completed access reset the ring-side request toggle, and the core side saw a new request with reset address and data. A core reset alone made the ring side replay the last access. Ring words in the first edges after release vanished.
      - serious
-     - Each station samples the other domain's reset and holds both handshake halves and the held fields in reset while either is asserted. The pass-through uses the ring reset only, packets pass with NOT_TAKEN while the core side is in reset, and the interface note gives the minimum reset lengths and the first edge that serves a word.
-     - ``reset_ring``, ``reset_core``, ``reset_both``; the ring station's unit test; the crossings check
+     - Each station samples the other domain's reset and holds both handshake halves in reset while either is asserted. The held address, data and answer take no reset, so that the far side takes them whole for an access in flight. The pass-through uses the ring reset only, packets pass with NOT_TAKEN while the core side is in reset, and the interface note gives the minimum reset lengths and the first edge that serves a word.
+     - ``reset_ring``, ``reset_core``, ``reset_both``; the ring station's unit test with its field check and reset sweeps; ``id_read_reset`` in the reset ports bench; the crossings check
    * - R4
      - A clock-gated register bank with a synchronous reset got no clock edge while its enable was low, so it stayed X through reset.
      - serious
@@ -53,8 +53,8 @@ First review
    * - R8
      - ``rst_n`` asserted just before a clock edge while ``load_ready`` was high: the router counted a beat that the reset discarded.
      - minor
-     - A core reset voids a partial load or unload, which restarts from its first beat. S3 later made the assertion synchronous.
-     - ``reset_core`` in mid-load and mid-unload, then a full reload
+     - A core reset voids a partial load or unload, which restarts from its first beat. S3 made the assertion synchronous, and ``load_ready`` and ``unload_valid`` fall with the synchronized reset, one edge before the stream logic takes it, so that no beat moves at that edge.
+     - ``reset_core`` in mid-load and mid-unload, then a full reload; ``stream_reset`` in the reset ports bench
 
 Second review
 -------------

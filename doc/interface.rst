@@ -424,6 +424,10 @@ Each reset is asserted asynchronously and taken inside each level through a two-
 
 Both together act as both alone. With the lengths above, every synchronizer, pipeline and handshake that a reset must clear is cleared, including an access that is halfway across the clock boundary.
 
+When ``rst_n`` falls, ``load_ready`` and ``unload_valid`` go low at the second rising ``clk`` edge after the fall, or at the third if the reset synchronizer resolves late, and stay low through the reset. The stream logic behind them takes its reset one edge later, so no beat moves at an edge at which that logic takes its reset. A beat can still move at the first two edges after the fall, or the first three, and the reset then voids it with the partial load or unload.
+
+A register access that a reset meets is done whole or not at all. A read whose station's core side enters reset after the register bank has served it returns DONE with the word that the bank gave, or NOT_TAKEN. A write met by ``ring_rst_n`` reaches the register bank with exactly its address and data, or not at all.
+
 After release:
 
 - ``load_ready`` is high from the fourth rising ``clk`` edge after ``rst_n`` rises, unless a state holds it low. A beat offered earlier waits.

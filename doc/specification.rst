@@ -242,7 +242,7 @@ Clocks, resets and test
 
 The only crossings are inside the ring stations. A register access crosses by a request toggle and an acknowledge toggle through three-stage ``qap_sync`` chains, with the address, data and answer held stable while they cross.
 
-Each level synchronizes ``rst_n`` and ``ring_rst_n`` in its own ``qap_reset_sync``, whose assertion and release are both synchronous, and which holds its reset released in test mode. Every other flip-flop has a synchronous reset or none, since ASAP7's scan flip-flops have no asynchronous reset. Each ring station also samples the other domain's synchronized reset through a two-stage ``qap_sync``. Both halves of the access handshake and the held fields stay in reset while either reset is asserted. The other domain's reset crosses in two stages and the toggles in three, so that a reset reaches the far side before any toggle that it cleared. A reset of one domain alone can therefore neither start nor replay an access. The ring's pass-through path is reset by ``ring_rst_n`` only.
+Each level synchronizes ``rst_n`` and ``ring_rst_n`` in its own ``qap_reset_sync``, whose assertion and release are both synchronous, and which holds its reset released in test mode. Every other flip-flop has a synchronous reset or none, since ASAP7's scan flip-flops have no asynchronous reset. Each ring station also samples the other domain's synchronized reset through a two-stage ``qap_sync``. Both halves of the access handshake stay in reset while either reset is asserted. The other domain's reset crosses in two stages and the toggles in three, so that a reset reaches the far side before any toggle that it cleared. A reset of one domain alone can therefore neither start nor replay an access. The held address, write data and answer take no reset. They change only when an access starts or is served, and the far side can still take them for an access in flight until the reset has crossed to it, so a reset that met them would split the access. The ring's pass-through path is reset by ``ring_rst_n`` only.
 
 Registers with a reset that sit behind a clock gate take the reset into the gate's enable, since a synchronous reset needs a clock edge. Data-only registers (lanes, captures, row buffer, differences) have no reset.
 
@@ -454,7 +454,7 @@ The early side follows the tile's own timing. A ``bcast`` bit leaves one top fli
      - at most 400 ps and 2,000 ps to the synchronizer
      -
 
-The tile bounds ``rst_n`` from its pin to every reset synchronizer of both levels to one period of ``clk``, 800 ps, so that the top and the partitions release within one edge of each other. The paths between ``clk`` and ``ring_clk`` pass only through the ring stations' synchronizers and held fields, and are bounded to 1,000 ps. The far side takes the held fields no sooner than two whole cycles of its clock after the toggle moves, 1,600 ps at 0.8 ns.
+The tile bounds ``rst_n`` from its pin to every reset synchronizer of both levels to one period of ``clk``, 800 ps, so that the top and the partitions release within one edge of each other. The paths between ``clk`` and ``ring_clk`` pass only through the ring stations' synchronizers and held fields, which no reset changes, and are bounded to 1,000 ps. The far side takes the held fields no sooner than two whole cycles of its clock after the toggle moves, 1,600 ps at 0.8 ns.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
