@@ -20,6 +20,8 @@ ci_bench_1ns = PERIOD_NS=1.0 BENCH_BUILD=$(CI_BUILD)/bench_1ns bash tests/bench/
 
 ci_part_tb = BUILD_DIR=$(CI_BUILD)/part_tb THREADS=$(THREADS) bash tests/unit/part/run.sh
 
+ci_ring_station = RING_STATION_OUT=$(CI_BUILD)/ring_station bash tests/unit/ring_station/run.sh
+
 ci_flow = $(MAKE) --no-print-directory ci-flow THREADS=$(THREADS)
 
 ci_early_part = signoff run signoff/qap_part.toml -j $(THREADS) \
@@ -57,6 +59,7 @@ ci:
 	@$(call ci_step,function_qap_tile,$(call ci_function,qap_tile))
 	@$(call ci_step,bench_1ns,$(ci_bench_1ns))
 	@$(call ci_step,part_tb,$(ci_part_tb))
+	@$(call ci_step,ring_station,$(ci_ring_station))
 	@$(call ci_step,flow,$(ci_flow))
 	@$(call ci_step,early_qap_part,$(ci_early_part))
 	@$(call ci_step,early_qap_tile,$(ci_early_tile))

@@ -30,6 +30,7 @@ module ring_station_tb;
 
   // The ring period is a little off 10 ns, so that its phase against clk drifts.
   realtime clk_half = 0.5;
+  realtime clk_slip = 0.0;
   realtime ring_half = 5.003;
 
   logic clk = 1'b0;
@@ -39,8 +40,22 @@ module ring_station_tb;
   logic core_reset;
   logic ring_reset;
 
-  always #(clk_half) clk = ~clk;
+  // A slip lengthens one high phase of clk, which sets its phase against ring_clk.
+  always begin
+    #(clk_half);
+    clk = 1'b1;
+    #(clk_half + clk_slip);
+    clk_slip = 0.0;
+    clk = 1'b0;
+  end
+
   always #(ring_half) ring_clk = ~ring_clk;
+
+  // From about 6 ns clk an access can outlast its header, which then leaves not taken,
+  // because the acknowledge must toggle within three ring cycles of the start.
+  function automatic bit late_possible();
+    return 5.0 * 2.0 * clk_half > 3.0 * 2.0 * ring_half;
+  endfunction
 
   qap_reset_sync u_core_reset_sync (
     .clk(clk),
@@ -105,9 +120,10 @@ module ring_station_tb;
   // Addresses 00-7f are read/write, 80-9f read-only and a0-ff unknown.
   logic [31:0] bank [128];
 
+  // Start values are not zero, so that a reply cleared by a reset differs from every word.
   initial begin
     for (int i = 0; i < 128; i++) begin
-      bank[i] = 32'h0;
+      bank[i] = 32'hb0a0_0000 | 32'(i);
     end
   end
 
@@ -151,6 +167,7 @@ module ring_station_tb;
   int          claim_start_edge [MAX_CLAIMS];
   realtime     claim_start_time [MAX_CLAIMS];
   int          claim_accesses [MAX_CLAIMS];
+  realtime     claim_access_time [MAX_CLAIMS];
   logic [31:0] claim_read_data [MAX_CLAIMS];
   logic        claim_refused [MAX_CLAIMS];
   int          claim_status [MAX_CLAIMS];       // -1 until the header leaves
@@ -175,6 +192,18 @@ module ring_station_tb;
   int covered_ring_reset_phase [4];
   int covered_core_reset_phase [4];
   int covered_both_resets = 0;
+
+  // Outcomes of the swept resets
+  int covered_write_in_ring_reset = 0;
+  int covered_answer_after_core_reset = 0;
+  int sweep_accessed = 0;
+  int sweep_not_accessed = 0;
+  int sweep_answered = 0;
+  int sweep_not_taken = 0;
+  int sweep_lost = 0;
+  int ring_reset_edges = 0;
+  int ring_reset_edges_at_issue = 0;
+  realtime core_reset_rise_time = -1.0;
 
   // DRIVER
 
@@ -336,6 +365,7 @@ module ring_station_tb;
     claim_start_edge[claim] = ring_edge;
     claim_start_time[claim] = $realtime;
     claim_accesses[claim] = 0;
+    claim_access_time[claim] = -1.0;
     claim_read_data[claim] = 'x;
     claim_refused[claim] = 1'bx;
     claim_status[claim] = -1;
@@ -457,10 +487,14 @@ module ring_station_tb;
         fail($sformatf("claim %0d status %0d but the bank's refusal was %b", claim, status, claim_refused[claim]));
       end
     end
-    if (claim_started[claim] == 1 && !claim_cancelled[claim]) begin
+    if (claim_started[claim] == 1 && !claim_cancelled[claim] && !late_possible()) begin
       if (data[11:10] != STATUS_DONE && data[11:10] != STATUS_REFUSED) begin
         fail($sformatf("claim %0d was served but left with status %0d", claim, status));
       end
+    end
+    if ((data[11:10] == STATUS_DONE || data[11:10] == STATUS_REFUSED) && claim_accesses[claim] == 1
+        && core_reset_rise_time > claim_access_time[claim]) begin
+      covered_answer_after_core_reset++;
     end
     if ((claim_started[claim] == 0 || claim_cancelled[claim]) && data[11:10] != STATUS_NOT_TAKEN) begin
       fail($sformatf("claim %0d could not be served but left with status %0d", claim, status));
@@ -532,15 +566,54 @@ module ring_station_tb;
 
   // ACCESS CHECK
 
-  // An access belongs to the one claim that started in the last few ring cycles. Any
-  // other access is spurious or a replay.
+  // An access belongs to the latest claim that the station started, since the station
+  // starts no access while one is in flight. It is made once, at most five clk cycles
+  // after the start: three to cross, one to issue and the edge that serves it.
   bit      core_checking = 1'b0;
   logic    request_before = 1'b0;
   logic    core_reset_previous = 1'b0;
 
+  function automatic realtime access_window();
+    return 5.0 * 2.0 * clk_half + 0.01;
+  endfunction
+
+  function automatic void check_access();
+    int owner;
+    owner = -1;
+    for (int claim = claim_count - 1; claim >= 0 && owner < 0; claim--) begin
+      if (claim_started[claim] != 0) begin
+        owner = claim;
+      end
+    end
+    if (owner < 0) begin
+      fail($sformatf("access to %h (write %b) belongs to no started claim", reg_address, reg_write));
+      return;
+    end
+    if (claim_accesses[owner] != 0) begin
+      fail($sformatf("access to %h (write %b) repeats claim %0d", reg_address, reg_write, owner));
+    end
+    else if ($realtime - claim_start_time[owner] > access_window()) begin
+      fail($sformatf("access to %h (write %b) came %0.3f ns after claim %0d started", reg_address,
+                     reg_write, $realtime - claim_start_time[owner], owner));
+    end
+    if (reg_write !== claim_header[owner][12] || reg_address !== claim_header[owner][7:0]) begin
+      fail($sformatf("access to %h (write %b) does not match claim %0d, %h (write %b)", reg_address,
+                     reg_write, owner, claim_header[owner][7:0], claim_header[owner][12]));
+    end
+    else if (reg_write === 1'b1 && reg_write_data !== claim_write_data[owner]) begin
+      fail($sformatf("write data %h does not match claim %0d, %h", reg_write_data, owner,
+                     claim_write_data[owner]));
+    end
+    if (reg_write === 1'b1 && ring_reset_edges_at_issue > 0) begin
+      covered_write_in_ring_reset++;
+    end
+    claim_accesses[owner]++;
+    claim_access_time[owner] = $realtime;
+    claim_read_data[owner] = reg_read_data;
+    claim_refused[owner] = reg_refused;
+  endfunction
+
   always @(posedge clk) begin
-    realtime window;
-    int match;
     if (core_checking) begin
       if ($isunknown(reg_request)) begin
         fail("reg_request unknown after reset");
@@ -549,36 +622,28 @@ module ring_station_tb;
         fail("reg_request high for two cycles");
       end
       if (reg_request === 1'b1) begin
-        window = slow_mode ? 14.0 * 2.0 * ring_half : 2.5 * 2.0 * ring_half;
-        match = -1;
-        for (int claim = claim_count - 1; claim >= 0 && claim >= claim_count - 8; claim--) begin
-          if (match < 0 && claim_started[claim] != 0 && claim_accesses[claim] == 0
-              && $realtime - claim_start_time[claim] < window) begin
-            match = claim;
-          end
-        end
-        if (match < 0) begin
-          fail($sformatf("access to %h (write %b) belongs to no claim", reg_address, reg_write));
-        end
-        else begin
-          if (reg_write !== claim_header[match][12] || reg_address !== claim_header[match][7:0]) begin
-            fail($sformatf("access to %h (write %b) does not match claim %0d", reg_address, reg_write, match));
-          end
-          if (reg_write === 1'b1 && reg_write_data !== claim_write_data[match]) begin
-            fail($sformatf("write data %h does not match claim %0d", reg_write_data, match));
-          end
-          claim_accesses[match]++;
-          claim_read_data[match] = reg_read_data;
-          claim_refused[match] = reg_refused;
-        end
+        check_access();
       end
       request_before = reg_request;
     end
+
+    // The station takes the fields of an access one cycle before the bank serves it.
+    ring_reset_edges_at_issue = ring_reset_edges;
+
     // From a random start the reset synchronizer settles once it reads high twice.
     if (core_reset === 1'b1 && core_reset_previous === 1'b1) begin
       core_checking = 1'b1;
     end
     core_reset_previous = core_reset;
+  end
+
+  // Ring edges that the station has taken in reset, as seen at its port
+  always @(posedge ring_clk) begin
+    ring_reset_edges = (ring_reset === 1'b1) ? ring_reset_edges + 1 : 0;
+  end
+
+  always @(posedge core_reset) begin
+    core_reset_rise_time = $realtime;
   end
 
   // RESET PHASES
@@ -617,6 +682,11 @@ module ring_station_tb;
   int core_reset_cycles = 5;
   int seed = 1;
   int next_write_tag = 0;
+  real clk_period = 1.0;
+  string sweep = "";          // ring_write, ring_read, core_write or core_read
+  int sweep_phases = 4;
+  bit sweep_ring;
+  bit sweep_write;
 
   function automatic realtime reset_length(int ring_cycles);
     realtime ring_length;
@@ -872,7 +942,120 @@ module ring_station_tb;
     end
   endtask
 
-  function automatic void final_checks();
+  // Stretches one high phase of clk so that clk first rises a phase after the given time.
+  task automatic set_clk_phase(realtime at, realtime phase);
+    realtime period;
+    realtime rise;
+    realtime gap;
+    period = 2.0 * clk_half;
+    @(negedge clk);
+    rise = $realtime + clk_half;
+    gap = at + phase - rise - period;
+    if (gap < 0.0) begin
+      $fatal(1, "clk phase asked for %0.3f ns, too soon", at + phase);
+    end
+    clk_slip = gap - period * $floor(gap / period);
+  endtask
+
+  // Reset of one side at its minimum length, started at a swept time around an access
+  // whose start edge finds clk at a set phase. A read of the same address follows.
+  task automatic reset_meets_access(bit ring_side, bit write, logic [7:0] address, realtime phase,
+                                    realtime offset);
+    int packet;
+    int after;
+    int claim;
+    realtime length;
+    realtime start;
+    logic [31:0] data;
+    logic [31:0] earlier;
+    length = reset_length(ring_side ? ring_reset_cycles : core_reset_cycles);
+    data = unique_data();
+    earlier = bank[address[6:0]];
+
+    // Header sampled at the next ring edge and started four edges later
+    @(posedge ring_clk);
+    start = $realtime + 5.0 * 2.0 * ring_half;
+    packet = queue_packet(STATION, write, STATUS_REQUEST, address, data, 3, 2, EXPECT_FREE);
+    set_clk_phase(start, phase);
+    if (start + offset < $realtime) begin
+      $fatal(1, "reset asked for %0.3f ns, too soon", start + offset);
+    end
+    #(start + offset - $realtime);
+    fork
+      begin
+        if (ring_side) begin
+          pulse_ring_reset(length);
+        end
+        else begin
+          pulse_core_reset(length);
+        end
+      end
+    join_none
+
+    // Read back once both sides are out of reset
+    #(length);
+    wait (ring_reset === 1'b0 && core_reset === 1'b0);
+    ring_cycles(4);
+    queue_idle(1, -1);
+    after = queue_packet(STATION, 1'b0, STATUS_REQUEST, address, unique_data(), 3, 3,
+                         late_possible() ? EXPECT_FREE : EXPECT_SERVED);
+    packet_needs_access[after] = 1'b1;
+    drain();
+
+    // Outcome
+    claim = packet_claim[packet];
+    if (claim >= 0 && claim_accesses[claim] > 0) begin
+      sweep_accessed++;
+    end
+    else begin
+      sweep_not_accessed++;
+    end
+    if (claim < 0 || claim_lost[claim]) begin
+      sweep_lost++;
+    end
+    else if (claim_status[claim] == int'(STATUS_NOT_TAKEN)) begin
+      sweep_not_taken++;
+    end
+    else if (claim_status[claim] == int'(STATUS_DONE) || claim_status[claim] == int'(STATUS_REFUSED)) begin
+      sweep_answered++;
+    end
+
+    // A write that a reset meets is done whole or not at all (interface note, section Resets).
+    claim = packet_claim[after];
+    if (write && address < 8'h80 && claim >= 0 && claim_accesses[claim] == 1
+        && claim_read_data[claim] !== earlier && claim_read_data[claim] !== data) begin
+      fail($sformatf("write of %h to %h met by a reset left %h, before %h", data, address,
+                     claim_read_data[claim], earlier));
+    end
+  endtask
+
+  // The reset starts in every quarter of a clk cycle from three ring cycles before the
+  // access start until one ring cycle after its header has left, at each of a few phases
+  // of clk against that start.
+  task automatic swept_resets(bit ring_side, bit write, int phases);
+    logic [7:0] addresses [3] = '{8'h07, 8'h85, 8'hc3};
+    realtime period;
+    realtime step;
+    realtime phase;
+    realtime offset;
+    int point;
+    period = 2.0 * clk_half;
+    step = period / 4.0;
+    point = 0;
+    $display("%t %s reset meets a %s, clk %0.3f ns, %0d phases, reset %0.3f ns", $realtime,
+             ring_side ? "ring" : "core", write ? "write" : "read", period, phases,
+             reset_length(ring_side ? ring_reset_cycles : core_reset_cycles));
+    for (int index = 0; index < phases; index++) begin
+      phase = (index + 0.25) * period / phases;
+      for (offset = -6.0 * ring_half + step / 2.0; offset < 16.0 * ring_half; offset += step) begin
+        reset_meets_access(ring_side, write, addresses[point % 3], phase, offset);
+        point++;
+      end
+    end
+    $display("%t %0d points", $realtime, point);
+  endtask
+
+  function automatic void claim_checks();
     int packet;
     for (int claim = 0; claim < claim_count; claim++) begin
       if (claim_status[claim] < 0 && !claim_lost[claim]) begin
@@ -887,10 +1070,37 @@ module ring_station_tb;
       end
     end
     for (int p = 0; p < packet_count; p++) begin
-      if ((packet_expectation[p] == EXPECT_SERVED || packet_expectation[p] == EXPECT_NOT_TAKEN) && packet_claim[p] < 0) begin
+      if ((packet_expectation[p] == EXPECT_SERVED || packet_expectation[p] == EXPECT_NOT_TAKEN
+           || packet_needs_access[p]) && packet_claim[p] < 0) begin
         fail($sformatf("packet %0d was never claimed", p));
       end
     end
+  endfunction
+
+  function automatic void sweep_checks(bit ring_side, bit write);
+    claim_checks();
+
+    // Outcomes reached
+    if (sweep_accessed == 0 || sweep_not_accessed == 0) begin
+      fail("the swept resets never left an access both made and not made");
+    end
+    if ((sweep_answered == 0 && !late_possible()) || sweep_not_taken + sweep_lost == 0) begin
+      fail("the swept resets never left a header both answered and not taken");
+    end
+
+    // A write is taken after the ring reset has reached the station only when its request
+    // crosses slowly, and an answer follows a core reset only when accesses finish before
+    // their headers leave, so each goal holds on one side of about 6 ns.
+    if (ring_side && write && late_possible() && covered_write_in_ring_reset == 0) begin
+      fail("no write was taken after the ring reset reached the station");
+    end
+    if (!ring_side && !late_possible() && covered_answer_after_core_reset == 0) begin
+      fail("no answer left after a core reset that followed its access");
+    end
+  endfunction
+
+  function automatic void final_checks();
+    claim_checks();
     if (covered_done_read == 0 || covered_done_write == 0 || covered_refused_read == 0 || covered_refused_write == 0) begin
       fail("a served outcome was never reached");
     end
@@ -918,6 +1128,11 @@ module ring_station_tb;
     void'($urandom(seed));
     void'($value$plusargs("ring_reset_cycles=%d", ring_reset_cycles));
     void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
+    if ($value$plusargs("clk_period=%f", clk_period)) begin
+      clk_half = clk_period / 2.0;
+    end
+    void'($value$plusargs("sweep=%s", sweep));
+    void'($value$plusargs("sweep_phases=%d", sweep_phases));
     for (int phase = 0; phase < 4; phase++) begin
       covered_ring_reset_phase[phase] = 0;
       covered_core_reset_phase[phase] = 0;
@@ -930,13 +1145,29 @@ module ring_station_tb;
     core_reset_n = 1'b1;
     ring_cycles(8);
 
-    directed_accesses();
-    random_traffic(1500);
-    slow_clock();
-    release_in_packet();
-    reset_sweeps();
-    random_traffic(500);
-    final_checks();
+    // Either one swept reset or the whole test
+    if (sweep != "") begin
+      if (sweep != "ring_write" && sweep != "ring_read" && sweep != "core_write" && sweep != "core_read") begin
+        $fatal(1, "unknown sweep %s", sweep);
+      end
+      sweep_ring = sweep == "ring_write" || sweep == "ring_read";
+      sweep_write = sweep == "ring_write" || sweep == "core_write";
+      swept_resets(sweep_ring, sweep_write, sweep_phases);
+      sweep_checks(sweep_ring, sweep_write);
+      $display("swept accesses: made %0d, not made %0d, writes made in the ring reset %0d",
+               sweep_accessed, sweep_not_accessed, covered_write_in_ring_reset);
+      $display("swept headers: answered %0d, not taken %0d, cleared %0d, answered after a core reset %0d",
+               sweep_answered, sweep_not_taken, sweep_lost, covered_answer_after_core_reset);
+    end
+    else begin
+      directed_accesses();
+      random_traffic(1500);
+      slow_clock();
+      release_in_packet();
+      reset_sweeps();
+      random_traffic(500);
+      final_checks();
+    end
 
     $display("claims %0d, packets %0d, ring edges %0d", claim_count, packet_count, ring_edge);
     $display("served: read %0d write %0d, refused: read %0d write %0d", covered_done_read,

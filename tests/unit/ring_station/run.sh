@@ -3,7 +3,9 @@ set -uo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-out=$root/build/unit/ring_station
+# Another station file and build folder can be given to run the bench on an older station.
+out=${RING_STATION_OUT:-$root/build/unit/ring_station}
+station=${STATION_RTL:-$root/rtl/qap_ring_station.sv}
 simulate=${SIMULATE:-$root/tools/simulate.sh}
 threads=4
 failures=0
@@ -12,7 +14,7 @@ mkdir -p "$out"
 printf '%s\n' \
   "$root/rtl/qap_sync.sv" \
   "$root/rtl/qap_reset_sync.sv" \
-  "$root/rtl/qap_ring_station.sv" \
+  "$station" \
   "$here/ring_station_tb.sv" > "$out/files.f"
 
 # A run passes only if it exits 0 and the bench reports a pass.
@@ -31,7 +33,7 @@ run_case() {
 
 # LINT
 if verilator --lint-only -Wall --top-module qap_ring_station \
-    "$root/rtl/qap_ring_station.sv" "$root/rtl/qap_sync.sv" > "$out/lint.log" 2>&1; then
+    "$station" "$root/rtl/qap_sync.sv" > "$out/lint.log" 2>&1; then
   echo "PASS lint"
 else
   echo "FAIL lint (log $out/lint.log)"
@@ -48,6 +50,20 @@ if verilator --binary --timing -j "$threads" --timescale 1ns/1ps -Wno-ZERODLY \
   done
   run_case verilator_reset_4_4 "$out/verilator/Vring_station_tb" +seed=4 \
     +verilator+rand+reset+2 +verilator+seed+4 +ring_reset_cycles=4 +core_reset_cycles=4
+
+  # Resets at their minimum length swept across an access
+  run_case verilator_ring_write_clk8ns "$out/verilator/Vring_station_tb" +seed=5 \
+    +verilator+rand+reset+2 +verilator+seed+5 +sweep=ring_write +clk_period=8
+  run_case verilator_ring_write_clk12ns "$out/verilator/Vring_station_tb" +seed=6 \
+    +verilator+rand+reset+2 +verilator+seed+6 +sweep=ring_write +clk_period=12
+  run_case verilator_core_read_clk2.5ns "$out/verilator/Vring_station_tb" +seed=7 \
+    +verilator+rand+reset+2 +verilator+seed+7 +sweep=core_read +clk_period=2.5
+  run_case verilator_core_read_clk3ns "$out/verilator/Vring_station_tb" +seed=8 \
+    +verilator+rand+reset+2 +verilator+seed+8 +sweep=core_read +clk_period=3
+  run_case verilator_core_read_clk4ns "$out/verilator/Vring_station_tb" +seed=9 \
+    +verilator+rand+reset+2 +verilator+seed+9 +sweep=core_read +clk_period=4
+  run_case verilator_core_read_clk5ns "$out/verilator/Vring_station_tb" +seed=10 \
+    +verilator+rand+reset+2 +verilator+seed+10 +sweep=core_read +clk_period=5
 else
   echo "FAIL verilator build (log $out/verilator_build.log)"
   failures=$((failures + 1))
@@ -59,6 +75,8 @@ if [ -x "$simulate" ]; then
     -f "$out/files.f" +seed=1
   run_case simulator_random_start "$simulate" --top ring_station_tb --seed 2 --threads 1 \
     --random-start qap_ring_station -f "$out/files.f" +seed=2
+  run_case simulator_core_read_clk2.5ns "$simulate" --top ring_station_tb --seed 3 --threads 1 \
+    -f "$out/files.f" +seed=3 +sweep=core_read +clk_period=2.5
 else
   echo "FAIL simulator: $simulate not found"
   failures=$((failures + 1))
