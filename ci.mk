@@ -22,6 +22,8 @@ ci_part_tb = BUILD_DIR=$(CI_BUILD)/part_tb THREADS=$(THREADS) bash tests/unit/pa
 
 ci_ring_station = RING_STATION_OUT=$(CI_BUILD)/ring_station bash tests/unit/ring_station/run.sh
 
+ci_reset_ports = BUILD_DIR=$(CI_BUILD)/reset_ports bash tests/unit/reset/run.sh
+
 ci_flow = $(MAKE) --no-print-directory ci-flow THREADS=$(THREADS)
 
 ci_early_part = signoff run signoff/qap_part.toml -j $(THREADS) \
@@ -60,6 +62,7 @@ ci:
 	@$(call ci_step,bench_1ns,$(ci_bench_1ns))
 	@$(call ci_step,part_tb,$(ci_part_tb))
 	@$(call ci_step,ring_station,$(ci_ring_station))
+	@$(call ci_step,reset_ports,$(ci_reset_ports))
 	@$(call ci_step,flow,$(ci_flow))
 	@$(call ci_step,early_qap_part,$(ci_early_part))
 	@$(call ci_step,early_qap_tile,$(ci_early_tile))

@@ -57,3 +57,11 @@ plusargs = ["+test=workload", "+test=reset_core"]
 top = "best_cost_tb"
 files = ["tb/qap_reference_pkg.sv", "tests/unit/mutants/best_cost_tb.sv"]
 plusargs = ["+test=best_cost"]
+
+# CORE RESET AT THE PORTS
+# A held answer or a stream port cleared on the wrong edge shows only when
+# rst_n meets a register read or a moving beat, which this bench sweeps.
+[[extra_bench]]
+top = "reset_ports_tb"
+files = ["tests/unit/reset/reset_ports_tb.sv"]
+plusargs = ["+test=id_read_reset", "+test=stream_reset +load_window=6 +load_offsets=2 +unload_stride=3"]
