@@ -68,6 +68,7 @@ signoff: final-qap_tile abstract-qap_part-routed
 	@$(call signoff_step,scan_shift_eco,$(MAKE) --no-print-directory scan-eco)
 	@$(call signoff_step,flat_timing_eco,$(MAKE) --no-print-directory flat-timing-eco)
 	@$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
+	@$(call signoff_step,handoff_sdc_bad,$(MAKE) --no-print-directory handoff-sdc-bad)
 	@passed=$$(grep -c '^PASS' $(SIGNOFF_BUILD)/results); \
 	  failed=$$(grep -c '^FAIL' $(SIGNOFF_BUILD)/results); \
 	  echo "$$passed passed, $$failed failed"; \

@@ -550,6 +550,14 @@ Port budgets
 
 Tile port delays count from the mean clock arrival at the top's registers, 333.4 ps after the ``clk`` pin at SS and 194.5 ps at FF, and 401.7 ps and 237.3 ps for ``ring_clk`` (sign-off report of the tile, r28). A chip that times the ports from the clock pin adds this arrival. The arrival moves with the tree, so the chip's view of the budgets follows the tile's timing views rather than a fixed figure.
 
+The package holds one constraint file for each level and mode, ``qap_tile_func.sdc`` and ``qap_tile_shift.sdc`` for the tile and ``qap_part_func.sdc`` and ``qap_part_shift.sdc`` for the partition. Each file stands alone. It holds only SDC commands with literal numbers and object names, sources no script and needs nothing from the installation, so any timer that reads SDC takes it with the level's netlist, Liberty and SPEF.
+
+The project's own constraints place each port delay at the mean clock arrival through a procedure of the sign-off installation, which picks a register when the constraints are read. When we make the package, we read each mode's constraints on the routed level with its extraction at SS and FF together. For each clock the procedure then picks the register clock pin whose arrival lies nearest the mean at both corners, and we write out the constraints as the timer holds them, with that pin named as the ``-reference_pin`` of each port delay of the clock. The first lines of each file name the two pins. A timer that reads the file counts each budget from that register's arrival, which it takes from the SPEF, so the chip adds no figure of its own.
+
+The package's check reads each file again with the installation hidden. It fails unless the read completes without a message, each input other than the clocks, the resets, ``part_id`` and the static test controls has an input delay, each output has an output delay, and the worst setup and hold slack of each port bus and each pair of clocks at SS and FF lies within 0.1 ps of the project's constraints.
+
+The sign-off times each corner in a session of its own, in which the procedure picks the register nearest the mean at that corner alone. A port's slack under the package's files can differ from the sign-off's by the difference between the arrivals of the two registers.
+
 The last column comes from the package's budget table of r28, section Tile ports, in the functional mode.
 
 .. list-table::

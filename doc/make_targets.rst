@@ -32,7 +32,13 @@ Every target runs from the top of the checkout and writes into ``build/``. ``THR
      - compares the rehearsal's wiring and streams with the base's
      -
    * - ``make handoff HANDOFF_RUN=NAME``
-     - the hand-off package in ``build/handoff/``
+     - the hand-off package in ``build/handoff/``, with the check of its constraint files
+     -
+   * - ``make handoff-sdc``
+     - the package's constraint files of both levels and modes alone, written from the routed levels and each read back with the sign-off installation hidden, which needs root
+     -
+   * - ``make handoff-sdc-bad``
+     - the constraint check on the project's own tile constraints and on the tile's functional file without one output delay, both of which must fail, after ``make handoff-sdc``
      -
    * - ``make handoff-doc``
      - copies the package's tables, flat timing excerpt and manifest into ``doc/``

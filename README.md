@@ -54,6 +54,7 @@ The other targets and their times are in `doc/make_targets.rst`, and the release
 
 - The machine's `signoff` command, which is the project's sign-off. Only SIGNOFF PASS is signed off.
 - OpenROAD-flow-scripts with the ASAP7 platform in `/opt/orfs` (`FLOW_HOME`, by default `/opt/orfs/flow`), and the `openroad` and `sta` commands of OpenROAD and OpenSTA.
+- `unshare` from util-linux, run as root, so that the hand-off package's check can read its constraint files with the sign-off installation hidden.
 - KLayout with its Python module. `PYTHON_EXE` names a Python that imports `klayout` (by default `python3`), for the stream comparisons and the pictures, which also need numpy.
 - Verilator, for the bench and the unit benches.
 - The team's synthesis, router, simulator and equivalence tools. `tools/README.rst` lists them with their versions and the step that each runs, and everything that names them is in `tools/`.
