@@ -520,6 +520,26 @@ One row for each run that decided something. Slack is at SS with the 5% derates,
      - 35
      - 0
      - 4,856
+   * - r30
+     - 44370e8
+     - qap_part
+     - SIGNOFF PASS, recorded, release bars
+     - +16.9
+     - 0
+     - +10.2 (FF)
+     - 33
+     - 0
+     - 3,176
+   * - r30
+     - 44370e8
+     - qap_tile
+     - SIGNOFF PASS, recorded, release bars
+     - +21.2
+     - 0
+     - +15.6 (FF)
+     - 27
+     - 0
+     - 4,878
 
 Records
 -------
@@ -552,5 +572,6 @@ Records
 - ``r27_record_2_0.rst``: the sign-off record of the 2.0 base, CI timed alone before it, every figure beside release 1.5's with the causes of those that moved, and the cells by class.
 - ``r28_clean_build_2_0.rst``: the clean build of 2.0 in a fresh clone, which changed the top's record because r27's top had been placed with the placed partition's views, the fix that builds the top one way, and the release bars.
 - ``r29_release_2_0.rst``: release 2.0, the release run with the release bars on both levels and CI, the layouts equal to r28's, and the nets that an ECO can draw again.
+- ``r30_reset_mend.rst``: the station's held fields out of reset, the stream ports falling a cycle ahead of their logic's reset and stand-alone hand-off constraints, with the tests that fail on release 2.0, both levels built and signed off again with the release bars, and every figure beside 2.0's.
 
-From r04 on, WNS, TNS and hold are the flow's final report with extracted parasitics and the built clock tree (r06, r12, r13, r16, r17, r20 to r24 and r27 to r29: the sign-off command's own figures), hold at FF, and area includes the tree and the repair buffers. Overflow is the global router's count of tracks over the derated capacity, all on edges that still had free tracks, and DRC is the router's marker count.
+From r04 on, WNS, TNS and hold are the flow's final report with extracted parasitics and the built clock tree (r06, r12, r13, r16, r17, r20 to r24 and r27 to r30: the sign-off command's own figures), hold at FF, and area includes the tree and the repair buffers. Overflow is the global router's count of tracks over the derated capacity, all on edges that still had free tracks, and DRC is the router's marker count.
