@@ -1,22 +1,25 @@
 Cassis-QAP integration notes
 ============================
 
-These notes give what chip integration needs to place and connect the tile in release 2.0, which runs ``clk`` at 0.8 ns (1.25 GHz). Release 2.0 is a new base of both levels on every mask. It is built from RTL that holds the ``FROZEN`` status bit of release 1.5, in the outline, pins and partition places of release 1.5, and each level now carries spare cells in both clock domains. The layouts of release 2.0 are those of the clean build of run r28, which built both levels from an empty build folder on commit d15e38b and signed them off, and commit 58ad914 reproduces its netlists and extractions exactly. The release run r29 on commit 7618e4d rebuilt the same layouts, and its hand-off package, whose GDS, LEF, Liberty, netlists, extractions and constraints equal r28's, is the package of release 2.0. Run r27 had recorded a top placed with the placed partition's views, which a clean build does not make (runs r27 and r28), so the top's figures here are r28's, except one comparison that was made only on the earlier layouts of r25 and names them. The partition is the same in both runs. Flat timing across both levels, the clock arrivals, the sign-off figures of each level, the spare check and the chain lengths come from r28, the budget, clock-latency and spare-cell tables from r28's package, which r29's equals in every figure, and counts read from the routed layouts from r28's layouts. Each table or paragraph names its source, and section Changes from release 1.5 gives each figure that moved. Lengths are in um, counted from the lower-left corner of each level's die, and pin positions are pin centers. The ports, registers and protocols themselves are defined in the Cassis-QAP interface note.
+These notes give what chip integration needs to place and connect the tile as the main line builds it, which runs ``clk`` at 0.8 ns (1.25 GHz). Its layouts are those of run r30, which built both levels from an empty build folder in a fresh clone of commit 44370e8 and signed both off. They keep the outline, pins, partition and macro places, supply grid and flow of release 2.0, and mend three faults of release 2.0 (section Changes from release 2.0). Flat timing across both levels, the clock arrivals, the sign-off figures of each level, the spare check and the chain lengths come from r30, and the budget, clock-latency and spare-cell tables from r30's package. Each table or paragraph names its source. Lengths are in um, counted from the lower-left corner of each level's die, and pin positions are pin centers. The ports, registers and protocols themselves are defined in the Cassis-QAP interface note.
 
-The integration notes of earlier releases stay at their commits: release 1.0 at 72cfb85 (tag v1.0), 1.1 at 14a6b62 (v1.1), 1.2 at b9be891 (v1.2), 1.3 at 240d264 (v1.3), 1.4 at a1e9524 (v1.4) and 1.5 at 8dfed98 (v1.5).
+The integration notes of earlier releases stay at their commits: release 1.0 at 72cfb85 (tag v1.0), 1.1 at 14a6b62 (v1.1), 1.2 at b9be891 (v1.2), 1.3 at 240d264 (v1.3), 1.4 at a1e9524 (v1.4), 1.5 at 8dfed98 (v1.5) and 2.0 at 4f761cd (v2.0).
 
-Changes from release 1.5
+Changes from release 2.0
 ------------------------
 
-- Every mask of both levels is new. Both levels were synthesized, placed and routed again, so every view in the hand-off package differs from release 1.5's. The outline, the pins, the partition and macro places and the supply grid are those of release 1.5, and the tile takes the same place in the chip.
-- The functional interface is unchanged. ``STATUS`` bit 3 is ``FROZEN``, set and cleared in the cycles of release 1.5 (interface note, section Run), and it is now written in the RTL in place of the metal-only ECO. The top has 6,291 ``clk`` flip-flops against 6,288.
-- The scan chains are stitched again, so the chain table changes (section Scan). Chains 0, 2 and 4 hold 3,408 flip-flops and no longer invert. The ring chain holds 1,515 against 1,475, since it now takes the ring spare flip-flops, 16 at the top and 6 in each partition.
-- Both levels have ``ring_clk`` spare clusters beside the ``clk`` clusters: 3 in the partition and 8 at the top, so 20 in the tile. The spare check measures each clock domain against its own reach bar of 20 um, and the package's spare-cell tables list the clusters of both domains. The ECO of release 1.5 is not in this base, so every cluster is complete and every register lies within 20 um of a complete cluster of its own domain (section Spare cells).
-- The ``clk`` skew across both levels is 85.0 ps in flat timing at SS against 65.9 ps, which leaves 15.0 ps to chip integration in place of 34.1 ps. The top's clock tree has two steps after the tree is built. A leaf whose registers arrive more than 15 ps after the top's mean is driven from one tree level higher, and an SRAM clock gate that climbed more than 15 ps past its 40 ps lead takes a pad buffer. The first 2.0 build had failed at 111.4 ps without these steps (run record r25). In r28 the first step found no leaf to move and the second gave one flow SRAM a pad. ``u_top.u_dist1.u_macro`` is now the earliest sink, 54.4 ps ahead of the top's mean, and a flip-flop of the top is the latest. The ``ring_clk`` skew is 21.3 ps against 12.3 ps, over 40 more sinks.
-- Flat timing moves by a few ps. Setup at SS is +34.0 ps against +28.3 ps and hold at FF +10.4 ps against +8.7 ps, and the ``rst_n`` bound is met with 485.3 ps against 430.5 ps (section Flat timing). The SRAMs climb two to four tree levels in place of two, and 636 cells stand behind their write-data pins against 676 (section SRAM clocks).
-- The port budgets' results move by up to 30.2 ps, except on the top side of the partition ports, where setup on ``bcast`` loses 80.3 ps, setup on ``scan_out`` gains 46.1 ps and ``rst_n`` gains 59.2 ps. Every port still meets its budget (budget table of r28). The least setup at a tile port is now +22.5 ps at ``unload_ready``, against +28.3 ps at ``load_valid`` and ``load_data``. The earliest ``bcast`` arrival at a partition pin is 51.4 ps after the partition's mean register clock at FF, against 47.6 ps. Static IR drop in the partition is 0.47% against 0.45%, and the tile draws 142.5 mW against 142.3 mW. The tile's IR drop of 1.14% and the partition's 29.8 mW are unchanged.
+- Every mask of both levels is new. The RTL of both levels changed, so both were synthesized, placed and routed again, and every view in the hand-off package differs from release 2.0's. The outline, the pins, the partition and macro places, the supply grid and the flow are those of release 2.0, and the tile takes the same place in the chip.
+- A register access that a reset meets is done whole or not at all (interface note, section Resets). The ring station of every partition and of the top no longer clears its held write flag, address and write data on a ring reset, nor its held answer on a core reset. In release 2.0 a read met by a core reset could come back DONE with zero, and a write met by a ring reset could reach the register bank with cleared bits.
+- ``load_ready`` and ``unload_valid`` fall with the top's synchronized core reset, one ``clk`` edge before the stream logic takes it, so no beat moves at the edge at which that logic takes its reset. At the ports they fall one cycle earlier than in release 2.0, and are low from the second rising ``clk`` edge after ``rst_n`` falls, or the third if the synchronizer resolves late. Release timing is unchanged, with ``load_ready`` high from the fourth edge after ``rst_n`` rises. Both ports now pass one gate after their registers (section Port budgets). The budget table gives +103.5 ps of setup at SS for ``load_ready`` against +117.3 ps, and +90.3 ps for ``unload_valid`` and ``unload_data`` against +99.1 ps.
+- The package's constraint files stand alone. ``qap_part_func.sdc``, ``qap_part_shift.sdc``, ``qap_tile_func.sdc`` and ``qap_tile_shift.sdc`` hold only SDC, with the reference pin of every port delay written out by name, and any timer reads them without the sign-off installation (section Port budgets). The package no longer holds the project's ``qap_part.sdc`` and ``qap_tile.sdc``.
+- The ``clk`` skew across both levels is 70.7 ps in flat timing at SS against 85.0 ps, which leaves 29.3 ps to chip integration in place of 15.0 ps. The flow SRAMs climbed two tree levels and the distance SRAMs three, against two to four, and none took a pad buffer, against one. ``u_top.u_dist0.u_macro`` is now the earliest sink, 59.2 ps ahead of the top's mean, and the latest is the top's spare flip-flop ``spare_28_sdf0`` at 335.7 ps, against ``spare_40_sdf1`` at 364.0 ps. No register file clock pin arrives after its partition's latest flip-flop.
+- The ``ring_clk`` skew is 12.4 ps against 21.3 ps. The partition's own sign-off puts its ``clk`` insertion at 195.2 ps against 198.1 ps and its ``ring_clk`` insertion at 164.2 ps against 164.0 ps. The ``clk`` transition at the tile's pin is 14.4 to 16.4 ps at SS and 7.4 to 8.2 ps at FF, against 14.3 to 16.3 ps and 7.3 to 8.1 ps.
+- Setup at SS in flat timing is +16.9 ps against +34.0 ps. Its worst path now lies inside the partition, whose own sign-off finds +16.9 ps against +46.0 ps, and the worst inside the top is +20.4 ps. Hold at FF is +10.2 ps against +10.4 ps, and the ``rst_n`` bound is met with 498.3 ps against 485.3 ps (section Flat timing). Flat timing reaches the ``scan_out`` pins with 90.7 ps of setup or more against 98.6 ps.
+- The port budgets' results move by up to 27.5 ps, except in five places. On the partition side, setup on ``scan_in`` loses 35.6 ps, setup on ``scan_out`` loses 30.0 ps to +16.5 ps, and ``part_id`` loses 155.2 ps. On the top side, setup on ``bcast`` gains 59.6 ps and ``ring_rst_n`` loses 93.3 ps. Every port still meets its budget (budget table of r30). The least setup at a tile port is +20.1 ps at ``load_valid`` and ``load_data``, against +22.5 ps at ``unload_ready``. The top's mean register clock, from which the tile's port delays count, arrives 324.2 ps after the ``clk`` pin at SS against 333.4 ps, and 379.4 ps after the ``ring_clk`` pin against 401.7 ps. The earliest ``bcast`` or ``scan_in`` arrival at a partition pin is 55.2 ps after the partition's mean register clock at FF, at ``u_part2/scan_in[0]``, against 51.4 ps at ``u_part0/bcast_data[87]``.
+- The top holds 7 ``ring_clk`` spare clusters against 8, the number that covers its ring registers as placed, so the tile holds 19. The ring chain holds 1,513 flip-flops against 1,515, 38 of them ring spare flip-flops against 40, and the core chains are unchanged. The spares take 1.91% of the partition's standard cells against 1.92% and 2.84% of the top's against 2.87%. Their reach is 15.7 um for ``clk`` and 13.6 um for ``ring_clk`` in the partition against 16.2 um and 14.6 um, and 15.8 um and 14.7 um at the top against 15.7 um and 15.3 um.
+- Static IR drop in the partition is 0.30% against 0.47%. The tile draws 142.3 mW against 142.5 mW, and one partition 29.7 mW against 29.8 mW. The tile's IR drop of 1.14% is unchanged.
 
-The changes from release 1.4 are in the integration notes of release 1.5, at commit 8dfed98 (tag v1.5), and those from release 1.3 in the notes of release 1.4, at commit a1e9524 (tag v1.4).
+The changes from release 1.5 are in the integration notes of release 2.0, at commit 4f761cd (tag v2.0), those from release 1.4 in the notes of release 1.5, at commit 8dfed98 (tag v1.5), and those from release 1.3 in the notes of release 1.4, at commit a1e9524 (tag v1.4).
 
 Outline
 -------
@@ -371,7 +374,7 @@ Tile grid
 
 A partition takes its supply only through the tile's M6 straps, which cross its M5 strap pins with a via array at every crossing, 576 for each partition. The top's straps above M5 were set to this pitch to keep the partitions' drop within budget, so a parent that places the partition elsewhere needs M6 straps at this pitch or closer over its M5 pins.
 
-Static IR drop in r28 is 0.47% in the partition and 1.14% in the tile, partitions included, against 1.0% and 2.0% (sign-off reports of both levels). The tile's worst point is on ``VSS`` inside ``u_part3``, and its worst ``VDD`` drop is 0.97%. Each analysis takes ideal supplies at the level's own supply pins. The specification holds the drop within 3% per rail across both levels (section Power and IR drop), so the drop of the chip grid above the M9 pins comes on top of it. The tile draws 142.5 mW and one partition 29.8 mW on the workload at TT with ``clk`` at 0.8 ns (sign-off reports of r28, four partitions included in the tile), with each memory port clocked only in the cycles that use it. Power and IR drop are estimates, since the macros have typical views only and a stated power.
+Static IR drop in r30 is 0.30% in the partition and 1.14% in the tile, partitions included, against 1.0% and 2.0% (sign-off reports of both levels). The tile's worst point is on ``VSS`` inside ``u_part3``, and its worst ``VDD`` drop is 0.97%. Each analysis takes ideal supplies at the level's own supply pins. The specification holds the drop within 3% per rail across both levels (section Power and IR drop), so the drop of the chip grid above the M9 pins comes on top of it. The tile draws 142.3 mW and one partition 29.7 mW on the workload at TT with ``clk`` at 0.8 ns (sign-off reports of r30, four partitions included in the tile), with each memory port clocked only in the cycles that use it. Power and IR drop are estimates, since the macros have typical views only and a stated power.
 
 Routing over the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -398,16 +401,16 @@ Clocks
      - 0.8 ns in the functional mode, 10 ns in scan shift
      - ``BUFx2_ASAP7_75t_R``
      - 1.1 to 1.6 fF
-     - 14.3 to 16.3 ps and 7.3 to 8.1 ps
+     - 14.4 to 16.4 ps and 7.4 to 8.2 ps
    * - ``ring_clk``
      - 10 ns, asynchronous to ``clk``
      - ``BUFx2_ASAP7_75t_R``
      - 7.9 to 8.3 fF
      - 64.8 to 66.4 ps and 28.6 to 29.3 ps
 
-The constraints put a ``BUFx2_ASAP7_75t_R`` driver on every input, the clocks included, and 5 fF on every output. They set no input transition and no source latency, so the transitions above are what that driver gives into the built pin loads (path reports of flat timing, r28). The chip drives each clock pin at least as hard. The ``ring_clk`` edge is slower because its wire runs over ``u_part0`` on M6 to the first buffer of its tree, which stands in the channel at x = 73.8. Clock uncertainty is 30 ps for setup and 10 ps for hold. Cells and nets are derated by 5% early and late, and the macros, which have typical views only, by 10%.
+The constraints put a ``BUFx2_ASAP7_75t_R`` driver on every input, the clocks included, and 5 fF on every output. They set no input transition and no source latency, so the transitions above are what that driver gives into the built pin loads (path reports of flat timing, r30). The chip drives each clock pin at least as hard. The ``ring_clk`` edge is slower because its wire runs over ``u_part0`` on M6 to the first buffer of its tree, which stands in the channel at x = 73.8. Clock uncertainty is 30 ps for setup and 10 ps for hold. Cells and nets are derated by 5% early and late, and the macros, which have typical views only, by 10%.
 
-The table gives the insertion delays as built, counted from the input of the modelled driver (clock-latency table of r28, from flat timing). The specification holds insertion to 600 ps and skew to 100 ps across both levels (section Clock budgets).
+The table gives the insertion delays as built, counted from the input of the modelled driver (clock-latency table of r30, from flat timing). The specification holds insertion to 600 ps and skew to 100 ps across both levels (section Clock budgets).
 
 .. list-table::
    :header-rows: 1
@@ -418,21 +421,21 @@ The table gives the insertion delays as built, counted from the input of the mod
      - FF, flat timing
    * - ``clk``
      - 27,295 pins, the 364 ``clk`` spare flip-flops and the 36 clock pins of all 20 memories among them
-     - 279.0 to 364.0 ps, mean 323.2 ps, skew 85.0 ps
-     - 157.1 to 207.9 ps, skew 50.8 ps
+     - 265.0 to 335.7 ps, mean 323.6 ps, skew 70.7 ps
+     - 156.8 to 202.1 ps, skew 45.3 ps
    * - ``ring_clk``
-     - 1,515 pins, the 40 ring spare flip-flops among them
-     - 387.5 to 408.8 ps, mean 400.3 ps, skew 21.3 ps
-     - 228.9 to 243.8 ps, skew 14.8 ps
+     - 1,513 pins, the 38 ring spare flip-flops among them
+     - 376.5 to 388.9 ps, mean 384.4 ps, skew 12.4 ps
+     - 227.2 to 234.3 ps, skew 7.1 ps
 
-The top drives each partition's clock pins early by the partition's own insertion. At SS the partitions' ``clk`` pins see the edge at 124.5 to 128.6 ps and their own trees add 183.4 to 207.7 ps, with means of 192.4 to 193.9 ps, against a budget of 200 ps within 25 ps. Their ``ring_clk`` pins see it at 228.5 to 246.0 ps and their trees add 159.0 to 163.2 ps, against 150 ps within 25 ps. The partition's own sign-off in r28 puts its mean insertion at 198.1 ps for ``clk`` and 164.0 ps for ``ring_clk`` at SS. The eight register file clock pins of each partition arrive +0.2 to +13.8 ps from the mean of its flip-flops at SS. The read clocks of banks 1 and 3 arrive after the partition's latest flip-flop, by 0.6 and 5.0 ps, and the latest partition sink is the read clock of bank 3 in ``u_part2``, at 336.4 ps. The latest sink across both levels is a flip-flop of the top, the ``clk`` spare flip-flop ``spare_40_sdf1`` at 364.0 ps (flat clock check of r28).
+The top drives each partition's clock pins early by the partition's own insertion. At SS the partitions' ``clk`` pins see the edge at 132.8 to 134.5 ps and their own trees add 181.2 to 197.4 ps, with means of 189.8 to 190.1 ps, against a budget of 200 ps within 25 ps. Their ``ring_clk`` pins see it at 222.3 to 226.4 ps and their trees add 159.9 to 162.5 ps, against 150 ps within 25 ps. The partition's own sign-off in r30 puts its mean insertion at 195.2 ps for ``clk`` and 164.2 ps for ``ring_clk`` at SS. The eight register file clock pins of each partition arrive -0.3 to +5.1 ps from the mean of its flip-flops at SS, all within the spread of its flip-flops, and the latest partition sink is a flip-flop of ``u_part1``, at 331.9 ps. The latest sink across both levels is a flip-flop of the top, the ``clk`` spare flip-flop ``spare_28_sdf0`` at 335.7 ps (flat clock check and clock arrivals of r30).
 
 SRAM clocks
 ~~~~~~~~~~~
 
-The SRAMs hold their inputs 50 ps after their clock edge, longer than the load unit's write-word flip-flops take to change at FF. Clocked with the top's flip-flops, they needed 676 hold buffers behind their 1,024 write-data pins in the tile routed at 0.8 ns in run r14 (the Cassis-QAP specification, section Floorplan at 0.8 ns, and the design review, section Review of the 1.25 GHz grade, row T10, and section Review of the grade's sign-off, row V6). After the tile's tree is built, the flow therefore moves each SRAM's clock gate up the register tree one buffer level at a time, until the placement estimate puts the macro's clock pin 40 ps or more ahead of the top's mean register arrival at SS. A gate that the last level took more than 15 ps past that lead then gets a BUFx4 pad buffer ahead of it, provided the lead stays met. In r28 the flow SRAMs climbed two and three levels and the distance SRAMs three and four, and only ``u_top.u_flow1.u_macro`` took a pad (the flow's clock tree log of r28). No hold buffer is left behind the write-data pins, and 636 cells stand there in place of 1,310, 395 of them repair buffers and 241 from synthesis (the routed tile of r28, counted as in run record r16, section Items of the floorplan). The read data leave the SRAMs earlier by the same lead.
+The SRAMs hold their inputs 50 ps after their clock edge, longer than the load unit's write-word flip-flops take to change at FF. Clocked with the top's flip-flops, they needed 676 hold buffers behind their 1,024 write-data pins in the tile routed at 0.8 ns in run r14 (the Cassis-QAP specification, section Floorplan at 0.8 ns, and the design review, section Review of the 1.25 GHz grade, row T10, and section Review of the grade's sign-off, row V6). After the tile's tree is built, the flow therefore moves each SRAM's clock gate up the register tree one buffer level at a time, until the placement estimate puts the macro's clock pin 40 ps or more ahead of the top's mean register arrival at SS. A gate that the last level took more than 15 ps past that lead then gets a BUFx4 pad buffer ahead of it, provided the lead stays met. In r30 the flow SRAMs climbed two levels and the distance SRAMs three, and none took a pad (the flow's clock tree log of r30). No hold buffer is left behind the write-data pins, and 636 cells stand there in place of 1,310, 395 of them repair buffers and 241 from synthesis (the routed tile of r28, counted as in run record r16, section Items of the floorplan). The read data leave the SRAMs earlier by the same lead.
 
-The table gives each SRAM's clock pin against the top's 6,291 flip-flops, the 132 ``clk`` spare flip-flops among them, which arrive at 313.2 to 364.0 ps with a mean of 333.4 ps at SS, and at 181.5 to 207.9 ps with a mean of 194.5 ps at FF. The arrivals come from flat timing of r28, and the clock-latency table gives each SRAM in a row of its own. The lead is set on the placement estimate, so the routed leads differ from 40 ps.
+The table gives each SRAM's clock pin against the top's 6,291 flip-flops, the 132 ``clk`` spare flip-flops among them, which arrive at 313.2 to 335.7 ps with a mean of 324.2 ps at SS, and at 182.2 to 202.1 ps with a mean of 192.4 ps at FF. The arrivals come from flat timing of r30, and the clock-latency table gives each SRAM in a row of its own. The lead is set on the placement estimate, so the routed leads differ from 40 ps.
 
 .. list-table::
    :header-rows: 1
@@ -444,31 +447,31 @@ The table gives each SRAM's clock pin against the top's 6,291 flip-flops, the 13
      - Clock pin, FF
      - Ahead of the top's mean, FF
    * - ``u_top.u_flow0.u_macro``
-     - 282.2 ps
-     - 51.2 ps
-     - 31.1 ps
-     - 163.2 ps
-     - 31.3 ps
+     - 281.4 ps
+     - 42.8 ps
+     - 31.8 ps
+     - 164.1 ps
+     - 28.2 ps
    * - ``u_top.u_flow1.u_macro``
-     - 279.8 ps
-     - 53.5 ps
-     - 33.4 ps
-     - 162.7 ps
+     - 277.7 ps
+     - 46.4 ps
+     - 35.5 ps
+     - 160.5 ps
      - 31.9 ps
    * - ``u_top.u_dist0.u_macro``
-     - 283.9 ps
-     - 49.4 ps
-     - 29.3 ps
-     - 161.5 ps
-     - 33.0 ps
+     - 265.0 ps
+     - 59.2 ps
+     - 48.2 ps
+     - 157.6 ps
+     - 34.8 ps
    * - ``u_top.u_dist1.u_macro``
-     - 279.0 ps
-     - 54.4 ps
-     - 34.2 ps
-     - 157.1 ps
-     - 37.5 ps
+     - 268.1 ps
+     - 56.0 ps
+     - 45.1 ps
+     - 156.8 ps
+     - 35.5 ps
 
-Flat timing of r28 gives the SRAMs' own paths as follows.
+Flat timing of r30 gives the SRAMs' own paths as follows.
 
 .. list-table::
    :header-rows: 1
@@ -478,43 +481,43 @@ Flat timing of r28 gives the SRAMs' own paths as follows.
      - Worst hold into its pins, FF
      - Worst setup from its read data, SS
    * - ``u_top.u_flow0.u_macro``
-     - +187.3 ps
-     - +28.0 ps, ``wd_in[163]``
-     - +114.9 ps, into ``bcast_data[45]``
+     - +162.3 ps
+     - +34.5 ps, ``wd_in[185]``
+     - +105.6 ps, into ``bcast_data[45]``
    * - ``u_top.u_flow1.u_macro``
-     - +163.1 ps
-     - +39.9 ps, ``wd_in[19]``
-     - +130.8 ps, into ``bcast_data[63]``
+     - +148.5 ps
+     - +50.3 ps, ``wd_in[185]``
+     - +90.6 ps, into ``bcast_data[71]``
    * - ``u_top.u_dist0.u_macro``
-     - +156.2 ps
-     - +46.1 ps, ``wd_in[239]``
-     - +453.4 ps
+     - +178.5 ps
+     - +55.9 ps, ``addr_in[5]``
+     - +449.6 ps
    * - ``u_top.u_dist1.u_macro``
-     - +142.1 ps
-     - +62.8 ps, ``wd_in[239]``
-     - +433.6 ps
+     - +141.9 ps
+     - +47.0 ps, ``addr_in[5]``
+     - +478.3 ps
 
-The lead widens the ``clk`` skew across both levels. Without the SRAMs, the sinks of both levels span 308.0 to 364.0 ps at SS, from a flip-flop of ``u_part3`` to a flip-flop of the top.
+The lead widens the ``clk`` skew across both levels. Without the SRAMs, the sinks of both levels span 313.2 to 335.7 ps at SS, and both ends are flip-flops of the top.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``clk`` at SS, flat timing of r28
+   * - ``clk`` at SS, flat timing of r30
      - ps
    * - skew across both levels, all sinks
-     - 85.0 (65.9 in release 1.5, run r23)
+     - 70.7 (65.9 in release 1.5, run r23)
    * - skew without the four SRAM clock pins
-     - 56.0
+     - 22.4
    * - taken by the SRAMs' lead
-     - 29.0
+     - 48.2
    * - limit of the specification
      - 100
    * - left to chip integration
-     - 15.0
+     - 29.3
 
-The skew counts from the tile's ``clk`` pin, so the chip's skew between tiles does not enter it. What enters it is anything that moves the arrivals inside the tile unevenly, such as coupling from chip wiring over the tile's clock nets. The chip keeps such effects within the 15.0 ps left. The lead is intended, so a chip timing run keeps the tile's tree as built and does not balance it.
+The skew counts from the tile's ``clk`` pin, so the chip's skew between tiles does not enter it. What enters it is anything that moves the arrivals inside the tile unevenly, such as coupling from chip wiring over the tile's clock nets. The chip keeps such effects within the 29.3 ps left. The lead is intended, so a chip timing run keeps the tile's tree as built and does not balance it.
 
-The clock-latency table of the hand-off gives the top's 6,291 flip-flops and each SRAM clock pin in rows of their own, and the flat clock check prints each SRAM clock pin against the top flip-flops' mean, 49.4 to 54.4 ps ahead at SS and 29.3 to 34.2 ps before the earliest top flip-flop.
+The clock-latency table of the hand-off gives the top's 6,291 flip-flops and each SRAM clock pin in rows of their own, and the flat clock check prints each SRAM clock pin against the top flip-flops' mean, 42.8 to 59.2 ps ahead at SS and 31.8 to 48.2 ps before the earliest top flip-flop.
 
 Flat timing
 ~~~~~~~~~~~
@@ -528,27 +531,27 @@ Flat timing
      - Worst hold
    * - ``func``
      - SS
-     - +34.0 ps
-     - +22.2 ps
+     - +16.9 ps
+     - +30.1 ps
    * - ``func``
      - FF
-     - +153.8 ps
-     - +10.4 ps
+     - +153.4 ps
+     - +10.2 ps
    * - ``shift``
      - SS
-     - +485.3 ps, the ``rst_n`` bound
-     - +31.6 ps
+     - +498.3 ps, the ``rst_n`` bound
+     - +30.1 ps
    * - ``shift``
      - FF
-     - +649.5 ps, the ``rst_n`` bound
-     - +11.5 ps
+     - +656.6 ps, the ``rst_n`` bound
+     - +10.2 ps
 
-The table comes from flat timing of r28, with each partition as its routed netlist and the extractions of both levels joined at the partition pins. Release 1.5 gave +28.3, +34.4, +162.3 and +8.7 ps in ``func`` (run r23). The worst setup path at SS in ``func`` runs from ``unload_ready`` into ``u_top.u_unload.unload_data[25]``, inside the top. The worst hold path at FF in ``func`` runs from ``load_valid`` into ``u_top.u_load.beat[45]``, also inside the top. Next to it at +11.5 ps, and worst in ``shift`` at FF, is a scan path inside each partition, from ``u_lanes.g_lane[6].old[6]`` into the scan input of ``u_lanes.g_lane[6].old[8]``, which the partition's own sign-off finds at +11.5 ps as well.
+The table comes from flat timing of r30, with each partition as its routed netlist and the extractions of both levels joined at the partition pins. Release 1.5 gave +28.3, +34.4, +162.3 and +8.7 ps in ``func`` (run r23). The worst setup path at SS in ``func`` lies inside each partition, from ``u_lanes.flow[1]`` into ``u_lanes.g_lane[2].product[16]``, which the partition's own sign-off finds at +16.9 ps as well. The worst inside the top follows at +20.4 ps, from ``load_valid`` into the enable of the clock gate ``u_top.u_permutation.u_best_gate``. The worst hold path at FF in both modes is a scan path inside each partition, from ``u_lanes.flow[3]`` into the scan input of ``u_lanes.flow[2]``, which the partition's own sign-off finds at +10.2 ps as well.
 
 Port budgets
 ~~~~~~~~~~~~
 
-Tile port delays count from the mean clock arrival at the top's registers, 333.4 ps after the ``clk`` pin at SS and 194.5 ps at FF, and 401.7 ps and 237.3 ps for ``ring_clk`` (sign-off report of the tile, r28). A chip that times the ports from the clock pin adds this arrival. The arrival moves with the tree, so the chip's view of the budgets follows the tile's timing views rather than a fixed figure.
+Tile port delays count from the mean clock arrival at the top's registers, 324.2 ps after the ``clk`` pin at SS and 192.4 ps at FF, and 379.4 ps and 231.2 ps for ``ring_clk`` (sign-off report of the tile, r30). A chip that times the ports from the clock pin adds this arrival. The arrival moves with the tree, so the chip's view of the budgets follows the tile's timing views rather than a fixed figure.
 
 The package holds one constraint file for each level and mode, ``qap_tile_func.sdc`` and ``qap_tile_shift.sdc`` for the tile and ``qap_part_func.sdc`` and ``qap_part_shift.sdc`` for the partition. Each file stands alone. It holds only SDC commands with literal numbers and object names, sources no script and needs nothing from the installation, so any timer that reads SDC takes it with the level's netlist, Liberty and SPEF.
 
@@ -558,7 +561,7 @@ The package's check reads each file again with the installation hidden. It fails
 
 The sign-off times each corner in a session of its own, in which the procedure picks the register nearest the mean at that corner alone. A port's slack under the package's files can differ from the sign-off's by the difference between the arrivals of the two registers.
 
-The last column comes from the package's budget table of r28, section Tile ports, in the functional mode.
+The last column comes from the package's budget table of r30, section Tile ports, in the functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -570,19 +573,19 @@ The last column comes from the package's budget table of r28, section Tile ports
    * - ``load_valid``, ``load_data``
      - clk
      - 450 ps
-     - +37.9 ps, +15.3 ps
+     - +20.1 ps, +18.4 ps
    * - ``load_ready``
      - clk
      - 450 ps
-     - +117.3 ps, +77.2 ps
+     - +103.5 ps, +73.2 ps
    * - ``unload_ready``
      - clk
      - 450 ps
-     - +22.5 ps, +21.3 ps
+     - +35.8 ps, +16.5 ps
    * - ``unload_valid``, ``unload_data``
      - clk
      - 450 ps
-     - +99.1 ps, +63.0 ps
+     - +90.3 ps, +62.1 ps
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - clk
      - 450 ps
@@ -590,11 +593,11 @@ The last column comes from the package's budget table of r28, section Tile ports
    * - ``ring_in_*``
      - ring_clk
      - 5.0 ns
-     - +4,640.1 ps, +44.5 ps
+     - +4,667.6 ps, +36.4 ps
    * - ``ring_out_*``
      - ring_clk
      - 5.0 ns
-     - +4,726.0 ps, +84.1 ps
+     - +4,725.0 ps, +79.7 ps
    * - ``scan_ring_in``, ``scan_ring_out``
      - ring_clk
      - 5.0 ns
@@ -608,12 +611,12 @@ The last column comes from the package's budget table of r28, section Tile ports
      - static in each mode
      -
 
-At 0.8 ns a stream port keeps 320 ps inside the tile, so a stream input drives only an enable or a select and every stream output comes straight from a register (the Cassis-QAP specification, section Port budgets). The budget table does not list the tile's scan ports. The tile's sign-off times each of them against its budget in both modes, and flat timing of r28 reaches the tile's ``scan_out`` pins with 98.6 ps or more of setup at SS.
+At 0.8 ns a stream port keeps 320 ps inside the tile, so a stream input drives only an enable or a select and every stream output comes from a register (the Cassis-QAP specification, section Port budgets). The data outputs come straight from their registers, and ``load_ready`` and ``unload_valid`` pass one gate, which takes them low with the top's synchronized core reset (section Resets). The budget table does not list the tile's scan ports. The tile's sign-off times each of them against its budget in both modes, and flat timing of r30 reaches the tile's ``scan_out`` pins with 90.7 ps or more of setup at SS.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every ``bcast`` and ``ret`` bit is registered on both sides of the partition boundary, and the parent's boundary flip-flops share the partition's clock arrival. One cycle of 800 ps less 30 ps of uncertainty holds both halves, which the partition's constraints split as below (the Cassis-QAP specification, section Port budgets). Delays count from the partition's mean register clock. The results come from the package's budget table of r28, section Partition ports, in the functional mode. The partition side is the routed partition alone, and the top side is the routed tile with the partition as its abstract, worst over the four instances. Each figure is the worst over the ports of its row.
+Every ``bcast`` and ``ret`` bit is registered on both sides of the partition boundary, and the parent's boundary flip-flops share the partition's clock arrival. One cycle of 800 ps less 30 ps of uncertainty holds both halves, which the partition's constraints split as below (the Cassis-QAP specification, section Port budgets). Delays count from the partition's mean register clock. The results come from the package's budget table of r30, section Partition ports, in the functional mode. The partition side is the routed partition alone, and the top side is the routed tile with the partition as its abstract, worst over the four instances. Each figure is the worst over the ports of its row.
 
 .. list-table::
    :header-rows: 1
@@ -630,70 +633,70 @@ Every ``bcast`` and ``ret`` bit is registered on both sides of the partition bou
      - 490 ps in
      - 40 ps
      - 280 ps
-     - +138.9 ps, +15.5 ps
-     - +147.3 ps, +72.8 ps
+     - +145.2 ps, +17.9 ps
+     - +206.9 ps, +69.3 ps
    * - ``scan_in``
      - clk
      - 490 ps in
      - 0 ps
      - 280 ps
-     - +92.4 ps, +15.5 ps
-     - +250.1 ps, +107.1 ps
+     - +56.8 ps, +22.3 ps
+     - +268.0 ps, +107.5 ps
    * - ``ret_valid``, ``ret_data``
      - clk
      - 490 ps out
      - 0 ps
      - 280 ps
-     - +141.9 ps, +40.6 ps
-     - +384.3 ps, +45.2 ps
+     - +136.7 ps, +40.8 ps
+     - +375.0 ps, +45.2 ps
    * - ``scan_out``
      - clk
      - 600 ps out
      - 0 ps
      - 170 ps
-     - +46.5 ps, +42.4 ps
-     - +114.4 ps, +64.9 ps
+     - +16.5 ps, +48.9 ps
+     - +93.8 ps, +76.7 ps
    * - ``ring_in_*``, ``scan_ring_in``
      - ring_clk
      - 6,000 ps in
      - 0 ps
      - 3,970 ps
-     - +3,801.1 ps, +16.2 ps
-     - +4,640.1 ps, +44.5 ps
+     - +3,802.0 ps, +15.4 ps
+     - +4,667.6 ps, +36.4 ps
    * - ``ring_out_*``, ``scan_ring_out``
      - ring_clk
      - 6,000 ps out
      - 0 ps
      - 3,970 ps
-     - +3,797.0 ps, +47.3 ps
-     - +4,726.0 ps, +45.9 ps
+     - +3,799.9 ps, +47.1 ps
+     - +4,721.9 ps, +54.2 ps
    * - ``rst_n``
      - none
      - 400 ps of the tile's 800 ps
      -
      - 400 ps to the synchronizer
-     - +342.7 ps
-     - +655.9 ps
+     - +339.2 ps
+     - +665.6 ps
    * - ``ring_rst_n``
      - none
      - 3,000 ps of the tile's 5,000 ps
      -
      - 2,000 ps to the synchronizer
-     - +1,940.9 ps
-     - +4,644.4 ps
+     - +1,939.3 ps
+     - +4,551.1 ps
    * - ``part_id``
      - none
      - tied in the parent
      -
      - 1,000 ps
-     - +467.1 ps
+     - +311.9 ps
      -
 
 ``bcast_data[91:84]`` reach no register in the partition and ``ret_data[63]`` is read by nothing at the top, so those pins are not timed. For a parent that places the partition, the split means the following.
 
 - The parent drives each partition's ``clk`` pin early by the partition's insertion, which is budgeted at 200 ps within 25 ps at SS and which the partition's timing views carry as built. Its ``ring_clk`` budget is 150 ps.
 - The parent has 490 ps from the partition's mean register clock to bring a ``bcast`` or ``scan_in`` bit to the pin, and 490 ps from then on to take a ``ret`` bit from the pin into its register. A ``scan_out`` bit leaves the partition's last scan flip-flop, stitched beside its pin, with 600 ps for the parent, which in the tile holds 150 ps of top wire and the tile's own 450 ps.
-- The partition's hold on ``bcast`` is closed only for bits that arrive 40 ps or more after its mean register clock at FF. In the tile of r28 the earliest arrival is 51.4 ps, at ``u_part0/bcast_data[87]`` (the flow's final report of the tile at FF), a pin that reaches no register, so the bits that the partition reads arrive no sooner. A parent that brings a ``bcast`` bit in earlier sees its hold check against the partition's view fail and repairs it on its own side.
+- The partition's hold on ``bcast`` is closed only for bits that arrive 40 ps or more after its mean register clock at FF. In the tile of r30 the earliest arrival of a ``bcast`` or ``scan_in`` bit is 55.2 ps, at ``u_part2/scan_in[0]`` (the flow's final report of the tile at FF), so no ``bcast`` bit arrives sooner. A parent that brings a ``bcast`` bit in earlier sees its hold check against the partition's view fail and repairs it on its own side.
 - ``scan_in``, ``ret`` and the ring ports assume 0 ps on the early side.
 - A ring word moves from one station to the next in one 10 ns cycle. Each partition keeps 3,970 ps on each side, which leaves 2,000 ps of wire between neighbours.
 - The parent's wire from its reset pins to the partition's has 400 ps for ``rst_n`` and 3,000 ps for ``ring_rst_n``. ``part_id`` is tied to the instance's number.
@@ -701,7 +704,7 @@ Every ``bcast`` and ``ret`` bit is registered on both sides of the partition bou
 Resets
 ------
 
-Both resets are active low and may be asserted and released at any time. Each level takes each reset through its own two-stage synchronizer, so both edges act synchronously inside, and the top and the partitions may act one clock edge apart. In test mode the synchronizers hold both resets released. The first cycles after release, such as ``load_ready`` from the fourth ``clk`` edge after ``rst_n`` rises and the first ring word that a station serves, are given in the Cassis-QAP interface note, section Resets.
+Both resets are active low and may be asserted and released at any time. Each level takes each reset through its own two-stage synchronizer, so both edges act synchronously inside, and the top and the partitions may act one clock edge apart. In test mode the synchronizers hold both resets released. The first cycles after release, such as ``load_ready`` from the fourth ``clk`` edge after ``rst_n`` rises and the first ring word that a station serves, are given in the Cassis-QAP interface note, section Resets. When ``rst_n`` falls, ``load_ready`` and ``unload_valid`` are low from the second rising ``clk`` edge after the fall, or the third if the synchronizer resolves late. The stream logic behind them takes its reset one edge later, so no beat moves at the edge at which that logic takes it. A register access that either reset meets is done whole or not at all.
 
 .. list-table::
    :header-rows: 1
@@ -719,7 +722,7 @@ Both resets are active low and may be asserted and released at any time. Each le
      - ring words in flight and accesses in progress cleared, register contents kept
      - 5,000 ps, no hold check
 
-The ``rst_n`` bound keeps the release at the top and at the four partitions within one ``clk`` edge of each other. In flat timing of r28, ``rst_n`` reaches the five synchronizer inputs of both levels 150.7 to 283.8 ps after the pin at SS, and the bound is met with 485.3 ps to spare. The ``ring_rst_n`` bound is met with 4,644.4 ps to spare (budget table of r28).
+The ``rst_n`` bound keeps the release at the top and at the four partitions within one ``clk`` edge of each other. In flat timing of r30, ``rst_n`` reaches the five synchronizer inputs of both levels 140.2 to 268.6 ps after the pin at SS, and the bound is met with 498.3 ps to spare. The ``ring_rst_n`` bound is met with 4,551.1 ps to spare (budget table of r30).
 
 The chip guarantees the following for both resets.
 
@@ -760,11 +763,11 @@ Scan
    * - ring
      - ``scan_ring_in`` to ``scan_ring_out``
      - ring_clk
-     - 311 in the top, then ``u_part0`` to ``u_part3`` with 301 each
-     - 1,515
+     - 309 in the top, then ``u_part0`` to ``u_part3`` with 301 each
+     - 1,513
      - inverted
 
-All 28,774 scan flip-flops of the tile are on these nine chains, the 364 ``clk`` spare flip-flops and the 40 ring spare flip-flops among them. The lengths and inversions were measured by shifting through every chain of the routed netlists in r28, with no mismatch. ASAP7's scan flip-flops have only an inverted output, so a chain inverts when it holds an odd number of them. The top's 6,291 ``clk`` flip-flops no longer divide evenly over the eight chains, so chains 0, 2 and 4 are one flip-flop longer than in release 1.5 and do not invert.
+All 28,772 scan flip-flops of the tile are on these nine chains, the 364 ``clk`` spare flip-flops and the 38 ring spare flip-flops among them. The lengths and inversions were measured by shifting through every chain of the routed netlists in r30, with no mismatch. ASAP7's scan flip-flops have only an inverted output, so a chain inverts when it holds an odd number of them. The top's 6,291 ``clk`` flip-flops do not divide evenly over the eight chains, so chains 0, 2 and 4 are one flip-flop longer than the others and do not invert.
 
 We set up the shift mode as follows.
 
@@ -840,7 +843,7 @@ The router loads a problem and takes the results over two 64-bit valid/ready str
 Spare cells
 -----------
 
-Both levels carry spare cells in their base layers, so that a fault found after the base masks are made can be fixed by changing metal and via masks alone (the Cassis-QAP specification, sections Spare cells and Ring clock spares). A spare gate's inputs are tied and its output drives nothing, and a spare flip-flop holds its tied D, until an ECO joins the spare to the design. Spares come in clusters of two kinds, each cluster with its own tie cells. A ``clk`` cluster holds 17 RVT cells for fixes in the core. A ``ring_clk`` cluster holds 9 RVT cells for fixes in a ring station, whose new state must be clocked by ``ring_clk``. The partition holds 29 ``clk`` clusters and 3 ring clusters and the top 66 and 8, so the tile holds 182 and 20 with its four partitions. The table gives the counts of the spare check on the routed levels of r28, where the top's column leaves out the partitions.
+Both levels carry spare cells in their base layers, so that a fault found after the base masks are made can be fixed by changing metal and via masks alone (the Cassis-QAP specification, sections Spare cells and Ring clock spares). A spare gate's inputs are tied and its output drives nothing, and a spare flip-flop holds its tied D, until an ECO joins the spare to the design. Spares come in clusters of two kinds, each cluster with its own tie cells. A ``clk`` cluster holds 17 RVT cells for fixes in the core. A ``ring_clk`` cluster holds 9 RVT cells for fixes in a ring station, whose new state must be clocked by ``ring_clk``. The partition holds 29 ``clk`` clusters and 3 ring clusters and the top 66 and 7, so the tile holds 182 and 19 with its four partitions. The table gives the counts of the spare check on the routed levels of r30, where the top's column leaves out the partitions.
 
 .. list-table::
    :header-rows: 1
@@ -854,12 +857,12 @@ Both levels carry spare cells in their base layers, so that a fault found after 
      - 2
      - 1
      - 61
-     - 140
+     - 139
    * - ``NOR2x1_ASAP7_75t_R``
      - 2
      - 1
      - 61
-     - 140
+     - 139
    * - ``OAI21x1_ASAP7_75t_R``
      - 1
      - 0
@@ -874,12 +877,12 @@ Both levels carry spare cells in their base layers, so that a fault found after 
      - 2
      - 1
      - 61
-     - 140
+     - 139
    * - ``INVx1_ASAP7_75t_R``
      - 4
      - 2
      - 122
-     - 280
+     - 278
    * - ``BUFx2_ASAP7_75t_R``
      - 1
      - 0
@@ -889,27 +892,27 @@ Both levels carry spare cells in their base layers, so that a fault found after 
      - 2
      - 2
      - 64
-     - 148
+     - 146
    * - ``TIELOx1_ASAP7_75t_R``
      - 1
      - 1
      - 32
-     - 74
+     - 73
    * - ``TIEHIx1_ASAP7_75t_R``
      - 1
      - 1
      - 32
-     - 74
+     - 73
    * - all
      - 17 cells, 1.969 um2
      - 9 cells, 1.210 um2
      - 520 cells, 60.7 um2
-     - 1,194 cells, 139.6 um2
+     - 1,185 cells, 138.4 um2
 
-In the partition the spares take 1.92% of its 3,165.9 um2 of standard cells, 1.80% in ``clk`` clusters and 0.11% in ring clusters. At the top they take 2.87% of 4,856.1 um2, 2.68% and 0.20%. The specification holds both kinds together between 1% and 3% (section Amount and reach).
+In the partition the spares take 1.91% of its 3,175.6 um2 of standard cells, 1.80% in ``clk`` clusters and 0.11% in ring clusters. At the top they take 2.84% of 4,877.5 um2, 2.66% and 0.17%. The specification holds both kinds together between 1% and 3% (section Amount and reach).
 
 - Instances of a ``clk`` cluster are named ``spare_N_CELL``, where N is the cluster's index in its level and CELL one of ``sdf0``, ``sdf1``, ``ao0``, ``ao1``, ``xor0``, ``oai0``, ``nand0``, ``nand1``, ``nor0``, ``nor1``, ``buf0``, ``inv0`` to ``inv3``, ``tie_low`` and ``tie_high``. Instances of a ring cluster are named ``spare_ring_N_CELL``, with CELL one of ``sdf0``, ``sdf1``, ``ao0``, ``nand0``, ``nor0``, ``inv0``, ``inv1``, ``tie_low`` and ``tie_high``. N counts from 0 in each kind. The tie nets are ``spare_N_low`` and ``spare_N_high``, or ``spare_ring_N_low`` and ``spare_ring_N_high``. In the tile a partition's spares carry the instance's name, such as ``u_part2/spare_7_nand0`` or ``u_part2/spare_ring_1_sdf0``.
-- The spares are fixed in place. The hand-off package's spare-cell tables give every cluster's center and clock in each level, and the partition's clusters in each of the four instances in tile coordinates. Every cluster of both levels is complete. Each register lies within 20 um of a complete cluster of its own clock domain, at most 16.2 um for ``clk`` and 14.6 um for ``ring_clk`` in the partition, and 15.7 um and 15.3 um at the top (spare check of r28).
+- The spares are fixed in place. The hand-off package's spare-cell tables give every cluster's center and clock in each level, and the partition's clusters in each of the four instances in tile coordinates. Every cluster of both levels is complete. Each register lies within 20 um of a complete cluster of its own clock domain, at most 15.7 um for ``clk`` and 13.6 um for ``ring_clk`` in the partition, and 15.8 um and 14.7 um at the top (spare check of r30).
 - The four partition instances are one layout and hold the same spares. A partition ECO therefore changes all four alike, and must be correct in each of them, whatever its ``part_id``.
 - An ECO cuts a spare's tie wire and joins the spare to nets within 20 um. A ``clk`` spare flip-flop is clocked from the ungated ``clk`` and sits on a ``clk`` chain. A ring spare flip-flop is clocked from the ungated ``ring_clk`` and sits on the ring chain. An ECO changes only a spare flip-flop's D and its functional loads, and its QN keeps feeding the next scan input, so the clock trees and the chains stay as built. A register that the RTL would put behind a clock gate takes a spare flip-flop with its cluster's AO22 as its hold select.
 - An ECO that uses a ring spare takes its inputs from the ring domain alone, so the clock crossings stay those that the sign-off allows. A ``clk`` spare cannot take new state of the ring domain, since its output would cross into that domain outside those crossings.
@@ -921,7 +924,7 @@ What stays unanalysed
 ---------------------
 
 - Crosstalk delay and glitch noise. The router's buffering against crosstalk is off at both levels, since no limit asks for it and the sign-off does not judge crosstalk. The extraction of the assembled tile covers coupling capacitance in timing, but no noise analysis was run.
-- The capture mode. Only the functional and shift modes are timed, and a capture mode (``test_mode`` 1, ``scan_en`` 0) has no constraints. No fault figure was taken, since the sign-off's fault check does not apply to either level in r28.
+- The capture mode. Only the functional and shift modes are timed, and a capture mode (``test_mode`` 1, ``scan_en`` 0) has no constraints. No fault figure was taken, since the sign-off's fault check does not apply to either level in r30.
 - Chip wires over the tile on M8 and M9 between the grid straps, since both levels were built and timed with nothing above the tile's own grid.
 - The macros' corners. The register files and SRAMs have typical views only, so their timing rests on those views with a 10% derate, and power and IR drop rest on the stated macro power. These figures are estimates.
 - Flat timing in sign-off joins the two levels' extractions at the partition pins. The extraction of the assembled tile is a separate run and not part of the sign-off. On the layouts of r28 it read setup at SS 2.5 ps lower and moved no verdict (run record r26).
@@ -932,7 +935,7 @@ What chip integration checks
 
 - The tile is placed in R0, MX, MY or R180 only.
 - ``clk`` and ``ring_clk`` are driven at least as hard as the modelled driver, with transitions no slower than those in section Clocks, and the chip times the tile with its timing views, which carry the clock insertion.
-- Coupling from chip wiring onto the tile's clock nets stays within the 15.0 ps left of the ``clk`` skew limit, and the tile's tree is kept as built.
+- Coupling from chip wiring onto the tile's clock nets stays within the 29.3 ps left of the ``clk`` skew limit, and the tile's tree is kept as built.
 - The stream and scan ports meet 450 ps outside the tile and the ring ports 5.0 ns, counted from the tile's mean register clock, and the chip holds every input steady until that clock at FF.
 - Both resets meet section Resets, and ``scan_en`` and ``test_mode`` are static in each mode, with ``clk`` at 10 ns in shift.
 - The chip's M9 grid continues the tile's straps at the same positions, and the drop of the chip grid adds to the tile's 1.14% within the chip's supply budget.

@@ -66,22 +66,34 @@ The lock check of ``signoff run`` compares the checkout's limits and locked file
 Open items
 ----------
 
-Nothing is pending in release 2.0, and its release run r29 missed no target. These items are weak or not analysed:
+Nothing is pending on the main line, and its run r30 missed no target (section Main line after release 2.0). These items are weak or not analysed:
 
-- The clk skew across both levels is 85.0 ps of the 100 ps limit, which leaves 15.0 ps to chip integration. The SRAMs are clocked 49 to 54 ps ahead of the top's mean register arrival where the intended lead is 40 ps, and the top's registers in the east channel arrive up to 31 ps after it (run records r25 and r28; integration notes, section SRAM clocks).
-- The top's spare area is 2.87% of its standard cells, 0.13 points under the 3% bar (run record r28).
-- The spare reach has 3.8 um of margin to the 20 um bar for the partition's ``clk`` registers and 4.3 um at the top, and 5.4 um and 4.7 um for the ``ring_clk`` registers. The spares are fixed once legalized, so a later re-placement that moves registers far shows only in the spare check, which fails then (design review, row W8).
+- The clk skew across both levels is 70.7 ps of the 100 ps limit, which leaves 29.3 ps to chip integration. The SRAMs are clocked 43 to 59 ps ahead of the top's mean register arrival where the intended lead is 40 ps (run record r30; integration notes, section SRAM clocks).
+- The top's spare area is 2.84% of its standard cells, 0.16 points under the 3% bar (run record r30).
+- The spare reach has 4.3 um of margin to the 20 um bar for the partition's ``clk`` registers and 4.2 um at the top, and 6.4 um and 5.3 um for the ``ring_clk`` registers. The spares are fixed once legalized, so a later re-placement that moves registers far shows only in the spare check, which fails then (design review, row W8).
 - No mutant of the sign-off's draws falls in the logic of ``FROZEN``. The bench's targeted mutants of that logic were caught in release 1.5, except three that no port shows (run record r23). The project's equivalence proofs run with registers free, so the value of ``FROZEN`` after reset rests on the four-state reset test, which reads it from the RTL and from the routed netlist.
-- At a release only the design's own bench counts. Partition mutant 96 (``finalize_site`` set in reset) survives there and is caught by the extra bench ``part_ports_tb``. The tile's survivors 21 and 98 are argued from the RTL in the mutant note.
+- At a release only the design's own bench counts. Partition mutant 97 (``finalize_site`` set in reset) survives there and is caught by the extra bench ``part_ports_tb``. The tile's survivors 21, 98 and 105 are argued from the RTL in the mutant note, and 105 also survives the ring station unit bench.
 - The tile's rehearsal sign-off takes the base partition's views, since the partition's rehearsal changes nothing at its ports. A real partition ECO brings new partition views and a new tile sign-off with it.
-- A net that an ECO draws again must lie on M4 or below in the base. In release 2.0, 7.2% of the partition's register D nets and 17.1% of the top's reach M5 or above, against 6.4% and 15.8% in release 1.4. A fix on such a net keeps its old wire or adds masks. The top's 195 scan links that touch a ``clk`` spare carry 154 buffers and inverters, and its 24 links that touch a ring spare 24 more (run record r29, section Nets that an ECO can draw again; design review, row W14).
-- The sign-off times an output budget from a reference register near the mean clock arrival, which gives each partition output 18.4 ps more than counting from the mean at SS and 9.4 ps at FF. Counted from the mean, every output still meets its budget, with 27.6 ps of setup and 31.3 ps of hold left (run record r26).
-- Placed at SS before setup repair, 2 endpoints of the broadcast's DATA beat fail in the clean build r28, by 1.6 ps at worst, and the flow's repair closes them (run record r26).
+- A net that an ECO draws again must lie on M4 or below in the base. In r30, 7.1% of the partition's register D nets and 15.4% of the top's reach M5 or above, against 7.2% and 17.1% in release 2.0, and the partition's tie net ``spare_2_low`` reaches M5. A fix on such a net keeps its old wire or adds masks. The top's 189 scan links that touch a ``clk`` spare carry 135 buffers and inverters, and its 21 links that touch a ring spare 14 more (run record r30, section ECO reach; design review, row W14).
+- The sign-off times an output budget from a reference register near the mean clock arrival. On the layouts of release 2.0 this gave each partition output 18.4 ps more than counting from the mean at SS and 9.4 ps at FF (run record r26). That analysis was not repeated on r30, where the flow's own report reads -9.3 ps at the partition's ``scan_out[1]`` and the sign-off +19.5 ps.
+- The hand-off constraint files take one reference register for each clock, nearest the mean at SS and FF together. The sign-off reads each corner in a session of its own and may take another register there, so a port's slack under the package's files can differ from the sign-off's by a few tenths of a picosecond, at most 0.92 ps on the layouts of r30 (integration notes, section Port budgets).
+- Placed at SS before setup repair, 22 endpoints of the top in 6 classes fail in r30, by 36.1 ps at worst on the evaluation's return sum, and the flow's repair closes them.
 - One extraction of the assembled tile reads setup at SS 2.5 ps lower than flat timing's joined extractions in r28, and moves no verdict (run record r26). It is not part of ``make signoff``. There are no capture-mode constraints, and M8/M9 chip wiring over the tile is not analysed.
 - The partition unit bench ``part_tb`` sends a SITES right after a TRIAL only when the first anneal's last trial is rejected, which one of its three seeds shows. It still reads signals inside the partition.
 - Macro paths, power and IR drop rest on typical-only views and the stated macro power, so those figures are estimates.
 - The router's buffering against crosstalk is off. No limit asks for it and the sign-off does not judge crosstalk. Glitch noise is not analysed.
 - The sign-off's own RTL comparison leaves product bits in the partition and the top resting on random cycles. The equivalence proofs of both routed netlists in ``make signoff`` cover them.
+
+Main line after release 2.0
+---------------------------
+
+The main line mends three faults of release 2.0 and is signed off in run r30 on commit 44370e8. It is not released. A user of release 2.0 sees these faults:
+
+- A register read met by ``rst_n`` after the register bank served it can return DONE with 0x00000000, and a write met by ``ring_rst_n`` can reach the register bank with some address and data bits cleared, when ``clk`` runs slow. The read was seen with ``clk`` at 2.5 to 5 ns and the write at 8 and 12 ns.
+- A load or result beat can move at the edge at which the stream logic takes the core reset, so the router counts a beat that the tile never takes.
+- The package's constraint files source the sign-off installation by its path, so on a machine without it their read stops before any port delay is set.
+
+On the main line the ring station's held fields take no reset, ``load_ready`` and ``unload_valid`` fall a cycle ahead of the stream logic's reset, and the package holds stand-alone constraint files that a check reads back with the installation hidden (interface note, section Resets; integration notes, section Changes from release 2.0). Both levels were laid out again from the changed RTL with the flow of release 2.0. ``make signoff`` passed 18 of 18 steps in 80 min 29 s, the release bars passed on both levels, and the figures are in run record r30.
 
 Release 2.0
 -----------

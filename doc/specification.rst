@@ -410,7 +410,7 @@ Clock budgets
 Port budgets
 ~~~~~~~~~~~~
 
-Tile ports count from the mean clock arrival at the registers: 450 ps each way for ``load_*`` and ``unload_*``, and 5.0 ns each way for ``ring_in_*`` and ``ring_out_*``, with a BUFx2 driver and a 5 fF load. At 0.8 ns the stream ports leave 320 ps inside the tile, from the pin to the first register and from the last register to the pin, against 520 ps at 1.0 ns. A stream port therefore drives only an enable or a select, and every stream output comes straight from a register.
+Tile ports count from the mean clock arrival at the registers: 450 ps each way for ``load_*`` and ``unload_*``, and 5.0 ns each way for ``ring_in_*`` and ``ring_out_*``, with a BUFx2 driver and a 5 fF load. At 0.8 ns the stream ports leave 320 ps inside the tile, from the pin to the first register and from the last register to the pin, against 520 ps at 1.0 ns. A stream port therefore drives only an enable or a select, and every stream output comes from a register. The data outputs come straight from theirs, and ``load_ready`` and ``unload_valid`` pass one gate that takes them low with the synchronized core reset.
 
 Every ``bcast`` and ``ret`` bit is registered on both sides of the partition boundary, and the top's boundary flip-flops share the partitions' clock arrival. One cycle of 800 ps less 30 ps of uncertainty holds both halves, 770 ps against 970 ps at 1.0 ns. In the tile routed at 0.8 ns (run r14), ``u_part0/bcast_data[12]`` arrives about 389 ps after the partition's reference clock, which is the top's clock-to-output, its repeaters and up to 250 um of wire to an outer partition. Inside, the partition uses 158 ps for ``bcast`` (99 ps of it hold buffers, at a minimum input delay of 0 ps) and 110 ps for ``ret``. We split the 770 ps as 490 ps outside and 280 ps inside, for ``bcast``, ``scan_in`` and ``ret`` alike. Nothing at the top stops at the partition pin, so the top's share is judged by flat timing across both levels, and the budget table of the hand-off gives each side's use.
 
@@ -567,9 +567,9 @@ The ring path carries 16 data bits through a pass-through register stage, so a d
 The ring registers stand in the stations and not over the whole level, so the ring clusters cover the registers themselves rather than the area. Their centers after global placement are covered by sites within the same design reach of 13 um, each taken greedily as the candidate that covers the most registers still uncovered. The candidates are the ``clk`` clusters' candidate sites kept 3 um from every ``clk`` site, so that the two kinds legalize apart. The cover is made over all candidates and again over those that cover the westmost uncovered register, and the cover with fewer sites is kept, since along the top's long station the second needs fewer.
 
 - In the partition the 295 ring registers span 29 um by 15 um at the north-east corner, whose diagonal extents of 34 um and 42 um two 13 um diamonds cannot cover. Three clusters are placed, which is the least, for 3.6 um2.
-- At the top the 295 ring registers (the station and the ring reset synchronizer) spread 186 um along the logic band and 24 um across it. Eight clusters are placed, for 9.7 um2, where at least seven are needed, since seven of the registers lie more than 26 um from each other.
+- At the top the 295 ring registers (the station and the ring reset synchronizer) spread 186 um along the logic band and 24 um across it. Seven clusters are placed, for 8.5 um2, which is the least, since seven of the registers lie more than 26 um from each other (run r30).
 
-The 3% bar covers both kinds. At the top the 66 ``clk`` clusters take 130.0 um2. Against release 1.4's routed top of 4,835.7 um2 (run r21), 3% leaves 15.1 um2, room for twelve ring clusters, and the eight take the share to 2.88%. A ring cluster of the ``clk`` content (1.969 um2) would allow seven, one short of the cover. On the routed 2.0 layouts both kinds take 2.87% of the top's 4,856.1 um2 and 1.92% of the partition's 3,165.9 um2, and the worst reach is 15.3 um for the top's ring registers and 14.6 um for the partition's (run r28).
+The 3% bar covers both kinds. At the top the 66 ``clk`` clusters take 130.0 um2. Against release 1.4's routed top of 4,835.7 um2 (run r21), 3% leaves 15.1 um2, room for twelve ring clusters. A ring cluster of the ``clk`` content (1.969 um2) would allow seven, which leaves no room for a cover that a placement stretches to eight, as release 2.0's did (run r28). On the routed layouts of run r30 both kinds take 2.84% of the top's 4,877.5 um2 and 1.91% of the partition's 3,175.6 um2, and the worst reach is 14.7 um for the top's ring registers and 13.6 um for the partition's.
 
 Amount and reach
 ~~~~~~~~~~~~~~~~
@@ -582,7 +582,7 @@ Every ``clk`` register of a level must lie within 20 um of a complete ``clk`` cl
 - The standard-cell area to cover reaches to the core's edge and to the halos. It is sampled every 1 um, and the samples that no site covers get clusters of their own: from the south-west, the uncovered sample gets the site within reach that covers the most uncovered samples. Where the standard-cell area of the sample's row is narrower than a reach, the site must cover that row from one side to the other, so that a channel gets one column of clusters.
 - The top's standard-cell area is the logic band between the SRAM columns and the four channels, where its boundary registers and repeaters stand.
 
-This gives 29 clusters in the partition and 66 at the top, where each of the four channels takes a column of five or six. The greedy pass places three pairs of sites 1 um apart at the channels' north ends, which costs three clusters of area but no reach. With 1.969 um2 a cluster, the partition's spares are 57.1 um2, 1.81% of its 3,148.9 um2 of standard cells, and the top's 129.9 um2, 2.69% of 4,835.7 um2 (run r21). The 2.0 base places the same counts again, with 1.80% and 2.68% for the ``clk`` clusters (run r28). Each instance of the partition holds the same spares, since the four are one layout. A partition ECO therefore changes all four instances alike, and must be correct in each, whatever its ``part_id``.
+This gives 29 clusters in the partition and 66 at the top, where each of the four channels takes a column of five or six. The greedy pass places three pairs of sites 1 um apart at the channels' north ends, which costs three clusters of area but no reach. With 1.969 um2 a cluster, the partition's spares are 57.1 um2, 1.81% of its 3,148.9 um2 of standard cells, and the top's 129.9 um2, 2.69% of 4,835.7 um2 (run r21). The layouts of run r30 place the same counts again, with 1.80% and 2.66% for the ``clk`` clusters. Each instance of the partition holds the same spares, since the four are one layout. A partition ECO therefore changes all four instances alike, and must be correct in each, whatever its ``part_id``.
 
 Placement and names
 ~~~~~~~~~~~~~~~~~~~
@@ -611,7 +611,7 @@ Cell pins are on M1 inside the cells, and the router reaches them from M2 throug
 
 A metal-only ECO of either level is therefore six masks, the same six at both levels. A rerouted net draws new V1 vias and so new M1 landings, but these fall inside the pins, so the M1 mask stays as it was. The rehearsal shows it: the base and the rehearsal's GDS differ on V1, M2, V2, M3, V3 and M4 alone at both levels (run r21, XOR of every layer).
 
-A net that an ECO draws again must lie on M4 or below before the ECO too, or removing its old wire changes M5. In the routed layouts of release 2.0 (run r29, ``scripts/eco_net_layers.py`` on each level's routed DEF), 7.2% of the partition's register D nets and 9.2% of its register output nets reach M5, and at the top 17.1% and 16.2% reach M5 to M7, against 6.4%, 8.0%, 15.8% and 15.4% in run r21. Every spare tie net lies on M4 or below. A fix on such a net keeps the net's old wire and draws only the new branch to the spare's pin on M2 to M4, or adds that net's upper layers and vias to the masks that it changes. The partition's signal pins are on M4, so a fix at a partition port is drawn on the same six masks.
+A net that an ECO draws again must lie on M4 or below before the ECO too, or removing its old wire changes M5. In the routed layouts of run r30 (``scripts/eco_net_layers.py`` on each level's routed DEF), 7.1% of the partition's register D nets and 9.1% of its register output nets reach M5, and at the top 15.4% and 16.0% reach M5 to M7, against 6.4%, 8.0%, 15.8% and 15.4% in run r21. Every spare tie net lies on M4 or below except the partition's ``spare_2_low``, which reaches M5, so a fix that takes an input of cluster 2 off its tie-low changes M5 as well. A fix on such a net keeps the net's old wire and draws only the new branch to the spare's pin on M2 to M4, or adds that net's upper layers and vias to the masks that it changes. The partition's signal pins are on M4, so a fix at a partition port is drawn on the same six masks.
 
 Effects on other checks
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -4,39 +4,41 @@ Cassis-QAP is the quadratic-assignment annealing tile of a digital annealing acc
 
 ![qap_tile after routing at 0.8 ns](doc/pictures/qap_tile_routed.png)
 
-The tile routed at 0.8 ns (release 2.0, run r28): `u_part0` to `u_part3` in a row, with the SRAMs at the center.
+The tile routed at 0.8 ns (run r30): `u_part0` to `u_part3` in a row, with the SRAMs at the center.
 
 ## Status
 
-**Released: release 2.0**, signed off. Its release run r29 on commit `7618e4d`, in a fresh clone with an empty build folder, passed every step of `make signoff` with SIGNOFF PASS on `qap_part` and `qap_tile` and on the ECO rehearsal of each level, left the sign-off record unchanged, and gave SIGNOFF PASS on both levels at the release bars. `make ci` passed on the same commit. Release 2.0 is commit `4f761cd`, tag `v2.0`, which adds the run's record and changes only documents and an analysis script. Release 2.0 is a new base on every mask, with `FROZEN` in the RTL and spare cells in both clock domains. The figures below come from r29, whose layouts are those of the clean build r28.
+**Signed off, not released.** The main line mends three faults of release 2.0: a register access met by a reset of one clock domain is now done whole or not at all, `load_ready` and `unload_valid` fall a cycle before the stream logic takes its reset, and the hand-off package's constraint files read without the sign-off installation. Both levels were laid out again. Run r30, in a fresh clone of commit `44370e8` with an empty build folder, passed every step of `make signoff` with SIGNOFF PASS on `qap_part` and `qap_tile` and on the ECO rehearsal of each level, and recorded its figures. The release bars then gave SIGNOFF PASS on both levels on the same build. The commits after `44370e8` change only documents, run records and the committed hand-off tables and pictures. The figures below come from r30.
 
-| Target | Limit | Release 2.0 (r29) |
+The last release is 2.0 (commit `4f761cd`, tag `v2.0`), which has these three faults. The release notes give each release and how to rebuild it.
+
+| Target | Limit | Main line (r30) |
 |---|---|---|
-| Setup, every mode, SS, extracted | 0 | partition +46.0 ps, tile +23.2 ps, flat +34.0 ps |
-| Hold, every mode, SS and FF, extracted | 0 | partition +11.5 ps, tile +14.0 ps, flat +10.4 ps at FF |
+| Setup, every mode, SS, extracted | 0 | partition +16.9 ps, tile +21.2 ps, flat +16.9 ps |
+| Hold, every mode, SS and FF, extracted | 0 | partition +10.2 ps, tile +15.6 ps, flat +10.2 ps at FF |
 | Workload time at the core clock | at most 39,800 ns | 48,163 cycles, 38,530.4 ns |
 | Die area | partition 6,625 to 6,700 um2, tile 48,870 to 49,400 um2 | 6,692.3 um2, 49,362 um2 |
-| Power on the workload (estimates) | partition 35.6 mW, tile 171 mW | 29.83 mW, 142.52 mW |
+| Power on the workload (estimates) | partition 35.6 mW, tile 171 mW | 29.75 mW, 142.32 mW |
 | Trial that accepts nothing | at most 56 cycles | 45 |
 | Accepted swap, start to last rewritten entry | at most 184 cycles at L = 8 | 180 |
 | Accept decision to first rewritten entry, `u_part0` and `u_part3` | at most 11 cycles | 9 |
-| Partition clk insertion budget | 200 ps within 25 ps | 198.1 ps (own run), 183.4 to 207.7 ps (flat) |
-| Partition ring_clk insertion budget | 150 ps within 25 ps | 164.0 ps (own run), 159.0 to 163.2 ps (flat) |
-| clk insertion and skew across both levels, SS | at most 600 ps and 100 ps | 364.0 ps, 85.0 ps |
-| ring_clk insertion and skew across both levels, SS | at most 600 ps and 100 ps | 408.8 ps, 21.3 ps |
-| Hold buffers | under 10% of cell area | 2.0%, 4.7% |
-| SLVT share | at most 25% of cells | 9.1%, 8.8% |
-| Static IR drop | 1.0% partition, 2.0% top | 0.47%, 1.14% (estimates) |
-| Spare area, both clock domains | 1% to 3% of each level's standard cells | partition 1.92% (29 clk and 3 ring clusters), top 2.87% (66 and 8) |
-| Register to the nearest complete spare cluster of its domain | at most 20 um | partition 16.2 um (clk), 14.6 um (ring_clk); top 15.7 um, 15.3 um |
-| Mutants caught by the design's own bench (release bar) | at least 85% of all, 70% of control | partition 100%, 95%; tile 96.7%, 95% |
-| Partition starting utilization | 54% | 53.6% |
+| Partition clk insertion budget | 200 ps within 25 ps | 195.2 ps (own run), 181.2 to 197.4 ps (flat) |
+| Partition ring_clk insertion budget | 150 ps within 25 ps | 164.2 ps (own run), 159.9 to 162.5 ps (flat) |
+| clk insertion and skew across both levels, SS | at most 600 ps and 100 ps | 335.7 ps, 70.7 ps |
+| ring_clk insertion and skew across both levels, SS | at most 600 ps and 100 ps | 388.9 ps, 12.4 ps |
+| Hold buffers | under 10% of cell area | 2.5%, 5.3% |
+| SLVT share | at most 25% of cells | 4.3%, 9.2% |
+| Static IR drop | 1.0% partition, 2.0% top | 0.30%, 1.14% (estimates) |
+| Spare area, both clock domains | 1% to 3% of each level's standard cells | partition 1.91% (29 clk and 3 ring clusters), top 2.84% (66 and 7) |
+| Register to the nearest complete spare cluster of its domain | at most 20 um | partition 15.7 um (clk), 13.6 um (ring_clk); top 15.8 um, 14.7 um |
+| Mutants caught by the design's own bench (release bar) | at least 85% of all, 70% of control | partition 100%, 95%; tile 96.7%, 90% |
+| Partition starting utilization | 54% | 53.7% |
 | Outline | 5:1, channels at most 12 um | 496.8 x 99.36 um (partition 70.416 x 95.04 um), 10 um channels |
-| Placed cells | about 100,000 | 101,247 for the function and 3,274 spares |
-| Partition cells (L = 8) | about 21,000 | 15,303, 17,826 placed and 520 spares |
-| Top logic cells | about 16,000 | 23,213, 29,943 placed and 1,194 spares |
+| Placed cells | about 100,000 | 101,863 for the function and 3,265 spares |
+| Partition cells (L = 8) | about 21,000 | 15,354, 17,936 placed and 520 spares |
+| Top logic cells | about 16,000 | 23,409, 30,119 placed and 1,185 spares |
 
-The weak and unanalysed items of release 2.0 are listed in the release notes, section Open items.
+Nothing is pending. The weak and unanalysed items are listed in the release notes, section Open items, and in run record r30.
 
 ## Running
 
