@@ -12,7 +12,7 @@ Every target runs from the top of the checkout and writes into ``build/``. ``THR
      - Typical time
    * - ``make ci``
      - The test command, which CI runs through ``.ci/run``: the model's tests, the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the bench's ring and reset runs at the 1.0 ns clock of release 1.2, the partition unit benches, the ring station's unit bench, the tile's reset ports bench, the partition's flow through global placement with its equivalence proof, the early sign-off of both levels, and the floorplan and spare checks with their bad cases
-     - 14 min 14 s (run r27) and 17 min 19 s (run r29) on 8 threads, alone on the machine
+     - 14 min 14 s (run r27), 17 min 19 s (run r29) and 15 min 42 s (commit ad58108, after run r30) on 8 threads, alone on the machine
    * - ``make signoff``
      - Both levels from a clean checkout to GDS, the sign-off command on each level with the partition first, the project's own checks (equivalence, flat timing, scan shift, reset, latency, cell mix and spares, with their bad cases), the ECO rehearsal with its two sign-off runs and its stream comparison, scan shift test and flat timing, and the hand-off package last, with the check of its constraint files and that check's bad cases
      - 96 min 17 s (run r28), 108 min 32 s (run r29) and 80 min 29 s (run r30) on 8 threads from a clean checkout, 72 min 41 s with the layouts built (run r27)

@@ -8,7 +8,7 @@ The tile routed at 0.8 ns (run r30): `u_part0` to `u_part3` in a row, with the S
 
 ## Status
 
-**Signed off, not released.** The main line mends three faults of release 2.0: a register access met by a reset of one clock domain is now done whole or not at all, `load_ready` and `unload_valid` fall a cycle before the stream logic takes its reset, and the hand-off package's constraint files read without the sign-off installation. Both levels were laid out again. Run r30, in a fresh clone of commit `44370e8` with an empty build folder, passed every step of `make signoff` with SIGNOFF PASS on `qap_part` and `qap_tile` and on the ECO rehearsal of each level, and recorded its figures. The release bars then gave SIGNOFF PASS on both levels on the same build. The commits after `44370e8` change only documents, run records and the committed hand-off tables and pictures. The figures below come from r30.
+**Signed off, not released.** The main line mends three faults of release 2.0: a register access met by a reset of one clock domain is now done whole or not at all, `load_ready` and `unload_valid` fall a cycle before the stream logic takes its reset, and the hand-off package's constraint files read without the sign-off installation. Both levels were laid out again. Run r30, in a fresh clone of commit `44370e8` with an empty build folder, passed every step of `make signoff` with SIGNOFF PASS on `qap_part` and `qap_tile` and on the ECO rehearsal of each level, and recorded its figures. The release bars then gave SIGNOFF PASS on both levels on the same build. The commits after `44370e8` change only documents, run records and the committed hand-off tables and pictures. `make ci` passed 15 of 15 steps in a fresh clone of commit `ad58108` with an empty HOME, and the commit after it adds only this sentence and the time. The figures below come from r30.
 
 The last release is 2.0 (commit `4f761cd`, tag `v2.0`), which has these three faults. The release notes give each release and how to rebuild it.
 
