@@ -215,7 +215,7 @@ The top's setup at SS is 5.8 ps lower than in 1.5. Its worst paths are those of 
 Release 1.5
 -----------
 
-Release 1.5 adds one sticky status bit, ``FROZEN`` in bit 3 of ``STATUS``, to the routed top of release 1.4 by a metal-only ECO on the top's spare cells. The bit is set when a temperature level completes all ``STEPS`` of its trials without an accepted trial, so that a host can stop the run or start it again hotter (specification, section Frozen anneal, and the interface note, section Run). It is commit 8dfed98, tagged ``v1.5``. Its release run r24 was made on commit eb7c743, and the commits after it up to the tag change only documents, the hand-off tables of r24 and its run record.
+Release 1.5 adds one sticky status bit, ``FROZEN`` in bit 3 of ``STATUS``, to the routed top of release 1.4 by a metal-only ECO on the top's spare cells. The bit is set when a temperature level completes all ``STEPS`` of its trials without an accepted trial, so that a host can start the next run hotter (specification, section Frozen anneal, and the interface note, section Run). It is commit 8dfed98, tagged ``v1.5``. Its release run r24 was made on commit eb7c743, and the commits after it up to the tag change only documents, the hand-off tables of r24 and its run record.
 
 The base of the release is release 1.4, rebuilt by ``make`` from the locked files of commit a1e9524. The first step of ``make signoff`` compares that base with release 1.4's hand-off manifest at that run's 8 threads, and the ECO is a scripted stage on the base's routed top. The partition, its views and its GDS are those of release 1.4.
 
